@@ -1,0 +1,432 @@
+Avellanedo-NTR interface
+========================
+
+This document gives everything that can be seen at the ports of ``ntr_top`` and ``ntr_partition``: the packet format,
+the transfers, the timing of each interface, the registers on the configuration ring, what each reset does, and the
+outcome wherever two requests meet on one resource. A testbench can be written from it alone. Edges are rising edges of
+``clk`` unless a port belongs to ``ring_clk``. A transfer on a valid/ready pair happens at an edge where both were high
+in the cycle before it.
+
+Packet format
+-------------
+
+Every packet bus carries 576 bits. Bits 511:0 are the context and bits 575:512 the pass record. In the table, context
+bit ``n`` is bus bit ``n`` and pass bit ``n`` is bus bit ``512 + n``.
+
+==================  ============  ==============================================================================
+Field               Bits          Meaning
+==================  ============  ==============================================================================
+key valid           context 511   The packet uses a stateful table and takes part in hazard checks.
+reserved            context 510   Carried unchanged.
+stateful table      context 509:506
+flow bucket         context 505:500
+predication mask    pass 47:0     Bit ``t`` allows table ``t`` in the next pass.
+next table          pass 53:48    0 to 47 a table, 63 end of chain, 48 to 62 out of range.
+pass count          pass 58:54    Passes completed before the current one, saturating at 31.
+port group          pass 60:59    Selects partition 0 to 3.
+drop                pass 61       Reserved in revision A, carried unchanged.
+tracked             pass 62       The packet holds one scoreboard count for its key.
+error               pass 63       The packet met an out-of-range next table.
+==================  ============  ==============================================================================
+
+The hazard key is the 10-bit value {stateful table, flow bucket}, that is context 509:500. Lane ``L`` of the context
+(``L`` from 0 to 31) is context bits ``16L+15:16L``.
+
+The match-action array must return key valid, the hazard key and the whole pass record unchanged from the issue
+transfer to the exit transfer. It may rewrite every other context bit. The scoreboard and the credits depend on this,
+because a changed key would decrement the wrong counter and a changed port group would return a credit to the wrong
+partition.
+
+New packets from the parser carry any pass record. The top clears the tracked bit of a new packet before it issues it,
+and passes every other bit unchanged.
+
+Descriptor
+----------
+
+The descriptor of table ``t`` is a 256-bit word. Gateway ``g`` (0 to 3) occupies bits ``40g+39:40g``.
+
+============  ===========================  =====================================================
+Field         Bits within gateway ``g``    Meaning
+============  ===========================  =====================================================
+enable        40g+39                       The gateway takes part.
+field lane    40g+38:40g+34                Context lane compared.
+operator      40g+33:40g+32                0 equal, 1 not equal, 2 less than, 3 greater or equal.
+operand       40g+31:40g+16
+mask          40g+15:40g
+============  ===========================  =====================================================
+
+==================  ============  ==============================================
+Field               Bits          Meaning
+==================  ============  ==============================================
+next pointer 0..3   189:160       Pointer ``g`` in bits ``160+6g+5:160+6g``.
+default pointer     189:184       Taken when no gateway is true.
+enable mask         237:190       Bit ``190+t`` enables table ``t``.
+reserved            255:238       Stored, read back, unused.
+==================  ============  ==============================================
+
+Note that the default pointer is the fifth 6-bit field, so pointers 0 to 3 fill bits 183:160.
+
+Resolution
+----------
+
+Every exit record gets exactly one outcome. Let ``N`` be the saved next table of the exit record.
+
+1. ``N`` is 63. The packet is done. No descriptor is read.
+2. ``N`` is 48 to 62. The packet is done with the error bit set, and the partition's sticky error bit is set.
+3. Otherwise the descriptor of table ``N`` is read. Gateway ``g`` is true when it is enabled and
+   ``(lane AND mask) op (operand AND mask)`` holds, compared as unsigned 16-bit numbers. The lowest-numbered true
+   gateway selects its next pointer, and with none true the default pointer is taken. Call the result ``R``.
+
+   * ``R`` is 63: the packet is done.
+   * ``R`` is 48 to 62: the packet is done with the error bit set, and the sticky error bit is set.
+   * ``R`` is 0 to 47: the packet recirculates.
+
+The new pass record is the exit pass record with these changes:
+
+=================  =======================================  =======================================
+Field              Recirculate                              Done
+=================  =======================================  =======================================
+next table         ``R``                                    ``N`` in cases 1 and 2, ``R`` in case 3
+predication mask   enable mask AND bits ``R`` to 47         0
+pass count         plus one, saturating at 31               plus one, saturating at 31
+tracked            1 if key valid, else 0                   0
+error              unchanged                                1 for an out-of-range table, else unchanged
+others             unchanged                                unchanged
+=================  =======================================  =======================================
+
+The context leaves the partition exactly as it arrived on the exit bus.
+
+Scoreboard updates follow from the same decision. A packet with key valid that recirculates untracked sends one
+increment of its key. A tracked packet that is done sends one decrement. Nothing else sends an update.
+
+Top-level ports
+---------------
+
+=====================  =====  =========  =========================================================
+Port                   Dir    Clock      Meaning
+=====================  =====  =========  =========================================================
+clk                    in                Core clock, 1.176 ns.
+rst_n                  in     clk        Core reset, active low. Synchronised inside.
+ring_clk               in                Ring clock, 10 ns, asynchronous to ``clk``.
+ring_rst_n             in     ring_clk   Ring reset, active low. Synchronised inside.
+exit_valid             in     clk        Exit record offered by the array.
+exit_data[575:0]       in     clk
+exit_ready             out    clk        Registered.
+issue_valid            out    clk        Packet offered to the array.
+issue_data[575:0]      out    clk
+issue_ready            in     clk        Pops the issue buffer in the same cycle.
+parser_valid           in     clk        New packet from the parser.
+parser_data[575:0]     in     clk
+parser_ready           out    clk        Registered.
+deparser_valid         out    clk        Done packet offered to the deparser.
+deparser_data[575:0]   out    clk
+deparser_ready         in     clk        Pops the deparser buffer in the same cycle.
+ring_in_valid          in     ring_clk   A frame is in this slot.
+ring_in_data[63:0]     in     ring_clk
+ring_out_valid         out    ring_clk
+ring_out_data[63:0]    out    ring_clk
+scan_en                in                Scan shift enable.
+test_mode              in                Test mode: resets bypass their synchronisers.
+scan_in[20:0]          in                Chains ``4p+c`` are chain ``c`` of partition ``p``, 16 to 19
+                                         the top's core chains, 20 the ring chain.
+scan_out[20:0]         out
+=====================  =====  =========  =========================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan outputs carry no meaning.
+
+Exit interface
+--------------
+
+``exit_ready`` is registered. The exit buffer holds two packets, so a packet offered while ``exit_ready`` is high is
+always taken. In normal operation ``exit_ready`` falls only after the broadcast has been held for configuration
+accesses. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
+
+Issue interface
+---------------
+
+``issue_valid`` and ``issue_data`` come from the head of a three-packet buffer. A transfer happens at an edge where
+``issue_valid`` and ``issue_ready`` are both high, and the next packet, if any, is offered in the following cycle
+without a gap. ``issue_ready`` may change in any cycle, and ``issue_data`` holds while ``issue_valid`` is high and
+``issue_ready`` low. A packet leaves exactly once.
+
+The issue buffer is filled by the merge grant. Five requesters meet there: the eligible parser head and the four
+partitions' recirculation outputs. Revision A grants them round-robin: after a grant to requester ``r`` the search
+starts at ``r + 1`` in the order parser, partition 0, 1, 2, 3. The grant is computed in one cycle and registered. The
+packet it names is written into the issue buffer at the next edge, and leaves at the earliest one edge later. A grant
+is only made while the buffer's occupancy plus the load already granted is at most two, so with ``issue_ready`` always
+high the unit issues one packet per cycle.
+
+With no contention, a recirculating packet is issued 9 edges after its exit transfer (exit transfer at edge 0, issue
+transfer at edge 9). The limit is 10.
+
+Parser interface and admission
+------------------------------
+
+``parser_ready`` is registered. Behind it stand a two-packet input buffer and a four-packet queue. New packets are
+issued in the order in which the parser delivered them.
+
+A new packet at the queue head is eligible when all of these hold:
+
+* its scoreboard count has arrived and is zero (a packet without key valid needs neither count nor history),
+* no exit record holds its key (see the exit-key history below),
+* its partition has a credit,
+* fewer than 255 packets are in the unit,
+* the issue buffer has room as above.
+
+A new packet with key valid is therefore never granted while a packet with its key holds a scoreboard count. Two new
+packets with one key may both be in the array, because neither recirculates yet.
+
+Credits and the unit count. Each partition starts with ``SLOTS`` credits. A credit of the packet's partition and one
+unit place are charged at the edge that registers the parser grant. Both are returned at the edge where one of that
+partition's packets transfers on its done interface inside the unit. When both happen at one edge for the same
+partition, the credit count does not change. Recirculating packets keep their credit, so every packet that exits
+finds a free slot. Credits and the unit count saturate at their bounds instead of wrapping; reaching either bound is a
+design error and fails an assertion in simulation.
+
+In the cycle after a parser grant the queue's second packet is judged with the credit and the unit place of the
+packet just granted already charged, so back-to-back new packets issue at one per cycle.
+
+Observable rule for a testbench. With ``issue_ready`` held high, a new packet whose issue transfer is at edge ``i``
+was granted at edge ``i - 2`` and judged on exits transferred at or before edge ``i - 3``. Let packet ``R`` with key
+valid and key ``K`` exit at edge ``e1`` and resolve to recirculate, and let ``ef`` be the edge of the exit at which
+``R`` is finally done. A new packet with key valid and key ``K`` must not have ``e1 <= i - 3`` and ``i <= ef``.
+
+Deparser interface
+------------------
+
+``deparser_valid`` and ``deparser_data`` come from the head of a three-packet buffer, popped by ``deparser_ready`` in the
+same cycle as on the issue side. The four partitions' done outputs are merged round-robin by a registered grant. Done
+packets of one port group leave in the order in which their final exit records arrived. Packets of different groups
+may interleave in any order.
+
+Ring interface
+--------------
+
+The ring carries one 64-bit frame in each ``ring_clk`` cycle that has ``ring_in_valid`` high. A cycle with
+``ring_in_valid`` low is an empty slot.
+
+==========  ======  ====================================================
+Field       Bits    Meaning
+==========  ======  ====================================================
+kind        63:62   0 write, 1 read, 2 answer, 3 reserved.
+hop         61:59   Nodes still to pass before the target.
+error       58      In an answer: the access was not done.
+reserved    57:48   Carried unchanged.
+address     47:32
+data        31:0    Write data, or read data in an answer.
+==========  ======  ====================================================
+
+The node registers each input slot and sends it on two ``ring_clk`` edges later.
+
+* An answer or a reserved frame passes unchanged.
+* A write or read with a non-zero hop passes with the hop decremented.
+* A write or read with hop 0 is taken by this node. If the node is idle and the core is out of reset, the slot leaves
+  empty and the access starts. If the node is busy with an earlier access, or the core is in reset, the frame leaves
+  in the same slot as an answer with the error bit set, with address and data unchanged, and the master retries it.
+* When an access finishes, its answer leaves in the next empty slot: kind answer, hop 0, error 0, the address, and
+  the read data or the written data. An access cut off by a core reset answers with the error bit set.
+
+The node serves one access at a time. An access to a partition takes 3 ``clk`` cycles in the partition plus the
+crossing, two synchronisers each way, so the node is busy for at most 8 ``ring_clk`` cycles from the slot that took it
+to the slot that carries its answer when empty slots are available. A master that sends the next access to the same
+node only after the answer never sees a busy answer.
+
+Register map
+------------
+
+The 16-bit ring address selects the target with bits 15:12.
+
+============  ==========================================================
+Bits 15:12    Target
+============  ==========================================================
+0 to 3        Partition 0 to 3, register ``address[11:0]``.
+4             Top registers, ``address[11:0]``.
+5 to 15       None. The access is answered with the error bit set.
+============  ==========================================================
+
+Partition registers (word addresses, 32-bit data):
+
+==============  =====  ============================================================================
+Address         Kind   Meaning
+==============  =====  ============================================================================
+0x000-0x1FF     RW     Descriptor words. Table ``address[8:3]``, word ``address[2:0]`` holds descriptor
+                       bits ``32w+31:32w``. Words 0 to 6 are written into a staging register. A write of
+                       word 7 writes the staged words 0 to 6 and the new word 7 into the descriptor
+                       store in one cycle. A read returns the stored word, never the staging register.
+0x200           RW     Status. Bit 0 is the sticky error bit: set when a packet is released with the
+                       error bit, cleared by writing 1. When a set and a clear meet in one cycle the
+                       bit stays set. Bit 1 is reserved for revision B and reads 0. Other bits read 0.
+0x201           RO     Free slots, in bits 7:0.
+other           --     Read 0, writes ignored.
+==============  =====  ============================================================================
+
+Top registers:
+
+==============  =====  ============================================================================
+Address         Kind   Meaning
+==============  =====  ============================================================================
+0x000           RO     Status. Bit 0 is high during the scoreboard clear after a core reset.
+0x001           RO     Exit records dropped during the clear since the last core reset, saturating.
+0x002           RO     Packets in the unit, in bits 8:0.
+0x003           RO     Credits of partitions 0 to 3, a byte each, partition 0 in bits 7:0.
+other           --     Read 0, writes ignored.
+==============  =====  ============================================================================
+
+A descriptor write that commits while packets read the store is ordered by the top: it holds the exit broadcast for
+the cycle of the access, so every packet reads either the whole old or the whole new descriptor. Packets broadcast
+before the access see the old one, packets broadcast after it the new one.
+
+Resets
+------
+
+Each reset passes through a plain two-flop synchroniser in its own domain, so both its assertion and its release
+reach the logic on clock edges. In ``test_mode`` the synchronisers are bypassed and the reset pins drive the logic
+directly. The partitions take the synchronised core reset through one more register stage in the top.
+
+Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
+
+* Within three ``clk`` edges of ``rst_n`` falling, every packet in the unit is discarded and every port of the core
+  domain stops: ``exit_ready``, ``parser_ready``, ``issue_valid`` and ``deparser_valid`` are low while the reset lasts.
+* After release the scoreboard is cleared, one word per cycle for 128 cycles. During the clear ``parser_ready``,
+  ``issue_valid`` and ``deparser_valid`` are low, and ``exit_ready`` is high. Every exit record offered then is taken
+  and dropped without a slot, credit or update, and counted in top register 0x001.
+* The array must be reset with the unit, or drain within the clear, because a packet that exits after the clear
+  would hold a slot without a credit.
+* The ring node keeps working. Every access that reaches the core while it is in reset or clearing is answered with
+  the error bit set.
+* Descriptor contents and the partitions' staging registers are kept. Credits return to ``SLOTS``, counts to zero,
+  status registers to zero.
+
+Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
+
+* The ring node forgets its frames. ``ring_out_valid`` is low while the reset lasts and the input is ignored.
+* An access already handed to the core is completed there once and its answer is lost. An access not yet handed over
+  is never done. The crossing's data registers have no reset, so the core never sees a half-written access.
+* Packet traffic is not affected.
+
+A port takes no transfer while the logic behind it is in reset.
+
+Two requests on one resource
+----------------------------
+
+====================================================  =============================================================
+Case                                                  Outcome
+====================================================  =============================================================
+Two new packets with one key                          Both may be in the array. Neither holds a count until it first
+                                                      recirculates.
+New packet and a recirculating packet with one key    The new packet waits until the recirculating packet is done
+                                                      and its decrement has reached the counts.
+Slot freed and taken at one edge                      The freed slot is usable from the next edge. The free list
+                                                      never hands one slot to two packets.
+Credit returned and charged at one edge               The count does not change.
+Descriptor written while packets read it              See the register map. No packet sees a mixed descriptor.
+Update and lookup on one scoreboard word              The lookup includes every update that has left the partition
+                                                      before the lookup's count becomes valid. See the scoreboard
+                                                      pipeline.
+Two updates to one word in consecutive cycles         The second read-modify-write sees the first's result.
+Set and clear of the sticky error bit in one cycle    The bit stays set.
+Ring access during core reset or clear                Answered with the error bit set.
+Ring access during ring reset                         Lost. The master times out and retries.
+Frame for the node while it is busy                   Answered with the error bit set, the master retries.
+Exit during the clear after a core reset              Taken, dropped and counted.
+====================================================  =============================================================
+
+Partition ports
+---------------
+
+=====================  =====  ===============================================================================
+Port                   Dir    Meaning
+=====================  =====  ===============================================================================
+clk                    in
+rst_n                  in     Synchronous reset from the top's register stage.
+exit_valid             in     A packet for this partition in this cycle. No ready: the top's credits
+                              guarantee a free slot.
+exit_data[575:0]       in     Shared by all four partitions.
+recirc_valid           out    Head of the recirculation buffer.
+recirc_more            out    Registered. High when, if the head leaves at the next edge, another packet
+                              will be at the head after it.
+recirc_data[575:0]     out
+recirc_ready           in     The top's registered grant. The head leaves at an edge where valid and ready
+                              are high.
+done_valid             out    Head of the done buffer.
+done_data[575:0]       out
+done_ready             in     The top's registered deparser grant.
+sb_valid               out    Registered scoreboard update.
+sb_increment           out    1 increment, 0 decrement.
+sb_key[9:0]            out
+cfg_valid              in     One-cycle configuration access.
+cfg_write              in
+cfg_address[11:0]      in
+cfg_wdata[31:0]        in
+cfg_rvalid             out    One cycle, exactly two edges after the edge that sampled ``cfg_valid``.
+cfg_rdata[31:0]        out    Read data, 0 for a write.
+scan_en, test_mode     in
+scan_in[3:0]           in
+scan_out[3:0]          out
+=====================  =====  ===============================================================================
+
+The top sends at most one access to a partition before its answer, and drives every partition's ``exit_valid`` low in
+the cycle in which it drives ``cfg_valid`` high, because the descriptor store has one port.
+
+Partition pipeline
+------------------
+
+Edges are counted from the edge ``a`` that loads the partition's input register ``p0``. The pipeline never stalls.
+
+======  ======  ================================================================================================
+Edge    Stage   Work
+======  ======  ================================================================================================
+a       p0      Input register loaded; a slot is taken from the free list.
+a+1     p1      Context written into eight context memories at the slot; descriptor read at the next table;
+                context and pass record held in flops.
+a+2     p2      The four gateway lanes selected from the context.
+a+3     p3      Gateways compared, outcome decided, new pass record formed. The scoreboard update is loaded
+                into the output register (``sb_valid`` high in the following cycle).
+a+4     p4      Pass record written to the ninth memory and copied into ``p4``. The slot joins the
+                recirculation or done queue. With that queue empty and its buffer able to take it, the context
+                read is issued at this edge.
+a+5     out     Output buffer loaded: context from the memories, pass record from ``p4`` (fast path) or from the
+                ninth memory (queued path).
+======  ======  ================================================================================================
+
+The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port,
+round-robin when both have a packet waiting and room in their buffer. Each output buffer holds three packets, and a
+read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place as free in the
+cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
+
+Scoreboard pipeline
+-------------------
+
+The scoreboard holds 1024 counters of 8 bits, eight to a 64-bit word: word ``key[9:3]``, lane ``key[2:0]`` in bits
+``8*lane+7:8*lane``. Two memories hold the same table. The update copy serves read-modify-write and the lookup copy
+serves the parser queue. Every write goes to both. Memory reads return the data stored before a write at the same
+edge.
+
+Edges here are counted from the edge ``a`` that loads a partition's ``p0``, for a packet that sends an update.
+
+======  ==========================================================================================================
+Edge    Work
+======  ==========================================================================================================
+a+3     Partition update register loaded.
+a+4     ``U1`` loaded in the top from the one partition with ``sb_valid`` high (at most one, since exits are
+        broadcast one per cycle and the partition pipeline has a fixed length). The update copy is read at
+        ``key[9:3]`` of ``U1`` in the cycle after.
+a+5     Every parser entry whose key equals ``U1``'s key adds or subtracts one. ``U2`` loaded from ``U1``, and
+        the update copy's read data is captured by the memory.
+a+6     ``U2``'s lane is incremented or decremented and the word is written to both copies. When the update
+        just before it wrote the same word at edge a+5, that written word is used instead of the memory data.
+======  ==========================================================================================================
+
+An entry written into the parser queue at edge ``w`` reads the lookup copy at that edge. At edge ``w+1`` its count
+becomes valid: the lane of the read data, plus or minus the update in ``U2`` (write at ``w+1``) and the update
+written at edge ``w`` if either has the entry's key. Updates in ``U1`` during cycle ``w`` to ``w+1`` are snooped by the
+entry itself. From ``w+1`` the entry snoops every ``U1``.
+
+Exit-key history
+----------------
+
+An exit record may recirculate when it has key valid, is untracked and has a next table below 48. Its key is held
+from its exit transfer until its update would be visible in the snooping counts: while the record waits in the exit
+buffer, and from the edge ``a`` that loads ``p0`` through the cycle before edge ``a+5``. The history is a five-stage
+shift register loaded at each broadcast and shifted every cycle, so a key expires after a fixed time whatever else
+exits. A parser entry whose key matches the exit buffer or the history is not eligible.
