@@ -1,0 +1,276 @@
+Avellanedo-NTR specification
+============================
+
+Avellanedo-NTR is the table predication and next-table resolution unit of one switch pipe. Every packet that leaves
+the twelve-stage match-action array arrives on the exit bus. The unit reads the descriptor of the packet's saved next
+table, runs four gateway compares on the packet's context, and then either sends the packet round the array again
+with a new next-table pointer and predication mask, or releases it to the deparser. New packets from the parser and
+recirculating packets share the issue bus at one packet per cycle. A new packet is held back while a recirculating
+packet still holds its stateful table and flow bucket.
+
+The block is built in ASAP7 for 850 MHz at the slow corner. It has two levels: the top ``ntr_top`` and four copies of
+one hardened partition ``ntr_partition``. Revision A is built and signed off first. Revision B is a metal-only respin
+of A with two small logic changes. What the ports and registers show is specified in the Avellanedo-NTR interface
+document, which is the reference for verification. This document gives the plan behind it.
+
+Levels and sizes
+----------------
+
+=============  ==================  ================  =====================================================
+Level          Module              Instances         Memories
+=============  ==================  ================  =====================================================
+Partition      ``ntr_partition``   ``u_partition0``  nine ``fakeregfile_64x64`` (context store),
+                                   to 3 in the top   one ``fakeram7_64x256`` (descriptors)
+Top            ``ntr_top``         1                 two ``fakeregfile_128x64`` (scoreboard)
+=============  ==================  ================  =====================================================
+
+The plan estimates 24,000 placed cells in each partition and 16,000 in the top, about 112,000 in all, with 42 memories.
+The number of context slots per partition, ``SLOTS`` in the package ``ntr_pkg``, moves the partition's size most. It is
+64 in the plan and may be set from 32 to 128 after the first synthesis. It changes only the free list, the two slot
+queues, the credit counters and the depth of the context memories (the 128-deep macro above 64 slots), so the
+throughput of one packet per cycle does not depend on it. The first synthesis and the value chosen are recorded in
+the run records.
+
+Most of a partition's flops sit in its packet registers. Each output buffer holds three 576-bit packets, the input and
+context stages hold one each, and the descriptor staging register holds 224 bits, which gives about 6,600 flops at 64
+slots before scan.
+
+Data flow
+---------
+
+A packet exits the array and waits in the top's two-entry exit buffer. The exit stage decodes its port group and
+broadcasts it to all four partitions with a valid for one of them. The partition takes a free slot, writes the
+context into eight context memories and reads the descriptor of the saved next table. In the next two cycles it
+selects the four 16-bit gateway lanes from the context and compares them. The outcome, the new pass record and a
+scoreboard update are registered at the end of the fourth cycle. The slot number then joins the recirculation or the
+done queue. Each queue reads its packets back from the context memories into a three-packet output buffer.
+
+The top merges the four recirculation outputs and the parser queue onto the issue bus with a one-cycle grant, and the
+four done outputs onto the deparser bus with a second one. New packets are admitted only with a credit of their
+partition, a place in the unit, a zero scoreboard count and no matching key in the exit-key history.
+
+The interface document gives the pipeline of the partition and of the scoreboard edge by edge. With no contention a
+recirculating packet is issued 9 edges after its exit transfer, one under the limit of 10:
+
+====  ==================  ===================================================================
+Edge  Where               Work
+====  ==================  ===================================================================
+0     top exit buffer     exit transfer, port group decoded
+1     partition ``p0``    input register, slot taken
+2     ``p1``              context written, descriptor read
+3     ``p2``              gateway lanes selected
+4     ``p3``              gateways compared, outcome and update registered
+5     ``p4``              pass record written, context read issued (empty queue)
+6     output buffer       recirculation output valid
+7     top grant           registered grant, ``recirc_ready`` high
+8     top issue buffer    whole merge selected into the issue buffer
+9                         issue transfer
+====  ==================  ===================================================================
+
+Buffers and throughput
+----------------------
+
+The top's issue and deparser buffers hold three packets. Their grant is registered, so a grant made at edge ``g``
+loads the buffer at ``g+1`` and cannot know ``issue_ready`` of those two cycles. A grant is therefore made while the
+occupancy plus the load already granted is at most two. With two places a grant could only be made in two cycles of
+three.
+
+The partition's output buffers hold three packets for the same reason. A context read issued at edge ``t`` loads the
+buffer at ``t+1``, and the top's grant for the head arrives a cycle after the head becomes valid. A read is only issued
+while occupancy plus reads in flight is at most two, so one port group alone can recirculate at one packet per cycle.
+
+In the cycle after the top grants a partition, ``recirc_valid`` still shows the packet that is about to leave. The
+partition's registered ``recirc_more`` says whether another packet will follow it, and the grant uses it for that
+partition in that cycle. Without it, an isolated recirculation would be granted twice and the second slot would go
+empty. Revision B's strict priority would turn that into a lost issue slot for every isolated recirculation.
+
+Admission and hazards
+---------------------
+
+Each partition has ``SLOTS`` credits. A credit is charged at the edge that registers a parser grant and returned when
+one of the partition's packets transfers on its done interface. Recirculating packets keep their credit, so every
+exit finds a free slot and the loop cannot deadlock. A unit count caps the packets in the unit at 255, which keeps
+every 8-bit scoreboard count in range.
+
+The scoreboard counts, for each of the 1024 hazard keys, the packets of that key that are recirculating. A packet is
+counted from its first recirculating decision until its release. Two memories hold the same table, so a lookup and
+a read-modify-write can both be served every cycle. Each parser queue entry is looked up as it is written and then
+snoops every update, because an entry that reached the head without a lookup would read zero. Updates still in flight
+between the update copy's read and the write are added to a lookup, as the interface document's scoreboard pipeline
+shows.
+
+Between an exit and the moment its increment reaches the counts, a new packet of the same key could be granted on a
+zero count. The exit-key history closes that window. It holds the key of every exit record that may recirculate
+while the record waits in the exit buffer, and then for the five cycles from its broadcast until its update is
+snooped. The history shifts every cycle, so a key expires after a fixed time. A first plan that kept the keys of the
+last five exits could hold a key for ever when traffic stopped, and let it expire too early when a configuration
+access held the broadcast.
+
+The match-action array must return key valid, the hazard key and the pass record unchanged. A changed key would
+decrement a counter that the packet never incremented, and a changed port group would return a credit to the wrong
+partition.
+
+Clocks, resets and modes
+------------------------
+
+==========  ============  ===============  ===================================================
+Clock       Port          Period           Domain
+==========  ============  ===============  ===================================================
+clk         ``clk``       1.176 ns         everything except the ring node
+ring_clk    ``ring_clk``  10 ns            ring node, asynchronous to ``clk``
+==========  ============  ===============  ===================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1 and
+every port has a 5 ns budget. Uncertainty is 35 ps for setup and 8 ps for hold. Corners are the kit's SS (0.63 V,
+100 C), TT and FF, with 5% on-chip variation.
+
+Each reset pin passes through a plain two-flop synchroniser in its own domain. The synchroniser has no asynchronous
+clear, so the assertion of a reset reaches the logic on a clock edge as well as its release. An asynchronous clear
+would change the reset net at any time, inside the setup window of the synchronous-reset flops behind it, and some of
+them would reset a cycle later than others. ASAP7's scan flops have no asynchronous reset, so every other flop uses a
+synchronous reset or none. The top passes the core reset to the partitions through one register. In ``test_mode`` the
+synchronisers are bypassed so that scan capture controls the resets.
+
+The ring node talks to the core through a four-phase request and acknowledge pair, each synchronised by two flops.
+The request's address and data are held in ring-domain registers without reset, and the answer in core-domain
+registers, both stable while the other side samples them.
+
+Memories
+--------
+
+==================  ============  =====================  ==========================================================
+Macro               Size (um)     Use                    Access
+==================  ============  =====================  ==========================================================
+fakeregfile_64x64   8.36 x 28.0   context, pass record   write at ``p1``, read by the queues, one port each
+fakeram7_64x256     33.25 x 46.8  descriptors            read at ``p1``, configuration in a cycle with ``p0`` empty
+fakeregfile_128x64  8.36 x 33.6   scoreboard copies      lookup read, read-modify-write, clear sweep
+==================  ============  =====================  ==========================================================
+
+The kit ships these macros with typical-corner Liberty only. Timing through them is derated by 10% and every figure
+that rests on them is an estimate. Their pins all lie on the left edge, on M4.
+
+Floorplan
+---------
+
+The top is L-shaped, 590 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
+parser meets the stage array. The notch is a full placement and routing blockage of a rectangular die.
+
+===========================================================  ==============  ==============
+Region                                                       x (um)          y (um)
+===========================================================  ==============  ==============
+notch (outside the block)                                    0 to 70         0 to 60
+west column: parser input, ring node, reset synchronisers    0 to 70         60 to 130
+south strip: deparser merge, done buffers                    80 to 590       0 to 30
+partitions, four in a row, 10 um channels                    80 to 590       30 to 130
+north strip: exit, grant, issue, scoreboard, parser queue    0 to 590        130 to 202
+===========================================================  ==============  ==============
+
+The partitions stand in one row with their packet pins on the north edge and their done pins on the south edge, so
+no top-level bus crosses a partition. The exit broadcast and the issue merge run along the north strip. The merge is
+an AND-OR chain per bit from each end of the row towards the issue buffer at the centre.
+
+North strip width. A cut through the strip carries about 1,150 bus wires (the broadcast and the merge, 576 bits
+each) plus about 260 configuration, scan and reset wires. A 72 um strip gives 2,625 tracks on M4 and M6 together at
+their pitches, about 1,970 after the router's 0.25 derate, so the cut is about 72% full. The scoreboard macros stand
+upright (never rotated by 90 degrees, because ASAP7's fins and gates run one way across the die) at the strip's west
+end, where the exit broadcast does not run.
+
+Pins. Exit and issue pins share the centre of the north edge, deparser pins the centre of the south edge, parser
+pins the notch's north-facing and east-facing edges, and ring, scan and test pins the west edge above the notch. The
+core clock and reset enter at the north edge centre.
+
+Partition. The first cut is 120 um by 100 um. The nine context macros stand upright in a row across the middle in
+mirrored pairs, MY beside R0, with their backs abutted, so two pin edges share one channel of about 7 um (halo, hold
+buffers, halo). The row is about 114 um wide. The descriptor macro stands outside the row with its pin edge towards
+the resolution logic. Input and recirculation registers lie along the north edge and done registers along the south
+edge. The outline is fixed at RTL freeze for 54% standard-cell utilisation, spares included, measured as standard-cell
+area over the core area less macros.
+
+The macros of a partition take 3,663 um2 (9 x 234 + 1,556). With 24,000 cells of about 0.15 um2 the cells take about
+3,600 um2, so 120 x 100 um gives about 43% before scan, clock tree and repair, which add 10 to 25%.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps and their supply pins on M6, and route signals up to M6. The top's
+grid ends on M7, because the top is limited to M7. Its M7 straps over the whole outline are its pins and join the
+partitions' M6 pins through V6. The strips carry no M6 straps, so the buses keep those tracks.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1% to the partition and
+2% to the top. Memory power for the analysis is 1.2 mW per 64x64, 2.5 mW per 64x256 and 1.8 mW per 128x64 macro.
+
+Clock tree
+----------
+
+Each level builds its own tree. The memories' clock pins hang on the register tree, not on a separate macro tree,
+because the tree builder otherwise clocks memories well before the flops that talk to them. Clock wires are estimated
+with M5's resistance. The top's tree is balanced against the partitions' own insertion delay, taken from their timing
+views. A project script reports insertion delay and skew at the port registers of each level.
+
+Timing budgets
+--------------
+
+Top port budgets come from the requirements: issue and exit 470 ps, parser 420 ps, deparser 530 ps, ring 5 ns, all
+against the mean clock arrival at the port registers. Inputs go straight into flops and outputs come straight from
+flops. The receiver's ``issue_ready`` and ``deparser_ready`` pop the output buffers in the same cycle, which leaves
+about 670 ps and 610 ps inside the block for the pop.
+
+Partition budgets follow from the top's wires. The farthest partition pin is about 250 um from the centre of the north
+strip. At the slow corner a buffered M4 or M5 wire costs about 1 ps per um, so the broadcast spends about 250 ps in
+wire and 150 ps in fanout buffering after the exit register. The merge spends the same wire delay plus four AND-OR
+levels and the buffer's input mux, about 450 ps.
+
+=====================  ======  ==============================  =========================================
+Partition ports        Kind    Budget outside (ps)             Reason
+=====================  ======  ==============================  =========================================
+exit_valid, exit_data  input   600                             broadcast wire and fanout
+recirc_ready           input   450                             grant register to partition
+done_ready             input   400                             south strip, short
+cfg_*                  input   400                             west column to the west edge
+recirc_*, sb_*         output  750                             merge to the issue buffer, update stage
+done_*                 output  600                             deparser merge in the south strip
+cfg_r*                 output  600                             back to the configuration sequencer
+=====================  ======  ==============================  =========================================
+
+These are estimates until flat timing across the hierarchy is run on the routed levels.
+
+Test
+----
+
+Every flop is a scan flop except the synchroniser stages. Each partition has four chains. The top brings the
+partitions' sixteen chains straight out and adds four core chains and one ``ring_clk`` chain, 21 in all. No chain
+mixes clocks or ends on a synchroniser's first stage. Clock gates (the kit's ICG behind a wrapper, enable forced by
+``scan_en`` or ``test_mode``) gate every register of 64 bits or more.
+
+Spare cells
+-----------
+
+Each level carries spare cells of 2.5% of its cell area in clusters of scan flops (on the clock tree and in the
+chains) and small gates: NAND2, NOR2, INV, AO21, AOI22, OAI21 and XOR2. The clusters stand on a grid so that every flop
+is within 25 um of one.
+
+Revision B
+----------
+
+Revision B reuses revision A's masks below M1. It carries two changes of under 30 gates each, made as scripts on A's
+routed database from the spare cells:
+
+* Top: recirculation gets strict priority over new packets, with a 3-bit counter so that a hazard-free new packet
+  takes the slot after eight straight losses. The change lands on the one-cycle grant, whose inputs are all registered.
+* Partition: a packet finishing its sixteenth pass goes to the deparser marked drop instead of recirculating, and sets
+  status bit 1. The drop bit is carried through the datapath in A so that B taps a real net.
+
+No instance is added, moved, resized or swapped in B. Each change is proved equivalent to the changed RTL and signed
+off again.
+
+Verification
+------------
+
+The reference model (``model/ntr_ref_pkg.sv``) implements the resolution of the interface document. Two Murphi models
+check the packet loop and the scoreboard pipeline before the scoreboard RTL; the models document gives their scope and
+results. The top's bench models the array as a pipeline that rewrites every context bit it is allowed to, programs
+descriptors over the ring, and checks every issued and released packet against the model. Its runs include a
+sustained workload that prints ``FIGURE issue_rate_pct``, an uncontended run that prints ``FIGURE
+recirc_latency_cycles``, each reset alone in mid-traffic with an access in the first cycle after it, and back-pressure
+on both outputs. The partition has a bench of its own. The design review document lists the test or run that covers
+each finding.
