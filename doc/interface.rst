@@ -138,8 +138,10 @@ Exit interface
 --------------
 
 ``exit_ready`` is registered. The exit buffer holds two packets, so a packet offered while ``exit_ready`` is high is
-always taken. In normal operation ``exit_ready`` falls only after the broadcast has been held for configuration
-accesses. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
+always taken. The buffer drains one packet per cycle except in a cycle in which the broadcast is held for a
+configuration access. A single held cycle leaves ``exit_ready`` high; it can fall only when held cycles come in
+consecutive cycles with exits arriving, and during a core reset. A held cycle delays every packet still in the exit
+buffer by one cycle. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
 
 Issue interface
 ---------------
@@ -210,7 +212,7 @@ Field       Bits    Meaning
 ==========  ======  ====================================================
 kind        63:62   0 write, 1 read, 2 answer, 3 reserved.
 hop         61:59   Nodes still to pass before the target.
-error       58      In an answer: the access was not done.
+error       58      In an answer: the access may not have been done.
 reserved    57:48   Carried unchanged.
 address     47:32
 data        31:0    Write data, or read data in an answer.
@@ -227,9 +229,16 @@ The node registers each input slot and sends it on two ``ring_clk`` edges later.
   the read data or the written data. An access cut off by a core reset answers with the error bit set.
 
 The node serves one access at a time. An access to a partition takes 3 ``clk`` cycles in the partition plus the
-crossing, two synchronisers each way, so the node is busy for at most 8 ``ring_clk`` cycles from the slot that took it
-to the slot that carries its answer when empty slots are available. A master that sends the next access to the same
-node only after the answer never sees a busy answer.
+crossing, two synchronisers each way. From the slot that the access leaves empty to the slot that carries its answer,
+a top register takes 4 ``ring_clk`` cycles and a partition 4 or 5, depending on the phase of the clocks, when empty
+slots are available. Frames for the node in the slots between are answered busy. A master that sends the next access
+to the same node only after the answer never sees a busy answer.
+
+An error answer means the access may not have been done. An access cut off by a core reset can have been done once
+and still answer with the error bit, so a master simply repeats it. Every register access can be repeated safely.
+
+After ``ring_rst_n`` rises, input frames are ignored for two ``ring_clk`` edges. After a core reset, the node takes
+accesses again two or three ``ring_clk`` edges after the scoreboard clear ends.
 
 Register map
 ------------
@@ -253,9 +262,9 @@ Address         Kind   Meaning
                        bits ``32w+31:32w``. Words 0 to 6 are written into a staging register. A write of
                        word 7 writes the staged words 0 to 6 and the new word 7 into the descriptor
                        store in one cycle. A read returns the stored word, never the staging register.
-0x200           RW     Status. Bit 0 is the sticky error bit: set when a packet is released with the
-                       error bit, cleared by writing 1. When a set and a clear meet in one cycle the
-                       bit stays set. Bit 1 is reserved for revision B and reads 0. Other bits read 0.
+0x200           RW     Status. Bit 0 is the sticky error bit, set by an out-of-range next table (see
+                       below) and cleared by writing 1. Bit 1 is reserved for revision B and reads 0.
+                       Other bits read 0.
 0x201           RO     Free slots, in bits 7:0.
 other           --     Read 0, writes ignored.
 ==============  =====  ============================================================================
@@ -265,12 +274,17 @@ Top registers:
 ==============  =====  ============================================================================
 Address         Kind   Meaning
 ==============  =====  ============================================================================
-0x000           RO     Status. Bit 0 is high during the scoreboard clear after a core reset.
+0x000           RO     ``SLOTS``, the credits of each partition after reset.
 0x001           RO     Exit records dropped during the clear since the last core reset, saturating.
 0x002           RO     Packets in the unit, in bits 8:0.
 0x003           RO     Credits of partitions 0 to 3, a byte each, partition 0 in bits 7:0.
 other           --     Read 0, writes ignored.
 ==============  =====  ============================================================================
+
+The sticky error bit is set at edge ``a+4`` for a packet whose ``p0`` was loaded at edge ``a`` and whose outcome
+has the error bit because of an out-of-range next table (cases 2 and 3 of the resolution). An exit record that arrives
+with the error bit already set does not set it. A write of 1 whose ``cfg_valid`` is sampled at edge ``E`` clears the
+bit at edge ``E+1``. When a set and a clear fall on one edge, the bit stays set.
 
 A descriptor write that commits while packets read the store is ordered by the top: it holds the exit broadcast for
 the cycle of the access, so every packet reads either the whole old or the whole new descriptor. Packets broadcast

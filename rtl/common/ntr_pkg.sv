@@ -1,6 +1,9 @@
 // Packet, descriptor and ring frame field positions
 package ntr_pkg;
 
+  // not every importer uses every field
+  /* verilator lint_off UNUSEDPARAM */
+
   localparam int PACKET_WIDTH = 576;
   localparam int CONTEXT_WIDTH = 512;
   localparam int PASS_LSB = 512;
@@ -59,7 +62,7 @@ package ntr_pkg;
 
   // top registers
   localparam logic [3:0] TARGET_TOP = 4'd4;
-  localparam logic [11:0] REG_TOP_STATUS = 12'h000;
+  localparam logic [11:0] REG_SLOTS = 12'h000;
   localparam logic [11:0] REG_EXIT_DROPS = 12'h001;
   localparam logic [11:0] REG_UNIT_COUNT = 12'h002;
   localparam logic [11:0] REG_CREDITS = 12'h003;
@@ -70,5 +73,7 @@ package ntr_pkg;
 
   localparam int UNIT_CAP = 255;
   localparam int SWEEP_CYCLES = 128;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,125 @@
+// Context read port arbiter for the recirculation and done buffers.
+// A buffer asks for a read when its queue holds a slot, or its queue is empty and p3 holds a packet for it
+// (the fast path), and it has room: occupancy plus the read in flight, less a packet leaving in this cycle,
+// is at most two. Round robin decides when both ask. The read returns one edge later into the buffer.
+module ntr_read_arbiter #(
+  parameter  int SLOTS     = ntr_pkg::SLOTS,
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 resolved_valid,
+  input  logic                 resolved_recirculate,
+  input  logic [SLOT_BITS-1:0] resolved_slot,
+
+  input  logic                 recirculate_waiting,
+  input  logic [SLOT_BITS-1:0] recirculate_head,
+  input  logic                 done_waiting,
+  input  logic [SLOT_BITS-1:0] done_head,
+
+  input  logic [1:0]           recirculate_count,
+  input  logic                 recirculate_taken,
+  input  logic [1:0]           done_count,
+  input  logic                 done_taken,
+
+  output logic                 read_valid,
+  output logic                 read_fast,
+  output logic [SLOT_BITS-1:0] read_slot,
+  output logic                 recirculate_pop,
+  output logic                 done_pop,
+  output logic                 push_valid,
+
+  output logic                 recirculate_load,
+  output logic                 done_load,
+  output logic                 load_fast,
+  output logic                 recirc_more
+);
+
+  // room after this edge; a packet leaving in this cycle always frees a place, so the late ready
+  // only enters through the final OR
+  logic [2:0] recirculate_held;
+  logic [2:0] done_held;
+  logic [2:0] recirculate_committed;
+  logic       recirculate_room;
+  logic       done_room;
+
+  assign recirculate_held = {1'b0, recirculate_count} + 3'(recirculate_load);
+  assign done_held = {1'b0, done_count} + 3'(done_load);
+  assign recirculate_committed = recirculate_held - 3'(recirculate_taken);
+  assign recirculate_room = (recirculate_held < 3'd3) | recirculate_taken;
+  assign done_room = (done_held < 3'd3) | done_taken;
+
+  // requests, the fast path when the queue is empty
+  logic recirculate_request;
+  logic done_request;
+
+  assign recirculate_request = recirculate_room & (recirculate_waiting | (resolved_valid & resolved_recirculate));
+  assign done_request = done_room & (done_waiting | (resolved_valid & ~resolved_recirculate));
+
+  // round robin
+  logic favour_done;
+  logic recirculate_grant;
+  logic done_grant;
+
+  assign done_grant = done_request & (~recirculate_request | favour_done);
+  assign recirculate_grant = recirculate_request & ~done_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      favour_done <= 1'b0;
+    end else if (read_valid) begin
+      favour_done <= recirculate_grant;
+    end
+  end
+
+  // read issue
+  logic                 recirculate_fast;
+  logic                 done_fast;
+  logic [SLOT_BITS-1:0] recirculate_slot;
+  logic [SLOT_BITS-1:0] done_slot;
+
+  assign recirculate_fast = ~recirculate_waiting;
+  assign done_fast = ~done_waiting;
+  assign recirculate_slot = recirculate_waiting ? recirculate_head : resolved_slot;
+  assign done_slot = done_waiting ? done_head : resolved_slot;
+
+  assign read_valid = recirculate_grant | done_grant;
+  assign read_fast = recirculate_grant ? recirculate_fast : done_fast;
+  assign read_slot = recirculate_grant ? recirculate_slot : done_slot;
+  assign recirculate_pop = recirculate_grant & recirculate_waiting;
+  assign done_pop = done_grant & done_waiting;
+
+  // the packet in p3 joins its queue unless the fast path took it
+  logic fast_taken;
+
+  assign fast_taken = resolved_recirculate ? recirculate_grant & recirculate_fast : done_grant & done_fast;
+  assign push_valid = resolved_valid & ~fast_taken;
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recirculate_load <= 1'b0;
+      done_load <= 1'b0;
+    end else begin
+      recirculate_load <= recirculate_grant;
+      done_load <= done_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      load_fast <= read_fast;
+    end
+  end
+
+  // another packet behind the recirculation head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recirc_more <= 1'b0;
+    end else begin
+      recirc_more <= (recirculate_committed + 3'(recirculate_grant)) >= 3'd2;
+    end
+  end
+
+endmodule
