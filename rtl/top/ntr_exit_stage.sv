@@ -1,0 +1,125 @@
+// The exit stage buffers exit records, broadcasts them to the partitions and remembers the keys that may recirculate.
+// The head of the two-entry buffer drives every partition's exit_data, and the port group picks the one exit_valid.
+// A hold from the configuration sequencer keeps the head for one cycle. Each broadcast key that may recirculate
+// then walks a five-stage history, so it is held exactly until its scoreboard update reaches the parser counts.
+module ntr_exit_stage
+  import ntr_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
+
+  input  logic                       exit_valid,
+  input  logic [PACKET_WIDTH-1:0]    exit_data,
+  output logic                       exit_ready,
+
+  input  logic                       hold_broadcast,
+  input  logic                       sweep_active,
+
+  output logic [3:0]                 broadcast_valid,
+  output logic [PACKET_WIDTH-1:0]    broadcast_data,
+
+  output logic [6:0]                 held_valid,
+  output logic [6:0][KEY_WIDTH-1:0]  held_key,
+
+  output logic [31:0]                drop_count
+);
+
+  localparam int HISTORY = 5;
+
+  logic                         held;
+  logic                         head_valid;
+  logic                         pop;
+  logic                         dropped;
+  logic                         drop_seen;
+  logic [1:0]                   entry_valid;
+  logic [1:0][PACKET_WIDTH-1:0] entry_data;
+  logic [1:0]                   entry_may_recirculate;
+  logic                         head_may_recirculate;
+  logic [GROUP_WIDTH-1:0]       head_group;
+  logic [HISTORY-1:0]           history_valid;
+  logic [HISTORY-1:0][KEY_WIDTH-1:0] history_key;
+
+  // a hold in cycle t keeps the head out of every partition in cycle t+1
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= hold_broadcast;
+    end
+  end
+
+  assign pop = head_valid & ~held;
+
+  ntr_input_buffer u_buffer (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .in_valid     (exit_valid),
+    .in_data      (exit_data),
+    .in_ready     (exit_ready),
+    .ready_enable (1'b1),
+    .discard      (sweep_active),
+    .dropped      (dropped),
+    .pop          (pop),
+    .pop_assured  (~hold_broadcast),
+    .head_valid   (head_valid),
+    .head_data    (broadcast_data),
+    .entry_valid  (entry_valid),
+    .entry_data   (entry_data)
+  );
+
+  // broadcast
+  assign head_group = broadcast_data[GROUP_LSB +: GROUP_WIDTH];
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    assign broadcast_valid[p] = pop & (head_group == 2'(p));
+  end
+
+  // records that may recirculate: key valid, untracked, next table below 48
+  for (genvar e = 0; e < 2; e++) begin : g_entry_key
+    assign entry_may_recirculate[e] = entry_data[e][KEY_VALID_BIT]
+                                    & ~entry_data[e][TRACKED_BIT]
+                                    & ~(&entry_data[e][NEXT_LSB + 4 +: 2]);
+    assign held_valid[e] = entry_valid[e] & entry_may_recirculate[e];
+    assign held_key[e] = entry_data[e][KEY_LSB +: KEY_WIDTH];
+  end
+
+  assign head_may_recirculate = broadcast_data[KEY_VALID_BIT]
+                              & ~broadcast_data[TRACKED_BIT]
+                              & ~(&broadcast_data[NEXT_LSB + 4 +: 2]);
+
+  // key history, one stage per cycle after the broadcast
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[HISTORY-2:0], pop & head_may_recirculate};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_key <= {history_key[HISTORY-2:0], broadcast_data[KEY_LSB +: KEY_WIDTH]};
+  end
+
+  for (genvar s = 0; s < HISTORY; s++) begin : g_history
+    assign held_valid[2 + s] = history_valid[s];
+    assign held_key[2 + s] = history_key[s];
+  end
+
+  // exits dropped during the clear, counted a cycle later to keep the counter off the port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drop_seen <= 1'b0;
+      drop_count <= '0;
+    end else begin
+      drop_seen <= dropped;
+      if (drop_seen && drop_count != '1) begin
+        drop_count <= drop_count + 32'd1;
+      end
+    end
+  end
+
+endmodule

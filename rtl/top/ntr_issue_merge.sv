@@ -1,0 +1,98 @@
+// The issue merge grants the parser head or one of four recirculation outputs in one cycle and fills the issue buffer.
+// The grant is registered and is recirc_ready itself, and the next cycle selects the named packet into the buffer.
+// A partition granted in the previous cycle requests with recirc_more, because its recirc_valid still shows the
+// head that is leaving. Grants stop while the buffer plus the load already granted would exceed three packets.
+module ntr_issue_merge
+  import ntr_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         scan_en,
+  input  logic                         test_mode,
+
+  input  logic                         parser_request,
+  input  logic [PACKET_WIDTH-1:0]      parser_data,
+  output logic                         parser_grant_next,
+  output logic                         parser_granted,
+
+  input  logic [3:0]                   recirc_valid,
+  input  logic [3:0]                   recirc_more,
+  input  logic [3:0][PACKET_WIDTH-1:0] recirc_data,
+  output logic [3:0]                   recirc_ready,
+
+  output logic                         issue_valid,
+  output logic [PACKET_WIDTH-1:0]      issue_data,
+  input  logic                         issue_ready
+);
+
+  logic [4:0]              request;
+  // only the parser's share of the grant being decided is charged
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]              grant_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]              grant;
+  logic                    holds_two;
+  logic                    holds_three;
+  logic                    room;
+  logic [PACKET_WIDTH-1:0] new_packet;
+  logic [PACKET_WIDTH-1:0] merged;
+
+  // requests, parser first in the search order
+  assign request[0] = parser_request;
+
+  for (genvar p = 0; p < 4; p++) begin : g_request
+    assign request[p + 1] = grant[p + 1] ? recirc_more[p] : recirc_valid[p];
+  end
+
+  assign room = ~holds_three & ~(holds_two & (|grant));
+
+  ntr_round_robin #(
+    .REQUESTERS (5)
+  ) u_grant (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .request    (request),
+    .enable     (room),
+    .grant_next (grant_next),
+    .grant      (grant)
+  );
+
+  assign parser_grant_next = grant_next[0];
+  assign parser_granted = grant[0];
+  assign recirc_ready = grant[4:1];
+
+  // new packets leave untracked
+  always_comb begin
+    new_packet = parser_data;
+    new_packet[TRACKED_BIT] = 1'b0;
+  end
+
+  // selection of the granted packet
+  always_comb begin
+    merged = {PACKET_WIDTH{grant[0]}} & new_packet;
+    for (int p = 0; p < 4; p++) begin
+      merged = merged | ({PACKET_WIDTH{grant[p + 1]}} & recirc_data[p]);
+    end
+  end
+
+  ntr_merge_buffer u_buffer (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .load        (|grant),
+    .load_data   (merged),
+    .out_valid   (issue_valid),
+    .out_data    (issue_data),
+    .out_ready   (issue_ready),
+    .holds_two   (holds_two),
+    .holds_three (holds_three)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ((grant[4:1] & ~recirc_valid) == 4'b0);
+    end
+  end
+
+endmodule

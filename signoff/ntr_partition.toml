@@ -1,0 +1,37 @@
+include = "signoff/ntr_partition.limits.toml"
+design = "designs/ntr_partition.json"
+
+[files]
+synth = "build/flow/ntr_partition/results/asap7/ntr_partition/base/1_2_yosys.v"
+odb = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.odb"
+gds = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[power]
+# the context store uses the 128-deep macro above 64 slots; its power is the requirements' figure
+macro_mw.fakeregfile_128x64 = 1.8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntr_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntr_partition.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls at 0"
