@@ -68,7 +68,7 @@ package ntr_pkg;
   localparam logic [11:0] REG_CREDITS = 12'h003;
 
   // context slots per partition, set from the first synthesis
-  localparam int SLOTS = 64;
+  localparam int SLOTS = 96;
   localparam int SLOT_WIDTH = $clog2(SLOTS);
 
   localparam int UNIT_CAP = 255;

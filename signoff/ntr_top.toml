@@ -1,0 +1,45 @@
+include = "signoff/ntr_top.limits.toml"
+design = "designs/ntr_top.json"
+
+[files]
+synth = "build/flow/ntr_top/results/asap7/ntr_top/base/1_2_yosys.v"
+odb = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.odb"
+gds = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.gds"
+
+[[macro]]
+name = "ntr_partition"
+lef = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition.lef"
+gds = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.gds"
+lib = { slow = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition_slow.lib", fast = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntr_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls at 0"
+
+[power]
+# the sustained part of the workload run, after the descriptors are programmed over the ring
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
