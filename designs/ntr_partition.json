@@ -49,7 +49,9 @@
       "+test=done_backpressure",
       "+test=descriptor_update",
       "+test=errors",
-      "+test=reset"
+      "+test=reset",
+      "+test=done_rate",
+      "+test=mask_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,7 +159,8 @@ is only made while the buffer's occupancy plus the load already granted is at mo
 high the unit issues one packet per cycle.
 
 With no contention, a recirculating packet is issued 9 edges after its exit transfer (exit transfer at edge 0, issue
-transfer at edge 9). The limit is 10.
+transfer at edge 9). The limit is 10. A packet released as done at its exit reaches the deparser the same way: with no
+contention and ``deparser_ready`` high, its deparser transfer is at edge 9.
 
 Parser interface and admission
 ------------------------------
@@ -367,7 +368,7 @@ done_data[575:0]       out
 done_ready             in     The top's registered deparser grant.
 sb_valid               out    Registered scoreboard update.
 sb_increment           out    1 increment, 0 decrement.
-sb_key[9:0]            out
+sb_key[9:0]            out    ``sb_increment`` and ``sb_key`` hold their values while ``sb_valid`` is low.
 cfg_valid              in     One-cycle configuration access.
 cfg_write              in
 cfg_address[11:0]      in
@@ -404,7 +405,8 @@ a+5     out     Output buffer loaded: context from the memories, pass record fro
 ======  ======  ================================================================================================
 
 The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port,
-round-robin when both have a packet waiting and room in their buffer. Each output buffer holds three packets, and a
+round-robin when both have a packet waiting and room in their buffer: after a read for one queue the other goes first,
+so neither queue waits more than one read while the other is served. Each output buffer holds three packets, and a
 read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place as free in the
 cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
 

@@ -19,21 +19,35 @@ Levels and sizes
 =============  ==================  ================  =====================================================
 Level          Module              Instances         Memories
 =============  ==================  ================  =====================================================
-Partition      ``ntr_partition``   ``u_partition0``  nine ``fakeregfile_64x64`` (context store),
+Partition      ``ntr_partition``   ``u_partition0``  nine ``fakeregfile_128x64`` (context store),
                                    to 3 in the top   one ``fakeram7_64x256`` (descriptors)
 Top            ``ntr_top``         1                 two ``fakeregfile_128x64`` (scoreboard)
 =============  ==================  ================  =====================================================
 
-The plan estimates 24,000 placed cells in each partition and 16,000 in the top, about 112,000 in all, with 42 memories.
-The number of context slots per partition, ``SLOTS`` in the package ``ntr_pkg``, moves the partition's size most. It is
-64 in the plan and may be set from 32 to 128 after the first synthesis. It changes only the free list, the two slot
-queues, the credit counters and the depth of the context memories (the 128-deep macro above 64 slots), so the
-throughput of one packet per cycle does not depend on it. The first synthesis and the value chosen are recorded in
-the run records.
+The requirements estimate 24,000 cells in each partition and 16,000 in the top, about 112,000 in all, with 42
+memories. The number of context slots per partition, ``SLOTS`` in the package ``ntr_pkg``, moves the partition's size
+most. It changes only the free list, the two slot queues, the credit counters and the depth of the context memories
+(the 128-deep macro above 64 slots), so the throughput of one packet per cycle does not depend on it. The first
+synthesis of the partition at the slow corner gave these counts:
+
+=====  ==============  ==========================  ======
+SLOTS  All cells       Without buffers and ties    Flops
+=====  ==============  ==========================  ======
+64     22,500          21,059                      5,743
+96     24,954          23,303                      6,074
+128    26,943          25,071                      6,330
+=====  ==============  ==========================  ======
+
+``SLOTS`` is therefore 96, nearest the estimate. The context memories are then ``fakeregfile_128x64``, of which 96
+words are used.
 
 Most of a partition's flops sit in its packet registers. Each output buffer holds three 576-bit packets, the input and
-context stages hold one each, and the descriptor staging register holds 224 bits, which gives about 6,600 flops at 64
-slots before scan.
+context stages hold one each, and the descriptor staging register holds 224 bits.
+
+The top's own estimate was low. Its first synthesis gave about 30,900 cells with 8,707 flops, because the plan gives it
+fourteen 576-bit packet registers: two in the exit buffer, two in the parser input buffer, four in the parser queue and
+three in each of the issue and deparser buffers. The planned size of the top is therefore 31,000 cells, and the unit
+holds about 131,000 cells in all.
 
 Data flow
 ---------
@@ -141,7 +155,7 @@ Memories
 ==================  ============  =====================  ==========================================================
 Macro               Size (um)     Use                    Access
 ==================  ============  =====================  ==========================================================
-fakeregfile_64x64   8.36 x 28.0   context, pass record   write at ``p1``, read by the queues, one port each
+fakeregfile_128x64  8.36 x 33.6   context, pass record   write at ``p1``, read by the queues, one port each
 fakeram7_64x256     33.25 x 46.8  descriptors            read at ``p1``, configuration in a cycle with ``p0`` empty
 fakeregfile_128x64  8.36 x 33.6   scoreboard copies      lookup read, read-modify-write, clear sweep
 ==================  ============  =====================  ==========================================================
@@ -186,8 +200,9 @@ the resolution logic. Input and recirculation registers lie along the north edge
 edge. The outline is fixed at RTL freeze for 54% standard-cell utilisation, spares included, measured as standard-cell
 area over the core area less macros.
 
-The macros of a partition take 3,663 um2 (9 x 234 + 1,556). With 24,000 cells of about 0.15 um2 the cells take about
-3,600 um2, so 120 x 100 um gives about 43% before scan, clock tree and repair, which add 10 to 25%.
+The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first placement at 64 slots held 3,806 um2 of cells,
+spares included. At 96 slots about 4,100 um2 is expected, so 120 x 100 um gives about 52%, close to the 54% at which
+the outline is fixed.
 
 Power
 -----

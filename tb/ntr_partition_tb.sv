@@ -22,6 +22,7 @@ module ntr_partition_tb;
     packet_t packet;
     int      exit_cycle;
     int      due;
+    int      available;
     logic    error_flag;
   } expected_t;
 
@@ -39,6 +40,7 @@ module ntr_partition_tb;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 20;
   localparam int FAST_PATH_CYCLES = 6;
+  localparam int READ_CYCLES = 4;
   localparam int UPDATE_CYCLES = 4;
   localparam int ANSWER_CYCLES = 3;
   localparam int SETTLE_CYCLES = 12;
@@ -158,6 +160,17 @@ module ntr_partition_tb;
   logic [31:0] access_expected;
   logic        access_exact;
 
+  // Read port model, index 0 for the recirculation side and 1 for the done side. It
+  // tracks the packets in each output buffer, the read in flight and the packets not yet
+  // read, the youngest of each expected queue.
+  int   buffer_held [2] = '{0, 0};
+  int   read_flight [2] = '{0, 0};
+  int   unread [2] = '{0, 0};
+  int   last_read = 0;
+  logic read_model_on = 1'b1;
+  int   read_port_checks = 0;
+  int   read_port_contests = 0;
+
   // slot occupancy history for the free-slot register
   int occupancy = 0;
   int occupancy_after [HISTORY];
@@ -173,6 +186,9 @@ module ntr_partition_tb;
   logic previous_done_ready = 1'b0;
   logic previous_done_transfer = 1'b0;
   logic previous_exit = 1'b0;
+  logic previous_increment;
+  logic [KEY_WIDTH-1:0] previous_key;
+  logic update_hold_armed = 1'b0;
 
   // statistics
   int exits_sent = 0;
@@ -255,6 +271,12 @@ module ntr_partition_tb;
           choices.push_back(6'(t));
         end
       end
+      "done": begin
+        for (int t = 48; t < 64; t++) begin
+          choices.push_back(6'(t));
+        end
+        repeat (8) choices.push_back(END_OF_CHAIN);
+      end
       "recirculate": begin
         for (int t = table_index + 1; t < TABLES; t++) begin
           choices.push_back(6'(t));
@@ -313,11 +335,14 @@ module ntr_partition_tb;
     occupancy_after[cycle % HISTORY] = occupancy;
     young_after[cycle % HISTORY] = exit_cycles.size();
 
+    check_update_hold(reset_acted);
+
     if (reset_acted) begin
       reset_cycles++;
       discard_for_reset();
       check_quiet_outputs();
     end else begin
+      check_read_port();
       check_recirc();
       check_done();
       check_updates();
@@ -340,6 +365,9 @@ module ntr_partition_tb;
     end
     if (done_transfer) begin
       take_done();
+    end
+    if (!reset_acted) begin
+      step_read_port(recirc_transfer, done_transfer);
     end
 
     // inputs for this cycle
@@ -393,6 +421,10 @@ module ntr_partition_tb;
       fail("scoreboard update expected before the reset was not seen");
       updates_expected.delete();
     end
+    buffer_held = '{0, 0};
+    read_flight = '{0, 0};
+    unread = '{0, 0};
+    read_model_on = 1'b1;
     credits = SLOTS;
     sticky = STICKY_CLEAR;
     sticky_settle = 0;
@@ -420,6 +452,63 @@ module ntr_partition_tb;
   endtask
 
   // output checks
+
+  // Each head is valid exactly when the model's buffer holds a packet. After the first
+  // difference the model stops, so one fault gives one message.
+  task automatic check_read_port();
+    if (!read_model_on) begin
+      return;
+    end
+    read_port_checks++;
+    if (recirc_valid !== (buffer_held[0] > 0) || done_valid !== (buffer_held[1] > 0)) begin
+      fail($sformatf("read port: recirc_valid %0b and done_valid %0b, expected %0b and %0b (%0d and %0d unread)",
+                     recirc_valid, done_valid, buffer_held[0] > 0, buffer_held[1] > 0, unread[0], unread[1]));
+      read_model_on = 1'b0;
+    end
+  endtask
+
+  function automatic int oldest_unread_available(int side);
+    if (side == 0) begin
+      return recirc_expected[recirc_expected.size() - unread[0]].available;
+    end
+    return done_expected[done_expected.size() - unread[1]].available;
+  endfunction
+
+  // A side asks for the read at the next edge when its oldest unread packet has reached p3
+  // and its buffer plus the read in flight, less a packet leaving now, holds at most two.
+  // When both ask, the side that did not have the last read wins.
+  task automatic step_read_port(logic recirc_taken, logic done_taken);
+    logic taken [2];
+    logic request [2];
+    int   grant;
+    if (!read_model_on || unread[0] > recirc_expected.size() || unread[1] > done_expected.size()) begin
+      read_model_on = 1'b0;
+      return;
+    end
+    taken[0] = recirc_taken;
+    taken[1] = done_taken;
+    for (int side = 0; side < 2; side++) begin
+      request[side] = unread[side] > 0 && oldest_unread_available(side) <= cycle &&
+                      buffer_held[side] + read_flight[side] - int'(taken[side]) <= 2;
+    end
+    grant = -1;
+    if (request[0] && request[1]) begin
+      grant = (last_read == 0) ? 1 : 0;
+      read_port_contests++;
+    end else if (request[0]) begin
+      grant = 0;
+    end else if (request[1]) begin
+      grant = 1;
+    end
+    for (int side = 0; side < 2; side++) begin
+      buffer_held[side] += read_flight[side] - int'(taken[side]);
+      read_flight[side] = int'(grant == side);
+    end
+    if (grant >= 0) begin
+      unread[grant]--;
+      last_read = grant;
+    end
+  endtask
 
   task automatic check_recirc();
     if (recirc_valid === 1'b1) begin
@@ -511,6 +600,19 @@ module ntr_partition_tb;
     end else if (sb_valid !== 1'b0) begin
       fail($sformatf("unexpected scoreboard update %0b/%03h", sb_increment, sb_key));
     end
+  endtask
+
+  // Judged in every cycle, reset included, once the first reset edge has passed
+  task automatic check_update_hold(logic reset_acted);
+    if (update_hold_armed && sb_valid !== 1'b1) begin
+      if (sb_increment !== previous_increment || sb_key !== previous_key) begin
+        fail($sformatf("sb_increment/sb_key changed from %0b/%03h to %0b/%03h while sb_valid is low%s",
+                       previous_increment, previous_key, sb_increment, sb_key, reset_acted ? " (in reset)" : ""));
+      end
+    end
+    previous_increment = sb_increment;
+    previous_key = sb_key;
+    update_hold_armed |= reset_acted;
   endtask
 
   task automatic check_answer();
@@ -704,14 +806,17 @@ module ntr_partition_tb;
     expected.packet = resolution.packet;
     expected.exit_cycle = cycle;
     expected.due = (recirc_expected.size() == 0 && done_expected.size() == 0) ? cycle + FAST_PATH_CYCLES : -1;
+    expected.available = cycle + READ_CYCLES;
     expected.error_flag = resolution.outcome != RECIRCULATE && resolution.packet[ERROR_BIT];
     if (expected.error_flag) begin
       error_packets_inside++;
     end
     if (resolution.outcome == RECIRCULATE) begin
       recirc_expected.push_back(expected);
+      unread[0]++;
     end else begin
       done_expected.push_back(expected);
+      unread[1]++;
     end
 
     if (resolution.update_valid) begin
@@ -1241,6 +1346,161 @@ module ntr_partition_tb;
     drain(5000);
   endtask
 
+  // One port group released as done at one per cycle with done_ready held high, then
+  // both sides sharing the read port under uneven readies
+  task automatic run_done_rate();
+    int window;
+    int exits_before;
+    int transfers_before;
+    int rate_tenths;
+    start_up("done");
+    set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    exit_percent = 100;
+    feed_low = 0;
+    feed_high = 62;
+    feed_end_percent = 10;
+    feed_depth = 4;
+    wait_cycles(200);
+
+    window = 4000;
+    exits_before = exits_sent;
+    transfers_before = done_transfers;
+    wait_cycles(window);
+    if (exits_sent - exits_before < window) begin
+      fail($sformatf("bench error: only %0d exits in %0d cycles", exits_sent - exits_before, window));
+    end
+    rate_tenths = ((done_transfers - transfers_before) * 1000) / window;
+    $display("FIGURE done_rate_pct %0d.%0d", rate_tenths / 10, rate_tenths % 10);
+    if (rate_tenths < 995) begin
+      fail($sformatf("one port group released %0d done packets in %0d cycles, below 99.5%%",
+                     done_transfers - transfers_before, window));
+    end
+    feed_depth = 0;
+    new_packets.delete();
+    drain(5000);
+
+    for (int t = 0; t < TABLES; t++) begin
+      program_descriptor(t, make_descriptor(t, (t % 2 == 0) ? "recirculate" : "done"));
+    end
+    array_delay_min = 2;
+    array_delay_max = 10;
+    feed_low = 0;
+    feed_high = TABLES - 1;
+    feed_end_percent = 20;
+    feed_depth = 4;
+    for (int phase = 0; phase < 12; phase++) begin
+      set_ready(chance(50) ? READY_RANDOM : READY_GRANT, $urandom_range(20, 90), READY_RANDOM,
+                $urandom_range(50, 95));
+      exit_percent = $urandom_range(60, 100);
+      return_percent = $urandom_range(20, 80);
+      wait_cycles(300);
+    end
+    feed_depth = 0;
+    new_packets.delete();
+    drain(20000);
+  endtask
+
+  // Sweep descriptor: pointer c of sweep entry i resolves into the target range, so that
+  // each gateway and the default pointer reach every table of that range once. The gateways
+  // read four different lanes and each can be made true or false.
+  function automatic descriptor_t sweep_descriptor(int index, int target);
+    ntr_ref_pkg::descriptor_fields_t fields;
+    int lanes [$];
+    for (int l = 0; l < 32; l++) begin
+      lanes.push_back(l);
+    end
+    lanes.shuffle();
+    for (int g = 0; g < 4; g++) begin
+      fields.gateway[g].enable = 1'b1;
+      fields.gateway[g].lane = 5'(lanes[g]);
+      fields.gateway[g].compare = 2'($urandom_range(0, 3));
+      fields.gateway[g].mask = ntr_ref_pkg::random_nonzero16();
+      do begin
+        fields.gateway[g].operand = 16'($urandom());
+      end while ((fields.gateway[g].operand & fields.gateway[g].mask) == '0);
+      fields.pointer[g] = 6'(target + (index + 5 * g) % 24);
+    end
+    fields.default_pointer = 6'(target + (index + 20) % 24);
+    fields.enable_mask = '1;
+    fields.reserved = 18'($urandom());
+    return ntr_ref_pkg::descriptor_encode(fields);
+  endfunction
+
+  // Lane value that makes a sweep gateway true or false, random outside its mask
+  function automatic logic [15:0] gateway_lane_value(ntr_ref_pkg::gateway_t gateway, logic holds);
+    logic [15:0] masked;
+    logic [15:0] outside;
+    logic        equal_holds;
+    logic        less_holds;
+    outside = 16'($urandom()) & ~gateway.mask;
+    equal_holds = (gateway.compare == 2'd0) ? holds : !holds;
+    less_holds = (gateway.compare == 2'd2) ? holds : !holds;
+    if (gateway.compare < 2'd2) begin
+      masked = equal_holds ? gateway.operand & gateway.mask
+                           : (gateway.operand ^ (gateway.mask & -gateway.mask)) & gateway.mask;
+    end else begin
+      masked = less_holds ? 16'h0000 : gateway.mask;
+    end
+    return masked | outside;
+  endfunction
+
+  // A packet of the table whose first true gateway is the chosen one (4 for the default)
+  function automatic packet_t sweep_packet(int table_index, int chosen);
+    packet_t packet;
+    ntr_ref_pkg::descriptor_fields_t fields;
+    fields = ntr_ref_pkg::descriptor_decode(store.entry[table_index]);
+    packet = random_packet(6'(table_index));
+    for (int g = 0; g < 4; g++) begin
+      if (g <= chosen) begin
+        packet = ntr_ref_pkg::with_lane(packet, int'(fields.gateway[g].lane),
+                                        gateway_lane_value(fields.gateway[g], g == chosen));
+      end
+    end
+    return packet;
+  endfunction
+
+  // Every table 0 to 47 resolved from each gateway and from the default pointer with the
+  // whole enable mask set, so each mask is checked bit for bit. One half of the tables
+  // holds the sweep while the other half ends every chain.
+  task automatic run_mask_sweep();
+    int resolved [64] = '{default: 0};
+    start_up("forward");
+    set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    exit_percent = 0;
+    array_delay_min = 2;
+    array_delay_max = 12;
+    for (int half = 0; half < 2; half++) begin
+      int first;
+      int target;
+      first = (half == 0) ? 24 : 0;
+      target = (half == 0) ? 0 : 24;
+      for (int i = 0; i < 24; i++) begin
+        program_descriptor(target + i, make_descriptor(target + i, "end"));
+        program_descriptor(first + i, sweep_descriptor(i, target));
+      end
+      for (int chosen = 0; chosen < 5; chosen++) begin
+        for (int i = 0; i < 24; i++) begin
+          packet_t packet;
+          resolution_t resolution;
+          packet = sweep_packet(first + i, chosen);
+          resolution = ntr_ref_pkg::resolve(packet, store.entry[first + i]);
+          if (resolution.selected != chosen || resolution.outcome != RECIRCULATE) begin
+            fail($sformatf("bench error: no packet of table %0d selects gateway %0d", first + i, chosen));
+          end
+          resolved[ntr_ref_pkg::next_table(resolution.packet)]++;
+          script.push_back(exit_action(packet));
+        end
+      end
+      wait_script(20000);
+      drain(20000);
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      if (resolved[t] != 5) begin
+        fail($sformatf("bench error: table %0d resolved %0d times in the sweep", t, resolved[t]));
+      end
+    end
+  endtask
+
   // Descriptor rewritten between packets: whole old or whole new
   task automatic run_descriptor_update();
     logic [31:0] value;
@@ -1476,6 +1736,8 @@ module ntr_partition_tb;
       "descriptor_update": run_descriptor_update();
       "errors":            run_errors();
       "reset":             run_reset();
+      "done_rate":         run_done_rate();
+      "mask_sweep":        run_mask_sweep();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1484,6 +1746,7 @@ module ntr_partition_tb;
              exits_sent, new_sent, recirc_transfers, done_transfers, updates_seen, accesses_done, errors_resolved);
     $display("checks: fast path %0d, recirc_more %0d (%0d followed), free-slot reads %0d, reset cycles %0d",
              fast_path_checks, more_checks, more_followed, free_slot_reads, reset_cycles);
+    $display("read port: %0d cycles modelled, %0d with both sides asking", read_port_checks, read_port_contests);
     $display("cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -284,8 +284,9 @@ module ntr_packet_pipeline #(
     end
   end
 
+  // the update's fields hold between updates
   always_ff @(posedge clk) begin
-    if (p2_valid) begin
+    if (rst_n & p2_valid & update_valid) begin
       sb_increment <= update_increment;
       sb_key <= p2_key;
     end
