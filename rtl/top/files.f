@@ -23,6 +23,7 @@ rtl/top/ntr_scoreboard.sv
 rtl/top/ntr_parser_queue.sv
 rtl/top/ntr_admission.sv
 rtl/top/ntr_round_robin.sv
+rtl/top/ntr_merge_link.sv
 rtl/top/ntr_merge_buffer.sv
 rtl/top/ntr_issue_merge.sv
 rtl/top/ntr_deparser_merge.sv

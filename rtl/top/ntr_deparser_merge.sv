@@ -29,6 +29,8 @@ module ntr_deparser_merge
   logic                    holds_three;
   logic                    room;
   logic [PACKET_WIDTH-1:0] merged;
+  logic [1:0][PACKET_WIDTH-1:0] west_chain;
+  logic [1:0][PACKET_WIDTH-1:0] east_chain;
 
   assign room = ~holds_three & ~(holds_two & (|grant));
 
@@ -46,13 +48,36 @@ module ntr_deparser_merge
   assign done_ready = grant;
   assign done_transfer = grant & done_valid;
 
-  // selection of the granted packet
-  always_comb begin
-    merged = '0;
-    for (int p = 0; p < 4; p++) begin
-      merged = merged | ({PACKET_WIDTH{grant[p]}} & done_data[p]);
-    end
-  end
+  // selection of the granted packet, one chain from each end of the row
+  ntr_merge_link u_link_partition0 (
+    .chain_in  ({PACKET_WIDTH{1'b0}}),
+    .select    (grant[0]),
+    .data      (done_data[0]),
+    .chain_out (west_chain[0])
+  );
+
+  ntr_merge_link u_link_partition1 (
+    .chain_in  (west_chain[0]),
+    .select    (grant[1]),
+    .data      (done_data[1]),
+    .chain_out (west_chain[1])
+  );
+
+  ntr_merge_link u_link_partition3 (
+    .chain_in  ({PACKET_WIDTH{1'b0}}),
+    .select    (grant[3]),
+    .data      (done_data[3]),
+    .chain_out (east_chain[0])
+  );
+
+  ntr_merge_link u_link_partition2 (
+    .chain_in  (east_chain[0]),
+    .select    (grant[2]),
+    .data      (done_data[2]),
+    .chain_out (east_chain[1])
+  );
+
+  assign merged = west_chain[1] | east_chain[1];
 
   ntr_merge_buffer u_buffer (
     .clk         (clk),

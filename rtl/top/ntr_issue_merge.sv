@@ -36,6 +36,8 @@ module ntr_issue_merge
   logic                    room;
   logic [PACKET_WIDTH-1:0] new_packet;
   logic [PACKET_WIDTH-1:0] merged;
+  logic [2:0][PACKET_WIDTH-1:0] west_chain;
+  logic [1:0][PACKET_WIDTH-1:0] east_chain;
 
   // requests, parser first in the search order
   assign request[0] = parser_request;
@@ -68,12 +70,45 @@ module ntr_issue_merge
   end
 
   // selection of the granted packet
-  always_comb begin
-    merged = {PACKET_WIDTH{grant[0]}} & new_packet;
-    for (int p = 0; p < 4; p++) begin
-      merged = merged | ({PACKET_WIDTH{grant[p + 1]}} & recirc_data[p]);
-    end
-  end
+  // Each side of the row is one chain that picks up its sources on the way to
+  // the buffer at the centre, so a cut through the strip carries one merged bus
+  // per side instead of one bus per source. The parser queue starts the west chain.
+  ntr_merge_link u_link_parser (
+    .chain_in  ({PACKET_WIDTH{1'b0}}),
+    .select    (grant[0]),
+    .data      (new_packet),
+    .chain_out (west_chain[0])
+  );
+
+  ntr_merge_link u_link_partition0 (
+    .chain_in  (west_chain[0]),
+    .select    (grant[1]),
+    .data      (recirc_data[0]),
+    .chain_out (west_chain[1])
+  );
+
+  ntr_merge_link u_link_partition1 (
+    .chain_in  (west_chain[1]),
+    .select    (grant[2]),
+    .data      (recirc_data[1]),
+    .chain_out (west_chain[2])
+  );
+
+  ntr_merge_link u_link_partition3 (
+    .chain_in  ({PACKET_WIDTH{1'b0}}),
+    .select    (grant[4]),
+    .data      (recirc_data[3]),
+    .chain_out (east_chain[0])
+  );
+
+  ntr_merge_link u_link_partition2 (
+    .chain_in  (east_chain[0]),
+    .select    (grant[3]),
+    .data      (recirc_data[2]),
+    .chain_out (east_chain[1])
+  );
+
+  assign merged = west_chain[2] | east_chain[1];
 
   ntr_merge_buffer u_buffer (
     .clk         (clk),
