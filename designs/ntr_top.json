@@ -26,6 +26,7 @@
     "rtl/top/ntr_parser_queue.sv",
     "rtl/top/ntr_admission.sv",
     "rtl/top/ntr_round_robin.sv",
+    "rtl/top/ntr_merge_link.sv",
     "rtl/top/ntr_merge_buffer.sv",
     "rtl/top/ntr_issue_merge.sv",
     "rtl/top/ntr_deparser_merge.sv",
@@ -80,7 +81,8 @@
       "+test=errors",
       "+test=onegroup",
       "+test=backtoback",
-      "+test=laststall"
+      "+test=laststall",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/specification.rst",
