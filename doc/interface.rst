@@ -227,7 +227,8 @@ The node registers each input slot and sends it on two ``ring_clk`` edges later.
   empty and the access starts. If the node is busy with an earlier access, or the core is in reset, the frame leaves
   in the same slot as an answer with the error bit set, with address and data unchanged, and the master retries it.
 * When an access finishes, its answer leaves in the next empty slot: kind answer, hop 0, error 0, the address, and
-  the read data or the written data. An access cut off by a core reset answers with the error bit set.
+  the read data or the written data. An access cut off by a core reset answers with the error bit set, with its
+  address and its written data unchanged.
 
 The node serves one access at a time. An access to a partition takes 3 ``clk`` cycles in the partition plus the
 crossing, two synchronisers each way. From the slot that the access leaves empty to the slot that carries its answer,

@@ -30,6 +30,51 @@ sdc = ["constraints/ntr_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/ntr_partition.shift.sdc"]
 
+# Port budgets, derived from the top's wires in the specification (Timing budgets)
+[[timing.port]]
+name = "exit_*"
+modes = ["func"]
+input_ns = [0.03, 0.600]
+
+[[timing.port]]
+name = "recirc_*"
+modes = ["func"]
+input_ns = [0.03, 0.450]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "done_*"
+modes = ["func"]
+input_ns = [0.03, 0.400]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.03, 0.400]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

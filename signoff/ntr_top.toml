@@ -1,6 +1,10 @@
 include = "signoff/ntr_top.limits.toml"
 design = "designs/ntr_top.json"
 
+[vars]
+# the hardened partition's views
+partition = "build/flow/ntr_partition/results/asap7/ntr_partition/base"
+
 [files]
 synth = "build/flow/ntr_top/results/asap7/ntr_top/base/1_2_yosys.v"
 odb = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.odb"
@@ -8,9 +12,9 @@ gds = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.gds"
 
 [[macro]]
 name = "ntr_partition"
-lef = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition.lef"
-gds = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.gds"
-lib = { slow = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition_slow.lib", fast = "build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition_fast.lib" }
+lef = "$partition/ntr_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/ntr_partition_slow.lib", fast = "$partition/ntr_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -75,6 +75,16 @@ package ntr_top_scoreboard_pkg;
     longint latency_max;
     longint latency_sum;
     bit     latency_enable;
+    int     done_latency_count;
+    longint done_latency_min;
+    longint done_latency_max;
+
+    // done packets of one group while its recirculation stream holds the read port
+    bit     done_bound_enable;
+    int     done_bound_group;
+    int     done_bound_checked;
+    longint done_bound_last;
+    longint done_bound_worst;
 
     int issues_new;
     int issues_recirculated;
@@ -113,6 +123,14 @@ package ntr_top_scoreboard_pkg;
       latency_max = 0;
       latency_sum = 0;
       latency_enable = 1'b0;
+      done_latency_count = 0;
+      done_latency_min = 1000000;
+      done_latency_max = 0;
+      done_bound_enable = 1'b0;
+      done_bound_group = 0;
+      done_bound_checked = 0;
+      done_bound_last = 0;
+      done_bound_worst = 0;
       issues_new = 0;
       issues_recirculated = 0;
       done_packets = 0;
@@ -442,11 +460,35 @@ package ntr_top_scoreboard_pkg;
       end
       last_done_sequence[entry.group] = entry.order_number;
       note_window(entry, chosen);
+      if (latency_enable) begin
+        longint latency;
+        latency = edge_number - entry.exit_edge;
+        done_latency_count++;
+        if (latency < done_latency_min) done_latency_min = latency;
+        if (latency > done_latency_max) done_latency_max = latency;
+      end
+      check_done_bound(edge_number, entry);
       if (entry.candidate_error[chosen]) error_released[entry.group]++;
       departed[entry.group]++;
       done_packets++;
       check_hazard(id, entry.exit_edge);
       packets.delete(id);
+    endfunction
+
+    // The done read waits for at most one recirculation read, so with the deparser free a done packet
+    // leaves by edge 10 after its exit, or two edges after the one before it in its group.
+    function void check_done_bound(longint edge_number, expect_t entry);
+      longint bound;
+      if (!done_bound_enable || entry.group != done_bound_group) return;
+      bound = entry.exit_edge + 10;
+      if (done_bound_last + 2 > bound) bound = done_bound_last + 2;
+      if (edge_number - entry.exit_edge > done_bound_worst) done_bound_worst = edge_number - entry.exit_edge;
+      if (edge_number > bound) begin
+        fail($sformatf("done packet %0d of group %0d left %0d edges after its exit, %0d edges past the round-robin bound",
+                       entry.packet_id, entry.group, edge_number - entry.exit_edge, edge_number - bound));
+      end
+      done_bound_last = edge_number;
+      done_bound_checked++;
     endfunction
 
     // A new packet with the same key must not be issued from three edges after the
@@ -493,6 +535,48 @@ package ntr_top_scoreboard_pkg;
         last_done_sequence[p] = exit_sequence[p] - 1;
       end
       last_new_sequence = parser_sequence - 1;
+    endfunction
+
+    // merge requester of a packet about to issue: 0 the parser, 1 to 4 partitions 0 to 3, -1 unknown
+    function int requester_of(int unsigned tag);
+      if (!expectations.exists(tag)) return -1;
+      if (expectations[tag].kind == EXPECT_NEW) return 0;
+      return 1 + expectations[tag].group;
+    endfunction
+
+    // earliest exit edge of the group's packets still waiting to recirculate, or -1
+    function longint oldest_recirculation(int group);
+      longint oldest;
+      oldest = -1;
+      foreach (expectations[tag]) begin
+        expect_t entry;
+        entry = expectations[tag];
+        if (entry.kind == EXPECT_EXIT && entry.group == group && entry.candidate_outcome[0] == RECIRCULATE
+            && (entry.candidates == 1 || entry.candidate_outcome[1] == RECIRCULATE)) begin
+          if (oldest < 0 || entry.exit_edge < oldest) oldest = entry.exit_edge;
+        end
+      end
+      return oldest;
+    endfunction
+
+    // the new packet next in parser order, if any
+    function bit oldest_new(output longint parser_edge, output bit valid, output int group);
+      longint order;
+      int id;
+      order = -1;
+      id = -1;
+      group = 0;
+      foreach (expectations[tag]) begin
+        if (expectations[tag].kind == EXPECT_NEW && (order < 0 || expectations[tag].order_number < order)) begin
+          order = expectations[tag].order_number;
+          id = expectations[tag].packet_id;
+          group = expectations[tag].group;
+        end
+      end
+      if (id < 0) return 1'b0;
+      parser_edge = packets[id].parser_edge;
+      valid = packets[id].key_valid;
+      return 1'b1;
     endfunction
 
     function int outstanding();

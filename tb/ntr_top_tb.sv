@@ -208,6 +208,13 @@ module ntr_top_tb;
   bit watch_armed = 1'b0;
   logic [9:0] watch_key;
 
+  // merge order: requester 0 is the parser, 1 to 4 partitions 0 to 3
+  bit  rotation_enable = 1'b0;
+  int  rotation_last = -1;
+  int  rotation_judged = 0;
+  int  rotation_full = 0;
+  int  parser_grant_delay = 0;
+
   function automatic logic [9:0] choose_key();
     logic [9:0] key;
     bit clash;
@@ -264,6 +271,50 @@ module ntr_top_tb;
     valid = ($urandom_range(0, 99) < key_valid_percent);
     next = entry_choices[group][$urandom_range(0, entry_choices[group].size() - 1)];
     return build_packet(group, valid, choose_key(), next);
+  endfunction
+
+  // With issue_ready held high a packet issued at edge i was granted at edge i - 2. A partition surely
+  // requests at a grant when one of its packets waits to recirculate from an exit at least two edges
+  // older than the uncontended 7, and the parser when its next packet carries no key, has a credit and
+  // arrived three edges before a lone packet would be granted. Every surely requesting requester between
+  // the last one granted and the next in the order parser, partition 0 to 3 has been passed over.
+  function automatic void note_grant(longint edge_number, int requester);
+    bit     requesting [5];
+    longint grant_edge;
+    longint parser_edge;
+    bit     new_key_valid;
+    int     new_group;
+    int     in_unit;
+    bit     every;
+    if (requester < 0) return;
+    if (rotation_enable && rotation_last >= 0) begin
+      grant_edge = edge_number - 2;
+      in_unit = 0;
+      for (int p = 0; p < 4; p++) in_unit += board.new_issued[p] - board.departed[p];
+      requesting[0] = board.oldest_new(parser_edge, new_key_valid, new_group) && !new_key_valid
+                      && parser_edge <= grant_edge - parser_grant_delay - 3
+                      && board.new_issued[new_group] - board.departed[new_group] < SLOTS - 4
+                      && in_unit < UNIT_CAP - 4;
+      for (int p = 0; p < 4; p++) begin
+        longint oldest;
+        oldest = board.oldest_recirculation(p);
+        requesting[1 + p] = oldest >= 0 && oldest <= grant_edge - 9;
+      end
+      for (int k = 1; k < 5; k++) begin
+        int passed;
+        passed = (rotation_last + k) % 5;
+        if (passed == requester) break;
+        if (requesting[passed]) begin
+          fail($sformatf("merge grant at edge %0d went to requester %0d after requester %0d, passing over requester %0d",
+                         grant_edge, requester, rotation_last, passed));
+        end
+      end
+      every = 1'b1;
+      foreach (requesting[r]) every &= requesting[r];
+      rotation_judged++;
+      if (every) rotation_full++;
+    end
+    rotation_last = requester;
   endfunction
 
   // core side, driven at the falling edge and sampled a quarter period before the rising edge
@@ -416,6 +467,7 @@ module ntr_top_tb;
         array_entry_t entry;
         int new_count;
         new_count = board.issues_new;
+        note_grant(edge_number, board.requester_of(issue_data[31:0]));
         entry.packet = board.on_issue(edge_number, issue_data);
         entry.ready_edge = edge_number + longint'(array_latency);
         array_pipe.push_back(entry);
@@ -523,6 +575,7 @@ module ntr_top_tb;
   int           ring_cut = 0;
   int           ring_ignored = 0;
   int           ring_served_after_reset = 0;
+  int           write_cuts = 0;
   longint       ring_fall_slot = 1;
   longint       ring_rise_slot = -100;
   bit           ring_in_reset = 1'b1;
@@ -801,12 +854,24 @@ module ntr_top_tb;
           accesses[taken] = access;
           access_finished(taken);
         end else if (access.expect_error) begin
+          if (access.kind == KIND_WRITE && output_fields.data != access.data) begin
+            fail($sformatf("error answer %h to a write does not carry the written data %h", ring_out_data,
+                           access.data));
+          end
           access.error = 1'b1;
           accesses[taken] = access;
           access_finished(taken);
         end else begin
           if (!core_reset_near(access.take_cycle, cycle)) begin
             fail($sformatf("access %h answered with the error bit without a core reset", access.address));
+          end
+          // an access cut off by a core reset keeps its own data in the answer
+          if (access.kind == KIND_WRITE) begin
+            write_cuts++;
+            if (output_fields.data != access.data) begin
+              fail($sformatf("write %h cut off by a core reset answered %h, without the written data %h",
+                             access.address, ring_out_data, access.data));
+            end
           end
           access.error_answers++;
           accesses[taken] = access;
@@ -886,6 +951,18 @@ module ntr_top_tb;
     if (data !== expected) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
   endtask
 
+  // A read frame's data field means nothing to the node, so a read may carry any data
+  task automatic ring_read_check_carrying(logic [15:0] address, logic [31:0] frame_data, logic [31:0] expected,
+                                         string what);
+    int id;
+    id = ring_submit(KIND_READ, address, frame_data, 1'b0);
+    ring_wait(id);
+    if (accesses[id].read_data !== expected) begin
+      fail($sformatf("%s: read %h from %h, expected %h", what, accesses[id].read_data, address, expected));
+    end
+    accesses.delete(id);
+  endtask
+
   task automatic program_descriptor(int partition, int table_index, descriptor_t descriptor);
     for (int w = 0; w < 8; w++) begin
       ring_write(descriptor_address(partition, table_index, w), descriptor_word(descriptor, w));
@@ -938,6 +1015,26 @@ module ntr_top_tb;
     logic [5:0] choices [$];
     table_choices(partition, table_index, choices);
     return descriptor_encode(random_descriptor(choices, every_field_nonzero));
+  endfunction
+
+  // Gateway g is true when the select lane holds g + 1, so a packet can pick any of the five pointers
+  localparam int SELECT_LANE = 5;
+
+  function automatic descriptor_t selecting_descriptor(logic [5:0] pointers [5]);
+    descriptor_fields_t fields;
+    logic [5:0] choices [$];
+    choices.push_back(END_OF_CHAIN);
+    fields = random_descriptor(choices, 1'b1);
+    for (int g = 0; g < 4; g++) begin
+      fields.gateway[g].enable = 1'b1;
+      fields.gateway[g].lane = 5'(SELECT_LANE);
+      fields.gateway[g].compare = COMPARE_EQUAL;
+      fields.gateway[g].operand = 16'(g + 1);
+      fields.gateway[g].mask = 16'hffff;
+      fields.pointer[g] = pointers[g];
+    end
+    fields.default_pointer = pointers[4];
+    return descriptor_encode(fields);
   endfunction
 
   task automatic choose_tables(int random_count, int chain_length, int done_weight, int error_weight);
@@ -1085,7 +1182,16 @@ module ntr_top_tb;
     if (board.latency_count != 16 * 3) fail("latency: not every packet recirculated three times");
     if (board.latency_max > 10) fail($sformatf("recirculation latency %0d exceeds 10", board.latency_max));
     if (board.latency_min != 9 || board.latency_max != 9) begin
-      $display("NOTE latency: uncontended recirculation is specified at 9 edges");
+      fail($sformatf("uncontended recirculation took %0d to %0d edges, not 9", board.latency_min, board.latency_max));
+    end
+
+    // the final pass of every packet is done and meets no contention on the deparser either
+    $display("latency: %0d done packets, %0d to %0d edges from exit to deparser", board.done_latency_count,
+             board.done_latency_min, board.done_latency_max);
+    if (board.done_latency_count != 16) fail("latency: not every packet reached the deparser");
+    if (board.done_latency_min != 9 || board.done_latency_max != 9) begin
+      fail($sformatf("uncontended done packets took %0d to %0d edges to the deparser, not 9", board.done_latency_min,
+                     board.done_latency_max));
     end
     check_idle_registers("after the latency run");
   endtask
@@ -1275,6 +1381,28 @@ module ntr_top_tb;
     parser_gap_percent = 0;
     wait_generated();
     drain(6000, "config");
+
+    // Reads between the staged words and the commit, with data in their frames, leave the staging
+    // register alone and return the stored words.
+    for (int p = 0; p < 4; p++) begin
+      int t;
+      int other;
+      t = table_list[p][0];
+      other = table_list[p][1];
+      replacement = table_descriptor(p, t, 1'b1);
+      for (int w = 0; w < 7; w++) ring_write(descriptor_address(p, t, w), descriptor_word(replacement, w));
+      for (int w = 0; w < 7; w++) begin
+        ring_read_check_carrying(descriptor_address(p, t, w), ~descriptor_word(replacement, w),
+                                 descriptor_word(board.store[p].entry[t], w),
+                                 $sformatf("stored word %0d of table %0d in partition %0d while staging", w, t, p));
+        ring_read_check_carrying(descriptor_address(p, other, w), 32'($urandom()) | 32'h1,
+                                 descriptor_word(board.store[p].entry[other], w),
+                                 $sformatf("word %0d of table %0d in partition %0d while staging", w, other, p));
+      end
+      ring_write(descriptor_address(p, t, 7), descriptor_word(replacement, 7));
+      read_back_descriptor(p, t);
+    end
+
     $display("config: %0d exits under a rewrite window (%0d saw the old descriptor, %0d the new), %0d busy answers, service %0d slots",
              board.window_ambiguous, board.window_saw_old, board.window_saw_new, busy_answers, service_partition_max);
     $display("FIGURE ring_service_top_slots %0d", service_top_max);
@@ -1344,6 +1472,33 @@ module ntr_top_tb;
       for (int p = 0; p < 4; p++) check_status(p, 1'b0, "after core reset");
       ring_write(descriptor_address(round, t, 7), descriptor_word(replacement, 7));
       read_back_descriptor(round, t);
+    end
+
+    // A core reset meets a staging write at a later step in each round: refused, cut off or done. The
+    // read before it leaves other data in the answer path.
+    begin
+      descriptor_t replacement;
+      int t;
+      int cuts_before;
+      t = table_list[2][0];
+      replacement = table_descriptor(2, t, 1'b1);
+      cuts_before = write_cuts;
+      for (int round = 0; round < 14; round++) begin
+        int id;
+        ring_read_check(register_address(TARGET_TOP, TOP_SLOTS), 32'(SLOTS), "before a cut-off write");
+        id = ring_submit(KIND_WRITE, descriptor_address(2, t, round % 7), descriptor_word(replacement, round % 7),
+                         1'b0);
+        while (accesses[id].state == ACCESS_IDLE) @(posedge clk);
+        wait_cycles(2 * round);
+        core_reset_pulse(4);
+        wait_core_ready();
+        ring_wait(id);
+        accesses.delete(id);
+      end
+      $display("core reset: %0d of 14 staging writes cut off by the reset", write_cuts - cuts_before);
+      if (write_cuts == cuts_before) fail("core reset: no write was cut off by a core reset");
+      ring_write(descriptor_address(2, t, 7), descriptor_word(replacement, 7));
+      read_back_descriptor(2, t);
     end
 
     generate_remaining = 0;
@@ -1479,6 +1634,37 @@ module ntr_top_tb;
     end
     drain(400, "carried error bit");
     check_status(0, 1'b0, "error bits brought from the parser");
+
+    // every out-of-range pointer as a resolved next table, in every partition
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [5:0] pointers [5];
+        for (int g = 0; g < 5; g++) pointers[g] = 6'(48 + 5 * k + g);
+        program_descriptor(p, table_list[p][k], selecting_descriptor(pointers));
+      end
+    end
+    for (int p = 0; p < 4; p++) check_status(p, 1'b0, "before the out-of-range sweep");
+    for (int p = 0; p < 4; p++) board.error_released[p] = 0;
+    for (int k = 0; k < 3; k++) begin
+      for (int select = 0; select < 5; select++) begin
+        for (int p = 0; p < 4; p++) begin
+          packet_t packet;
+          packet = build_packet(p, select[0], choose_key(), 6'(table_list[p][k]));
+          packet = with_lane(packet, SELECT_LANE, select < 4 ? 16'(select + 1) : 16'h0);
+          send_packet(packet);
+        end
+      end
+    end
+    drain(3000, "out-of-range sweep");
+    for (int p = 0; p < 4; p++) begin
+      if (board.error_released[p] != 15) begin
+        fail($sformatf("errors: %0d of 15 resolved out-of-range pointers released with the error bit in partition %0d",
+                       board.error_released[p], p));
+      end
+      check_status(p, 1'b1, "every out-of-range pointer resolved");
+      ring_write(register_address(4'(p), PARTITION_STATUS), 32'h1);
+      check_status(p, 1'b0, "after write-one-to-clear");
+    end
     group_mode = GROUPS_RANDOM;
     check_idle_registers("after the error run");
   endtask
@@ -1663,6 +1849,89 @@ module ntr_top_tb;
     check_idle_registers("after the L4 run");
   endtask
 
+  task automatic end_chains(int group);
+    foreach (table_list[group][n]) begin
+      program_descriptor(group, table_list[group][n], descriptor_encode(fixed_descriptor(END_OF_CHAIN)));
+    end
+  endtask
+
+  task automatic run_arbitration();
+    int parser_to_issue;
+    int previous;
+    board.strict_hazard = 1'b1;
+    acyclic = 1'b0;
+    choose_tables(2, 0, 0, 0);
+    program_tables(4'hf);
+    key_mode = KEYS_FREE;
+
+    // parser to issue delay of a lone packet
+    send_packet(build_packet(0, 1'b0, 10'h0, END_OF_CHAIN));
+    wait_packet_count(board.issues_new + 1);
+    parser_to_issue = int'(last_issue_edge - last_parser_edge);
+    parser_grant_delay = parser_to_issue - 2;
+    drain(400, "calibration");
+
+    // Every requester saturated: sixteen packets circulate in each group while new packets, done
+    // after one pass, keep the parser busy.
+    previous = board.issues_new;
+    for (int n = 0; n < 64; n++) begin
+      send_packet(build_packet(n % 4, n[2], choose_key(), 6'(table_list[n % 4][n / 4 % 2])));
+    end
+    wait_packet_count(previous + 64);
+    for (int p = 0; p < 4; p++) begin
+      entry_choices[p].delete();
+      entry_choices[p].push_back(END_OF_CHAIN);
+    end
+    key_valid_percent = 0;
+    group_mode = GROUPS_ROUND;
+    start_traffic(100000);
+    wait_cycles(100);
+    rotation_enable = 1'b1;
+    wait_cycles(1000);
+    rotation_enable = 1'b0;
+    generate_remaining = 0;
+    wait_generated();
+    $display("arbitration: %0d merge grants judged, %0d with all five requesters waiting", rotation_judged,
+             rotation_full);
+    if (rotation_full < 800) fail($sformatf("arbitration: only %0d grants met five waiting requesters", rotation_full));
+    for (int p = 0; p < 4; p++) end_chains(p);
+    drain(4000, "five requesters");
+
+    // done packets against a sustained recirculation stream, one group at a time
+    key_valid_percent = 50;
+    group_mode = GROUPS_RANDOM;
+    for (int g = 0; g < 4; g++) begin
+      int checked;
+      foreach (table_list[g][n]) begin
+        program_descriptor(g, table_list[g][n], table_descriptor(g, table_list[g][n], 1'b1));
+      end
+      previous = board.issues_new;
+      for (int n = 0; n < 40; n++) begin
+        send_packet(build_packet(g, n[0], choose_key(), 6'(table_list[g][n % 2])));
+      end
+      wait_packet_count(previous + 40);
+      wait_cycles(100);
+      checked = board.done_bound_checked;
+      board.done_bound_group = g;
+      board.done_bound_last = 0;
+      board.done_bound_enable = 1'b1;
+      for (int n = 0; n < 12; n++) begin
+        send_packet(build_packet(g, 1'b0, 10'h0, END_OF_CHAIN));
+        wait_cycles(23 + n % 5);
+      end
+      wait_cycles(60);
+      board.done_bound_enable = 1'b0;
+      if (board.done_bound_checked - checked != 12) begin
+        fail($sformatf("arbitration: %0d of 12 done packets of group %0d left while the bound was watched",
+                       board.done_bound_checked - checked, g));
+      end
+      end_chains(g);
+      drain(3000, "done packets against recirculation");
+    end
+    $display("arbitration: done packets left at most %0d edges after their exits", board.done_bound_worst);
+    check_idle_registers("after the arbitration run");
+  endtask
+
   // watchdog
   initial begin
     while (cycle < cycle_limit) @(posedge clk);
@@ -1710,6 +1979,7 @@ module ntr_top_tb;
       "onegroup": run_onegroup();
       "backtoback": run_backtoback();
       "laststall": run_laststall();
+      "arbitration": run_arbitration();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
