@@ -10,7 +10,7 @@ TOP_FILES := $(shell cat rtl/top/files.f 2>/dev/null)
 MACRO_MODELS := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/macros/fakeram7_64x256.v
 CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint ci check-bench signoff-function signoff-early model clean
+.PHONY: all lint ci signoff-function signoff-early model clean
 
 all: lint
 
@@ -21,10 +21,24 @@ lint:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/ntr_partition.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function/ntr_partition
-	signoff run signoff/ntr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function/ntr_top
+	signoff run signoff/ntr_partition.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff/function/ntr_partition
+	signoff run signoff/ntr_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff/function/ntr_top
 
-ci: lint signoff-function
+# constraints and taps of each level before routing: the placed partition and the top's netlist
+PARTITION_RESULTS = $(BUILD)/flow/ntr_partition/results/asap7/ntr_partition/base
+TOP_RESULTS = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/base
+
+signoff-early:
+	signoff run signoff/ntr_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(THREADS) \
+		--out $(BUILD)/signoff/early/ntr_partition
+	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) \
+		--out $(BUILD)/signoff/early/ntr_top
+
+# The test command. The partition is placed for its floorplan check and its
+# views, which the top's synthesis needs for its early check.
+ci: lint signoff-function partition-ci partition-abstract top-constraints signoff-early check-cases
 
 clean:
 	rm -rf $(BUILD)/*

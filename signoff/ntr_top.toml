@@ -14,7 +14,7 @@ gds = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.gds"
 name = "ntr_partition"
 lef = "$partition/ntr_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/ntr_partition_slow.lib", fast = "$partition/ntr_partition_fast.lib" }
+lib = { slow = "$partition/ntr_partition_slow.lib", typical = "$partition/ntr_partition_typical.lib", fast = "$partition/ntr_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -35,6 +35,14 @@ sdc = ["constraints/ntr_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ntr_top.shift.sdc"]
+
+# Scan ports carry no data in functional mode, where scan_en holds every scan
+# flop on its functional input; their shift budgets are the lock's.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

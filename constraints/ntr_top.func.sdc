@@ -1,0 +1,98 @@
+# ntr_top, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan held off
+# Sign-off times this mode with scan disabled. The flow leaves both pins free
+# so that the shift paths between scan flops get hold repair as well. Both
+# pins change only in shift at 100 MHz, so the flow gives their fanout across
+# the die eight core cycles to settle, and keeps their hold check in place.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
+}
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The scoreboard SRAM view is typical only, so it carries 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Exit from the stage array
+set_input_delay {*}$core -max 470 [get_ports {exit_valid exit_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {exit_valid exit_data[*]}]
+set_output_delay {*}$core -max 470 [get_ports exit_ready]
+set_output_delay {*}$core -min 0 [get_ports exit_ready]
+
+# Issue to the stage array
+set_output_delay {*}$core -max 470 [get_ports {issue_valid issue_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {issue_valid issue_data[*]}]
+set_input_delay {*}$core -max 470 [get_ports issue_ready]
+set_input_delay {*}$core -min 0 [get_ports issue_ready]
+
+# Parser
+set_input_delay {*}$core -max 420 [get_ports {parser_valid parser_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {parser_valid parser_data[*]}]
+set_output_delay {*}$core -max 420 [get_ports parser_ready]
+set_output_delay {*}$core -min 0 [get_ports parser_ready]
+
+# Deparser
+set_output_delay {*}$core -max 530 [get_ports {deparser_valid deparser_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {deparser_valid deparser_data[*]}]
+set_input_delay {*}$core -max 530 [get_ports deparser_ready]
+set_input_delay {*}$core -min 0 [get_ports deparser_ready]
+
+# Configuration ring
+set_input_delay {*}$ring -max 5000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring -max 5000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan
+# These pins carry meaning only in shift mode, which has its own budgets. Here
+# they get the partitions' own 400 ps, so that their wires across the die are
+# still timed against the core period.
+set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# Resets
+# Both reset pins are asynchronous and each enters its domain through a
+# two-flop synchronizer. The delay of 0 only gives the paths a start, the
+# bound keeps the first stage's input within one core period, and hold has
+# no meaning for an asynchronous pin.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring crossing
+# The ring node and the core exchange a four-phase request and acknowledge
+# through two-flop synchronizers, and the data registers beside them hold
+# still for the two cycles of synchronization. The bound of one core period
+# keeps the data ahead of its synchronized request, and hold has no meaning
+# between asynchronous clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,30 @@
+export DESIGN_NAME = ntr_partition
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export VERILOG_FILES ?= $(shell python3 $(NTR_FLOW)/rtl_files.py $(NTR_ROOT) ntr_partition partition)
+export SDC_FILE = $(NTR_ROOT)/constraints/ntr_partition.func.sdc
+
+# The context store takes the 128-deep macro above 64 slots, so both views
+# are given and the netlist picks one.
+export NTR_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export NTR_SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export NTR_FAST_MACRO_LIBS = $(NTR_SLOW_MACRO_LIBS)
+export NTR_TYPICAL_MACRO_LIBS = $(NTR_SLOW_MACRO_LIBS)
+
+# Floorplan
+# The core starts one row up: a rail on the die edge gets no vias to the straps.
+export DIE_AREA = 0 0 120 100
+export CORE_AREA = 0 0.27 120 99.9
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/partition_macros.tcl
+export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
+export PDN_TCL = $(NTR_FLOW)/partition_pdn.tcl
+export POST_PDN_TCL = $(NTR_FLOW)/partition_pins.tcl
+
+# Scan and placement
+export NTR_SCAN_CHAINS = clk 0 1 2 3
+export PLACE_DENSITY = 0.66

@@ -1,0 +1,35 @@
+export DESIGN_NAME = ntr_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export VERILOG_FILES ?= $(shell python3 $(NTR_FLOW)/rtl_files.py $(NTR_ROOT) ntr_top top --hard ntr_partition)
+export SDC_FILE = $(NTR_ROOT)/constraints/ntr_top.func.sdc
+
+# The partition enters as its abstract, one Liberty view a corner
+export NTR_PARTITION_VIEWS ?= $(NTR_ROOT)/build/flow/ntr_partition/results/asap7/ntr_partition/base
+export NTR_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                        $(NTR_PARTITION_VIEWS)/ntr_partition.lef
+export NTR_SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                             $(NTR_PARTITION_VIEWS)/ntr_partition_slow.lib
+export NTR_FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                             $(NTR_PARTITION_VIEWS)/ntr_partition_fast.lib
+
+# Floorplan
+# A rectangular die whose south-west notch is blocked. The core starts one row
+# up: a rail on the die edge gets no vias to the straps.
+export DIE_AREA = 0 0 590 202
+export CORE_AREA = 0 0.27 590 201.96
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
+export PDN_TCL = $(NTR_FLOW)/top_pdn.tcl
+export POST_PDN_TCL = $(NTR_FLOW)/top_pins.tcl
+
+# Scan and placement
+export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
+# The top's cells fill a tenth of its free area, and at the partitions' usual
+# density they pile up at the bus pins. Routability-driven placement then
+# inflates them without reaching its overflow target and diverges, so the top
+# is placed for wire length and timing, and its congestion is judged at global
+# routing.
+export PLACE_DENSITY = 0.35
+export GPL_ROUTABILITY_DRIVEN = 0

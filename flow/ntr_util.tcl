@@ -1,0 +1,306 @@
+# Procedures shared by the flow hooks and the floorplan check
+
+# Hierarchical paths of every instance of the modules whose names match
+# pattern, read from a synthesized netlist that keeps its hierarchy.
+proc ntr_module_paths {netlist top pattern} {
+    set handle [open $netlist]
+    set module ""
+    set children [dict create]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*module\s+\\?([^\s(]+)} $line -> name]} {
+            set module $name
+            dict set children $module {}
+        } elseif {$module ne "" && [regexp {^\s+\\?(\S+)\s+\\?(\S+)\s+\($} $line -> type name]} {
+            dict lappend children $module [list $type $name]
+        }
+    }
+    close $handle
+
+    set found {}
+    set pending [list [list $top ""]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item module path
+        foreach child [dict get $children $module] {
+            lassign $child type name
+            if {![dict exists $children $type]} {
+                continue
+            }
+            set child_path [expr {$path eq "" ? $name : "$path/$name"}]
+            if {[string match $pattern $type]} {
+                lappend found $child_path
+            }
+            lappend pending [list $type $child_path]
+        }
+    }
+    return $found
+}
+
+# Flops that stay plain: both stages of every reset synchronizer
+proc ntr_synchronizer_flops {block netlist top} {
+    set prefixes [ntr_module_paths $netlist $top {ntr_sync2*}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![ntr_is_flop [$inst getMaster]]} {
+            continue
+        }
+        foreach prefix $prefixes {
+            if {[string first "$prefix/" [$inst getName]] == 0} {
+                lappend flops $inst
+                break
+            }
+        }
+    }
+    return $flops
+}
+
+proc ntr_is_flop {master} {
+    return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc ntr_is_scan_flop {master} {
+    return [string match SDF* [$master getName]]
+}
+
+# Port that clocks an instance, traced back through clock gates, buffers and
+# inverters; empty when the trace ends anywhere else.
+proc ntr_clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$source findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$source findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc ntr_um {block value} {
+    return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc ntr_dbu {block value} {
+    return [expr {round($value * [$block getDbUnitsPerMicron])}]
+}
+
+# Block-class instances (SRAM macros and hardened partitions)
+proc ntr_macros {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc ntr_insts_of {block pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Pins in the given order along one edge, on free tracks of one layer.
+# Facing is the side the pin opens to: north, south, east or west. The edge
+# line is at coordinate, and the pins spread evenly from first to last (um).
+proc ntr_place_pins {block names facing coordinate layer_name first last} {
+    set tech [[$block getDataBase] getTech]
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set vertical [expr {$facing in {north south}}]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set width [$layer getWidth]
+    set length [ntr_dbu $block 0.192]
+    set space [expr {2 * [$layer getSpacing]}]
+    set edge [ntr_dbu $block $coordinate]
+    switch $facing {
+        north { set low [expr {$edge - $length}]; set high $edge }
+        south { set low $edge; set high [expr {$edge + $length}] }
+        east { set low [expr {$edge - $length}]; set high $edge }
+        west { set low $edge; set high [expr {$edge + $length}] }
+    }
+
+    # Supply wires on the pin layer close to this edge
+    set blocked {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                if {$vertical} {
+                    if {[$box yMax] < $low - $space || [$box yMin] > $high + $space} continue
+                    lappend blocked [list [$box xMin] [$box xMax]]
+                } else {
+                    if {[$box xMax] < $low - $space || [$box xMin] > $high + $space} continue
+                    lappend blocked [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    set free {}
+    set from [ntr_dbu $block $first]
+    set to [ntr_dbu $block $last]
+    foreach track $tracks {
+        if {$track < $from || $track > $to} {
+            continue
+        }
+        set lower [expr {$track - $width / 2 - $space}]
+        set upper [expr {$track + $width / 2 + $space}]
+        set clear 1
+        foreach span $blocked {
+            if {$upper > [lindex $span 0] && $lower < [lindex $span 1]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend free $track
+        }
+    }
+    set count [llength $names]
+    if {$count > [llength $free]} {
+        error "Pins: $count pins facing $facing need more than the [llength $free] free $layer_name tracks"
+    }
+
+    set index 0
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "Pins: no port $name"
+        }
+        foreach old [$bterm getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set track [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
+        set side_low [expr {$track - $width / 2}]
+        set side_high [expr {$track + $width / 2}]
+        set bpin [odb::dbBPin_create $bterm]
+        if {$vertical} {
+            odb::dbBox_create $bpin $layer $side_low $low $side_high $high
+        } else {
+            odb::dbBox_create $bpin $layer $low $side_low $high $side_high
+        }
+        $bpin setPlacementStatus FIRM
+        incr index
+    }
+}
+
+# Port names of a bus, lowest bit first
+proc ntr_bus {block name} {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+            lappend bits [list $bit [$bterm getName]]
+        }
+    }
+    if {![llength $bits]} {
+        error "Pins: no bus $name"
+    }
+    return [lmap item [lsort -integer -index 0 $bits] {lindex $item 1}]
+}
+
+# What makes a macro placement illegal: unplaced or loose, outside the core,
+# overlapping another macro, or turned by 90 degrees
+proc ntr_macro_faults {block} {
+    set core [$block getCoreArea]
+    set macros [ntr_macros $block]
+    set faults {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set name [$macro getName]
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [string tolower [$macro getPlacementStatus]], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        if {[$macro getOrient] ni {R0 MY MX R180}} {
+            lappend faults "$name is turned [$macro getOrient]"
+        }
+        foreach other $macros {
+            if {[string compare [$other getName] $name] <= 0} {
+                continue
+            }
+            set o [$other getBBox]
+            if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax]
+                && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    return $faults
+}
+
+# Stop unless every endpoint is constrained, every input has a delay and no
+# clock or loop is ambiguous. With endpoints 0 the first check is left out.
+proc ntr_require_constrained {{endpoints 1}} {
+    set checks {-multiple_clock -no_clock -no_input_delay -loops -generated_clocks}
+    if {$endpoints} {
+        lappend checks -unconstrained_endpoints
+    }
+    if {![check_setup -verbose {*}$checks]} {
+        error "Constraints: check_setup finds unconstrained or ambiguous timing"
+    }
+}
+
+# Supply pins on one layer alone. pdngen also makes pins of the rail ends
+# that reach the die edge, and the level above joins this one on the pin
+# layer only.
+proc ntr_keep_supply_pins {block layer_name} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set kept {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer_name} {
+                    lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        if {![llength $kept]} {
+            error "Pins: [$bterm getName] has no pin on $layer_name"
+        }
+        foreach shape $kept {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin {*}$shape
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
