@@ -9,7 +9,8 @@ its sections on the scoreboard pipeline and the exit-key history, and checks tha
 tracked packet of its key.
 
 ``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and
-runs it on two threads, under ``build/model``. It is not part of CI. A model must finish within five minutes. Each
+runs it on two threads, under ``build/model``. It is not part of CI. A model must finish within five minutes, and
+idle registers and buffer places are left undefined so that a state depends only on what is live. Each
 model is also run with a few known-bad rules, the failing cases of the design review, and each of those runs must fail
 with its expected message, so that we see every check fail at least once.
 
@@ -48,8 +49,8 @@ Checks, after every step unless noted:
   it is not free. Credits plus the charged packets of a partition equal ``SLOTS``. The unit count equals the charged
   packets and stays at or below the cap.
 * Data. For every key, the count plus the increments in flight equals the tracked packets plus the decrements in
-  flight. The history holds each key exactly as long as a packet of that key is between its exit and its decision or
-  its increment is in flight.
+  flight. The history holds each key exactly as long as an untracked packet of that key is between its exit and its
+  decision or its increment is in flight.
 * Order. A done packet reaches the deparser with no older done packet of its group still behind it. When a new keyed
   packet is granted, no packet of its key is tracked, and a packet of its key that is between its exit and its
   decision fails if it then recirculates.
@@ -125,30 +126,30 @@ Results
 -------
 
 Both models pass: neither finds a counterexample to the rules of the interface document. The figures are from one
-``make model`` run on two threads.
+``make model`` run on two threads. The whole run takes about 12 minutes, most of it compiling the eleven verifiers.
 
 =====================  ==========  ===========  ========  ============
 Model                  States      Rules fired  Time (s)  Result
 =====================  ==========  ===========  ========  ============
-packet loop            1,747,190   9,696,973    144       no error
-scoreboard pipeline    2,230,675   25,709,452   185       no error
+packet loop            1,747,190   9,696,973    137       no error
+scoreboard pipeline    2,230,675   25,709,452   175       no error
 =====================  ==========  ===========  ========  ============
 
-The known-bad rules all fail, each with a short trace. The tests that these traces call for are given in the model
-counterexamples document under tests/cases.
+The known-bad rules all fail, each with a short trace. The tests that these traces call for are given in the Model
+counterexamples document.
 
 ===================  =============================================  =============================  =========
 Model                Known-bad rule                                 Fails with                     States
 ===================  =============================================  =============================  =========
-packet loop          credit charged at the issue transfer (L4)      credit charged below zero      395
-packet loop          history released at the decision (O4, L3)      new packet overtakes           456
-packet loop          no unit cap                                    scoreboard count overflow      2,114,568
+packet loop          credit charged at the issue transfer (L4)      credit charged below zero      572
+packet loop          history released at the decision (O4, L3)      new packet overtakes           608
+packet loop          no unit cap                                    scoreboard count overflow      1,854,931
 packet loop          recirculation grant waits for a credit         the unit can drain (liveness)  1,036,229
-scoreboard pipeline  six-stage history from the exit transfer (S1)  eligible head, key tracked     18,440
-scoreboard pipeline  lookup ignores the update written at its edge  entry count disagrees          30,095
-scoreboard pipeline  no forwarding in the read-modify-write         update copy disagrees          89,868
-scoreboard pipeline  no count-valid flag (L3, entry at the head)    eligible head, key tracked     6,087
-scoreboard pipeline  history of four stages                         eligible head, key tracked     2,236
+scoreboard pipeline  six-stage history from the exit transfer (S1)  eligible head, key tracked     14,442
+scoreboard pipeline  lookup ignores the update written at its edge  entry count disagrees          7,871
+scoreboard pipeline  no forwarding in the read-modify-write         update copy disagrees          87,143
+scoreboard pipeline  no count-valid flag (L3, entry at the head)    eligible head, key tracked     4,420
+scoreboard pipeline  history of four stages                         eligible head, key tracked     2,037
 ===================  =============================================  =============================  =========
 
 The deadlock case runs with rumur's own deadlock detection turned off, so that the liveness property is the check
@@ -160,8 +161,8 @@ in 10.9 million states. The reason holds for the real design too. A new packet i
 packet of its key until that key's count is back to zero, so every packet counted for one key was granted before the
 first of them exited. One key's count therefore never exceeds the number of packets that can be between the grant
 and the exit: the grant register, the issue buffer, the array and the exit buffer. The cap of 255 is what keeps a
-count below 256 whatever the array's depth, and it binds only for an array that can hold more than about 250
-packets. The model's array was made two places deep so that the cap matters in it, and the run without the cap then
+count below 256 whatever the array's depth, but with an array of a few tens of places no count comes near it. The
+model's array was made two places deep so that the cap matters in it, and the run without the cap then
 overflows a count.
 
 What the models leave out
