@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 VERILATOR ?= verilator
+PYTHON_EXE ?= python3
 
 PARTITION_FILES := $(shell cat rtl/partition/files.f 2>/dev/null)
 TOP_FILES := $(shell cat rtl/top/files.f 2>/dev/null)
@@ -45,3 +46,16 @@ clean:
 
 -include flow/Makefile.inc
 -include model/Makefile.inc
+
+# Placement pictures for runs/, from the placed databases
+PICTURE_STAGE ?= 3_place
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for level in ntr_partition ntr_top; do \
+		LAYOUT_DB=$(BUILD)/flow/$$level/results/asap7/$$level/base/$(PICTURE_STAGE).odb \
+		LAYOUT_BOXES=$(BUILD)/pictures/$$level.boxes \
+		openroad -no_splash -exit scripts/layout_boxes.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/ntr_partition.boxes runs/partition_placement.png 700
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/ntr_top.boxes runs/top_placement.png 1200

@@ -46,7 +46,7 @@ Ordinary operation
      - medium
      - Gateways 159:0, next pointers 189:160, enable mask 237:190, reserved 255:238, each given once in the interface
        document.
-     - every bench run programs descriptors with every field non-zero
+     - every bench run programs descriptors with every field non-zero; ``partition:mask_sweep``
 
 Limits, errors and mode changes
 -------------------------------
@@ -110,7 +110,7 @@ Budgets
      - A 120 x 84 um partition is 76% utilised once macro halos are counted.
      - high
      - A first cut of 120 x 100 um, checked against the first placed netlist; the outline is fixed at freeze.
-     - utilisation script at the first placement
+     - floorplan check at the first placement (52.2% at 96 slots)
    * - B2
      - Nine context macros in one row with pin edges towards the logic need 148 um against 120.
      - high
@@ -121,7 +121,7 @@ Budgets
      - A 56 um north strip is 93% full, and upright scoreboard macros in the buses' path leave 944 tracks.
      - high
      - A 72 um strip, about 72% full, with the scoreboard macros at the strip's west end.
-     - the top's global route (overflow, congestion map)
+     - the top's global route (overflow, congestion map) on the placed top
    * - B4
      - The top's straps and pins were planned on M8, above the top's M7 limit.
      - medium
@@ -151,7 +151,7 @@ Second reading
      - Two-packet partition output buffers let one port group recirculate only two packets in three cycles.
      - high
      - Three places, reads in flight counted, a place freed in the cycle its ready is high.
-     - ``partition:onegroup_rate``, ``top:onegroup``
+     - ``partition:onegroup_rate``, ``partition:done_rate``, ``top:onegroup``
    * - S3
      - ``recirc_valid`` stays high for the packet just granted, so an isolated recirculation is granted twice; under
        revision B's strict priority that costs an issue slot.
@@ -167,9 +167,9 @@ Second reading
      - An asynchronously asserted reset reaches synchronous-reset flops inside their setup window.
      - high
      - Plain two-flop synchronisers on both edges of each reset.
-     - the four-state reset simulation, sign-off's crossings check
+     - the four-state reset simulation and sign-off's crossings check, both in the first full pass (not run yet)
    * - S6
      - Scoreboard macros rotated by 90 degrees cross the die's fin direction.
      - high
      - The macros stand upright; the floorplan check rejects any 90-degree rotation.
-     - floorplan check script (and its failing case)
+     - floorplan check (macros upright), and its failing case with an R90 macro

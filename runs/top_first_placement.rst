@@ -1,0 +1,56 @@
+First placements of the top
+===========================
+
+The top was synthesised with the four partitions as hard macros, from their placed abstracts (LEF and one Liberty
+view a corner), and placed on the L-shaped floorplan: the notch blocked, the partitions in one row with 10 um
+channels, the scoreboard macros upright at the west end of the north strip.
+
+First run. From commit 0bdde38's RTL with the partition at 64 slots (``build/flow/ntr_top``). Synthesis gave about
+30,900 cells with 8,707 flops, against the requirements' estimate of 16,000: the plan puts fourteen 576-bit packet
+registers in the top. Global placement inflated the cell area for routability by 180%::
+
+    [INFO GPL-1012] Total routability artificial inflation: 9815.72 (+180.25%)
+    [INFO GPL-1014] Final placement area: 11981.61 (+120.02%)
+
+and its congestion estimate showed 35 to 44% of the tiles overflowing. The issue merge (partition ``recirc_data`` to
+the issue buffer) was about 300 ps short before repair. The RTL merged all five sources in one AND-OR per bit at the
+issue buffer, so nothing tied a partition's 576 bits to a merge point near that partition. Counting buses, a cut west
+of the centre then carries the parser data, two partitions' outputs and the broadcast, about 2,000 wires with the
+control wires, against about 1,970 tracks on M4 and M6 after derating.
+
+Fix. The issue and deparser merges became one chain per side of the row (commit a4ee72d): a merge link beside each
+partition ORs its packet into the chain, and the parser queue heads the west chain. A cut now carries one merged bus
+per side plus the broadcast, as the plan intended. In the same interval the flow's own SDC branch gave ``scan_en`` and
+``test_mode`` eight cycles, because setup repair had been buffering their fanout at the core period.
+
+Second run. From commit e79bc2e with the partition at 96 slots (``make top-place FLOW_BUILD=/var/cache/ntr/flow96``).
+
+=========================================  =====================  =====================
+Figure                                     First run              Second run
+=========================================  =====================  =====================
+Routability inflation in global placement  +180%                  +8.3%
+Setup WNS after placement (SS, ideal)      -300 ps (merge, est.)  +70.9 ps, TNS 0
+Hold WNS before the tree (FF)                                     -2.3 ps
+Standard cells placed, taps in                                    51,612
+Standard-cell area (um2)                                          6,477
+=========================================  =====================  =====================
+
+The worst path is now the one-cycle grant: the exit-key history compared with the parser entry, its eligibility, the
+grant and the credit it charges::
+
+     60.6 ^ u_exit/held_key[61]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    313.6 ^ u_parser/_11510_/Y (AND5x1_ASAP7_75t_R)
+    657.9 v u_parser/_11860_/Y (NOR2x1_ASAP7_75t_SL)
+    814.1 v _09_/Y (AND2x2_ASAP7_75t_SL)
+   1042.0 ^ u_admission/credits[20]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+     70.9   slack (MET)
+
+Revision B adds its loss counter and strict priority to this path, so the 70 ps matter. The spec's fallback, matching
+the older history stages into registers a cycle early, is kept in reserve.
+
+The floorplan check on the second run passes utilisation, SLVT (26.8%), macros (upright, fixed), keep-outs, channels,
+pin sides (2,490 ports), layers (M7) and spares (92 clusters, 2.85%, farthest flop 22.3 um). Its chain check fails:
+it traces the partitions' chains into the partition macros and stops there, which is a fault of the check, not of the
+chains; it is listed in ``signoff/pending``.
+
+The picture is ``top_placement.png``, made by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
