@@ -59,3 +59,10 @@ pictures:
 	done
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/ntr_partition.boxes runs/partition_placement.png 700
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/ntr_top.boxes runs/top_placement.png 1200
+
+# Congestion of the placed top at global route (the report file appears only with overflow)
+.PHONY: congestion-top
+congestion-top:
+	mkdir -p $(BUILD)/congestion
+	ROUTE_DB=$(TOP_RESULTS)/3_place.odb ROUTE_TOP_LAYER=M7 ROUTE_REPORT=$(BUILD)/congestion/ntr_top.rpt \
+		openroad -no_splash -threads $(THREADS) -exit scripts/global_route.tcl | tee $(BUILD)/congestion/ntr_top.log

@@ -121,7 +121,7 @@ Budgets
      - A 56 um north strip is 93% full, and upright scoreboard macros in the buses' path leave 944 tracks.
      - high
      - A 72 um strip, about 72% full, with the scoreboard macros at the strip's west end.
-     - the top's global route (overflow, congestion map) on the placed top
+     - the top's global route on the placed top: no overflow, M4 35% and M6 28% used (run record of the top's first placements)
    * - B4
      - The top's straps and pins were planned on M8, above the top's M7 limit.
      - medium

@@ -45,6 +45,16 @@ grant and the credit it charges::
    1042.0 ^ u_admission/credits[20]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
      70.9   slack (MET)
 
+A global route of the second placement (``make congestion-top``, M2 to M7, the platform's 0.25 derate on every
+layer, no clock nets yet) needed ten extra iterations and then ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1760120        622937           35.39%             0 /  0 /  0
+    M6             1217658        343026           28.17%             0 /  0 /  0
+    Total          9576868       2413401           25.20%             0 /  0 /  0
+
+So the north strip carries the chained buses at 72 um, as the plan's track count expected.
+
 Revision B adds its loss counter and strict priority to this path, so the 70 ps matter. The spec's fallback, matching
 the older history stages into registers a cycle early, is kept in reserve.
 

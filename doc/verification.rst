@@ -1,0 +1,82 @@
+Verification
+============
+
+Both benches are self-checking and written from the interface document. They share the reference model
+(``model/ntr_ref_pkg.sv``), which resolves an exit record exactly as the interface's Resolution section states. The
+top bench models the array as a 12-cycle pipeline that returns key valid, the key and the pass record unchanged and
+rewrites every other context bit on every pass, so the unit is never allowed to depend on context that the array may
+change. Descriptors are programmed over the ring at 100 MHz, asynchronous to the core clock.
+
+Top bench runs
+--------------
+
+================  ===================================================================================================
+Run               What it checks beyond the common checks
+================  ===================================================================================================
+workload          Sustained traffic with the array and deparser always ready. Prints ``FIGURE issue_rate_pct``
+                  (goal 99.5) and the window used for power.
+latency           Uncontended recirculation and release, exactly 9 edges each. Prints ``FIGURE
+                  recirc_latency_cycles``.
+backpressure      Random ``issue_ready`` and ``deparser_ready``: every packet leaves exactly once.
+samekey           Same-key bursts, the hold from the exit transfer, and configuration reads that hold the broadcast
+                  inside the window.
+config            Descriptor rewrites during traffic (whole old or whole new), back-to-back ring writes with busy
+                  answers, reads during staging.
+core_reset        Core reset alone in mid-traffic, the clear, dropped exits counted, a parser packet in the first
+                  cycle after the clear, writes cut off by the reset.
+ring_reset        Ring reset alone in mid-access, the first frames after release, traffic unharmed.
+errors            Next table 63 and 48 to 62 at exit and as resolved pointers in every partition, the sticky bit.
+onegroup          One port group recirculating at one packet per cycle (goal 99.5%).
+backtoback        Back-to-back new packets with same-key and last-credit cases (review O1).
+laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4).
+arbitration       The round-robin order with all five requesters busy, and done packets not starved.
+================  ===================================================================================================
+
+Common checks in every run: each issued packet and each deparser packet against the model, per-group order, new
+packets in parser order, every packet exactly once, the observable hazard rule, credits and the unit cap, offers
+stable while not taken, quiet ports during reset and the clear, and the ring's answers and service time.
+
+Partition bench runs
+--------------------
+
+The partition bench plays the top and the array. Its runs are workload, backtoback (review O2), onegroup_rate and
+done_rate (one group at one packet per cycle on either output), recirc_more, done_backpressure, descriptor_update,
+errors, reset and mask_sweep (every resolved table's predication mask). In every cycle it predicts the shared context
+read port and the output buffers from the interface's rules, and checks ``sb_key`` and ``sb_increment`` holding
+between updates.
+
+Mutants
+-------
+
+Sign-off's mutant check passes at both levels (``make ci``): the partition catches 29 of 30 and 19 of 20 in control
+logic, the top 28 of 30 and 19 of 20. The survivors and why no functional test shows them:
+
+==========================================  ===========================================================================
+Survivor                                    Reason
+==========================================  ===========================================================================
+Clock-gate test enable stuck at 0 or        Visible only with ``scan_en`` or ``test_mode`` high, where the interface
+inverted (partition 21, top 21)             defines no port behaviour. The inverted one loads ``p1`` every cycle, and
+                                            ``p2`` only takes ``p1`` when it holds a packet. The scan shift simulation
+                                            of the netlist is the test for the test pins.
+Descriptor memory enable stuck at 1         Extra reads whose data no stage uses: descriptor data is used only in the
+(partition 103, top 28)                     cycle after its own read.
+Sequencer answer loaded while waiting       The answer register reloads until the ring node captures it, so the
+(top 102)                                   answer is stable in simulation at every sampling point the interface
+                                            gives. On silicon it would break the crossing's rule that the answer is
+                                            stable while sampled, which sign-off's crossings check and a review of the
+                                            sequencer cover, not the bench.
+==========================================  ===========================================================================
+
+Known weaknesses
+----------------
+
+* Started from random or all-ones state, three RTL assertions (parser queue, admission, free list) fire at the first
+  edge, before the reset has reached their registers. The netlists carry no assertions, so gate-level runs are not
+  affected, and every run passes from zero state.
+* The model counterexamples document proposes two directed tests, a unit-cap test with 256 packets of one key and a
+  full-group test of ``SLOTS`` packets making sixteen passes. They are not written as runs; ``laststall`` and
+  ``onegroup`` cover the cap and a full group recirculating in part.
+* The partition bench does not yet place a status clear exactly on the edge of a set, which the interface now
+  specifies. It checks that a clear soon after an error exit loses and a later one wins.
+* Metastability is not simulated; the ring crossing's behaviour across synchroniser uncertainty rests on the ring
+  node's written reasoning and on clock-phase sweeps in simulation.
