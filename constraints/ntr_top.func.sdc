@@ -10,7 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Sign-off times this mode with scan disabled. The flow leaves both pins free
 # so that the shift paths between scan flops get hold repair as well. Both
 # pins change only in shift at 100 MHz, so the flow gives their fanout across
-# the die eight core cycles to settle, and keeps their hold check in place.
+# the die eight core cycles to settle, and keeps their hold check in place. The
+# tester changes them only with the clocks stopped or at the 10 ns shift period,
+# so no capture edge follows a change within eight core cycles.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -69,11 +71,11 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan
 # These pins carry meaning only in shift mode, which has its own budgets. Here
-# they get the partitions' own 400 ps, so that their wires across the die are
-# still timed against the core period.
-set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
+# nothing outside samples them, so they get a nominal 100 ps that keeps their
+# wires across the die timed and buffered against the core period.
+set_input_delay {*}$core -max 100 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports scan_out[*]]
+set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 
 # Resets

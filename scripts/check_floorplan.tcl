@@ -54,7 +54,7 @@ switch $level {
             ring_* west  scan_* west  test_mode west
         }
         set top_layer M7
-        set chain_counts {clk 4 ring_clk 1}
+        set chain_counts {clk 4 ring_clk 1 partition 16}
         set notch {0 0 70 60}
         set utilization_target ""
     }
@@ -259,6 +259,38 @@ if {$supply_layers ne $top_layer} {
 verdict layers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lsort -unique $bad] "; "] : "signals and supplies up to $top_layer, supply pins on $top_layer"}]
 
 # Scan chains
+# From each scan input the chain is followed through buffers and inverters
+# that repair may have added, to exactly one scan pin or scan output.
+proc scan_next {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach port [$net getBTerms] {
+            if {[string match scan_out* [$port getName]]} {
+                lappend found [list port $port]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found [list si $iterm]
+            } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $iterm]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
 set plain [ntr_synchronizer_flops $block $::env(CHECK_NETLIST) $level]
 set bad {}
 set chained [dict create]
@@ -271,37 +303,24 @@ foreach bterm [$block getBTerms] {
     set clocks {}
     set finished 0
     while {$length < 100000} {
-        set outputs {}
-        foreach port [$net getBTerms] {
-            if {[string match scan_out* [$port getName]]} {
-                lappend outputs [$port getName]
-            }
-        }
-        if {[llength $outputs]} {
-            if {[llength $outputs] != 1 || [lindex $outputs 0] ne "scan_out\[$bit\]"} {
-                lappend bad "scan_in\[$bit\] ends at $outputs"
-            }
-            set finished 1
-            break
-        }
-        set next {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
-                lappend next $iterm
-            }
-        }
+        set next [scan_next $net]
         if {[llength $next] != 1} {
             lappend bad "scan_in\[$bit\] splits or stops after $length stages"
             break
         }
-        set inst [[lindex $next 0] getInst]
-        if {[[$inst getMaster] isBlock]} {
+        lassign [lindex $next 0] kind object
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$bit\]"} {
+                lappend bad "scan_in\[$bit\] ends at [$object getName]"
+            }
+            set finished 1
+            break
+        }
+        set inst [$object getInst]
+        if {$kind eq "block"} {
             # A hardened partition's chain continues on the pin of the same bit
-            regexp {\[(\d+)\]} [[[lindex $next 0] getMTerm] getName] -> inner
+            regexp {\[(\d+)\]} [[$object getMTerm] getName] -> inner
             set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
-            dict lappend per_clock partition $bit
             set clocks partition
             incr length
             continue
@@ -321,9 +340,11 @@ foreach bterm [$block getBTerms] {
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} {
         lappend bad "chain $bit mixes clocks $clocks"
-    } elseif {$finished && $clocks ne "partition"} {
+    } elseif {$finished} {
         dict lappend per_clock $clocks $bit
-        lappend lengths $length
+        if {$clocks ne "partition"} {
+            lappend lengths $length
+        }
     }
 }
 foreach inst [$block getInsts] {

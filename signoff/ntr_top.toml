@@ -41,8 +41,8 @@ sdc = ["constraints/ntr_top.shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -55,3 +55,26 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters through a plain two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronisers are bypassed so that scan capture controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_sequencer.acknowledge", "u_sequencer.core_ready"]
+reason = "four-phase request and acknowledge between ring_clk and clk, and the core's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data", "u_sequencer.answer_error", "u_sequencer.answer_rdata"]
+reason = "held stable while the synchronised request or acknowledge that qualifies their capture is high"

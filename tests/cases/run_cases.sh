@@ -45,11 +45,11 @@ expect_failure endpoint_unconstrained "Constraints: check_setup" flow_run \
     RUN_SCRIPT="$cases/endpoint_unconstrained.tcl" RUN_LOG_NAME_STEM=case_endpoint_unconstrained \
     CASE_DB="$partition/3_place.odb"
 
-# Floorplan check
+# Floorplan check, with a utilization target the placed partition misses
 flow_run RUN_SCRIPT="$cases/floorplan_faults.tcl" RUN_LOG_NAME_STEM=case_floorplan_faults \
     CASE_DB="$partition/3_place.odb" CASE_OUT="$build/cases/floorplan_faults.odb" \
     > "$build/cases/floorplan_faults_make.log" 2>&1 || { echo "FAIL floorplan_faults: could not build the case"; exit 1; }
-expect_failure floorplan_faults "FLOORPLAN CHECK FAILED" env CHECK_LEVEL=ntr_partition \
+expect_failure floorplan_faults "FLOORPLAN CHECK FAILED" env CHECK_LEVEL=ntr_partition CHECK_UTILIZATION=70 \
     CHECK_DB="$build/cases/floorplan_faults.odb" CHECK_NETLIST="$partition/1_2_yosys.v" \
     CHECK_CONFIG="$cases/floorplan_faults.mk" \
     openroad -exit -no_init "$root/scripts/check_floorplan.tcl"
