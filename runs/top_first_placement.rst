@@ -5,6 +5,14 @@ The top was synthesised with the four partitions as hard macros, from their plac
 view a corner), and placed on the L-shaped floorplan: the notch blocked, the partitions in one row with 10 um
 channels, the scoreboard macros upright at the west end of the north strip.
 
+Three attempts stopped before the first complete placement. The first stopped at the flow's own endpoint check after
+global placement: ``rst_n`` and ``ring_rst_n`` had no input delay, so the synchronisers' first stages were
+unconstrained; the SDC now gives both a delay and the 1.176 ns bound. In the second, setup repair sat at -264 ps on
+the fanout of ``scan_en`` across the die without improving; the flow's branch of the SDC now gives ``scan_en`` and
+``test_mode`` eight cycles (sign-off holds them at 0). In the third, routability-driven global placement diverged
+(overflow stuck near 0.3, then 0.93); the top now places without the routability mode at a density of 0.35, and its
+congestion is judged at global route instead.
+
 First run. From commit 0bdde38's RTL with the partition at 64 slots (``build/flow/ntr_top``). Synthesis gave about
 30,900 cells with 8,707 flops, against the requirements' estimate of 16,000: the plan puts fourteen 576-bit packet
 registers in the top. Global placement inflated the cell area for routability by 180%::
@@ -55,12 +63,28 @@ layer, no clock nets yet) needed ten extra iterations and then ended with no ove
 
 So the north strip carries the chained buses at 72 um, as the plan's track count expected.
 
+Third run. The partition's Liberty view written before its clock tree had carried the unbuffered clock-gate delay as
+clock path, so its outputs arrived about 1.4 ns early at the top and its inputs were timed against a late clock.
+From commit 727243a the pre-tree view sets that path to zero, and the top's functional scan ports get a nominal 100 ps.
+Placed again on those views, the top has WNS +31.7 ps (TNS 0, hold -2.8 ps before the tree, 51,579 cells with taps,
+6,476 um2). The worst path is the same grant, now starting at a parser entry's snooping count, whose scan flop drives a
+fanout of seven at a 299 ps slew::
+
+    175.5 ^ u_parser/count[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    701.5 ^ u_parser/_11860_/Y (NOR2x1_ASAP7_75t_SL)
+    886.2 ^ u_admission/place15487/Y (BUFx6f_ASAP7_75t_L)
+   1081.1 ^ u_admission/credits[23]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+     31.7   slack (MET)
+
+The floorplan check passes every sub-check on this placement, chains included (four core chains and the ring chain
+of the top, and the sixteen partition chains passed through). Its global route again ends with no overflow (M4 35.5%,
+M6 27.6%, total 25.2%).
+
 Revision B adds its loss counter and strict priority to this path, so the 70 ps matter. The spec's fallback, matching
 the older history stages into registers a cycle early, is kept in reserve.
 
-The floorplan check on the second run passes utilisation, SLVT (26.8%), macros (upright, fixed), keep-outs, channels,
-pin sides (2,490 ports), layers (M7) and spares (92 clusters, 2.85%, farthest flop 22.3 um). Its chain check fails:
-it traces the partitions' chains into the partition macros and stops there, which is a fault of the check, not of the
-chains; it is listed in ``signoff/pending``.
+The floorplan check on the second run passed utilisation, SLVT (26.8%), macros (upright, fixed), keep-outs, channels,
+pin sides (2,490 ports), layers (M7) and spares (92 clusters, 2.85%, farthest flop 22.3 um). Its chain check then
+stopped inside the partition macros, a fault of the check that was mended before the third run.
 
 The picture is ``top_placement.png``, made by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.

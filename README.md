@@ -23,7 +23,7 @@ item with its figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +68.6 ps at placement, ideal clock | partition placement, commit bba03fb |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +70.9 ps at placement, ideal clock | top placement, commit e79bc2e |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +31.7 ps at placement, ideal clock | top placement, commit 727243a |
 | Top global route | no overflow | no overflow, M4 35%, M6 28% | `make congestion-top`, commit e79bc2e |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
