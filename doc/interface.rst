@@ -13,21 +13,21 @@ Packet format
 Every packet bus carries 576 bits. Bits 511:0 are the context and bits 575:512 the pass record. In the table, context
 bit ``n`` is bus bit ``n`` and pass bit ``n`` is bus bit ``512 + n``.
 
-==================  ============  ==============================================================================
-Field               Bits          Meaning
-==================  ============  ==============================================================================
-key valid           context 511   The packet uses a stateful table and takes part in hazard checks.
-reserved            context 510   Carried unchanged.
+==================  ================  ==========================================================================
+Field               Bits              Meaning
+==================  ================  ==========================================================================
+key valid           context 511       The packet uses a stateful table and takes part in hazard checks.
+reserved            context 510       Carried unchanged.
 stateful table      context 509:506
 flow bucket         context 505:500
-predication mask    pass 47:0     Bit ``t`` allows table ``t`` in the next pass.
-next table          pass 53:48    0 to 47 a table, 63 end of chain, 48 to 62 out of range.
-pass count          pass 58:54    Passes completed before the current one, saturating at 31.
-port group          pass 60:59    Selects partition 0 to 3.
-drop                pass 61       Reserved in revision A, carried unchanged.
-tracked             pass 62       The packet holds one scoreboard count for its key.
-error               pass 63       The packet met an out-of-range next table.
-==================  ============  ==============================================================================
+predication mask    pass 47:0         Bit ``t`` allows table ``t`` in the next pass.
+next table          pass 53:48        0 to 47 a table, 63 end of chain, 48 to 62 out of range.
+pass count          pass 58:54        Passes completed before the current one, saturating at 31.
+port group          pass 60:59        Selects partition 0 to 3.
+drop                pass 61           Reserved in revision A, carried unchanged.
+tracked             pass 62           The packet holds one scoreboard count for its key.
+error               pass 63           The packet met an out-of-range next table.
+==================  ================  ==========================================================================
 
 The hazard key is the 10-bit value {stateful table, flow bucket}, that is context 509:500. Lane ``L`` of the context
 (``L`` from 0 to 31) is context bits ``16L+15:16L``.

@@ -11,7 +11,7 @@ Figure                                 64 slots           96 slots
 =====================================  =================  =================
 Setup WNS / TNS (ps)                   +49.1 / 0          +70.7 / 0
 Hold WNS (ps, before the clock tree)   -14.9              -14.8
-Standard cells placed, taps in        27,545             30,060
+Standard cells placed, taps in         27,545             30,060
 Standard-cell area (um2, spares in)    3,804              4,180
 Macro area (um2)                       3,663              4,084
 Utilisation (cells over core less      45.9%              53.1%
@@ -30,7 +30,9 @@ The same path is worst at 96 slots. Register-to-register paths keep about 300 ps
 420 ps, so the partition meets its clock with margin before the tree.
 
 At 64 slots the first cut was 46% utilised, well under the 54% at which the outline is fixed. At 96 slots it is 53%,
-so the first-cut outline stays. Hold misses before the tree sit at the descriptor macro's write data and are left to
+so the first-cut outline stays. A rerun at 96 slots with the update-register fix of commit bba03fb gave WNS +68.6 ps,
+and the project's floorplan check measured 52.2% on it (4,110 um2 of cells over the core less macros; the flow's
+figure above counts its cells slightly differently). Hold misses before the tree sit at the descriptor macro's write data and are left to
 the repair after clock tree synthesis.
 
 The placement picture is ``partition_placement.png``: the descriptor macro in the north-east corner, the context row

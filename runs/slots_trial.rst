@@ -1,5 +1,5 @@
 Trial synthesis of the partition: choosing SLOTS
-===============================================
+================================================
 
 The partition was synthesised at the slow corner with the flow's synthesis settings (``make partition-synth``,
 LVT, RVT and SLVT cells, no stock adder map) at three values of ``SLOTS``, from the RTL of commit 0bdde38. Only
