@@ -6,8 +6,8 @@ THREADS ?= 8
 VERILATOR ?= verilator
 PYTHON_EXE ?= python3
 
-PARTITION_FILES := $(shell cat rtl/partition/files.f 2>/dev/null)
-TOP_FILES := $(shell cat rtl/top/files.f 2>/dev/null)
+PARTITION_FILES := $(shell python3 flow/rtl_files.py . ntr_partition)
+TOP_FILES := $(shell python3 flow/rtl_files.py . ntr_top)
 MACRO_MODELS := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tb/macros/fakeram7_64x256.v
 CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.v
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print a level's RTL files, from its design JSON or else its file list.
+"""Print a level's RTL files, from its design JSON.
 
 Modules named after --hard are hardened blocks: the files that only they
 reach are left out, so that synthesis sees them as the black boxes that
@@ -14,20 +14,14 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("root")
 parser.add_argument("name")
-parser.add_argument("level")
 parser.add_argument("--hard", nargs="*", default=[])
 args = parser.parse_args()
 
 design = os.path.join(args.root, "designs", args.name + ".json")
-listing = os.path.join(args.root, "rtl", args.level, "files.f")
-if os.path.exists(design):
-    with open(design) as handle:
-        files = json.load(handle)["files"]
-elif os.path.exists(listing):
-    with open(listing) as handle:
-        files = [line.split("//")[0].strip() for line in handle]
-else:
-    sys.exit(f"no file list for {args.name}: neither {design} nor {listing}")
+if not os.path.exists(design):
+    sys.exit(f"no file list for {args.name}: {design} is missing")
+with open(design) as handle:
+    files = json.load(handle)["files"]
 files = [os.path.join(args.root, f) for f in files if f and not f.startswith("+")]
 
 if args.hard:
