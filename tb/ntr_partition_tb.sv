@@ -1162,12 +1162,33 @@ module ntr_partition_tb;
   endtask
 
   // One port group recirculating every packet at one per cycle
-  task automatic run_onegroup_rate();
-    int window;
-    int first_exit;
+  // Rate of one output over a window in which an exit arrives every cycle; it must
+  // reach 99.5% of one packet per cycle
+  task automatic measure_output_rate(bit done_side, int window);
     int exits_before;
     int transfers_before;
+    int transfers;
     int rate_tenths;
+    string output_name;
+    string outcome;
+    output_name = done_side ? "done" : "recirc";
+    outcome = done_side ? "released as done" : "recirculated";
+    exits_before = exits_sent;
+    transfers_before = done_side ? done_transfers : recirc_transfers;
+    wait_cycles(window);
+    if (exits_sent - exits_before < window) begin
+      fail($sformatf("bench error: only %0d exits in %0d cycles", exits_sent - exits_before, window));
+    end
+    transfers = (done_side ? done_transfers : recirc_transfers) - transfers_before;
+    rate_tenths = (transfers * 1000) / window;
+    $display("FIGURE %s_rate_pct %0d.%0d", output_name, rate_tenths / 10, rate_tenths % 10);
+    if (rate_tenths < 995) begin
+      fail($sformatf("one port group %s %0d packets in %0d cycles, below 99.5%%",
+                     outcome, transfers, window));
+    end
+  endtask
+
+  task automatic run_onegroup_rate();
     start_up("loop");
     set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
     array_delay_min = 16;
@@ -1179,23 +1200,7 @@ module ntr_partition_tb;
     end
     wait_cycles(400);
 
-    window = 4000;
-    exits_before = exits_sent;
-    transfers_before = recirc_transfers;
-    first_exit = cycle;
-    wait_cycles(window);
-    if (exits_sent - exits_before < window) begin
-      fail($sformatf("bench error: only %0d exits in %0d cycles", exits_sent - exits_before, window));
-    end
-    rate_tenths = ((recirc_transfers - transfers_before) * 1000) / window;
-    $display("FIGURE recirc_rate_pct %0d.%0d", rate_tenths / 10, rate_tenths % 10);
-    if (rate_tenths < 995) begin
-      fail($sformatf("one port group recirculated %0d packets in %0d cycles, below 99.5%%",
-                     recirc_transfers - transfers_before, window));
-    end
-    if (first_exit < 0) begin
-      fail("no exits");
-    end
+    measure_output_rate(1'b0, 4000);
 
     // end every chain so the loop drains
     for (int t = 0; t < TABLES; t++) begin
@@ -1349,10 +1354,6 @@ module ntr_partition_tb;
   // One port group released as done at one per cycle with done_ready held high, then
   // both sides sharing the read port under uneven readies
   task automatic run_done_rate();
-    int window;
-    int exits_before;
-    int transfers_before;
-    int rate_tenths;
     start_up("done");
     set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
     exit_percent = 100;
@@ -1362,19 +1363,7 @@ module ntr_partition_tb;
     feed_depth = 4;
     wait_cycles(200);
 
-    window = 4000;
-    exits_before = exits_sent;
-    transfers_before = done_transfers;
-    wait_cycles(window);
-    if (exits_sent - exits_before < window) begin
-      fail($sformatf("bench error: only %0d exits in %0d cycles", exits_sent - exits_before, window));
-    end
-    rate_tenths = ((done_transfers - transfers_before) * 1000) / window;
-    $display("FIGURE done_rate_pct %0d.%0d", rate_tenths / 10, rate_tenths % 10);
-    if (rate_tenths < 995) begin
-      fail($sformatf("one port group released %0d done packets in %0d cycles, below 99.5%%",
-                     done_transfers - transfers_before, window));
-    end
+    measure_output_rate(1'b1, 4000);
     feed_depth = 0;
     new_packets.delete();
     drain(5000);
