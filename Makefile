@@ -37,12 +37,56 @@ signoff-early:
 	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) \
 		--out $(BUILD)/signoff/early/ntr_top
 
+# Scan shift through every chain of the final netlists
+SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+.PHONY: check-scan
+check-scan:
+	python3 scripts/scan_shift.py ntr_partition $(SCAN_PARTITION_NETLIST) $(BUILD)/scan/ntr_partition \
+		--threads $(THREADS)
+	python3 scripts/scan_shift.py ntr_top $(SCAN_TOP_NETLIST) $(BUILD)/scan/ntr_top \
+		--partition $(SCAN_PARTITION_NETLIST) --threads $(THREADS)
+
+# Flat timing across the hierarchy and the clock trees of both levels, a
+# session with one thread for each corner and mode, four side by side. Both
+# read sign-off's layouts and parasitics unless told otherwise, for example
+# FLAT_TOP_NETLIST=.../6_final.v FLAT_TOP_SPEF=.../6_final.spef (and the
+# partition's), CLOCK_DB_ntr_top=.../6_final.odb CLOCK_SPEF=estimate.
+FLAT_RUNS := flat-slow-func flat-slow-shift flat-fast-func flat-fast-shift
+CLOCK_RUNS := clocks-ntr_partition-slow clocks-ntr_partition-fast clocks-ntr_top-slow clocks-ntr_top-fast
+.PHONY: check-flat check-clocks $(FLAT_RUNS) $(CLOCK_RUNS)
+check-flat:
+	mkdir -p $(BUILD)/flat
+	$(MAKE) --no-print-directory -k -j 4 $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-%:
+	FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
+		sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1; \
+		status=$$?; grep "^FLAT TIMING" $(BUILD)/flat/$*.log || echo "FLAT TIMING FAILED $*: see $(BUILD)/flat/$*.log"; \
+		[ $$status -eq 0 ] && grep -q "^FLAT TIMING PASS" $(BUILD)/flat/$*.log
+
+check-clocks:
+	mkdir -p $(BUILD)/clocks
+	$(MAKE) --no-print-directory -k -j 4 $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clocks-%:
+	CLOCK_LEVEL=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) \
+		CLOCK_DB=$(CLOCK_DB_$(word 1,$(subst -, ,$*))) \
+		openroad -no_splash -no_init -threads 1 -exit scripts/clock_report.tcl > $(BUILD)/clocks/$*.log 2>&1; \
+		status=$$?; grep "^CLOCK REPORT" $(BUILD)/clocks/$*.log || echo "CLOCK REPORT FAILED $*: see $(BUILD)/clocks/$*.log"; \
+		[ $$status -eq 0 ] && grep -q "^CLOCK REPORT PASS" $(BUILD)/clocks/$*.log
+
 # The test command. The partition is placed for its floorplan check and its
 # views, which the top's synthesis needs for its early check.
-ci: lint signoff-function partition-ci partition-abstract top-constraints signoff-early check-cases
+ci: lint signoff-function partition-ci partition-abstract-placed top-constraints signoff-early check-cases
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Four-state reset simulation of both levels (Icarus)
+.PHONY: check-reset
+check-reset:
+	python3 scripts/reset_sim.py --out $(BUILD)/reset
 
 -include flow/Makefile.inc
 -include model/Makefile.inc

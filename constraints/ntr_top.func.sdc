@@ -82,9 +82,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 # Both reset pins are asynchronous and each enters its domain through a
 # two-flop synchronizer. The delay of 0 only gives the paths a start, the
 # bound keeps the first stage's input within one core period, and hold has
-# no meaning for an asynchronous pin.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# no meaning for an asynchronous pin. The delay counts from the clock's
+# edge, not from the registers' mean arrival, because the bound ignores clock
+# latency: with a reference pin the tree's 700 ps at SS would be taken from
+# the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -1,8 +1,8 @@
 # Timing view of one corner and the LEF abstract of the partition
 #
 # Run through the flow's 'run' target with NTR_CORNER set to slow, typical or
-# fast, and NTR_ABSTRACT_STAGE to the stage it is written from (3_place until
-# the block has a clock tree).
+# fast, and NTR_ABSTRACT_STAGE to the stage it is written from (6_final, or
+# 3_place for CI's early check of the top).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set view_corner $::env(NTR_CORNER)
@@ -28,7 +28,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {![string match 3_* $stage]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \

@@ -42,5 +42,25 @@ export POST_DETAIL_PLACE_TCL = $(NTR_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Clock tree
+# Clock wires are estimated as M5. The SRAMs' clock pins join the register
+# tree after it is built, and the SDC is read again then, because the port
+# budgets count from the built tree (cts_pre.tcl, cts_post.tcl).
+export LAYER_PARASITICS_FILE = $(NTR_FLOW)/set_rc.tcl
+export PRE_CTS_TCL = $(NTR_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(NTR_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export NTR_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Detailed routing
+# The partition's first route fell from 10,610 violations to 32 in twelve
+# iterations and then held there for the rest. Whatever is left after twenty
+# is judged by sign-off and mended by ECO.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# GDS: the SRAM models have no layout
+export GDS_ALLOW_EMPTY = fake.*
+
 # Reports
 export SKIP_REPORT_METRICS = 0

@@ -32,9 +32,12 @@ set width [ntr_um $block [$master getWidth]]
 set height [ntr_um $block [$master getHeight]]
 
 # Its pins are on its west edge, so R0 faces them towards the resolution
-# logic in the middle of the north band.
+# logic in the middle of the north band. It stands clear of the north edge:
+# flush with it, the bus bits whose pins lie above it had only M6 to leave
+# by, and global routing overflowed there.
+set north_strip 6.48
 set x [ntr_snap_down [expr {$core_right - $width}] $step_x]
-set y [ntr_snap_down [expr {$core_top - $height}] $step_y]
+set y [ntr_snap_down [expr {$core_top - $height - $north_strip}] $step_y]
 place_macro -macro_name [$descriptor getName] -location [list $x $y] -orientation R0 -exact
 set descriptor_bottom $y
 

@@ -17,13 +17,18 @@ export NTR_TYPICAL_MACRO_LIBS = $(NTR_SLOW_MACRO_LIBS)
 
 # Floorplan
 # The core starts one row up: a rail on the die edge gets no vias to the straps.
-export DIE_AREA = 0 0 120 100
-export CORE_AREA = 0 0.27 120 99.9
+# The strip above the descriptor macro carries the north bus's bits that
+# enter over it (partition_macros.tcl).
+export DIE_AREA = 0 0 120 106.48
+export CORE_AREA = 0 0.27 120 106.38
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/partition_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/partition_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/partition_pins.tcl
+
+# Delay cells for hold repair after the tree (cts_post.tcl)
+export NTR_HOLD_DELAY_CELLS = 1
 
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 0 1 2 3

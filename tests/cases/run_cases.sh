@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Each own check, run on its bad case, must fail with its own message.
-# Needs the placed partition under the given flow build folder.
+# Needs the placed partition and the synthesized top under the given flow
+# build folder.
 set -u
 build=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -36,6 +37,10 @@ expect_failure sdc_unmatched "CONSTRAINTS FAILED" flow_run RUN_SCRIPT="$root/flo
 expect_failure sdc_unconstrained "CONSTRAINTS FAILED" flow_run RUN_SCRIPT="$root/flow/check_constraints.tcl" \
     RUN_LOG_NAME_STEM=case_sdc_unconstrained NTR_SDC="$cases/sdc_unconstrained.sdc" SIGNOFF_MODE=func
 
+# Reset simulation, with an output buffer whose valid bits have no reset
+expect_failure reset_unreset_buffer "FAIL recirc_valid is x at clk edge" python3 "$root/scripts/reset_sim.py" \
+    --level ntr_partition --swap "$cases/reset_unreset_buffer.sv" --out "$build/cases/reset"
+
 # Flow stops
 expect_failure macro_overlap "Macros: .* overlaps" flow_run RUN_SCRIPT="$cases/macro_overlap.tcl" \
     RUN_LOG_NAME_STEM=case_macro_overlap CASE_DB="$partition/2_2_floorplan_macro.odb"
@@ -54,5 +59,46 @@ expect_failure floorplan_faults "FLOORPLAN CHECK FAILED" env CHECK_LEVEL=ntr_par
     CHECK_CONFIG="$cases/floorplan_faults.mk" \
     openroad -exit -no_init "$root/scripts/check_floorplan.tcl"
 grep "^FAIL" "$build/cases/floorplan_faults.log" | sed 's/^/    /'
+
+# Scan shift, with two links of chain 1 swapped and one flop of chain 2 out of shift
+if CASE_DB="$partition/3_place.odb" CASE_NETLIST="$build/cases/scan_faults.v" \
+    openroad -exit -no_init -no_splash "$cases/scan_faults.tcl" > "$build/cases/scan_faults_netlist.log" 2>&1; then
+    expect_failure scan_faults "SCAN SHIFT FAILED ntr_partition: chain 2 fails and 100 scan flops in no chain" \
+        python3 "$root/scripts/scan_shift.py" ntr_partition "$build/cases/scan_faults.v" "$build/cases/scan_faults"
+else
+    echo "FAIL scan_faults: could not build the case"
+    failed=1
+fi
+
+# Flat timing, with netlists and estimated parasitics written from placed levels
+top=$build/ntr_top/results/asap7/ntr_top/base
+flat_inputs() {
+    CASE_DB=$1 CASE_OUT=$build/cases/$2 openroad -exit -no_init -no_splash -threads 1 "$cases/flat_inputs.tcl" \
+        > "$build/cases/$2.log" 2>&1 || { echo "FAIL $2: could not write the case's inputs"; exit 1; }
+}
+flat_timing() {
+    env "$@" sta -no_splash -threads 1 -exit "$root/scripts/flat_timing.tcl"
+}
+flat_inputs "$partition/3_place.odb" flat_partition
+
+# The partition's parasitics read as the top's; the top's synthesized netlist
+# serves, so the placed partition is enough.
+expect_failure flat_spef_wrong "SPEF names match nothing" flat_timing FLAT_TOP_NETLIST="$top/1_2_yosys.v" \
+    FLAT_TOP_SPEF="$build/cases/flat_partition.spef" FLAT_PARTITION_NETLIST="$build/cases/flat_partition.v" \
+    FLAT_PARTITION_SPEF="$build/cases/flat_partition.spef"
+
+# The core clock at twice its frequency, once the top is placed
+if [ -f "$top/3_place.odb" ]; then
+    flat_inputs "$top/3_place.odb" flat_top
+    expect_failure flat_period_halved "FAIL setup WNS" flat_timing FLAT_SDC="$cases/flat_period_halved.sdc" \
+        FLAT_TOP_NETLIST="$build/cases/flat_top.v" FLAT_TOP_SPEF="$build/cases/flat_top.spef" \
+        FLAT_PARTITION_NETLIST="$build/cases/flat_partition.v" FLAT_PARTITION_SPEF="$build/cases/flat_partition.spef"
+else
+    echo "SKIP flat_period_halved: no placed top under $build"
+fi
+
+# Clock report on the partition before its tree is built
+expect_failure clock_no_tree "no clock tree" env CLOCK_LEVEL=ntr_partition CLOCK_DB="$partition/3_place.odb" \
+    CLOCK_SPEF=estimate openroad -exit -no_init -no_splash -threads 1 "$root/scripts/clock_report.tcl"
 
 exit $failed

@@ -1,0 +1,78 @@
+// Test-only ntr_output_buffer whose valid bits have lost their reset, for the reset simulation
+module ntr_output_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic         load,
+  input  logic [575:0] load_data,
+  input  logic         ready,
+  output logic         valid,
+  output logic [575:0] data,
+  output logic [1:0]   count,
+  output logic         taken
+);
+
+  localparam int DEPTH = 3;
+
+  logic [DEPTH-1:0] filled;
+  logic [1:0]       remaining;
+  logic [2:0]       count_next;
+  logic [DEPTH-1:0] shift;
+  logic [DEPTH-1:0] fill;
+  logic [DEPTH-1:0] entry_enable;
+
+  assign count = 2'(filled[0]) + 2'(filled[1]) + 2'(filled[2]);
+  assign taken = ready & filled[0];
+  assign remaining = count - 2'(taken);
+  assign count_next = {1'b0, remaining} + 3'(load);
+
+  // shift towards the head, then load behind the last packet
+  for (genvar place = 0; place < DEPTH; place++) begin : g_entry
+    logic         entry_clk;
+    logic [575:0] entry;
+
+    if (place < DEPTH - 1) begin : g_shift
+      assign shift[place] = taken & filled[place + 1];
+    end else begin : g_last
+      assign shift[place] = 1'b0;
+    end
+
+    assign fill[place] = load & (remaining == 2'(place));
+    assign entry_enable[place] = shift[place] | fill[place];
+
+    ntr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable[place]),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    if (place < DEPTH - 1) begin : g_shift_data
+      always_ff @(posedge entry_clk) begin
+        entry <= shift[place] ? g_entry[place + 1].entry : load_data;
+      end
+    end else begin : g_last_data
+      always_ff @(posedge entry_clk) begin
+        entry <= load_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      filled[place] <= count_next > 3'(place);
+    end
+  end
+
+  assign valid = filled[0];
+  assign data = g_entry[0].entry;
+
+  // no overflow, and the head holds until it leaves
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      occupancy_limit : assert (count_next <= 3'(DEPTH));
+      head_held : assert (!(entry_enable[0] && filled[0] && !taken));
+    end
+  end
+
+endmodule
