@@ -105,13 +105,11 @@ global_connect
 detailed_placement
 
 # Hold buffers
-# The partition's SRAM inputs need 50 ps of hold. The platform bars the HB
-# delay cells with every other xp cell, which leaves chains of BUFx2 as the
-# only delay. The top has no such pins, and there an HB4 put on an input port
-# for hold (190 ps at SS) broke its setup to a clock gate.
-if {$::env(NTR_HOLD_DELAY_CELLS)} {
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-}
+# The SRAM inputs need 50 ps of hold, and the top's scan paths up to 140 ps
+# at FF. The platform bars the HB delay cells with every other xp cell, which
+# leaves chains of BUFx2 as the only delay: the top's hold repair then ran out
+# of buffers (RSZ-0060 at 10,734).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # Port budgets against the tree
 set ::clock_tree_built 1
@@ -122,6 +120,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
+
+# An HB4 put on an input port for hold takes 190 ps at SS, which broke a
+# clock gate's enable at the top, so setup is repaired once more.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,9 +27,6 @@ export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/partition_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/partition_pins.tcl
 
-# Delay cells for hold repair after the tree (cts_post.tcl)
-export NTR_HOLD_DELAY_CELLS = 1
-
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 0 1 2 3
 export PLACE_DENSITY = 0.66

@@ -24,9 +24,6 @@ export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/top_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/top_pins.tcl
 
-# Delay cells for hold repair after the tree (cts_post.tcl)
-export NTR_HOLD_DELAY_CELLS = 0
-
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
 # The top's cells fill a tenth of its free area, and at the partitions' usual
