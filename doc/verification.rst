@@ -67,11 +67,58 @@ Sequencer answer loaded while waiting       The answer register reloads until th
                                             sequencer cover, not the bench.
 ==========================================  ===========================================================================
 
+Own checks of the netlists and layouts
+--------------------------------------
+
+These cover what the sign-off command does not measure. Each exits non-zero on a miss, a missing input, an unparsed
+line or a tool error, and each has a case in ``tests/cases/`` that makes it fail with its own message
+(``make check-cases``).
+
+==================  ==================================================================================================
+Check               What it does
+==================  ==================================================================================================
+``check-reset``     Icarus, four-state, both levels from the RTL (``scripts/reset_sim.py``, ``tb/ntr_reset_tb.sv``).
+                    Every register starts unknown, the resets are held with the inputs idle and the data inputs
+                    unknown, and every control output (valids, readies, ``sb_valid``, ``cfg_rvalid``,
+                    ``ring_out_valid``) must be known at every sampled edge once the synchronized reset has reached
+                    it: clk edge 1 in the partition, edge 3 at the top (two synchronizer stages), ring edge 3. Data
+                    outputs must be known whenever their valid is high. Needs Icarus 13 or later.
+``check-scan``      Traces every chain of a gate-level netlist from ``scan_in`` to ``scan_out`` and flushes zeros,
+                    ones and a random pattern through all chains at once in Verilator, against the traced length and
+                    inversion (``scripts/scan_shift.py``). At the top the partitions are simulated as their own
+                    netlist, so chains 0 to 15 pass through them. It also fails on a missing chain, a chain on the
+                    wrong clock or mixing clocks, and any scan flop left out of a chain.
+``check-flat``      Flat timing in OpenSTA on both levels' final netlists and extracted parasitics, the partition
+                    read four times under its instance paths, at SS and FF in both modes
+                    (``scripts/flat_timing.tcl``). Reports paths that cross a partition's pins apart.
+``check-clocks``    Insertion delay and skew per level and corner, at all registers and at the port registers, the
+                    SRAM clock pins against the registers they talk to, and at the top the partitions' clock pins
+                    plus their views' insertion delay (``scripts/clock_report.tcl``). The requirements set no figure
+                    for skew or insertion, so it fails only when there is no tree or no annotated parasitics.
+``check-floorplan`` Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and
+                    scan chains of a placed or final database (``scripts/check_floorplan.tcl``).
+==================  ==================================================================================================
+
+Weaknesses of these checks:
+
+* The scan shift simulation is zero-delay and two-state (Verilator), so it shows no unknown values and no timing,
+  and ``clk`` and ``ring_clk`` run in phase. Shift timing is sign-off's shift mode. The Icarus option is four-state
+  but took 257 s on the partition alone.
+* The reset simulation is RTL, where ``if`` on an unknown takes the else branch, so a gate-level run could still show
+  an unknown control output that this one misses. It covers neither test mode nor a reset of one domain alone.
+  ``sb_increment`` has no reset and holds with ``sb_key`` while ``sb_valid`` is low, so it is checked as data.
+* The flat check's halved-period case needs a placed top, which CI does not build, so in CI it prints a SKIP line and
+  only its wrong-parasitics case runs there.
+* The clock report takes the late rising arrival with the SDC's derate, where sign-off takes the midpoint of early
+  and late, so its figures differ from sign-off's by about 2.5%.
+
 Known weaknesses
 ----------------
 
 * Started from random or all-ones state, three RTL assertions (parser queue, admission, free list) fire at the first
-  edge, before the reset has reached their registers. The netlists carry no assertions, so gate-level runs are not
+  edge, before the reset has reached their registers. From the four-state start of the reset simulation, the
+  descriptor store's ``port_free_for_config``, the only assertion without a reset guard, fires at the first edges too
+  (once in the partition, eight times at the top). The netlists carry no assertions, so gate-level runs are not
   affected, and every run passes from zero state.
 * The model counterexamples document proposes two directed tests, a unit-cap test with 256 packets of one key and a
   full-group test of ``SLOTS`` packets making sixteen passes. They are not written as runs; ``laststall`` and

@@ -1,0 +1,90 @@
+First full pass
+===============
+
+Both levels were taken through clock tree synthesis, global and detailed routing and GDS for the first time. The
+working runs were made in ``/var/cache/ntr/flow96`` with the flow files of the commit named in each table, and the
+release run is ``make signoff`` on a clean clone. Timing in this record is at SS with 5% derates and 35 ps
+uncertainty, and hold at FF, as the flow reports it, unless a line names sign-off.
+
+Partition clock tree
+--------------------
+
+The stock tree builder put the ten SRAMs on the register tree's leaves, since the clock pins were left on their nets.
+Four macro clock pins of 25 fF each and 20 um of wire landed on one BUFx8 leaf, whose output slew was 177 ps at SS.
+That leaf and its registers came 90 ps late, and every SRAM input then missed hold::
+
+    414.9 ^ clkbuf_leaf_130_clk_regs/Y (BUFx8_ASAP7_75t_L)     fanout 10, 104.6 fF, slew 177.2
+    424.2 ^ u_context_store/u_record_ram/g_depth128.u_ram/wclk (fakeregfile_128x64)
+    -89.0   slack (VIOLATED)                                    hold, wdata_in[18]
+
+Hold repair inserted 6,321 buffers and stopped at the flow's buffer limit (RSZ-0060) with -67.7 ps left. We now take
+the SRAM clock pins off before the tree (``flow/cts_pre.tcl``) and give each SRAM a BUFx12 of its own beside its
+pins, fed from two levels above the nearest register leaf (``flow/cts_post.tcl``). The SRAMs are then clocked 10 to
+25 ps ahead of the registers that write them. The HB delay cells, which the platform bars with every other xp
+cell, are freed for hold repair only.
+
+=================================  ==========================  ==========================
+Figure (partition, 120 x 100 um)   SRAM pins on leaf nets      SRAM buffers, HB cells
+=================================  ==========================  ==========================
+Hold WNS before repair (ps)        -111.1                      -48.0
+Hold endpoints before repair       5,208                       4,965
+Hold buffers                       6,321, stopped (RSZ-0060)   4,294
+Hold WNS after repair (ps)         -67.7                       +6.0
+Setup WNS after the tree (ps)      not reached                 +13.3
+=================================  ==========================  ==========================
+
+Partition congestion
+--------------------
+
+The first global route of the partition overflowed in its north-east corner and had not converged after 20 extra
+iterations. The overflow, summed over 10 x 10 um tiles from the router's report after 15 iterations, sat where the
+north bus crosses the descriptor macro::
+
+     y \ x   60   70   80   90  100  110
+      90      0   23   71   78   27   12
+      80      0   21    5    0    0    0
+
+The descriptor stood flush with the north edge, so the bus bits whose pins lie above it had only M6 to leave by (it
+blocks M1 to M4, and M5 runs the wrong way). The die was made 6.48 um taller and the descriptor kept its place, which
+leaves a strip of rows and M2 to M4 above it. Global routing then ended with no overflow after five extra iterations
+(M2 40%, M3 55%, M4 26%, M5 42%, M6 10%).
+
+=================================  ==========================  ==========================
+Figure (partition)                 120 x 100 um                120 x 106.48 um
+=================================  ==========================  ==========================
+Setup WNS at placement (ps)        +68.6                       +77.4
+Setup / hold WNS after tree (ps)   +13.3 / +6.0                +38.0 / +6.7
+Hold buffers after the tree        4,294                       3,756
+Global route overflow              237 after 15 iterations     0 after 5
+Setup WNS after global route (ps)  --                          +11.0 (149 more hold buffers)
+=================================  ==========================  ==========================
+
+Detailed routing fell from 10,610 violations to 32 in twelve iterations and then stayed between 30 and 37 for four
+more, at about ten minutes each, so the router now stops after 20 iterations (``DETAILED_ROUTE_END_ITERATION``) and
+what is left is judged by sign-off.
+
+Top clock tree
+--------------
+
+The top's tree balances its registers against the partitions' clock pins plus the insertion delay in their views
+(323 ps at SS). Thirteen delay buffers at its root bring the top's registers to 676 to 803 ps at SS, against 355 to
+394 ps at the partition pins. Three faults showed after the first tree:
+
+* The reset pins' input delay counted from the registers' mean arrival while their bound ignores clock latency, which
+  took the whole tree (722 ps) off the bound. Both now count from the clock's edge.
+* Without delay cells, hold repair ran out of buffers (RSZ-0060 at 10,734, -87.9 ps left at a scan input).
+* With them, one HB4 on the ``parser_valid`` input (187 ps at SS) broke setup to a clock gate's enable by 51.5 ps.
+  A second setup pass follows the hold repair now.
+
+=================================  ==========================  ==========================
+Figure (top)                       first tree                  fixes above
+=================================  ==========================  ==========================
+Setup WNS before repair (ps)       -334.8                      -80.9
+Hold WNS before repair (ps)        -139.5                      -139.5
+Setup / hold WNS after tree (ps)   -58.8 / -3.2                -0.9 / -4.0
+=================================  ==========================  ==========================
+
+The top's global route first overflowed over the partitions, which leave only M7 free and no horizontal layer, and
+ended with no overflow after nine extra iterations (M2 35%, M3 27%, M4 39%, M5 22%, M6 28%, M7 4%). Its repair at
+global route left setup at -145.7 ps on 50 endpoints, all on one path from an exit-buffer entry through the parser's
+eligibility and the issue grant into the admission counts, which placement had met by 8.4 ps with an ideal clock.
