@@ -54,10 +54,11 @@ export NTR_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Detailed routing
-# The partition's first route fell from 10,610 violations to 32 in twelve
-# iterations and then held there for the rest. Whatever is left after twenty
-# is judged by sign-off and mended by ECO.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The partition's first route fell from 10,610 violations to 78 in six
+# iterations, which took 75 minutes, and then to 32 in six more at about
+# seven minutes each, where it stayed. The router stops after six, and what
+# is left is judged by sign-off and mended by ECO.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # GDS: the SRAM models have no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -39,16 +39,20 @@ item with its figure.
 ## Using it
 
 The project needs the installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts at
-`$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout, and Debian's `rumur` for the protocol
-models.
+`$FLOW_HOME` with OpenROAD, OpenSTA (`sta`) and Yosys, Verilator, Icarus Verilog 13 or later and KLayout, and
+Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lint, the function checks of both levels (bench, coverage, mutants), the partition flow through placement with its floorplan check, both levels' early sign-off checks and the failing cases of the project's own checks. `.ci/run` calls it. |
+| `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
-| `make partition-place`, `make partition-abstract` | The partition through placement, and its LEF and Liberty views, one corner a session. |
-| `make top-place` | The top through placement on the partition's views. |
-| `make check-floorplan` | Utilisation, keep-outs, pin sides, macro orientation, channels, layers and scan chains of the placed levels. |
+| `make partition-final`, `make partition-abstract` | The partition to GDS, and its LEF and Liberty views from the routed layout, one corner a session. |
+| `make top-final` | The top to GDS on the partition's views. |
+| `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
+| `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
+| `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
+| `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 
 Build results go to `build/`, which may be a link to a cache folder.
