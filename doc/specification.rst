@@ -175,8 +175,8 @@ Region                                                       x (um)          y (
 notch (outside the block)                                    0 to 70         0 to 60
 west column: parser input, ring node, reset synchronisers    0 to 70         60 to 130
 south strip: deparser merge, done buffers                    80 to 590       0 to 30
-partitions, four in a row, 10 um channels                    80 to 590       30 to 130
-north strip: exit, grant, issue, scoreboard, parser queue    0 to 590        130 to 202
+partitions, four in a row, 19 um channels                    80 to 581       30 to 136.5
+north strip: exit, grant, issue, scoreboard, parser queue    0 to 590        136.5 to 202
 ===========================================================  ==============  ==============
 
 The partitions stand in one row with their packet pins on the north edge and their done pins on the south edge, so
@@ -184,8 +184,10 @@ no top-level bus crosses a partition. The exit broadcast and the issue merge run
 an AND-OR chain per bit from each end of the row towards the issue buffer at the centre.
 
 North strip width. A cut through the strip carries about 1,150 bus wires (the broadcast and the merge, 576 bits
-each) plus about 260 configuration, scan and reset wires. A 72 um strip gives 2,625 tracks on M4 and M6 together at
-their pitches, about 1,970 after the router's 0.25 derate, so the cut is about 72% full. The scoreboard macros stand
+each) plus about 260 configuration, scan and reset wires. The 65.5 um strip above the partitions gives 2,390 tracks
+on M4 and M6 together at their pitches, about 1,790 after the router's 0.25 derate, so the cut is about 79% full.
+The partitions keep their pitch of 130 um, so the channels between them are 19 um wide; at 10 um channels the die
+would be 554 um wide. The scoreboard macros stand
 upright (never rotated by 90 degrees, because ASAP7's fins and gates run one way across the die) at the strip's west
 end, where the exit broadcast does not run.
 
@@ -193,16 +195,19 @@ Pins. Exit and issue pins share the centre of the north edge, deparser pins the 
 pins the notch's north-facing and east-facing edges, and ring, scan and test pins the west edge above the notch. The
 core clock and reset enter at the north edge centre.
 
-Partition. The first cut is 120 um by 100 um. The nine context macros stand upright in a row across the middle in
+Partition. The outline is 111 um by 106.48 um. The nine context macros stand upright in a row across the middle in
 mirrored pairs, MY beside R0, with their backs abutted, so two pin edges share one channel of about 7 um (halo, hold
-buffers, halo). The row is about 114 um wide. The descriptor macro stands outside the row with its pin edge towards
-the resolution logic. Input and recirculation registers lie along the north edge and done registers along the south
-edge. The outline is fixed at RTL freeze for 54% standard-cell utilisation, spares included, measured as standard-cell
-area over the core area less macros.
+buffers, halo). The row is about 110 um wide. The descriptor macro stands in the north-east corner with its pin edge
+towards the resolution logic, and 6.48 um below the north edge, so that the bus bits whose pins lie above it can
+leave on M2 to M4 as well as M6. Input and recirculation registers lie along the north edge and done registers along
+the south edge. The outline is set for 54% standard-cell utilisation at placement, spares included, measured as
+standard-cell area over the core area less macros.
 
-The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first placement at 64 slots held 3,806 um2 of cells,
-spares included. At 96 slots about 4,100 um2 is expected, so 120 x 100 um gives about 52%, close to the 54% at which
-the outline is fixed.
+The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first full pass placed 4,108 um2 of cells, spares
+included, so the core less macros must be about 7,600 um2, and 111 x 106.48 um gives 53.4%. The first cut of 120 x
+100 um routed with overflow in the north-east corner, where the descriptor stood flush with the north edge, and the
+120 x 106.48 um outline of the first full pass placed at 47.5% (``runs/first_full_pass.rst``). The clock tree and hold
+buffers add about 10% to the cell area after placement.
 
 Power
 -----

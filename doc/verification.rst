@@ -74,30 +74,30 @@ These cover what the sign-off command does not measure. Each exits non-zero on a
 line or a tool error, and each has a case in ``tests/cases/`` that makes it fail with its own message
 (``make check-cases``).
 
-==================  ==================================================================================================
-Check               What it does
-==================  ==================================================================================================
-``check-reset``     Icarus, four-state, both levels from the RTL (``scripts/reset_sim.py``, ``tb/ntr_reset_tb.sv``).
-                    Every register starts unknown, the resets are held with the inputs idle and the data inputs
-                    unknown, and every control output (valids, readies, ``sb_valid``, ``cfg_rvalid``,
-                    ``ring_out_valid``) must be known at every sampled edge once the synchronized reset has reached
-                    it: clk edge 1 in the partition, edge 3 at the top (two synchronizer stages), ring edge 3. Data
-                    outputs must be known whenever their valid is high. Needs Icarus 13 or later.
-``check-scan``      Traces every chain of a gate-level netlist from ``scan_in`` to ``scan_out`` and flushes zeros,
-                    ones and a random pattern through all chains at once in Verilator, against the traced length and
-                    inversion (``scripts/scan_shift.py``). At the top the partitions are simulated as their own
-                    netlist, so chains 0 to 15 pass through them. It also fails on a missing chain, a chain on the
-                    wrong clock or mixing clocks, and any scan flop left out of a chain.
-``check-flat``      Flat timing in OpenSTA on both levels' final netlists and extracted parasitics, the partition
-                    read four times under its instance paths, at SS and FF in both modes
-                    (``scripts/flat_timing.tcl``). Reports paths that cross a partition's pins apart.
-``check-clocks``    Insertion delay and skew per level and corner, at all registers and at the port registers, the
-                    SRAM clock pins against the registers they talk to, and at the top the partitions' clock pins
-                    plus their views' insertion delay (``scripts/clock_report.tcl``). The requirements set no figure
-                    for skew or insertion, so it fails only when there is no tree or no annotated parasitics.
-``check-floorplan`` Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and
-                    scan chains of a placed or final database (``scripts/check_floorplan.tcl``).
-==================  ==================================================================================================
+=====================  ===============================================================================================
+Check                  What it does
+=====================  ===============================================================================================
+``check-reset``        Icarus, four-state, both levels from the RTL (``scripts/reset_sim.py``, ``tb/ntr_reset_tb.sv``).
+                       Every register starts unknown, the resets are held with the inputs idle and the data inputs
+                       unknown, and every control output (valids, readies, ``sb_valid``, ``cfg_rvalid``,
+                       ``ring_out_valid``) must be known at every sampled edge once the synchronized reset has reached
+                       it: clk edge 1 in the partition, edge 3 at the top (two synchronizer stages), ring edge 3. Data
+                       outputs must be known whenever their valid is high. Needs Icarus 13 or later.
+``check-scan``         Traces every chain of a gate-level netlist from ``scan_in`` to ``scan_out`` and flushes zeros,
+                       ones and a random pattern through all chains at once in Verilator, against the traced length and
+                       inversion (``scripts/scan_shift.py``). At the top the partitions are simulated as their own
+                       netlist, so chains 0 to 15 pass through them. It also fails on a missing chain, a chain on the
+                       wrong clock or mixing clocks, and any scan flop left out of a chain.
+``check-flat``         Flat timing in OpenSTA on both levels' final netlists and extracted parasitics, the partition
+                       read four times under its instance paths, at SS and FF in both modes
+                       (``scripts/flat_timing.tcl``). Reports paths that cross a partition's pins apart.
+``check-clocks``       Insertion delay and skew per level and corner, at all registers and at the port registers, the
+                       SRAM clock pins against the registers they talk to, and at the top the partitions' clock pins
+                       plus their views' insertion delay (``scripts/clock_report.tcl``). The requirements set no figure
+                       for skew or insertion, so it fails only when there is no tree or no annotated parasitics.
+``check-floorplan``    Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and
+                       scan chains of a placed or final database (``scripts/check_floorplan.tcl``).
+=====================  ===============================================================================================
 
 Weaknesses of these checks:
 

@@ -88,3 +88,33 @@ The top's global route first overflowed over the partitions, which leave only M7
 ended with no overflow after nine extra iterations (M2 35%, M3 27%, M4 39%, M5 22%, M6 28%, M7 4%). Its repair at
 global route left setup at -145.7 ps on 50 endpoints, all on one path from an exit-buffer entry through the parser's
 eligibility and the issue grant into the admission counts, which placement had met by 8.4 ps with an ideal clock.
+
+At global route the top's own checks measured (``scripts/clock_report.tcl`` and ``scripts/check_floorplan.tcl`` on
+``5_1_grt.odb`` with estimated parasitics):
+
+==========================================  =====================================================================
+Figure (top, global route)                  Value
+==========================================  =====================================================================
+clk insertion at SS, min / mean / max       675.8 / 727.0 / 805.8 ps (skew 130.0 ps; FF mean 438.9 ps)
+clk port registers at SS                    3,479, spread 123.0 ps, against the 30 ps that sign-off allows
+Partitions' pins plus their views' 323 ps   678 to 717 ps, 10 to 49 ps ahead of the top's registers
+Scoreboard SRAMs against their registers    8 to 20 ps late
+Cell area                                   7,591 um2, from 6,476 at placement
+Spares                                      2.31% of cell area (under 2.5%), farthest flop 22.0 um
+SLVT share                                  21.2% of 55,483 cells
+Scan shift, both levels' netlists           pass: 21 chains, 33,845 flops, lengths 195 to 2,183
+==========================================  =====================================================================
+
+The top's tree is the cause of both timing misses. Its registers are spread over 590 um and sit 330 ps of delay
+buffers behind the root so as to meet the partitions' insertion, and 130 ps of spread at that depth leaves setup and
+hold misses on paths between top registers, which placement estimates did not show. The next pass builds the top's
+trunk by hand, drives the partitions' clock pins from it directly and balances the leaves against the mean of the
+partitions' registers. The top's detailed route was stopped in this pass so that the partition's route could finish
+in time for its sign-off run.
+
+Outline
+-------
+
+The 120 x 106.48 um outline placed at 47.5%, under the 54% target, so the floorplan check failed it in CI. The
+outline is now 111 x 106.48 um, which placed at 53.4% in CI (4,110 um2 over 11,775 um2 of core less 4,084 um2 of
+macros). The routed runs of this pass keep the 120 um width.

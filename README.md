@@ -16,25 +16,28 @@ other cells blue, spare clusters green. The top's placement is in `runs/top_plac
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised at full size and placed at 850 MHz on the designed
-floorplan. Clock trees, routing, GDS and the full sign-off run are the next work. `signoff/pending` lists every open
-item with its figure.
+The design is **not signed off**. The first full pass took the partition through its clock tree, routing and GDS
+and ran the sign-off command on it in full; the top has its clock tree and a global route with no overflow, but no
+detailed route yet. `signoff/pending` lists every open item with its figure, and `runs/first_full_pass.rst` records
+the pass. The RTL is frozen from commit 6aab90e: a later RTL change needs a reason from a report, a review or a
+failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +68.6 ps at placement, ideal clock | partition placement, commit bba03fb |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +31.7 ps at placement, ideal clock | top placement, commit 727243a |
-| Top global route | no overflow | no overflow, M4 35%, M6 28% | `make congestion-top`, commit e79bc2e |
+PARTITION_ROWS
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -145.7 ps at global route (50 endpoints); +8.4 ps at placement, ideal clock | top, flow files of c9087dd, `runs/first_full_pass.rst` |
+| Top global route | no overflow | none after nine extra iterations (M4 39%, M2 35%) | same run |
+| Top clock tree | port registers within 30 ps of the mean | 676 to 806 ps at SS, port registers spread 123 ps | `scripts/clock_report.tcl` on the same run |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
-| Partition utilisation, spares included | 54% +- 3 | 52.2% | floorplan check of the partition placement, commit bba03fb |
+| SLVT share (top) | <= 35% of cells | 21.2% | floorplan check at global route |
+| Spares (top) | 2.5% of cell area, every flop within 25 um | 2.31%, farthest flop 22.0 um (missed) | floorplan check at global route |
+| Scan chains | every chain shifts | both levels pass on the globally routed netlists | `scripts/scan_shift.py` |
+| Reset | no control output unknown after reset | passes at both levels | `make check-reset` |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
-| Spares (partition) | 2.5% of cell area, every flop within 25 um | 2.82%, farthest flop 21.4 um | floorplan check, commit bba03fb |
-| SLVT share (partition) | <= 35% of cells | 23.7% | floorplan check, commit bba03fb |
 | Mutants (partition, top) | 26 of 30, 14 of 20 | 29/30, 19/20 and 28/30, 19/20 | `signoff --only mutants` |
 | Coverage (lines and branches) | 90% | passed at both levels | `signoff --only coverage` |
-| Routing, IR drop, DRC, LVS, hold | sign-off | not run yet | |
 
 ## Using it
 
