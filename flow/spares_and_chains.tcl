@@ -110,5 +110,8 @@ dict for {clock bits} $chains {
     }
 }
 
+# Supply pins of the spares, which came after the grid
+global_connect
+
 # Every endpoint constrained, chains included
 ntr_require_constrained

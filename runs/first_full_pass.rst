@@ -118,3 +118,40 @@ Outline
 The 120 x 106.48 um outline placed at 47.5%, under the 54% target, so the floorplan check failed it in CI. The
 outline is now 111 x 106.48 um, which placed at 53.4% in CI (4,110 um2 over 11,775 um2 of core less 4,084 um2 of
 macros). The routed runs of this pass keep the 120 um width.
+
+Partition route and sign-off
+----------------------------
+
+The partition's route was redone from its global route with the router stopped after six iterations, which left 78
+violations (commit ef8547d's setting; the tree and global route are those of 935ce4d). Sign-off was then run in full
+on it (``signoff run signoff/ntr_partition.toml``), and drc and lvs in a run of their own once the GDS was written.
+
+==========================================  =====================================================================
+Figure (partition, sign-off)                Value
+==========================================  =====================================================================
+Setup slack, func, SS / TT / FF             +2.0 / +151.4 / +237.2 ps
+Hold slack, func, SS / TT / FF              +8.5 / +9.3 / +4.6 ps
+Hold slack, shift, SS / FF                  -21.5 / -20.9 ps (exit_data inputs to pipeline registers)
+Clock insertion at SS, skew, port skew      294 ps, 64.1 ps, 31.6 ps (passed); clock-pin slew 29.6 ps
+Cells placed, cell area                     33,020 (24,947 at synthesis), 4,741 um2 (4,108 at placement)
+Wire length, vias                           253,726 um, 327,104
+Router violations, shorts                   78, 15
+DRC                                         20 markers, all at edge pins: M4 and M5 bends and spacing (M4.AUX.3 8, M4.S.1 4, M5.AUX.3 2, M5.S.2 6)
+LVS                                         the one failing item is the shorts above
+Power, IR drop                              not measured (see below)
+==========================================  =====================================================================
+
+Passed outright: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros,
+antenna, corners, parasitics, clocks, sdc, constrained and exceptions. The misses:
+
+* Every short sits between a pin at the die edge and a rail or strap beside it: west M4 configuration pins against
+  the M2 rails' vias, south M5 done pins and north M5 exit pins against the M5 straps' ends. The pin placer keeps
+  pins off the straps but not off their end-of-line keep-outs.
+* The 575 spare cells were created after the grid's ``global_connect``, so their 1,150 supply pins were on no net.
+  ``flow/spares_and_chains.tcl`` now connects them.
+* Power and IR drop were not measured. The locked limits give macro power for ``fakeregfile_64x64``, which the
+  96-slot partition does not use, and the power check stops on a macro that is not in the layout. This is a limit
+  that misstates the design, and it stays open until the limits name ``fakeregfile_128x64``.
+* 48 inputs (``exit_data[512]`` and up) are unread and not yet listed under ``[[allow]]``.
+* Shift-mode hold misses at the exit inputs, whose shift budget has no minimum delay.
+* The four ``scan_out`` ports meet logic with no buffer between.

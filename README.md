@@ -9,10 +9,11 @@ recirculating packet still holds its stateful table and flow bucket.
 
 The top level `ntr_top` holds four copies of one hardened partition `ntr_partition`, 42 SRAMs in all.
 
-![Partition placement](runs/partition_placement.png)
+![Partition routed](runs/partition_routed.png)
 
-The partition at placement (120 x 100 um): descriptor macro top right, the context row in mirrored pairs, flops red,
-other cells blue, spare clusters green. The top's placement is in `runs/top_placement.png`.
+The routed partition of the first full pass (120 x 106.48 um, filler cells drawn blue): descriptor macro top right
+below the north strip, the context row in mirrored pairs, flops red, spare clusters green. The placements are in
+`runs/partition_placement.png` and `runs/top_placement.png`.
 
 ## Status
 
@@ -24,7 +25,13 @@ failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-PARTITION_ROWS
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +2.0 ps routed and extracted; hold +8.5 ps at SS, +4.6 ps at FF | `signoff run` (full) on the partition of the first full pass (tree of 935ce4d, route of ef8547d, 120 x 106.48 um) |
+| Partition shift mode | hold >= 0 | -21.5 ps at SS (10 endpoints, exit_data inputs) | same run |
+| Partition routing | no violation | 78 router violations, 15 shorts at edge pins | same run |
+| Partition clock tree | slew <= 60 ps, port registers within 30 ps | slew 29.6 ps, port skew 31.6 ps (passed), insertion 294 ps at SS | same run |
+| Partition utilisation, spares included | 54% +- 3 at placement | 53.4% at 111 x 106.48 um (CI); routed 4,741 um2 of cells, 54.8% on 120 x 106.48 um | floorplan check, CI; sign-off's figures |
+| Partition DRC, LVS | clean | 20 DRC markers and one short, all at edge pins | `signoff run --only drc,lvs` on the same GDS |
+| Partition power, IR drop | IR <= 1% | not measured: the locked limits name fakeregfile_64x64, which the 96-slot partition does not use | same full run |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | -145.7 ps at global route (50 endpoints); +8.4 ps at placement, ideal clock | top, flow files of c9087dd, `runs/first_full_pass.rst` |
 | Top global route | no overflow | none after nine extra iterations (M4 39%, M2 35%) | same run |
 | Top clock tree | port registers within 30 ps of the mean | 676 to 806 ps at SS, port registers spread 123 ps | `scripts/clock_report.tcl` on the same run |
