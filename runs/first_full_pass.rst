@@ -139,6 +139,8 @@ Router violations, shorts                   78, 15
 DRC                                         20 markers, all at edge pins: M4 and M5 bends and spacing (M4.AUX.3 8, M4.S.1 4, M5.AUX.3 2, M5.S.2 6)
 LVS                                         the one failing item is the shorts above
 Power, IR drop                              not measured (see below)
+SLVT share, spares (floorplan check)        20.1%; 2.45% of cell area (under 2.5%), farthest flop 22.2 um
+Utilisation (floorplan check)               54.8%: 4,741 um2 over 12,732 um2 of core less 4,084 um2 of macros
 ==========================================  =====================================================================
 
 Passed outright: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros,

@@ -38,6 +38,7 @@ failing test.
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
 | SLVT share (top) | <= 35% of cells | 21.2% | floorplan check at global route |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.45% (missed), farthest flop 22.2 um; SLVT 20.1% | floorplan check on the routed partition |
 | Spares (top) | 2.5% of cell area, every flop within 25 um | 2.31%, farthest flop 22.0 um (missed) | floorplan check at global route |
 | Scan chains | every chain shifts | both levels pass on the globally routed netlists | `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | passes at both levels | `make check-reset` |
