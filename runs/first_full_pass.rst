@@ -157,3 +157,20 @@ antenna, corners, parasitics, clocks, sdc, constrained and exceptions. The misse
 * 48 inputs (``exit_data[512]`` and up) are unread and not yet listed under ``[[allow]]``.
 * Shift-mode hold misses at the exit inputs, whose shift budget has no minimum delay.
 * The four ``scan_out`` ports meet logic with no buffer between.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 6aab90e, whose RTL every run of this pass used. No report, review or failing test of
+this pass called for an RTL change. The reset simulation showed that ``sb_increment`` has no reset, which the
+interface allows, since it holds with ``sb_key`` while ``sb_valid`` is low.
+
+Not run in this pass
+--------------------
+
+* The top's detailed route, GDS and full sign-off run. Its route was stopped so that the partition's could finish.
+* Flat timing across the hierarchy, which needs both levels' extracted layouts.
+* The partition's timing views from its routed layout, since the top was not rebuilt on them.
+* ``make signoff`` to the end. It was started on a clean clone of commit 935ce4d and stopped in the partition's
+  detailed route, whose twenty iterations would not have ended within the session. With six iterations the route
+  takes about 65 minutes on eight threads.
