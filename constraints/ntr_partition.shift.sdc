@@ -27,8 +27,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port
+# Each input is driven by one of the top's registers over the same wires in
+# both modes, so it keeps the functional mode's minimum of 30 ps.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

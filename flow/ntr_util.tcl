@@ -140,6 +140,7 @@ proc ntr_place_pins {block names facing coordinate layer_name first last} {
     set width [$layer getWidth]
     set length [ntr_dbu $block 0.192]
     set space [expr {2 * [$layer getSpacing]}]
+    set wide_space [expr {max($space, [ntr_dbu $block 0.08])}]
     set edge [ntr_dbu $block $coordinate]
     switch $facing {
         north { set low [expr {$edge - $length}]; set high $edge }
@@ -148,7 +149,11 @@ proc ntr_place_pins {block names facing coordinate layer_name first last} {
         west { set low $edge; set high [expr {$edge + $length}] }
     }
 
-    # Supply wires on the pin layer close to this edge
+    # Supply shapes on the pin layer within a micron of this edge
+    # Via pads count too. The first full pass put pins on tracks that ran
+    # into the pads of the rail-to-strap stacks just inside the edge, and the
+    # router left shorts and spacing faults at every one of them.
+    set reach [ntr_dbu $block 1.0]
     set blocked {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
@@ -156,15 +161,25 @@ proc ntr_place_pins {block names facing coordinate layer_name first last} {
         }
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne $layer} {
+                set margin $wide_space
+                if {[$box isVia]} {
+                    set margin $space
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {$layer ni [list [$via getBottomLayer] [$via getTopLayer]]} {
+                        continue
+                    }
+                } elseif {[$box getTechLayer] ne $layer} {
                     continue
                 }
                 if {$vertical} {
-                    if {[$box yMax] < $low - $space || [$box yMin] > $high + $space} continue
-                    lappend blocked [list [$box xMin] [$box xMax]]
+                    if {[$box yMax] < $low - $reach || [$box yMin] > $high + $reach} continue
+                    lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
                 } else {
-                    if {[$box xMax] < $low - $space || [$box xMin] > $high + $space} continue
-                    lappend blocked [list [$box yMin] [$box yMax]]
+                    if {[$box xMax] < $low - $reach || [$box xMin] > $high + $reach} continue
+                    lappend blocked [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
                 }
             }
         }
@@ -177,8 +192,8 @@ proc ntr_place_pins {block names facing coordinate layer_name first last} {
         if {$track < $from || $track > $to} {
             continue
         }
-        set lower [expr {$track - $width / 2 - $space}]
-        set upper [expr {$track + $width / 2 + $space}]
+        set lower [expr {$track - $width / 2}]
+        set upper [expr {$track + $width / 2}]
         set clear 1
         foreach span $blocked {
             if {$upper > [lindex $span 0] && $lower < [lindex $span 1]} {

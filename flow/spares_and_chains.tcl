@@ -104,8 +104,18 @@ dict for {clock bits} $chains {
             }
             set previous [$output getNet]
         }
+        # The chain's last flop also drives logic, so the port gets a buffer
+        # of its own, as buffer_ports gives every other output.
         ntr_detach_port $block $scan_out
-        $scan_out connect $previous
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_${bit}_buffer"]
+        [$buffer findITerm A] connect $previous
+        set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
+        lassign [[lindex $item 0] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         puts "Chains: scan_in\[$bit\] to scan_out\[$bit\], [llength $band] flops on $clock"
     }
 }

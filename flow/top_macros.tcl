@@ -42,12 +42,12 @@ if {[llength $partitions] != 4} {
     error "Macros: expected four partitions, found [llength $partitions]"
 }
 set core_right [ntr_um $block [[$block getCoreArea] xMax]]
-set index 0
+set x 80.0
 foreach partition $partitions {
     set width [ntr_um $block [[$partition getMaster] getWidth]]
-    set x [expr {min(round((80.0 + 130.0 * $index) / 0.048), floor(($core_right - $width) / 0.048)) * 0.048}]
-    place_macro -macro_name [$partition getName] -location [list $x 30.0] -orientation R0 -exact
-    incr index
+    set origin [expr {min(round($x / 0.048), floor(($core_right - $width) / 0.048)) * 0.048}]
+    place_macro -macro_name [$partition getName] -location [list $origin 30.0] -orientation R0 -exact
+    set x [expr {$origin + $width + 10.0}]
 }
 
 # Scoreboard

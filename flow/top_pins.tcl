@@ -58,13 +58,13 @@ foreach exit_bit $exit_bits issue_bit $issue_bits {
     }
     lappend north $exit_bit $issue_bit
 }
-ntr_place_pins $block $north north $top M5 175.0 415.0
+ntr_place_pins $block $north north $top M5 182.5 422.5
 
 # South edge centre: deparser out
 set deparser_bits [ntr_bus $block deparser_data]
 set south [concat [lrange $deparser_bits 0 [expr {$half - 1}]] deparser_valid deparser_ready \
     [lrange $deparser_bits $half end]]
-ntr_place_pins $block $south south $bottom M5 195.0 395.0
+ntr_place_pins $block $south south $bottom M5 202.5 402.5
 
 # Notch edges: parser in
 # Most of the bus stands on the north-facing edge under the west column, where

@@ -37,8 +37,9 @@ foreach {kind name} $spare_set {
     set set_area [expr {$set_area + [ntr_um $block [$master getWidth]] * [ntr_um $block [$master getHeight]]}]
 }
 
-# Sized for 2.5% of the cell area expected at routing, which runs 8 to 24%
-# above the placed netlist; we allow 15%.
+# Sized for 2.5% of the cell area expected at routing. The first full pass
+# grew 15% from placement to routing in the partition and 17% in the top by
+# global route, and left both spare shares just under 2.5%, so we allow 25%.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [ntr_um $block [$master getWidth]] * [ntr_um $block [$master getHeight]]}]
     }
 }
-set spare_area [expr {0.025 * 1.15 * $cell_area}]
+set spare_area [expr {0.025 * 1.25 * $cell_area}]
 
 # Macros with their halos, and placement blockages
 set keepouts {}

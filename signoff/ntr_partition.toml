@@ -80,3 +80,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls at 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "exit_data[512]", "exit_data[513]", "exit_data[514]", "exit_data[515]", "exit_data[516]", "exit_data[517]",
+    "exit_data[518]", "exit_data[519]", "exit_data[520]", "exit_data[521]", "exit_data[522]", "exit_data[523]",
+    "exit_data[524]", "exit_data[525]", "exit_data[526]", "exit_data[527]", "exit_data[528]", "exit_data[529]",
+    "exit_data[530]", "exit_data[531]", "exit_data[532]", "exit_data[533]", "exit_data[534]", "exit_data[535]",
+    "exit_data[536]", "exit_data[537]", "exit_data[538]", "exit_data[539]", "exit_data[540]", "exit_data[541]",
+    "exit_data[542]", "exit_data[543]", "exit_data[544]", "exit_data[545]", "exit_data[546]", "exit_data[547]",
+    "exit_data[548]", "exit_data[549]", "exit_data[550]", "exit_data[551]", "exit_data[552]", "exit_data[553]",
+    "exit_data[554]", "exit_data[555]", "exit_data[556]", "exit_data[557]", "exit_data[558]", "exit_data[559]",
+]
+reason = "the exit record's predication mask (pass record bits 47:0) is rewritten by every resolution outcome and never read"

@@ -16,8 +16,8 @@ export NTR_FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # Floorplan
 # A rectangular die whose south-west notch is blocked. The core starts one row
 # up: a rail on the die edge gets no vias to the straps.
-export DIE_AREA = 0 0 590 202
-export CORE_AREA = 0 0.27 590 201.96
+export DIE_AREA = 0 0 605 202
+export CORE_AREA = 0 0.27 605 201.96
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
@@ -33,3 +33,7 @@ export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
 # routing.
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# Early leaves of port registers are delayed to the late ones (port_skew.tcl)
+export NTR_PORT_SKEW = 1

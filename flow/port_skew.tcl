@@ -1,0 +1,136 @@
+# Port registers brought together on the clock tree
+#
+# The tree builder balances gated and free branches only coarsely, and the
+# top's port registers came out 123 ps apart in the first full pass, against
+# sign-off's 30 ps about their mean. Each leaf whose port registers are early
+# gets delay cells in front of its driver, so that the driver still gives its
+# registers a sharp edge. Sourced after the tree with propagated clocks.
+
+source $::env(NTR_FLOW)/ntr_util.tcl
+
+proc ntr_rise_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        return ""
+    }
+    return $arrival
+}
+
+proc ntr_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set block [ord::get_db_block]
+
+# Port registers by clock pin
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [ntr_is_flop [$inst getMaster]]} {
+        dict set clock_pins [get_full_name $pin] $inst
+    }
+}
+set port_flops {}
+foreach start [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
+    set name [get_full_name $start]
+    if {[dict exists $clock_pins $name]} {
+        dict set port_flops [dict get $clock_pins $name] 1
+    }
+}
+foreach end [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] {
+    set name [get_full_name [$end instance]]/CLK
+    if {[dict exists $clock_pins $name]} {
+        dict set port_flops [dict get $clock_pins $name] 1
+    }
+}
+if {![dict size $port_flops]} {
+    error "Port skew: no register reaches a port"
+}
+
+# Leaves, by the net on their clock pins
+proc ntr_port_leaves {block port_flops} {
+    set leaves {}
+    foreach inst [dict keys $port_flops] {
+        set net [[$inst findITerm CLK] getNet]
+        set arrival [ntr_rise_arrival [get_pins [$inst getName]/CLK]]
+        if {$arrival eq ""} {
+            error "Port skew: [$inst getName] gets no clock edge"
+        }
+        dict lappend leaves [$net getName] $arrival
+    }
+    return $leaves
+}
+
+proc ntr_port_spread {leaves} {
+    set all {}
+    dict for {net arrivals} $leaves {
+        lappend all {*}$arrivals
+    }
+    set all [lsort -real $all]
+    return [list [lindex $all 0] [ntr_mean $all] [lindex $all end] \
+        [lindex $all [expr {int(0.95 * ([llength $all] - 1))}]] [llength $all]]
+}
+
+set leaves [ntr_port_leaves $block $port_flops]
+lassign [ntr_port_spread $leaves] low mean high late count
+puts [format "Port skew: %d port registers on %d leaves, %.1f to %.1f ps (mean %.1f, 95th percentile %.1f)" \
+    $count [dict size $leaves] $low $high $mean $late]
+
+# Delay in front of each early leaf
+# Aim 10 ps under the 95th percentile, so that the late tail is not chased.
+# A cell is picked by its rough delay at the slow corner into one buffer input
+# and the leaf's arrival is read again after each one.
+set target [expr {$late - 10.0}]
+set cells {
+    HB4xp67_ASAP7_75t_L 90.0
+    HB3xp67_ASAP7_75t_L 65.0
+    HB2xp67_ASAP7_75t_L 45.0
+    HB1xp67_ASAP7_75t_L 30.0
+    BUFx2_ASAP7_75t_L 15.0
+}
+set inserted 0
+dict for {net_name arrivals} $leaves {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set input_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $port_flops [$iterm getInst]]} {
+            lappend sinks [get_pins [[$iterm getInst] getName]/CLK]
+        }
+    }
+    lassign [$driver getLocation] x y
+    set location [list [ntr_um $block $x] [ntr_um $block $y]]
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set leaf_mean [ntr_mean [lmap pin $sinks {ntr_rise_arrival $pin}]]
+        set need [expr {$target - $leaf_mean}]
+        if {$need < 8.0} {
+            break
+        }
+        set cell ""
+        foreach {name delay} $cells {
+            if {$delay <= $need} {
+                set cell $name
+                break
+            }
+        }
+        if {$cell eq ""} {
+            break
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/$input_pin] \
+            -location $location -buffer_name port_skew_$inserted -net_name port_skew_net_$inserted
+        incr inserted
+    }
+}
+set leaves [ntr_port_leaves $block $port_flops]
+lassign [ntr_port_spread $leaves] low mean high late count
+puts [format "Port skew: %d delay cells; port registers %.1f to %.1f ps (mean %.1f, 95th percentile %.1f)" \
+    $inserted $low $high $mean $late]
