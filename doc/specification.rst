@@ -166,7 +166,7 @@ that rests on them is an estimate. Their pins all lie on the left edge, on M4.
 Floorplan
 ---------
 
-The top is L-shaped, 590 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
+The top is L-shaped, 605 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
 parser meets the stage array. The notch is a full placement and routing blockage of a rectangular die.
 
 ===========================================================  ==============  ==============
@@ -174,9 +174,9 @@ Region                                                       x (um)          y (
 ===========================================================  ==============  ==============
 notch (outside the block)                                    0 to 70         0 to 60
 west column: parser input, ring node, reset synchronisers    0 to 70         60 to 130
-south strip: deparser merge, done buffers                    80 to 590       0 to 30
-partitions, four in a row, 19 um channels                    80 to 581       30 to 136.5
-north strip: exit, grant, issue, scoreboard, parser queue    0 to 590        136.5 to 202
+south strip: deparser merge, done buffers                    80 to 605       0 to 30
+partitions, four in a row, 10 um channels                    80 to 596       30 to 136.5
+north strip: exit, grant, issue, scoreboard, parser queue    0 to 605        136.5 to 202
 ===========================================================  ==============  ==============
 
 The partitions stand in one row with their packet pins on the north edge and their done pins on the south edge, so
@@ -186,8 +186,7 @@ an AND-OR chain per bit from each end of the row towards the issue buffer at the
 North strip width. A cut through the strip carries about 1,150 bus wires (the broadcast and the merge, 576 bits
 each) plus about 260 configuration, scan and reset wires. The 65.5 um strip above the partitions gives 2,390 tracks
 on M4 and M6 together at their pitches, about 1,790 after the router's 0.25 derate, so the cut is about 79% full.
-The partitions keep their pitch of 130 um, so the channels between them are 19 um wide; at 10 um channels the die
-would be 554 um wide. The scoreboard macros stand
+The partitions stand 10 um apart, inside the 12 um limit on channels. The scoreboard macros stand
 upright (never rotated by 90 degrees, because ASAP7's fins and gates run one way across the die) at the strip's west
 end, where the exit broadcast does not run.
 
@@ -195,19 +194,19 @@ Pins. Exit and issue pins share the centre of the north edge, deparser pins the 
 pins the notch's north-facing and east-facing edges, and ring, scan and test pins the west edge above the notch. The
 core clock and reset enter at the north edge centre.
 
-Partition. The outline is 111 um by 106.48 um. The nine context macros stand upright in a row across the middle in
+Partition. The outline is 121.5 um by 106.48 um. The nine context macros stand upright in a row across the middle in
 mirrored pairs, MY beside R0, with their backs abutted, so two pin edges share one channel of about 7 um (halo, hold
 buffers, halo). The row is about 110 um wide. The descriptor macro stands in the north-east corner with its pin edge
 towards the resolution logic, and 6.48 um below the north edge, so that the bus bits whose pins lie above it can
 leave on M2 to M4 as well as M6. Input and recirculation registers lie along the north edge and done registers along
-the south edge. The outline is set for 54% standard-cell utilisation at placement, spares included, measured as
-standard-cell area over the core area less macros.
+the south edge. The outline is set for 54% standard-cell utilisation of the routed partition, spares included,
+measured as standard-cell area over the core area less macros.
 
-The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first full pass placed 4,108 um2 of cells, spares
-included, so the core less macros must be about 7,600 um2, and 111 x 106.48 um gives 53.4%. The first cut of 120 x
-100 um routed with overflow in the north-east corner, where the descriptor stood flush with the north edge, and the
-120 x 106.48 um outline of the first full pass placed at 47.5% (``runs/first_full_pass.rst``). The clock tree and hold
-buffers add about 10% to the cell area after placement.
+The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first full pass routed 4,741 um2 of cells, spares
+included, on a 120 x 106.48 um outline (54.8%), so the core less macros must be about 8,780 um2, and 121.5 x 106.48
+um gives 8,808 um2. The clock tree, hold buffers and timing repair add about 15% to the cell area after placement
+(4,108 um2 placed in that pass), so the placed partition stands near 47%, and CI holds it there. The first cut of
+120 x 100 um routed with overflow in the north-east corner, where the descriptor stood flush with the north edge.
 
 Power
 -----

@@ -22,48 +22,65 @@ proc ntr_mean {values} {
 
 set block [ord::get_db_block]
 
-# Port registers by clock pin
-set clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst ne "NULL" && [ntr_is_flop [$inst getMaster]]} {
-        dict set clock_pins [get_full_name $pin] $inst
+# Port registers
+proc ntr_pin_flop {pin} {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} {
+        return ""
     }
+    if {![ntr_is_flop [$inst getMaster]]} {
+        return ""
+    }
+    return $inst
 }
+
+# Scan holds off while they are found, as in sign-off's functional mode,
+# since every chain reaches the scan ports.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set port_flops {}
 foreach start [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
-    set name [get_full_name $start]
-    if {[dict exists $clock_pins $name]} {
-        dict set port_flops [dict get $clock_pins $name] 1
+    set inst [ntr_pin_flop $start]
+    if {$inst ne ""} {
+        dict set port_flops $inst 1
     }
 }
 foreach end [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] {
-    set name [get_full_name [$end instance]]/CLK
-    if {[dict exists $clock_pins $name]} {
-        dict set port_flops [dict get $clock_pins $name] 1
+    set inst [ntr_pin_flop $end]
+    if {$inst ne ""} {
+        dict set port_flops $inst 1
     }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 if {![dict size $port_flops]} {
     error "Port skew: no register reaches a port"
 }
 
-# Leaves, by the net on their clock pins
-proc ntr_port_leaves {block port_flops} {
+# Leaves, by clock and by the net on their clock pins
+dict for {inst flag} $port_flops {
+    set root [ntr_clock_root $inst]
+    if {$root eq ""} {
+        error "Port skew: [$inst getName] has no clock port"
+    }
+    dict set port_flops $inst $root
+}
+
+proc ntr_port_leaves {port_flops} {
     set leaves {}
-    foreach inst [dict keys $port_flops] {
+    dict for {inst root} $port_flops {
         set net [[$inst findITerm CLK] getNet]
         set arrival [ntr_rise_arrival [get_pins [$inst getName]/CLK]]
         if {$arrival eq ""} {
             error "Port skew: [$inst getName] gets no clock edge"
         }
-        dict lappend leaves [$net getName] $arrival
+        dict update leaves $root by_net {
+            dict lappend by_net [$net getName] $arrival
+        }
     }
     return $leaves
 }
 
-proc ntr_port_spread {leaves} {
+proc ntr_port_spread {by_net} {
     set all {}
-    dict for {net arrivals} $leaves {
+    dict for {net arrivals} $by_net {
         lappend all {*}$arrivals
     }
     set all [lsort -real $all]
@@ -71,16 +88,22 @@ proc ntr_port_spread {leaves} {
         [lindex $all [expr {int(0.95 * ([llength $all] - 1))}]] [llength $all]]
 }
 
-set leaves [ntr_port_leaves $block $port_flops]
-lassign [ntr_port_spread $leaves] low mean high late count
-puts [format "Port skew: %d port registers on %d leaves, %.1f to %.1f ps (mean %.1f, 95th percentile %.1f)" \
-    $count [dict size $leaves] $low $high $mean $late]
+proc ntr_port_report {port_flops heading} {
+    dict for {root by_net} [ntr_port_leaves $port_flops] {
+        lassign [ntr_port_spread $by_net] low mean high late count
+        puts [format "Port skew %s, %s: %d port registers on %d leaves, %.1f to %.1f ps (mean %.1f, 95th percentile %.1f)" \
+            $heading $root $count [dict size $by_net] $low $high $mean $late]
+    }
+}
+
+ntr_port_report $port_flops before
 
 # Delay in front of each early leaf
-# Aim 10 ps under the 95th percentile, so that the late tail is not chased.
-# A cell is picked by its rough delay at the slow corner into one buffer input
-# and the leaf's arrival is read again after each one.
-set target [expr {$late - 10.0}]
+# Each clock aims 10 ps under its latest port register. Aimed at the 95th
+# percentile, the top's port registers still spread 49 ps, since the late 5%
+# stood 20 ps beyond it. A cell is picked by its rough delay at the slow
+# corner into one buffer input, and the leaf's arrival is read again after
+# each one.
 set cells {
     HB4xp67_ASAP7_75t_L 90.0
     HB3xp67_ASAP7_75t_L 65.0
@@ -89,48 +112,50 @@ set cells {
     BUFx2_ASAP7_75t_L 15.0
 }
 set inserted 0
-dict for {net_name arrivals} $leaves {
-    set net [$block findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        continue
-    }
-    set input_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $port_flops [$iterm getInst]]} {
-            lappend sinks [get_pins [[$iterm getInst] getName]/CLK]
-        }
-    }
-    lassign [$driver getLocation] x y
-    set location [list [ntr_um $block $x] [ntr_um $block $y]]
-    for {set stage 0} {$stage < 8} {incr stage} {
-        set leaf_mean [ntr_mean [lmap pin $sinks {ntr_rise_arrival $pin}]]
-        set need [expr {$target - $leaf_mean}]
-        if {$need < 8.0} {
-            break
-        }
-        set cell ""
-        foreach {name delay} $cells {
-            if {$delay <= $need} {
-                set cell $name
-                break
+dict for {root by_net} [ntr_port_leaves $port_flops] {
+    lassign [ntr_port_spread $by_net] low mean high late count
+    set target [expr {$high - 10.0}]
+    dict for {net_name arrivals} $by_net {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
-        if {$cell eq ""} {
-            break
+        if {$driver eq ""} {
+            continue
         }
-        insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/$input_pin] \
-            -location $location -buffer_name port_skew_$inserted -net_name port_skew_net_$inserted
-        incr inserted
+        set input_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $port_flops [$iterm getInst]]} {
+                lappend sinks [get_pins [[$iterm getInst] getName]/CLK]
+            }
+        }
+        lassign [$driver getLocation] x y
+        set location [list [ntr_um $block $x] [ntr_um $block $y]]
+        for {set stage 0} {$stage < 8} {incr stage} {
+            set leaf_mean [ntr_mean [lmap pin $sinks {ntr_rise_arrival $pin}]]
+            set need [expr {$target - $leaf_mean}]
+            if {$need < 8.0} {
+                break
+            }
+            set cell ""
+            foreach {name delay} $cells {
+                if {$delay <= $need} {
+                    set cell $name
+                    break
+                }
+            }
+            if {$cell eq ""} {
+                break
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/$input_pin] \
+                -location $location -buffer_name port_skew_$inserted -net_name port_skew_net_$inserted
+            incr inserted
+        }
     }
 }
-set leaves [ntr_port_leaves $block $port_flops]
-lassign [ntr_port_spread $leaves] low mean high late count
-puts [format "Port skew: %d delay cells; port registers %.1f to %.1f ps (mean %.1f, 95th percentile %.1f)" \
-    $inserted $low $high $mean $late]
+puts "Port skew: $inserted delay cells"
+ntr_port_report $port_flops after
