@@ -251,7 +251,9 @@ done_*                 output  600                             deparser merge in
 cfg_r*                 output  600                             back to the configuration sequencer
 =====================  ======  ==============================  =========================================
 
-These are estimates until flat timing across the hierarchy is run on the routed levels.
+Every partition input is driven by one of the top's registers, so its earliest arrival is at least 30 ps after the
+mean clock arrival in both modes, the functional and the scan shift mode alike. These are estimates until flat timing
+across the hierarchy is run on the routed levels.
 
 Test
 ----

@@ -40,7 +40,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(NTR_FLOW)/spares_and_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(NTR_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold at 10 ps left the routed partition 1.3 ps short at FF, and flat timing
+# reads a block's hold a few ps worse than the block alone. Slew at 0 left 23
+# pins of the routed partition over the FF limit.
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Clock tree
 # Clock wires are estimated as M5. The SRAMs' clock pins join the register
@@ -52,6 +56,9 @@ export POST_CTS_TCL = $(NTR_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NTR_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/grt_post.tcl
 
 # Detailed routing
 # The partition's first route fell from 10,610 violations to 78 in six

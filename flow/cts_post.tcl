@@ -128,6 +128,8 @@ repair_timing_helper
 # An HB4 put on an input port for hold takes 190 ps at SS, which broke a
 # clock gate's enable at the top, so setup is repaired once more.
 repair_timing_helper -setup
+source $::env(NTR_FLOW)/hold_patch.tcl
+ntr_hold_patch 4
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -120,7 +120,21 @@ dict for {clock bits} $chains {
     }
 }
 
-# Supply pins of the spares, which came after the grid
+# Supply pins of the spares and port buffers, which came after the grid
+# global_connect skips cells marked dont_touch, and the first full pass left
+# every spare off its supplies, so their pins are joined here directly.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect [dict get $supplies $type]
+            $inst setDoNotTouch $held
+        }
+    }
+}
 global_connect
 
 # Every endpoint constrained, chains included

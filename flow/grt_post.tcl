@@ -1,0 +1,12 @@
+# After global routing: the hold misses that repair_timing left
+
+source $::env(NTR_FLOW)/ntr_util.tcl
+source $::env(NTR_FLOW)/hold_patch.tcl
+
+global_route -start_incremental
+ntr_hold_patch 4
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
