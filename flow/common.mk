@@ -40,10 +40,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(NTR_FLOW)/spares_and_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(NTR_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
-# Hold at 10 ps left the routed partition 1.3 ps short at FF, and flat timing
-# reads a block's hold a few ps worse than the block alone. Slew at 0 left 23
-# pins of the routed partition over the FF limit.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+# Slew at 0 left 23 pins of the routed partition over the FF limit
 export SLEW_MARGIN = 20
 
 # Clock tree

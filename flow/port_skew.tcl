@@ -99,11 +99,12 @@ proc ntr_port_report {port_flops heading} {
 ntr_port_report $port_flops before
 
 # Delay in front of each early leaf
-# Each clock aims 10 ps under its latest port register. Aimed at the 95th
-# percentile, the top's port registers still spread 49 ps, since the late 5%
-# stood 20 ps beyond it. A cell is picked by its rough delay at the slow
-# corner into one buffer input, and the leaf's arrival is read again after
-# each one.
+# Each clock aims 10 ps under its 95th percentile, so that a late outlier is
+# not chased. Aimed at the latest register instead, the top's delay cells
+# rose from 350 to 630, its port registers spread 117 ps rather than 30, and
+# hold repair took 6,367 buffers rather than 1,803. A cell is picked by its
+# rough delay at the slow corner into one buffer input, and the leaf's
+# arrival is read again after each one.
 set cells {
     HB4xp67_ASAP7_75t_L 90.0
     HB3xp67_ASAP7_75t_L 65.0
@@ -114,7 +115,7 @@ set cells {
 set inserted 0
 dict for {root by_net} [ntr_port_leaves $port_flops] {
     lassign [ntr_port_spread $by_net] low mean high late count
-    set target [expr {$high - 10.0}]
+    set target [expr {$late - 10.0}]
     dict for {net_name arrivals} $by_net {
         set net [$block findNet $net_name]
         set driver ""

@@ -28,6 +28,13 @@ export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/partition_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/partition_pins.tcl
 
+# Repair
+# Hold at 10 ps left the routed partition 1.3 ps short at FF, and flat timing
+# reads a block's hold a few ps worse than the block alone. At 20 ps, 8,914
+# endpoints missed after the tree, mostly scan links, and hold repair ran out
+# of buffers (RSZ-0060).
+export HOLD_SLACK_MARGIN = 13
+
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 0 1 2 3
 export PLACE_DENSITY = 0.66
