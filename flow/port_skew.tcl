@@ -100,11 +100,10 @@ ntr_port_report $port_flops before
 
 # Delay in front of each early leaf
 # Each clock aims 10 ps under its 95th percentile, so that a late outlier is
-# not chased. Aimed at the latest register instead, the top's delay cells
-# rose from 350 to 630, its port registers spread 117 ps rather than 30, and
-# hold repair took 6,367 buffers rather than 1,803. A cell is picked by its
-# rough delay at the slow corner into one buffer input, and the leaf's
-# arrival is read again after each one.
+# not chased. Aimed at the latest register instead, the top took 630 delay
+# cells rather than 350, and its port registers spread 117 ps rather than 30.
+# A cell is picked by its rough delay at the slow corner into one buffer
+# input, and the leaf's arrival is read again after each one.
 set cells {
     HB4xp67_ASAP7_75t_L 90.0
     HB3xp67_ASAP7_75t_L 65.0
