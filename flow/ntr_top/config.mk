@@ -37,3 +37,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 # Early leaves of port registers are delayed to the late ones (port_skew.tcl)
 export NTR_PORT_SKEW = 1
+
+# Global routing
+# Global routing keeps three to eleven wires of overflow in four gcells at
+# partition 2's north-west corner, whose edges cut the gcells there, from the
+# 15th extra iteration to the 30th (GRT-0116). The detailed router is left to
+# clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
