@@ -59,11 +59,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/grt_post.tcl
 
 # Detailed routing
-# The partition's first route fell from 10,610 violations to 78 in six
-# iterations, which took 75 minutes, and then to 32 in six more at about
-# seven minutes each, where it stayed. The router stops after six, and what
-# is left is judged by sign-off and mended by ECO.
-export DETAILED_ROUTE_END_ITERATION = 6
+# With the edge pins clear of the supply stacks, the partition's route fell
+# from about 10,800 violations to 36 in four rounds and then to 0 or 4 by the
+# seventh, at a minute or two a round. It stops after twelve.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # GDS: the SRAM models have no layout
 export GDS_ALLOW_EMPTY = fake.*
