@@ -43,7 +43,8 @@ export NTR_PORT_SKEW = 1
 # partition 2's north-west corner, whose edges cut the gcells there, from the
 # 15th extra iteration to the 30th (GRT-0116). The detailed router is left to
 # clear them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/top_grt_pre.tcl
 # Repair after global routing went through the top's 62,000 nets at about
 # 1,000 a minute in repair_design alone, so it is skipped. The hold patch
 # after global routing still runs (grt_post.tcl).
