@@ -1,14 +1,19 @@
 # Global routing with congestion left to the detailed router
-# The flow calls global_route again for incremental repairs and power
-# recovery without GLOBAL_ROUTE_ARGS, and each of those calls stops on the
-# overflow that the first one was allowed (GRT-0116), so every call is
-# given -allow_congestion here.
+# The first global_route call is allowed its overflow. The flow's later
+# incremental calls stop on that same overflow (GRT-0116), and once allowed
+# they leave no routes for parasitics (EST-0005), so they are skipped: with
+# repair skipped and no power recovery they have nothing to route.
 if {[info commands ::ntr_global_route] eq ""} {
     rename ::global_route ::ntr_global_route
     proc ::global_route {args} {
-        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+            puts "Top: global_route $args skipped"
+            return
+        }
+        if {"-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
         return [uplevel 1 [list ::ntr_global_route {*}$args]]
     }
 }
+set ::env(NTR_GRT_HOLD_PATCH) 0
