@@ -51,3 +51,53 @@ Port-register skew                 25.5 ps
 Global route                       no overflow (M2 40%, M3 54%, M4 26%, M5 41%, M6 9%)
 Detailed route                     10,750, 1,462, 1,012, 36, 2, 2, 0 violations by round
 =================================  ==========================
+
+Top clock tree
+--------------
+
+The tree builder balances the top's registers against the partitions' insertion delay from their views, with a
+chain of delay buffers at the root of the register tree, and puts the clock gates' subtrees together coarsely. On
+the first tree of this pass (partition views from the partition's tree, 348.6 ps inside) the project's clock report
+read::
+
+    clk: 8754 registers, insertion delay min 684.8 mean 768.5 max 832.0 ps, skew 147.2 ps
+    partition u_partition0: 382.8 ps at the pin + 348.6 ps inside = 731.4 ps, top registers 768.5 ps mean, offset -37.0 ps
+    partition u_partition1: 414.6 ps at the pin + 348.6 ps inside = 763.2 ps, top registers 768.5 ps mean, offset -5.2 ps
+
+A new step after the tree (``flow/port_skew.tcl``) finds the registers on port paths with scan held off, groups them
+by clock and by leaf, and puts delay cells (HB1 to HB4, BUFx2) in front of each early leaf's driver until the leaf
+reaches 10 ps under its clock's 95th percentile. Its first version mixed the ring clock with the core clock, delayed
+the ring node's registers by about 600 ps and left hold at -283 ps after repair; it now works per clock. Aimed at the
+latest register rather than the 95th percentile, it chased one late leaf and widened the spread.
+
+=========================================  ===================  ===================  ===================
+Top tree (port registers of clk, SS)       before the step      after, 95th pct.     after, latest
+=========================================  ===================  ===================  ===================
+Partition views from their tree            743 to 827 ps        778 to 827 ps        --
+Routed partition views, first placement    696 to 780 ps        750 to 780 ps (30)   --
+Routed partition views, final placement    673 to 790 ps        721 to 799 ps        759 to 876 ps
+Delay cells (final placement)              --                   170                  630
+=========================================  ===================  ===================  ===================
+
+Hold repair after the top's tree stopped with 66.6 ps left at scan inputs of the configuration sequencer (RSZ-0064),
+whose chain neighbours sit on a leaf 130 ps earlier, although those paths had 971 ps of setup slack. A patch step
+(``flow/hold_patch.tcl``) now puts a delay cell sized by the miss in front of each endpoint that repair leaves,
+where setup allows. On the final placement the tree took 6,830 hold buffers and ended at setup +3.0 ps and hold +4.8
+ps with placement parasitics.
+
+Top global route
+----------------
+
+Global routing of the top kept three to eleven wires of overflow in four gcells at partition 2's north-west corner,
+whose edges cut those gcells, from the 15th extra iteration to the 30th::
+
+    violation type: Vertical congestion
+        srcs: net:broadcast_data\[418\] ... net:recirc_data\[1164\] ...
+        comment: capacity:5 usage:16 overflow:11
+        bbox = (342.5700, 135.6600) - (343.1400, 136.2300)
+
+A run meant to lower the layer derate from 25% to 20% did not take effect, since the platform sets it at the
+floorplan. The top's global route is now allowed that overflow (37 wires, M5 23, total usage 27%) and the detailed
+router is left to clear it. Repair after global routing went through the top's nets at about 1,000 a minute in
+repair_design alone, so the top skips it, and the flow's incremental calls, which stop on the overflow or leave no
+routes for parasitics (EST-0005), are skipped there too.

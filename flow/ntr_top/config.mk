@@ -49,3 +49,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/top_grt_pre.tcl
 # 1,000 a minute in repair_design alone, so it is skipped. The hold patch
 # after global routing still runs (grt_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair reroutes in steps too, and the kit has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
