@@ -100,8 +100,9 @@ ntr_port_report $port_flops before
 
 # Delay in front of each early leaf
 # Each clock aims 10 ps under its 95th percentile, so that a late outlier is
-# not chased. Aimed at the latest register instead, the top took 630 delay
-# cells rather than 350, and its port registers spread 117 ps rather than 30.
+# not chased. Aimed at the latest register instead, the top's final placement
+# took 630 delay cells rather than 170, and its port registers spread 117 ps
+# rather than 78.
 # A cell is picked by its rough delay at the slow corner into one buffer
 # input, and the leaf's arrival is read again after each one.
 set cells {

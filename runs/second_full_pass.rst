@@ -28,7 +28,7 @@ LVS                                one short                   clean
 Partition, first run of this pass
 ---------------------------------
 
-Commit b18b557. The partition routed with no violation in 45 minutes from synthesis, and its sign-off run passed
+Commit 21e9ddd. The partition routed with no violation in 45 minutes from synthesis, and its sign-off run passed
 structure, routing, DRC and LVS for the first time. It left these:
 
 - Supply pins: 1,256 pins of spare cells and scan-out buffers on no net. The chain script called global_connect, which
@@ -40,7 +40,7 @@ structure, routing, DRC and LVS for the first time. It left these:
   every partition input comes from one of the top's registers.
 
 =================================  ==========================
-Figure (partition, b18b557)        sign-off
+Figure (partition, 21e9ddd)        sign-off
 =================================  ==========================
 Setup WNS, SS / TT / FF (ps)       +17.1 / +191.0 / +266.7
 Hold WNS, SS / TT / FF (ps)        +5.7 / +5.8 / -1.3
@@ -51,6 +51,38 @@ Port-register skew                 25.5 ps
 Global route                       no overflow (M2 40%, M3 54%, M4 26%, M5 41%, M6 9%)
 Detailed route                     10,750, 1,462, 1,012, 36, 2, 2, 0 violations by round
 =================================  ==========================
+
+Partition, later runs
+---------------------
+
+A hold margin of 20 ps took hold repair after the tree to its buffer limit (RSZ-0060, 6,367 buffers, 8,914
+endpoints); 13 ps served. That run signed off with setup +37.3 ps at SS and hold +8.9 ps at FF, and with grid and
+structure clean, but the router stopped after its seventh round with 4 violations, which left one M3 short in
+sign-off, and 21 pins were over FF's 320 ps slew limit. Repair reads each corner's limit at that corner, where those
+nets' SS slews stood inside SS's own limit. The last run resumed from that run's placed database with a 280 ps slew
+limit in the SDC (read again after the tree) and up to twelve router rounds. It routed clean in nine.
+
+=================================  ==================  ==================  ==================
+Figure (partition, sign-off)       21e9ddd             a5a39f0             c6d8d96
+=================================  ==================  ==================  ==================
+Hold margin, router rounds         10 ps, 7            13 ps, 7            13 ps, 12
+Setup WNS, SS / TT / FF (ps)       +17.1 / +191.0 /    +37.3 / -- / --     +33.7 / +209.6 /
+                                   +266.7                                  +276.5
+Hold WNS, SS / TT / FF (ps)        +5.7 / +5.8 / -1.3  -- / -- / +8.9      +24.9 / +18.4 /
+                                                                           +10.4
+Router violations, last round      0                   4 (one short)       0
+Slew over the limit                23 pins at FF       21 pins at FF       3 pins at SS (SDC
+                                                                           280 ps, worst 303.5)
+Spare supply pins on no net        1,256               0                   0
+Cell area (um2), utilisation       4,723.5, 53.6%      4,833, 54.9%        4,844, 55.0%
+Spares, SLVT share                 2.68%, 20.2%        2.62%, 19.6%        2.61%, 19.5%
+Clock insertion at SS, skew        308 ps, 61.3 ps     --                  320 ps, 73.8 ps
+=================================  ==================  ==================  ==================
+
+The last run's sign-off verdict is FAIL on electrical alone (3 pins), with power and IR open because the locked
+limits give macro power for fakeregfile_64x64, which this partition does not contain. Its scan shift simulation and
+both levels' reset simulation pass. Its views give 338.9 ps of insertion delay at SS, against 319.7 ps for the first
+run's, on which the top's tree was balanced.
 
 Top clock tree
 --------------
@@ -67,17 +99,21 @@ read::
 A new step after the tree (``flow/port_skew.tcl``) finds the registers on port paths with scan held off, groups them
 by clock and by leaf, and puts delay cells (HB1 to HB4, BUFx2) in front of each early leaf's driver until the leaf
 reaches 10 ps under its clock's 95th percentile. Its first version mixed the ring clock with the core clock, delayed
-the ring node's registers by about 600 ps and left hold at -283 ps after repair; it now works per clock. Aimed at the
-latest register rather than the 95th percentile, it chased one late leaf and widened the spread.
+the ring node's registers by about 600 ps and left hold at -283 ps after repair; it now works per clock.
 
 =========================================  ===================  ===================  ===================
 Top tree (port registers of clk, SS)       before the step      after, 95th pct.     after, latest
 =========================================  ===================  ===================  ===================
 Partition views from their tree            743 to 827 ps        778 to 827 ps        --
-Routed partition views, first placement    696 to 780 ps        750 to 780 ps (30)   --
+Routed partition views, first placement    696 to 780 ps        --                   750 to 780 ps
 Routed partition views, final placement    673 to 790 ps        721 to 799 ps        759 to 876 ps
-Delay cells (final placement)              --                   170                  630
+Delay cells                                --                   170 (final)          350 (first), 630
+                                                                                     (final)
 =========================================  ===================  ===================  ===================
+
+The first tree ran the step before its commit, aimed at the 95th percentile, and the second as committed in b18b557,
+aimed at the latest register. Aimed at the latest register, it brought the first placement's port registers within 30 ps, but on
+the final placement it chased one late leaf, so the step aims at the 95th percentile again.
 
 Hold repair after the top's tree stopped with 66.6 ps left at scan inputs of the configuration sequencer (RSZ-0064),
 whose chain neighbours sit on a leaf 130 ps earlier, although those paths had 971 ps of setup slack. A patch step

@@ -11,41 +11,41 @@ The top level `ntr_top` holds four copies of one hardened partition `ntr_partiti
 
 ![Partition routed](runs/partition_routed.png)
 
-The routed partition of the first full pass (120 x 106.48 um, filler cells drawn blue): descriptor macro top right
+The routed partition of the second full pass (121.5 x 106.48 um, filler cells drawn blue): descriptor macro top right
 below the north strip, the context row in mirrored pairs, flops red, spare clusters green. The placements are in
 `runs/partition_placement.png` and `runs/top_placement.png`.
 
 ## Status
 
-The design is **not signed off**. The first full pass took the partition through its clock tree, routing and GDS
-and ran the sign-off command on it in full; the top has its clock tree and a global route with no overflow, but no
-detailed route yet. `signoff/pending` lists every open item with its figure, and `runs/first_full_pass.rst` records
-the pass. The RTL is frozen from commit 6aab90e: a later RTL change needs a reason from a report, a review or a
-failing test.
+The design is **not signed off**. The second full pass rebuilt both levels from an empty build folder. The partition
+routes with no violation and passes DRC, LVS, timing in both modes and its grid; its power and IR checks cannot run,
+because the locked limits name a macro that the partition does not contain. TOP_STATUS `signoff/pending` lists every
+open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a
+later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +2.0 ps routed and extracted; hold +8.5 ps at SS, +4.6 ps at FF | `signoff run` (full) on the partition of the first full pass (tree of 935ce4d, route of ef8547d, 120 x 106.48 um) |
-| Partition shift mode | hold >= 0 | -21.5 ps at SS (10 endpoints, exit_data inputs) | same run |
-| Partition routing | no violation | 78 router violations, 15 shorts at edge pins | same run |
-| Partition clock tree | slew <= 60 ps, port registers within 30 ps | slew 29.6 ps, port skew 31.6 ps (passed), insertion 294 ps at SS | same run |
-| Partition utilisation, spares included | 54% +- 3 at placement | 53.4% at 111 x 106.48 um (CI); routed 4,741 um2 of cells, 54.8% on 120 x 106.48 um | floorplan check, CI; sign-off's figures |
-| Partition DRC, LVS | clean | 20 DRC markers and one short, all at edge pins | `signoff run --only drc,lvs` on the same GDS |
-| Partition power, IR drop | IR <= 1% | not measured: the locked limits name fakeregfile_64x64, which the 96-slot partition does not use | same full run |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -145.7 ps at global route (50 endpoints); +8.4 ps at placement, ideal clock | top, flow files of c9087dd, `runs/first_full_pass.rst` |
-| Top global route | no overflow | none after nine extra iterations (M4 39%, M2 35%) | same run |
-| Top clock tree | port registers within 30 ps of the mean | 676 to 806 ps at SS, port registers spread 123 ps | `scripts/clock_report.tcl` on the same run |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +33.7 ps at SS, +209.6 at TT, +276.5 at FF, routed and extracted | `signoff run` (full, --record) on the partition of the second full pass, flow files of c6d8d96 from the tree on |
+| Partition hold, both modes | >= 0 | +10.4 ps at FF, +24.9 at SS | same run |
+| Partition shift mode setup | >= 0 | +4,290.7 ps at SS | same run |
+| Partition routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | same run |
+| Partition clock tree | slew <= 60 ps, port registers within 30 ps | slew 31.9 ps, port skew 27.1 ps, insertion 320 ps at SS, skew 73.8 ps | same run |
+| Partition slew | Liberty's, and 280 ps in the SDC | 3 pins at SS over 280 ps (worst 303.5 ps) | same run |
+| Partition power, IR drop | IR <= 1% | not measured: the locked limits name fakeregfile_64x64, which the 96-slot partition does not use | same run |
+| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um; 46.8% placed (CI holds 47 +- 3) | floorplan check on the final database |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | TOP_SETUP | TOP_RUN |
+| Top hold | >= 0 | TOP_HOLD | same run |
+| Top clock tree | port registers within 30 ps of the mean | 721 to 799 ps at SS after the port-skew step (mean 737 ps), with placement parasitics | CTS log of the top, second full pass |
+| Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | same pass |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
-| SLVT share (top) | <= 35% of cells | 21.2% | floorplan check at global route |
-| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.45% (missed), farthest flop 22.2 um; SLVT 20.1% | floorplan check on the routed partition |
-| Spares (top) | 2.5% of cell area, every flop within 25 um | 2.31%, farthest flop 22.0 um (missed) | floorplan check at global route |
-| Scan chains | every chain shifts | both levels pass on the globally routed netlists | `scripts/scan_shift.py` |
-| Reset | no control output unknown after reset | passes at both levels | `make check-reset` |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops pass on its final netlist; TOP_SCAN | `scripts/scan_shift.py` |
+| Reset | no control output unknown after reset | passes at both levels | `make check-reset`, this pass |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
 | Mutants (partition, top) | 26 of 30, 14 of 20 | 29/30, 19/20 and 28/30, 19/20 | `signoff --only mutants` |
-| Coverage (lines and branches) | 90% | passed at both levels | `signoff --only coverage` |
+| Coverage (lines and branches) | 90% | 100% in the partition, passed at the top | `signoff` |
 
 ## Using it
 
