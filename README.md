@@ -18,10 +18,12 @@ below the north strip, the context row in mirrored pairs, flops red, spare clust
 ## Status
 
 The design is **not signed off**. The second full pass rebuilt both levels from an empty build folder. The partition
-routes with no violation and passes DRC, LVS, timing in both modes and its grid; its power and IR checks cannot run,
-because the locked limits name a macro that the partition does not contain. TOP_STATUS `signoff/pending` lists every
-open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a
-later RTL change needs a reason from a report, a review or a failing test.
+routes with no violation and passes DRC, LVS, its grid and timing in both modes; three pins are over the SDC's slew
+limit, and its power and IR checks cannot run, because the locked limits name a macro that the partition does not
+contain. The top (605 x 202 um) has its clock tree and a global route whose last overflow is left to the detailed
+router, but no finished detailed route yet. `signoff/pending` lists every open item with its figure, and
+`runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a later RTL change needs a reason
+from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,13 +36,13 @@ later RTL change needs a reason from a report, a review or a failing test.
 | Partition power, IR drop | IR <= 1% | not measured: the locked limits name fakeregfile_64x64, which the 96-slot partition does not use | same run |
 | Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um; 46.8% placed (CI holds 47 +- 3) | floorplan check on the final database |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | TOP_SETUP | TOP_RUN |
-| Top hold | >= 0 | TOP_HOLD | same run |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -434.5 ps with global-route parasitics and no repair after it; +3.0 ps after the tree | top of the second full pass, flow files of 8599dfe |
+| Top hold | >= 0 | -155.7 ps at global route; +4.8 ps after the tree and 6,830 hold buffers | same run |
 | Top clock tree | port registers within 30 ps of the mean | 721 to 799 ps at SS after the port-skew step (mean 737 ps), with placement parasitics | CTS log of the top, second full pass |
 | Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | same pass |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops pass on its final netlist; TOP_SCAN | `scripts/scan_shift.py` |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops pass on its final netlist; top not yet on a final netlist | `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | passes at both levels | `make check-reset`, this pass |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
