@@ -224,7 +224,9 @@ Clock tree
 Each level builds its own tree. The memories' clock pins hang on the register tree, not on a separate macro tree,
 because the tree builder otherwise clocks memories well before the flops that talk to them. Clock wires are estimated
 with M5's resistance. The top's tree is balanced against the partitions' own insertion delay, taken from their timing
-views. A project script reports insertion delay and skew at the port registers of each level.
+views. After the tree, the top's port registers are brought together by delay cells in front of the early leaves'
+drivers, aimed at each clock's 95th percentile, and the hold misses that repair leaves get a delay cell at the
+endpoint. A project script reports insertion delay and skew at the port registers of each level.
 
 Timing budgets
 --------------

@@ -115,6 +115,13 @@ Weaknesses of these checks:
 Known weaknesses
 ----------------
 
+* The top's tree was balanced against the partition views of the first routed run of the second full pass, with
+  319.7 ps of insertion delay inside at SS. The partition signed off later gives 338.9 ps, so the top's registers
+  stand about 19 ps early against the partitions' until the top is rebuilt on those views.
+* The top's global route is allowed its last overflow (37 wires in four gcells) and skips repair after global
+  routing, so its timing before detailed routing rests on the tree's repair with placement parasitics.
+* The port-register skew step and the hold patch are flow steps, not checks, and have no failing case of their own.
+  Their results are judged by sign-off's clocks and slack checks and by the clock report.
 * Started from random or all-ones state, three RTL assertions (parser queue, admission, free list) fire at the first
   edge, before the reset has reached their registers. From the four-state start of the reset simulation, the
   descriptor store's ``port_free_for_config``, the only assertion without a reset guard, fires at the first edges too
