@@ -137,3 +137,16 @@ floorplan. The top's global route is now allowed that overflow (37 wires, M5 23,
 router is left to clear it. Repair after global routing went through the top's nets at about 1,000 a minute in
 repair_design alone, so the top skips it, and the flow's incremental calls, which stop on the overflow or leave no
 routes for parasitics (EST-0005), are skipped there too.
+
+The placement picture (``runs/top_placement.png``) shows why the corners of the partitions fill up: at a density of
+0.35 and with timing-driven placement, the north strip's logic lies in a band about 25 um deep against the
+partitions' north edges, where their 1,158 bus pins each, rather than over the strip's 65 um, and the channels
+between partitions take cells too.
+
+Not done in this pass
+---------------------
+
+The top's detailed route was started on this global route but had not finished when the pass ended, so the top has
+no GDS, no sign-off run and no flat timing, scan shift or clock report on a final netlist. ``make signoff`` was not
+run from a clean checkout to the end: the partition's last run resumed from its placed database after the slew
+limit was added, and the top was driven stage by stage on copies of the first routed partition's views.
