@@ -140,7 +140,7 @@ routes for parasitics (EST-0005), are skipped there too.
 
 The placement picture (``runs/top_placement.png``) shows why the corners of the partitions fill up: at a density of
 0.35 and with timing-driven placement, the north strip's logic lies in a band about 25 um deep against the
-partitions' north edges, where their 1,158 bus pins each, rather than over the strip's 65 um, and the channels
+partitions' north edges, where each has about 1,170 pins, rather than over the strip's 65 um, and the channels
 between partitions take cells too.
 
 Not done in this pass
