@@ -146,7 +146,9 @@ between partitions take cells too.
 Not done in this pass
 ---------------------
 
-The top's detailed route was started on this global route but had not finished when the pass ended, so the top has
-no GDS, no sign-off run and no flat timing, scan shift or clock report on a final netlist. ``make signoff`` was not
+The top's detailed route was started on this global route and stopped unfinished when the pass ended, after 24,694
+violations in its first round and 3,554 in its second (about 28 minutes a round on 8 threads, with a CI run beside
+it), and 1,208 at the middle of its third. So the top has no GDS, no sign-off run and no flat timing, scan shift or
+clock report on a final netlist. ``make signoff`` was not
 run from a clean checkout to the end: the partition's last run resumed from its placed database after the slew
 limit was added, and the top was driven stage by stage on copies of the first routed partition's views.

@@ -21,9 +21,9 @@ The design is **not signed off**. The second full pass rebuilt both levels from 
 routes with no violation and passes DRC, LVS, its grid and timing in both modes; three pins are over the SDC's slew
 limit, and its power and IR checks cannot run, because the locked limits name a macro that the partition does not
 contain. The top (605 x 202 um) has its clock tree and a global route whose last overflow is left to the detailed
-router, but no finished detailed route yet. `signoff/pending` lists every open item with its figure, and
-`runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a later RTL change needs a reason
-from a report, a review or a failing test.
+router, and its detailed route was stopped unfinished (3,554 violations after two rounds). `signoff/pending` lists
+every open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit
+6aab90e: a later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
