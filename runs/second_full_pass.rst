@@ -146,9 +146,9 @@ between partitions take cells too.
 Not done in this pass
 ---------------------
 
-The top's detailed route was started on this global route and stopped unfinished when the pass ended, after 24,694
-violations in its first round and 3,554 in its second (about 28 minutes a round on 8 threads, with a CI run beside
-it), and 1,208 at the middle of its third. So the top has no GDS, no sign-off run and no flat timing, scan shift or
-clock report on a final netlist. ``make signoff`` was not
+The top's detailed route cleared the global route's overflow and ended with no violation after eight rounds
+(24,694, 3,554, 2,049, 62, 19, 19, 3 and 0). It took 95 minutes on 8 threads, with a CI run beside it for part of
+that time, and 36 GB at its peak. The pass ended before the top's sign-off run, so the top has no sign-off figures and no flat timing, scan shift
+or clock report on a final netlist. ``make signoff`` was not
 run from a clean checkout to the end: the partition's last run resumed from its placed database after the slew
 limit was added, and the top was driven stage by stage on copies of the first routed partition's views.

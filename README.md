@@ -21,9 +21,9 @@ The design is **not signed off**. The second full pass rebuilt both levels from 
 routes with no violation and passes DRC, LVS, its grid and timing in both modes; three pins are over the SDC's slew
 limit, and its power and IR checks cannot run, because the locked limits name a macro that the partition does not
 contain. The top (605 x 202 um) has its clock tree and a global route whose last overflow is left to the detailed
-router, and its detailed route was stopped unfinished (3,554 violations after two rounds). `signoff/pending` lists
-every open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit
-6aab90e: a later RTL change needs a reason from a report, a review or a failing test.
+router, and its detailed route ended with no violation, but it has no sign-off run yet. `signoff/pending` lists every
+open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a
+later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,6 +40,7 @@ every open item with its figure, and `runs/second_full_pass.rst` records the pas
 | Top hold | >= 0 | -155.7 ps at global route; +4.8 ps after the tree and 6,830 hold buffers | same run |
 | Top clock tree | port registers within 30 ps of the mean | 721 to 799 ps at SS after the port-skew step (mean 737 ps), with placement parasitics | CTS log of the top, second full pass |
 | Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | same pass |
+| Top detailed route | no violation | 0 after eight rounds | same pass; no sign-off run yet |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops pass on its final netlist; top not yet on a final netlist | `scripts/scan_shift.py` |
