@@ -27,9 +27,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_* */faker
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Repair reads each corner's Liberty limit at that corner only, and left the
-# routed buffers' select nets over FF's 320 ps while SS's limit held. A limit
-# of 280 ps at every corner keeps them under both.
+# Repair against the Liberty limits alone left 21 to 23 pins of the routed
+# buffers' select nets over FF's 320 ps. A limit of 280 ps at every corner
+# keeps them under it.
 set_max_transition 280 [current_design]
 
 source /opt/signoff/sdc.tcl

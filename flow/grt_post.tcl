@@ -3,8 +3,8 @@
 source $::env(NTR_FLOW)/ntr_util.tcl
 source $::env(NTR_FLOW)/hold_patch.tcl
 
-# The top skips it, since its routing cannot be updated in steps
-# (top_grt_pre.tcl).
+# The top skips it (NTR_GRT_HOLD_PATCH = 0), since its routing cannot be
+# updated in steps (top_grt_pre.tcl).
 if {![info exists ::env(NTR_GRT_HOLD_PATCH)] || $::env(NTR_GRT_HOLD_PATCH)} {
     global_route -start_incremental
     ntr_hold_patch 4

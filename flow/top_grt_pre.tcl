@@ -16,4 +16,3 @@ if {[info commands ::ntr_global_route] eq ""} {
         return [uplevel 1 [list ::ntr_global_route {*}$args]]
     }
 }
-set ::env(NTR_GRT_HOLD_PATCH) 0

@@ -41,13 +41,14 @@ export NTR_PORT_SKEW = 1
 # Global routing
 # Global routing keeps three to eleven wires of overflow in four gcells at
 # partition 2's north-west corner, whose edges cut the gcells there, from the
-# 15th extra iteration to the 30th (GRT-0116). The detailed router is left to
-# clear them.
+# 15th extra iteration to the 30th (GRT-0116). Every call is allowed that
+# overflow (top_grt_pre.tcl) and the detailed router is left to clear it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/top_grt_pre.tcl
 # Repair after global routing went through the top's 62,000 nets at about
-# 1,000 a minute in repair_design alone, so it is skipped. The hold patch
-# after global routing still runs (grt_post.tcl).
+# 1,000 a minute in repair_design alone, so it is skipped. So is the hold
+# patch there (grt_post.tcl), which needs incremental routing.
 export SKIP_INCREMENTAL_REPAIR = 1
+export NTR_GRT_HOLD_PATCH = 0
 # Antenna repair reroutes in steps too, and the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
