@@ -39,7 +39,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | -434.5 ps with global-route parasitics and no repair after it; +3.0 ps after the tree | top of the second full pass, flow files of 8599dfe |
 | Top hold | >= 0 | -155.7 ps at global route; +4.8 ps after the tree and 6,830 hold buffers | same run |
 | Top clock tree | port registers within 30 ps of the mean | 721 to 799 ps at SS after the port-skew step (mean 737 ps), with placement parasitics | the top's tree, flow files of a5a39f0 |
-| Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | same run |
+| Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | top of the second full pass, flow files of 8599dfe |
 | Top detailed route | no violation | 0 after eight rounds | top of the second full pass, flow files of 8599dfe; no sign-off run yet |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
