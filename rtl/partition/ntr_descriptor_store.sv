@@ -58,8 +58,4 @@ module ntr_descriptor_store (
     .read_data    (read_data)
   );
 
-  always_ff @(posedge clk) begin
-    port_free_for_config : assert (!(packet_read && config_access));
-  end
-
 endmodule

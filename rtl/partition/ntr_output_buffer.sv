@@ -73,9 +73,24 @@ module ntr_output_buffer (
   assign valid = filled[0];
   assign data = g_entry[0].entry;
 
+  // Assertions judge only once this block's reset has acted. The partition's
+  // reset comes through a register at the top, which can read high at the
+  // first edge after power-up, before the reset has reached this block.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no overflow, and the head holds until it leaves
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       occupancy_limit : assert (count_next <= 3'(DEPTH));
       head_held : assert (!(entry_enable[0] && filled[0] && !taken));
     end

@@ -269,10 +269,27 @@ module ntr_partition #(
     .taken     (done_taken)
   );
 
-  // the top holds packets back for the descriptor store's configuration cycle
+  // Assertions judge only once this block's reset has acted. The partition's
+  // reset comes through a register at the top, which can read high at the
+  // first edge after power-up, before the reset has reached this block.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the top holds packets back for the descriptor store's configuration
+  // cycle, and the store's one port is never asked for both
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       no_packet_with_config : assert (!(cfg_valid && exit_valid));
+      port_free_for_config : assert (!(descriptor_read && descriptor_access));
     end
   end
 

@@ -70,9 +70,24 @@ module ntr_slot_free_list #(
     end
   end
 
+  // Assertions judge only once this block's reset has acted. The partition's
+  // reset comes through a register at the top, which can read high at the
+  // first edge after power-up, before the reset has reached this block.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits guarantee a slot to every arrival
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       slot_on_arrival : assert (!take || any_free);
       single_return : assert (!freed_valid || !free_slots[freed_slot]);
     end

@@ -43,6 +43,21 @@ module ntr_slot_queues #(
     end
   end
 
+  // Assertions judge only once this block's reset has acted. The partition's
+  // reset comes through a register at the top, which can read high at the
+  // first edge after power-up, before the reset has reached this block.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // head, tail and occupancy of each queue
   for (genvar queue = 0; queue < 2; queue++) begin : g_queue
     logic                 queue_waiting;
@@ -81,7 +96,7 @@ module ntr_slot_queues #(
     assign tail[queue] = queue_tail;
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         pop_when_waiting : assert (!pop[queue] || queue_waiting);
       end
     end
