@@ -73,10 +73,23 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 # These pins carry meaning only in shift mode, which has its own budgets. Here
 # nothing outside samples them, so they get a nominal 100 ps that keeps their
 # wires across the die timed and buffered against the core period.
-set_input_delay {*}$core -max 100 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 100 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# Chain 20 is the ring_clk chain, so its pins are timed against that clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay {*}$core -max 100 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # Resets
 # Both reset pins are asynchronous and each enters its domain through a

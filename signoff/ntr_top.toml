@@ -1,14 +1,19 @@
 include = "signoff/ntr_top.limits.toml"
 design = "designs/ntr_top.json"
+# a top of about 60,000 cells: every tool gets three times its usual time
+patience = 3
 
 [vars]
-# the hardened partition's views
-partition = "build/flow/ntr_partition/results/asap7/ntr_partition/base"
+# the hardened partition's views, after its post-route ECO
+partition = "build/flow/ntr_partition/results/asap7/ntr_partition/eco"
+
+# the routed top after its post-route ECO (flow/eco.tcl)
+final = "build/flow/ntr_top/results/asap7/ntr_top/eco"
 
 [files]
 synth = "build/flow/ntr_top/results/asap7/ntr_top/base/1_2_yosys.v"
-odb = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.odb"
-gds = "build/flow/ntr_top/results/asap7/ntr_top/base/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[macro]]
 name = "ntr_partition"
@@ -50,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the scan controls at 0"
 
+[[allow]]
+what = "unread_input"
+names = ["parser_data[574]"]
+reason = "the pass record's tracked bit (pass 62) of a new packet: the issue merge clears it, since new packets leave untracked"
+
 [power]
 # the sustained part of the workload run, after the descriptors are programmed over the ring
 workload = "test=workload"
@@ -76,5 +86,5 @@ reason = "four-phase request and acknowledge between ring_clk and clk, and the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.frame_write", "u_ring_node.frame_address", "u_ring_node.frame_data", "u_sequencer.answer_error", "u_sequencer.answer_rdata"]
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_wdata", "u_sequencer.answer_error", "u_sequencer.answer_rdata"]
 reason = "held stable while the synchronised request or acknowledge that qualifies their capture is high"
