@@ -34,12 +34,15 @@ TOP_RESULTS = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/base
 signoff-early:
 	signoff run signoff/ntr_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(THREADS) \
 		--out $(BUILD)/signoff/early/ntr_partition
-	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) \
-		--out $(BUILD)/signoff/early/ntr_top
+	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D partition=$(PARTITION_RESULTS) \
+		-j $(THREADS) --out $(BUILD)/signoff/early/ntr_top
 
-# Scan shift through every chain of the final netlists
-SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+# Scan shift through every chain of the final netlists, after each level's
+# post-route ECO
+PARTITION_FINAL = $(BUILD)/flow/ntr_partition/results/asap7/ntr_partition/eco
+TOP_FINAL = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/eco
+SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 .PHONY: check-scan
 check-scan:
 	python3 scripts/scan_shift.py ntr_partition $(SCAN_PARTITION_NETLIST) $(BUILD)/scan/ntr_partition \
@@ -79,6 +82,8 @@ $(CLOCK_RUNS): clocks-%:
 # The test command. The partition is placed for its floorplan check and its
 # views, which the top's synthesis needs for its early check.
 ci: lint signoff-function partition-ci partition-abstract-placed top-constraints signoff-early check-cases
+# CI's top reads the placed partition's views
+ci: PARTITION_VIEWS = $(abspath $(PARTITION_RESULTS))
 
 clean:
 	rm -rf $(BUILD)/*

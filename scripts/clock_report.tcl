@@ -62,7 +62,7 @@ if {$spef ne "estimate"} {
 }
 if {$level eq "ntr_top"} {
     dict set inputs partition_view [setting CLOCK_PARTITION_LIB \
-        $root/build/flow/ntr_partition/results/asap7/ntr_partition/base/ntr_partition_$corner.lib]
+        $root/build/flow/ntr_partition/results/asap7/ntr_partition/eco/ntr_partition_$corner.lib]
 }
 dict for {name path} $inputs {
     puts "INPUT $name: $path"

@@ -1,10 +1,14 @@
 include = "signoff/ntr_partition.limits.toml"
 design = "designs/ntr_partition.json"
 
+[vars]
+# the routed partition after its post-route ECO (flow/eco.tcl)
+final = "build/flow/ntr_partition/results/asap7/ntr_partition/eco"
+
 [files]
 synth = "build/flow/ntr_partition/results/asap7/ntr_partition/base/1_2_yosys.v"
-odb = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.odb"
-gds = "build/flow/ntr_partition/results/asap7/ntr_partition/base/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,222 @@
+# Post-route ECO on the routed database, as a stage of its own
+#
+# Run through the flow's 'run' target in a variant of its own (FLOW_VARIANT),
+# with NTR_ECO_FROM naming the results folder of the routed variant. It reads
+# that variant's 6_final.odb and .sdc with the parasitics extracted from it,
+# repairs what NTR_ECO_REPAIR lists (design: slew and capacitance; setup;
+# hold), moves only new and resized cells, reroutes only the nets whose pins
+# changed or moved, fills, and writes 6_1_fill.odb and .sdc for the variant's
+# 'do-6_report do-gds'.
+#
+# Parasitics: NTR_ECO_SPEF_SLOW and NTR_ECO_SPEF_FAST if given (for example
+# sign-off's per-corner extraction), else the routed variant's 6_final.spef at
+# both corners. Margins: NTR_ECO_SLEW_MARGIN (percent), NTR_ECO_HOLD_MARGIN and
+# NTR_ECO_SETUP_MARGIN (ps).
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set from $::env(NTR_ECO_FROM)
+set repairs $::env(NTR_ECO_REPAIR)
+foreach repair $repairs {
+    if {$repair ni {design setup hold}} {
+        error "ECO: unknown repair '$repair' in NTR_ECO_REPAIR (design, setup or hold)"
+    }
+}
+if {![llength $repairs]} {
+    error "ECO: NTR_ECO_REPAIR names no repair"
+}
+
+read_db $from/6_final.odb
+read_sdc $from/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc ntr_eco_read_parasitics {} {
+    set from $::env(NTR_ECO_FROM)
+    foreach corner $::env(CORNERS) {
+        set variable NTR_ECO_SPEF_[string toupper $corner]
+        if {[env_var_exists_and_non_empty $variable]} {
+            set spef $::env($variable)
+        } else {
+            set spef $from/6_final.spef
+        }
+        if {![file exists $spef]} {
+            error "ECO: no parasitics for corner $corner ($spef)"
+        }
+        puts "ECO: corner $corner reads $spef"
+        read_spef -corner $corner $spef
+    }
+}
+ntr_eco_read_parasitics
+
+proc ntr_eco_report {label} {
+    puts "ECO $label:"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+ntr_eco_report "before"
+
+set block [ord::get_db_block]
+
+# Cells as they stand before the repair: master and location
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set slew_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_MARGIN] ? $::env(NTR_ECO_SLEW_MARGIN) : 0}]
+set setup_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SETUP_MARGIN] ? $::env(NTR_ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_MARGIN] ? $::env(NTR_ECO_HOLD_MARGIN) : 0}]
+if {"design" in $repairs} {
+    log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+}
+if {"setup" in $repairs} {
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
+if {"hold" in $repairs} {
+    log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+proc inst_moved {inst location} {
+    return [expr {[$inst getLocation] ne $location}]
+}
+
+# Only new and resized cells move: the rest are held where they are
+set held {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend touched $inst
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [inst_moved $inst [lindex [dict get $before $name] 1]]} {
+        lappend touched $inst
+    }
+}
+# Wires of every signal net on a new, resized or moved cell are rerouted, and
+# those of the cells beside them: a new cell's pins and wires can leave a
+# neighbour's pin with no access point (DRT-1231).
+proc ntr_eco_signal_nets {inst {skip {POWER GROUND}}} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni $skip} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+# Cells in buckets of 5 um along their row
+set bucket [ord::microns_to_dbu 5.0]
+set reach [ord::microns_to_dbu 1.0]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+        dict lappend buckets "$column,[$box yMin]" $inst
+    }
+}
+set rerouted [dict create]
+foreach inst $touched {
+    foreach net [ntr_eco_signal_nets $inst] {
+        dict set rerouted [$net getName] $net
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+        if {![dict exists $buckets "$column,[$box yMin]"]} {
+            continue
+        }
+        foreach other [dict get $buckets "$column,[$box yMin]"] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+                foreach net [ntr_eco_signal_nets $other {POWER GROUND CLOCK}] {
+                    dict set rerouted [$net getName] $net
+                }
+            }
+        }
+    }
+}
+proc ntr_eco_unroute {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+ntr_eco_unroute [dict values $rerouted]
+puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+# A pin that is still left with no access point has its net rerouted too, and
+# the route is tried again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(OBJECTS_DIR)/eco_route_$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    set handle [open $route_log]
+    set printed [read $handle]
+    close $handle
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $printed -> pin_name]} {
+        error "ECO: detailed route stopped: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO: detailed route stopped at $pin_name, whose cell is not found: $message"
+    }
+    set nets [ntr_eco_signal_nets $inst]
+    puts "ECO: $pin_name had no access point; [llength $nets] nets of its cell rerouted"
+    global_route -start_incremental
+    ntr_eco_unroute $nets
+    global_route -end_incremental
+}
+set violations [detailed_route_num_drvs]
+puts "ECO: detailed route ended with $violations violations"
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+
+ntr_eco_report "after, with no parasitics on the rerouted nets (the final report extracts them)"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+if {$violations > 0} {
+    error "ECO: $violations routing violations left"
+}
