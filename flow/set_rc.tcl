@@ -2,6 +2,26 @@
 #
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the
 # upper layers, and M5 has 19, so its wires are estimated as M5.
+#
+# A level may scale the estimates by its routed wires (NTR_SIGNAL_RC_SCALE and
+# NTR_CLOCK_RC_SCALE, each "resistance capacitance"). The values scaled are the
+# platform's signal estimate and its M5 layer (setRC.tcl).
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+
+proc ntr_scaled_rc {kind variable resistance capacitance} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        return
+    }
+    set scale $::env($variable)
+    if {[llength $scale] != 2 || ![string is double -strict [lindex $scale 0]] ||
+        ![string is double -strict [lindex $scale 1]]} {
+        error "$variable must be two numbers, resistance and capacitance: '$scale'"
+    }
+    lassign $scale rs cs
+    set_wire_rc $kind -resistance [expr {$resistance * $rs}] -capacitance [expr {$capacitance * $cs}]
+    puts "Wire estimate $kind: resistance x$rs, capacitance x$cs"
+}
+ntr_scaled_rc -signal NTR_SIGNAL_RC_SCALE 3.23151E-02 1.73323E-01
+ntr_scaled_rc -clock NTR_CLOCK_RC_SCALE 1.93005E-02 1.71593E-01

@@ -16,3 +16,8 @@ if {[info commands ::ntr_global_route] eq ""} {
         return [uplevel 1 [list ::ntr_global_route {*}$args]]
     }
 }
+
+# Less of M2 and M3 for global routes, so that long nets climb (the platform
+# keeps 0.25 on every layer)
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35

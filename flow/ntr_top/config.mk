@@ -5,13 +5,15 @@ export VERILOG_FILES ?= $(shell python3 $(NTR_FLOW)/rtl_files.py $(NTR_ROOT) ntr
 export SDC_FILE = $(NTR_ROOT)/constraints/ntr_top.func.sdc
 
 # The partition enters as its abstract, one Liberty view a corner
-export NTR_PARTITION_VIEWS ?= $(NTR_ROOT)/build/flow/ntr_partition/results/asap7/ntr_partition/base
+export NTR_PARTITION_VIEWS ?= $(NTR_ROOT)/build/flow/ntr_partition/results/asap7/ntr_partition/eco
 export NTR_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                         $(NTR_PARTITION_VIEWS)/ntr_partition.lef
 export NTR_SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                              $(NTR_PARTITION_VIEWS)/ntr_partition_slow.lib
 export NTR_FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                              $(NTR_PARTITION_VIEWS)/ntr_partition_fast.lib
+# and its layout joins the top's GDS
+export ADDITIONAL_GDS = $(NTR_PARTITION_VIEWS)/6_final.gds
 
 # Floorplan
 # A rectangular die whose south-west notch is blocked. The core starts one row
@@ -33,6 +35,13 @@ export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
 # routing.
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
+# Wire estimates scaled by the routed top. On the first routed top, long
+# signal nets carried 1.4 to 1.6 times their estimated capacitance (routes 1.4
+# to 2 times their half perimeter, much of it on M2), and the core clock's
+# leaves arrived 5 to 16% later than estimated; setup fell from +3 ps after
+# the tree to -434 ps at global routing.
+export NTR_SIGNAL_RC_SCALE = 1.6 1.4
+export NTR_CLOCK_RC_SCALE = 1.3 1.2
 
 # Clock tree
 # Early leaves of port registers are delayed to the late ones (port_skew.tcl)
@@ -44,6 +53,10 @@ export NTR_PORT_SKEW = 1
 # 15th extra iteration to the 30th (GRT-0116). Every call is allowed that
 # overflow (top_grt_pre.tcl) and the detailed router is left to clear it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# Long nets were routed on M2 (140 of 200 um on the worst path's widest net):
+# layers are assigned by resistance, and M2 and M3 keep less of their
+# capacity for global routes (top_grt_pre.tcl).
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/top_grt_pre.tcl
 # Repair after global routing went through the top's 62,000 nets at about
 # 1,000 a minute in repair_design alone, so it is skipped. So is the hold
