@@ -22,11 +22,14 @@ add_pdn_connect -grid core -layers {M2 M7}
 # Partitions
 # Their M6 straps are their supply pins. V6 cuts of a wide array stand 34 nm
 # apart, under the deck's 45, so the arrays get a wider cut pitch.
+# The macro grids' halos stop short of the rows' own 2 um halo: with both at
+# 2 um, the first VSS rail above each partition lost its via stacks where they
+# touched the halo's edge, and sign-off read 88% drop on that rail.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ntr_partition \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {1.5 1.5 1.5 1.5}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Scoreboard SRAMs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo {1.5 1.5 1.5 1.5}
 add_pdn_connect -grid sram -layers {M4 M7}
