@@ -52,6 +52,27 @@ if {![dict exists {slow SS fast FF} $corner] || $level ni {ntr_partition ntr_top
     fail "CLOCK_LEVEL must be ntr_partition or ntr_top and CLOCK_CORNER slow or fast, not $level and $corner"
     finish
 }
+# Reads a SPEF with the hierarchy divider that its header names
+proc ntr_read_spef {spef args} {
+    set handle [open $spef]
+    set divider /
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+        if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
+            break
+        }
+    }
+    close $handle
+    sta::set_path_divider $divider
+    set status [catch {read_spef {*}$args $spef} message]
+    sta::set_path_divider /
+    if {$status} {
+        error $message
+    }
+}
+
 set kit_corner [dict get {slow SS fast FF} $corner]
 set inputs [list \
     database [setting CLOCK_DB $root/build/signoff/$level/layout/final.odb] \
@@ -100,7 +121,8 @@ if {[catch {
     # A SPEF of another layout leaves the tree's nets bare, and the insertion
     # delay would read short. Spare cells' unloaded outputs carry none.
     if {[dict exists $inputs spef]} {
-        read_spef [dict get $inputs spef]
+        # The SPEF names its own hierarchy divider (sign-off's writes '|')
+        ntr_read_spef [dict get $inputs spef]
         sta::redirect_string_begin
         report_parasitic_annotation -report_unannotated
         set bare 0

@@ -117,13 +117,35 @@ if {[catch {
     # The SDC sets loads after it has measured the mean clock arrival, and
     # OpenSTA times a load set after read_spef wrongly, so the SPEF is read
     # again once the constraints are in.
+    # Reads a SPEF with the hierarchy divider that its header names (sign-off
+    # writes '|')
+    proc ntr_read_spef {spef args} {
+        set handle [open $spef]
+        set divider /
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+                break
+            }
+            if {[string match "*D_NET*" $line]} {
+                break
+            }
+        }
+        close $handle
+        sta::set_path_divider $divider
+        set status [catch {read_spef {*}$args $spef} message]
+        sta::set_path_divider /
+        if {$status} {
+            error $message
+        }
+    }
+
     proc read_parasitics {} {
         global top_spef partition_spef
         sta::redirect_string_begin
         set status [catch {
-            read_spef $top_spef
+            ntr_read_spef $top_spef
             foreach index {0 1 2 3} {
-                read_spef -path u_partition$index $partition_spef
+                ntr_read_spef $partition_spef -path u_partition$index
             }
         } message]
         set log [sta::redirect_string_end]
