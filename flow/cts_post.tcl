@@ -123,11 +123,19 @@ if {[info exists ::env(NTR_PORT_SKEW)] && $::env(NTR_PORT_SKEW)} {
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper
+# A level may bound the setup repair (NTR_CTS_SETUP_ITERATIONS): on the top's
+# scaled wire estimates, repair stalled at -138 ps on one path for half an
+# hour without gain.
+set setup_limit {}
+if {[info exists ::env(NTR_CTS_SETUP_ITERATIONS)] && $::env(NTR_CTS_SETUP_ITERATIONS) ne ""} {
+    set setup_limit [list -max_iterations $::env(NTR_CTS_SETUP_ITERATIONS)]
+}
+repair_timing_helper -setup {*}$setup_limit
+repair_timing_helper -hold
 
 # An HB4 put on an input port for hold takes 190 ps at SS, which broke a
 # clock gate's enable at the top, so setup is repaired once more.
-repair_timing_helper -setup
+repair_timing_helper -setup {*}$setup_limit
 source $::env(NTR_FLOW)/hold_patch.tcl
 ntr_hold_patch 4
 detailed_placement

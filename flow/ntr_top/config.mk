@@ -46,6 +46,10 @@ export NTR_CLOCK_RC_SCALE = 1.3 1.2
 # Clock tree
 # Early leaves of port registers are delayed to the late ones (port_skew.tcl)
 export NTR_PORT_SKEW = 1
+# Setup repair after the tree is bounded: on the scaled estimates it stalled
+# at -138 ps on the path from the exit buffer through the parser's hazard
+# check to the admission credits, with no gain over its last 200 iterations.
+export NTR_CTS_SETUP_ITERATIONS = 300
 
 # Global routing
 # Global routing keeps three to eleven wires of overflow in four gcells at
