@@ -117,9 +117,12 @@ if {[catch {
     # The SDC sets loads after it has measured the mean clock arrival, and
     # OpenSTA times a load set after read_spef wrongly, so the SPEF is read
     # again once the constraints are in.
-    # Reads a SPEF with the hierarchy divider that its header names (sign-off
-    # writes '|')
+    # Reads a SPEF whose header names another hierarchy divider (sign-off
+    # writes '|'). The netlists here come from Verilog, where a flat name that
+    # holds '/' is stored escaped, so a copy of the SPEF is written with '/' as
+    # its divider and every '/' inside a name escaped.
     proc ntr_read_spef {spef args} {
+        global root
         set handle [open $spef]
         set divider /
         while {[gets $handle line] >= 0} {
@@ -131,12 +134,19 @@ if {[catch {
             }
         }
         close $handle
-        sta::set_path_divider $divider
-        set status [catch {read_spef {*}$args $spef} message]
-        sta::set_path_divider /
-        if {$status} {
-            error $message
+        if {$divider ne "/"} {
+            set copy $root/build/flat/[file tail [file dirname [file dirname $spef]]]_[file tail $spef]
+            file mkdir [file dirname $copy]
+            if {$divider ne "|"} {
+                error "$spef: hierarchy divider '$divider' is not read here"
+            }
+            if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+                exec sed -e {s#/#\\/#g} -e {s#|#/#g} $spef > $copy.[pid]
+                file rename -force $copy.[pid] $copy
+            }
+            set spef $copy
         }
+        read_spef {*}$args $spef
     }
 
     proc read_parasitics {} {
