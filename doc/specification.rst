@@ -216,7 +216,9 @@ grid ends on M7, because the top is limited to M7. Its M7 straps over the whole 
 partitions' M6 pins through V6. The strips carry no M6 straps, so the buses keep those tracks.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1% to the partition and
-2% to the top. Memory power for the analysis is 1.2 mW per 64x64, 2.5 mW per 64x256 and 1.8 mW per 128x64 macro.
+2% to the top. Memory power for the analysis is 1.2 mW per 64x64, 2.5 mW per 64x256 and 1.8 mW per 128x64 macro. The
+locked limits list the partition's memories as the 64x64 plan has them, so sign-off's IR check cannot run on the
+96-slot partition; ``make check-ir`` measures it with the figures above.
 
 Clock tree
 ----------
@@ -227,6 +229,20 @@ with M5's resistance. The top's tree is balanced against the partitions' own ins
 views. After the tree, the top's port registers are brought together by delay cells in front of the early leaves'
 drivers, aimed at each clock's 95th percentile, and the hold misses that repair leaves get a delay cell at the
 endpoint. A project script reports insertion delay and skew at the port registers of each level.
+
+At the top, wire estimates are scaled by what its first route gave (signal resistance 1.6 and capacitance 1.4 times
+the platform's estimate, clock wires 1.3 and 1.2 times M5's), global routing assigns layers by resistance, and setup
+repair after the tree is bounded to 300 iterations. The macro grids' halos stop at 1.5 um, inside the rows' 2 um, so
+that the first rail beside a partition keeps its via stacks.
+
+Post-route ECO
+--------------
+
+Each routed level has an ECO stage of its own (``flow/eco.tcl``) in the ``eco`` variant of its flow. It reads the
+routed database with its extracted wires, repairs slew and capacitance, setup or hold, moves only new and resized
+cells, reroutes the nets of those cells and of their neighbours, fills, and hands the result to the flow's final
+report and GDS. The partition's views and sign-off come from that variant. The top's stage has not run yet, so its
+sign-off reads the routed top.
 
 Timing budgets
 --------------

@@ -97,6 +97,10 @@ Check                  What it does
                        for skew or insertion, so it fails only when there is no tree or no annotated parasitics.
 ``check-floorplan``    Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and
                        scan chains of a placed or final database (``scripts/check_floorplan.tcl``).
+``check-ir``           Static IR drop of the partition after its ECO in OpenROAD's grid analysis, fed over its M6 pins,
+                       with the cells' power at TT and the requirements' SRAM power, against the partition's 1%
+                       (``scripts/ir_drop.tcl``). It stands in for sign-off's IR check, which the locked macro list
+                       stops on the partition.
 =====================  ===============================================================================================
 
 Weaknesses of these checks:
@@ -115,18 +119,26 @@ Weaknesses of these checks:
 Known weaknesses
 ----------------
 
-* The top's tree was balanced against the partition views of the first routed run of the second full pass, with
-  319.7 ps of insertion delay inside at SS. The partition signed off later gives 338.9 ps, so the top's registers
-  stand about 19 ps early against the partitions' until the top is rebuilt on those views.
-* The top's global route is allowed its last overflow (37 wires in four gcells) and skips repair after global
-  routing, so its timing before detailed routing rests on the tree's repair with placement parasitics.
+* The rebuilt top was built on the views of the routed partition before its ECO. The ECO changed three cells, so
+  its views differ only on those paths; the top was not built again on them.
+* The top's global route is allowed its last overflow (337 wires on the rebuilt top, at most 2 in a gcell) and skips
+  repair after global routing, and its post-route ECO stage has not run, so its slew and timing misses stand as
+  routed.
+* ``check-ir`` takes its activity from a toggle rate of 0.1 at the inputs, not from the workload, and the
+  requirements' SRAM power, so its power and drop are estimates. It fails on an analysis that stops, on a missing
+  report line and on a drop over the level's share; its case is a grid cut from its pins, not a grid that is merely
+  too weak.
+* The flat check reads the partition's final netlist and SPEF, but a net that the top drives with a 2.2 ns slew into
+  a partition pin reaches the partition's registers with that slew in flat timing, while the hierarchical sign-off
+  clips it at the view's pin. The two differ most there (-1,049.8 against -345.9 ps at SS on the rebuilt top).
 * The port-register skew step and the hold patch are flow steps, not checks, and have no failing case of their own.
   Their results are judged by sign-off's clocks and slack checks and by the clock report.
-* Started from random or all-ones state, three RTL assertions (parser queue, admission, free list) fire at the first
-  edge, before the reset has reached their registers. From the four-state start of the reset simulation, the
-  descriptor store's ``port_free_for_config``, the only assertion without a reset guard, fires at the first edges too
-  (once in the partition, eight times at the top). The netlists carry no assertions, so gate-level runs are not
-  affected, and every run passes from zero state.
+* Started from random or all-ones state, the top's RTL assertions in the parser queue and the admission fire at the
+  first edge, before the reset has reached their registers. The partition's assertions (free list, slot queues,
+  output buffer, the partition's own, and the descriptor store's port assertion, now in the partition) judge only
+  once the partition's reset has been low, since the top's gate-level runs simulate the partition as RTL behind a
+  reset register that reads high at power-up. The top's netlist carries no assertions, so its gate-level runs pass,
+  and every RTL run passes from zero state.
 * The model counterexamples document proposes two directed tests, a unit-cap test with 256 packets of one key and a
   full-group test of ``SLOTS`` packets making sixteen passes. They are not written as runs; ``laststall`` and
   ``onegroup`` cover the cap and a full group recirculating in part.

@@ -13,3 +13,28 @@ ntr_partition,setup_slack_ns,0.036572
 ntr_partition,synth_cells,24947
 ntr_partition,timed_endpoints,29048
 ntr_partition,wire_length_um,255753
+ntr_top,bench_core_clear_cycles,130
+ntr_top,bench_cycles,14775
+ntr_top,bench_deparser_rate_pct,100
+ntr_top,bench_issue_rate_pct,100
+ntr_top,bench_onegroup_issue_rate_pct,100
+ntr_top,bench_parser_issue_rate_pct,100
+ntr_top,bench_recirc_latency_cycles,9
+ntr_top,bench_ring_service_partition_slots,5
+ntr_top,bench_ring_service_top_slots,4
+ntr_top,bench_samekey_held_windows,4
+ntr_top,bench_workload_from_ns,13415
+ntr_top,bench_workload_to_ns,16481
+ntr_top,cell_area_um2,8162.07
+ntr_top,core_area_um2,122015
+ntr_top,die_area_um2,122210
+ntr_top,excepted_endpoints,348
+ntr_top,exceptions,14
+ntr_top,hold_slack_ns,-0.095561
+ntr_top,max_delays_ns,1.176
+ntr_top,period_ns,1.176
+ntr_top,power_mw,49.4764
+ntr_top,setup_slack_ns,-0.345929
+ntr_top,synth_cells,34921
+ntr_top,timed_endpoints,42812
+ntr_top,wire_length_um,1.61722e+06

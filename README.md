@@ -12,43 +12,49 @@ The top level `ntr_top` holds four copies of one hardened partition `ntr_partiti
 ![Partition routed](runs/partition_routed.png)
 
 The routed partition of the second full pass (121.5 x 106.48 um, filler cells drawn blue): descriptor macro top right
-below the north strip, the context row in mirrored pairs, flops red, spare clusters green. The placements are in
-`runs/partition_placement.png` and `runs/top_placement.png`.
+below the north strip, the context row in mirrored pairs, flops red, spare clusters green. The routed top of the third
+pass is `runs/top_routed.png`, and the placements are in `runs/partition_placement.png` and `runs/top_placement.png`.
 
 ## Status
 
-The design is **not signed off**. The second full pass rebuilt both levels from an empty build folder. The partition
-routes with no violation and passes DRC, LVS, its grid and timing in both modes; three pins are over the SDC's slew
-limit, and its power and IR checks cannot run, because the locked limits name a macro that the partition does not
-contain. The top (605 x 202 um) has its clock tree and a global route whose last overflow is left to the detailed
-router, and its detailed route ended with no violation, but it has no sign-off run yet. `signoff/pending` lists every
-open item with its figure, and `runs/second_full_pass.rst` records the pass. The RTL is frozen from commit 6aab90e: a
-later RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The third full pass ran sign-off on the routed top for the first time, mended what
+it found, added a post-route ECO stage and built the top again; `runs/third_full_pass.rst` records it and
+`signoff/pending` lists every open item with its figure. The partition, after its ECO, passes every check of its
+sign-off run but power and IR drop, which cannot run because the locked limits name a macro that the partition does
+not contain; the project's own IR check stands in for the latter. The rebuilt top routes with no violation and passes
+LVS, its grid, IR drop, gate-level simulation, equivalence and the RTL proof; its DRC ran and passed on the second
+pass's top only. It misses setup, hold, slew and the port-register skew: long nets across the strips route well over
+their estimates, the top's post-route ECO stage has not run on it, and the path from the exit buffer through the
+parser's hazard check to the admission credits does not fit the cycle. The RTL is frozen from commit 6aab90e; the
+one change since, which touches only assertions, has its reason in the pass's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +33.7 ps at SS, +209.6 at TT, +276.5 at FF, routed and extracted | `signoff run` (full, --record) on the partition of the second full pass, flow files of c6d8d96 from the tree on |
-| Partition hold, both modes | >= 0 | +10.4 ps at FF, +24.9 at SS | same run |
-| Partition shift mode setup | >= 0 | +4,290.7 ps at SS | same run |
-| Partition routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | same run |
-| Partition clock tree | slew <= 60 ps, port registers within 30 ps | slew 31.9 ps, port skew 27.1 ps, insertion 320 ps at SS, skew 73.8 ps | same run |
-| Partition slew | Liberty's, and 280 ps in the SDC | 3 pins at SS over 280 ps (worst 303.5 ps) | same run |
-| Partition power, IR drop | IR <= 1% | not measured: the locked limits name fakeregfile_64x64, which the 96-slot partition does not use | same run |
-| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um; 46.8% placed (CI holds 47 +- 3) | floorplan check on the final database |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +36.6 ps at SS, +209.9 at TT, +293.5 at FF, routed and extracted | `signoff run` (full, --record) on the partition after its ECO, commit 36cb06e |
+| Partition hold, both modes | >= 0 | +10.3 ps at FF, +18.4 at TT, +27.4 at SS | same run |
+| Partition shift mode setup | >= 0 | +4,293.6 ps at SS | same run |
+| Partition routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | same run |
+| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run; 3 pins (worst 303.5 ps) before the ECO |
+| Partition clock tree | slew <= 60 ps, port registers within 30 ps | passes sign-off; insertion 342.6 ps at SS, skew 79.6 ps, port registers 52.5 ps apart | same run; `make check-clocks` |
+| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | sign-off cannot run it (the locked limits name fakeregfile_64x64); own check: VDD 0.72%, VSS 0.79%, 36.9 mW at TT with input activity 0.1 | `make check-ir`, commit 9acad77 |
+| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the final database |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -434.5 ps with global-route parasitics and no repair after it; +3.0 ps after the tree | top of the second full pass, flow files of 8599dfe |
-| Top hold | >= 0 | -155.7 ps at global route; +4.8 ps after the tree and 6,830 hold buffers | same run |
-| Top clock tree | port registers within 30 ps of the mean | 721 to 799 ps at SS after the port-skew step (mean 737 ps), with placement parasitics | the top's tree, flow files of a5a39f0 |
-| Top global route | no overflow | 37 wires in four gcells at partition 2's north-west corner, left to the detailed router | top of the second full pass, flow files of 8599dfe |
-| Top detailed route | no violation | 0 after eight rounds | top of the second full pass, flow files of 8599dfe; no sign-off run yet |
-| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, commit 8d04aa0 |
-| Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, commit 8d04aa0 |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops pass on its final netlist; top not yet on a final netlist | `scripts/scan_shift.py` |
-| Reset | no control output unknown after reset | passes at both levels | `make check-reset`, this pass |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -345.9 ps at SS (333 endpoints), -133.0 at TT, -14.9 at FF; flat across the hierarchy -1,049.8 ps at SS | `signoff run --record` on the rebuilt top, commit 9acad77 (no ECO yet); `make check-flat` |
+| Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS | same run |
+| Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
+| Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
+| Top DRC | no class beyond a stock block's | not run on the rebuilt top; passed on the second pass's top (markers only in the 16 rules that stock blocks break too) | `signoff run` on the second pass's top, commit 356d6d9 |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | rebuilt top's run |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
+| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, rebuilt top's run |
+| Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; rebuilt top: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists |
+| Reset | no control output unknown after reset | passes at both levels | `make check-reset`, second pass |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
-| Mutants (partition, top) | 26 of 30, 14 of 20 | 29/30, 19/20 and 28/30, 19/20 | `signoff --only mutants` |
-| Coverage (lines and branches) | 90% | 100% in the partition, passed at the top | `signoff` |
+| Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels (the top's on the second pass's run, same top RTL) | `signoff` |
+| Coverage (lines and branches) | 90% | passes at both levels | `signoff` |
 
 ## Using it
 
@@ -61,8 +67,9 @@ Debian's `rumur` for the protocol models.
 | `make ci` | The test command: lint, the function checks of both levels (bench, coverage, mutants), the partition flow through placement with its floorplan check, both levels' early sign-off checks and the failing cases of the project's own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
-| `make partition-final`, `make partition-abstract` | The partition to GDS, and its LEF and Liberty views from the routed layout, one corner a session. |
-| `make top-final` | The top to GDS on the partition's views. |
+| `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
+| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO, which has not run on the top yet: sign-off reads the routed top. |
+| `make check-ir` | Static IR drop of the partition after its ECO, where sign-off's check cannot run. |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
