@@ -67,8 +67,7 @@ top, scaled estimates        8568d9c    top          clock tree           -97.8 
 top, scaled estimates        8568d9c    top          global route         -525.2    -17,766    -67.8, no       337 allowed  --     --
                                                                                                repair
 top, scaled estimates        8568d9c    top          detailed route       -346.7    -18,992    --              --           0      --
-top, scaled estimates        9acad77    top          GDS, sign-off        -345.9    -18,990    -82.7           337 allowed  not    8,162
-                                                                                                                            run
+top, scaled estimates        9acad77    top          GDS, sign-off        -345.9    -18,990    -82.7           337 allowed  0      8,162
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

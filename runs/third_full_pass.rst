@@ -121,9 +121,10 @@ Sign-off of the rebuilt top
 ---------------------------
 
 Commit 9acad77 with the routed top of this build, the partition after its ECO (``signoff run --record``, every check
-but ``drc`` and ``mutants``). DRC took most of the hour of the second pass's top run and passed there; the mutants
-run on the RTL alone, and the top's RTL is that of the second pass (the partition's change touches assertions,
-which the mutants leave out). Both were left out for time, and ``ntr_top:drc`` stays in the pending list.
+but ``drc`` and ``mutants``), and a run of ``drc`` alone beside it (commit 447d866). DRC found no judged marker:
+241,881 markers lie in the 16 rules that stock blocks break too, on 257 of the die's 1,281 windows. The mutants run
+on the RTL alone, and the top's RTL is that of the second pass, whose run passed them (the partition's change touches
+assertions, which the mutants leave out), so they were left out for time.
 
 Passed: lock, size, design, bench, coverage, gatesim (24 of 24 runs, on both netlists), equivalence, the RTL proof,
 structure, crossings, placement, macros, grid, routing (0 violations, no open or short), antenna (the kit has none),
@@ -133,6 +134,7 @@ and levels (the partition's run is OPEN on the locked macro list).
 =====================================  ===========================  ===========================
 Figure (top, sign-off)                 second pass, 8599dfe         rebuilt, this pass
 =====================================  ===========================  ===========================
+DRC markers in judged rules            0                            0
 Setup WNS at SS, TT, FF (ps)           -415.8, -66.7, passes        -345.9, -133.0, -14.9
 Setup endpoints missing at SS          758, by 70.7 ns in all       333, by 19.0 ns in all
 Hold WNS at SS, TT, FF (ps)            -123.2, -132.7, -143.3       -62.8, -75.4, -82.7
@@ -181,7 +183,7 @@ Not done in this pass
 ---------------------
 
 - The top's ECO stage (``make top-eco``): sign-off and the own checks read the top as routed.
-- DRC and mutants on the rebuilt top, above.
+- Mutants on the rebuilt top, above.
 - ``make signoff`` from a clean checkout to the end.
 - The path from the exit buffer's entries through the parser's hazard check and the issue grant to the admission
   credits, on which setup repair stalled after the tree at -138 ps on the scaled estimates: it needs the logic moved

@@ -22,8 +22,7 @@ it found, added a post-route ECO stage and built the top again; `runs/third_full
 `signoff/pending` lists every open item with its figure. The partition, after its ECO, passes every check of its
 sign-off run but power and IR drop, which cannot run because the locked limits name a macro that the partition does
 not contain; the project's own IR check stands in for the latter. The rebuilt top routes with no violation and passes
-LVS, its grid, IR drop, gate-level simulation, equivalence and the RTL proof; its DRC ran and passed on the second
-pass's top only. It misses setup, hold, slew and the port-register skew: long nets across the strips route well over
+LVS, DRC, its grid, IR drop, gate-level simulation, equivalence and the RTL proof. It misses setup, hold, slew and the port-register skew: long nets across the strips route well over
 their estimates, the top's post-route ECO stage has not run on it, and the path from the exit buffer through the
 parser's hazard check to the admission credits does not fit the cycle. The RTL is frozen from commit 6aab90e; the
 one change since, which touches only assertions, has its reason in the pass's record.
@@ -44,7 +43,7 @@ one change since, which touches only assertions, has its reason in the pass's re
 | Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
 | Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
-| Top DRC | no class beyond a stock block's | not run on the rebuilt top; passed on the second pass's top (markers only in the 16 rules that stock blocks break too) | `signoff run` on the second pass's top, commit 356d6d9 |
+| Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | rebuilt top's run |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, rebuilt top's run |
