@@ -19,10 +19,10 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 The design is **not signed off**. The third full pass ran sign-off on the routed top for the first time, mended what
 it found, added a post-route ECO stage and built the top again; `runs/third_full_pass.rst` records it and
-`signoff/pending` lists every open item with its figure. The partition, after its ECO, passes every check of its sign-
-off run but power and IR drop, which cannot run because the locked limits name a macro that the partition does not
-contain; the project's own IR check stands in for the latter. The rebuilt top routes with no violation and passes LVS,
-DRC, its grid, IR drop, gate-level simulation, equivalence and the RTL proof. It misses setup, hold, slew and the
+`signoff/pending` lists every open item with its figure. The partition, after its ECO, passes every check of its
+sign-off run but power and IR drop, which cannot run because the locked limits name a macro that the partition does
+not contain; the project's own IR check stands in for the latter. The rebuilt top routes with no violation and passes
+LVS, DRC, its grid, IR drop, gate-level simulation, equivalence and the RTL proof. It misses setup, hold, slew and the
 port-register skew: long nets across the strips route well over their estimates, the top's post-route ECO stage has
 not run on it, and the path from the exit buffer through the parser's hazard check to the admission credits does not
 fit the cycle. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its
