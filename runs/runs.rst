@@ -56,6 +56,8 @@ top, global route 6          4563b62    top          global route,        --    
 top, final placement         8599dfe    top          global route         -434.5    --         -155.7, no      37 allowed   --     7,653
                                                                                                repair
 top, final placement         8599dfe    top          detailed route       --        --         --              --           0      --
+partition, ECO, first try    36cb06e    partition    ECO, failed          --        --         --              --           --     --
+                                                     DRT-1231
 partition, ECO               36cb06e    partition    ECO, GDS, sign-off   +36.6     0          +10.3           0            0      4,844
 top, second pass, sign-off   356d6d9    top          GDS, sign-off        -415.8    -70,690    -143.3          37 allowed   0      7,653
 top, scaled estimates        29bdc3b    top          clock tree, stopped  --        --         --              --           --     --
@@ -67,6 +69,8 @@ top, scaled estimates        8568d9c    top          clock tree           -97.8 
 top, scaled estimates        8568d9c    top          global route         -525.2    -17,766    -67.8, no       337 allowed  --     --
                                                                                                repair
 top, scaled estimates        8568d9c    top          detailed route       -346.7    -18,992    --              --           0      --
+partition, rebuilt by        9acad77    partition    global route,        --        --         --              --           --     --
+make check-ir                                        stopped
 top, scaled estimates        9acad77    top          GDS, sign-off        -345.9    -18,990    -82.7           337 allowed  0      8,162
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 

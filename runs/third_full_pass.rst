@@ -69,6 +69,12 @@ ps slew limit with one resize and two buffers. Its first route stopped at a pin 
 neighbour of a new buffer, so the stage now reroutes the nets of the cells beside each new or moved cell and, if a
 pin is still left without access, that pin's nets, and tries again. It then routed with 0 violations.
 
+``make check-ir`` was first called with its dependency on the partition's ECO, and make rebuilt the partition's base
+variant from synthesis, since the RTL had changed. It was stopped at the detailed route, but synthesis to global
+route of the base variant are now from the new RTL, while its routed stages and the ECO variant are from before the
+change. The partition's second sign-off run (commit 9acad77) read that new synthesis and proved the ECO variant's
+netlist equal to it.
+
 The partition's full sign-off run after the ECO passed every check but power and IR, which stop on the locked macro
 list: setup +36.6 ps at SS, hold +10.3 ps at FF, no slew or capacitance miss, 0 DRC markers in judged rules, LVS
 clean. Its clock report gave an insertion of 342.6 ps at SS, skew 79.6 ps and port-register skew 52.5 ps.
