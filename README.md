@@ -37,7 +37,7 @@ reason in the pass's record.
 | Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run; 3 pins (worst 303.5 ps) before the ECO |
 | Partition clock tree | slew <= 60 ps, port registers within 30 ps | passes sign-off; insertion 342.6 ps at SS, skew 79.6 ps, port registers 52.5 ps apart | same run; `make check-clocks` |
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | sign-off cannot run it (the locked limits name fakeregfile_64x64); own check: VDD 0.72%, VSS 0.79%, 36.9 mW at TT with input activity 0.1 | `make check-ir`, commit 9acad77 |
-| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the final database |
+| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the ECO variant's final database, commit 9acad77 |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | -345.9 ps at SS (333 endpoints), -133.0 at TT, -14.9 at FF; flat across the hierarchy -1,049.8 ps at SS | `signoff run --record` on the rebuilt top, commit 9acad77 (no ECO yet); `make check-flat` |
 | Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS | same run |
@@ -45,12 +45,12 @@ reason in the pass's record.
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
 | Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
 | Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
-| Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | rebuilt top's run |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | `signoff run` on the rebuilt top, commit 9acad77 |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
-| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, rebuilt top's run |
+| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the rebuilt top, commit 9acad77 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; rebuilt top: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists |
-| Reset | no control output unknown after reset | passes at both levels | `make check-reset`, second pass |
+| Reset | no control output unknown after reset | passes at both levels | `make check-reset` on the RTL of commit 9acad77 |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
 | Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels (the top's on the second pass's run, same top RTL) | `signoff` |
