@@ -28,11 +28,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Ring ports and the ring chain on the ring clock, the rest on the core clock
+# Ring ports and the ring chain on the ring clock, the rest but the resets on
+# the core clock
 set ring_inputs {}
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
+    if {$name in {rst_n ring_rst_n}} {
+        continue
+    }
     if {[string match ring_* $name] || $name eq "scan_in\[20\]"} {
         lappend ring_inputs $port
     } else {
@@ -58,6 +62,17 @@ set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# Resets
+# As in the functional mode: both reset pins are asynchronous in shift too,
+# and each enters its domain through a two-flop synchronizer. The delay of 0
+# only gives the paths a start, the bound keeps the first stage's input within
+# one core period, and hold has no meaning for an asynchronous pin. The delay
+# counts from the clock's edge, since the bound ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring crossing
 # The functional crossing stays bounded as in the functional mode, with the

@@ -8,10 +8,16 @@
 # changed or moved, fills, and writes 6_1_fill.odb and .sdc for the variant's
 # 'do-6_report do-gds'.
 #
+# Clock repairs first (flow/eco_clock.tcl): NTR_ECO_PORT_SKEW (ps) feeds
+# clock leaves whose port registers are late from earlier on their clock
+# path, and NTR_ECO_CLOCK_SLEW (ps at the slow corner) splits clock
+# leaves whose registers see more slew.
+#
 # Parasitics: NTR_ECO_SPEF_SLOW and NTR_ECO_SPEF_FAST if given (for example
 # sign-off's per-corner extraction), else the routed variant's 6_final.spef at
 # both corners. Margins: NTR_ECO_SLEW_MARGIN (percent), NTR_ECO_HOLD_MARGIN and
-# NTR_ECO_SETUP_MARGIN (ps).
+# NTR_ECO_SETUP_MARGIN (ps). NTR_ECO_SPARE_SHARE (percent) tops the spares
+# up after the repairs.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -73,17 +79,115 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Names of nets rerouted beyond those of new, resized and moved cells
+set ::ntr_eco_nets {}
+
+# Both clock repairs read the routed tree's arrivals and slews: neither
+# changes what the other reads (a leaf buffer's input, the leaves' loads).
+source $::env(NTR_FLOW)/eco_clock.tcl
+set port_flops {}
+if {[env_var_exists_and_non_empty NTR_ECO_PORT_SKEW]} {
+    set port_flops [ntr_eco_port_skew $::env(NTR_ECO_PORT_SKEW)]
+}
+if {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW]} {
+    ntr_eco_split_leaves $::env(NTR_ECO_CLOCK_SLEW)
+}
+
 set slew_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_MARGIN] ? $::env(NTR_ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SETUP_MARGIN] ? $::env(NTR_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_MARGIN] ? $::env(NTR_ECO_HOLD_MARGIN) : 0}]
 if {"design" in $repairs} {
     log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    if {[dict size $port_flops]} {
+        ntr_eco_report_port_leaves [ntr_eco_port_leaves $port_flops] $::env(NTR_ECO_PORT_SKEW) "after the design repair"
+    }
 }
 if {"setup" in $repairs} {
-    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    set setup_limit {}
+    if {[env_var_exists_and_non_empty NTR_ECO_SETUP_ITERATIONS]} {
+        set setup_limit [list -max_iterations $::env(NTR_ECO_SETUP_ITERATIONS)]
+    }
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_limit -verbose
 }
 if {"hold" in $repairs} {
     log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Spare gates added to the clusters, one set at a time in turn, until the
+# spares are NTR_ECO_SPARE_SHARE percent of the cell area again: the repairs
+# add cells, and the requirements hold spares to 2.5% of each level's cell
+# area. The gates are those of a cluster's set (ntr_spare_set), without its
+# flops, which would need the clock tree and the chains; each input is on
+# the cluster's tie-low net. Cell area counts as the floorplan check
+# counts it: row cells but taps, fillers and decaps.
+proc ntr_eco_spares {share} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set gates {}
+    foreach {kind name} [ntr_spare_set] {
+        if {$kind ne "flop"} {
+            lappend gates $kind $name
+        }
+    }
+    set cell_area 0.0
+    set spare_area 0.0
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+            || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set area [expr {[ntr_um $block [$master getWidth]] * [ntr_um $block [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} {
+            set spare_area [expr {$spare_area + $area}]
+            if {[string match TIELO* [$master getName]]} {
+                dict set ties $cluster $inst
+            }
+        }
+    }
+    if {![dict size $ties]} {
+        error "ECO: no spare cluster has a tie cell"
+    }
+    set before [expr {100.0 * $spare_area / $cell_area}]
+    set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+    set clusters [lsort -integer [dict keys $ties]]
+    set added 0
+    set turn 0
+    while {100.0 * $spare_area / $cell_area < $share} {
+        set cluster [lindex $clusters [expr {$turn % [llength $clusters]}]]
+        set tie [dict get $ties $cluster]
+        set tie_net [[$tie findITerm L] getNet]
+        lassign [$tie getLocation] x y
+        set index 0
+        foreach {kind name} $gates {
+            set master [$db findMaster $name]
+            set inst [odb::dbInst_create $block $master spare_c${cluster}_${kind}_eco${turn}_$index]
+            foreach iterm [$inst getITerms] {
+                set type [[$iterm getMTerm] getSigType]
+                if {$type in {POWER GROUND}} {
+                    $iterm connect [dict get $supplies $type]
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            $inst setDoNotTouch 1
+            set area [expr {[ntr_um $block [$master getWidth]] * [ntr_um $block [$master getHeight]]}]
+            set spare_area [expr {$spare_area + $area}]
+            set cell_area [expr {$cell_area + $area}]
+            incr index
+            incr added
+        }
+        incr turn
+    }
+    puts [format "ECO: spares %.2f%% of %.1f um2 of cells, %d gates added, now %.2f%%" \
+        $before $cell_area $added [expr {100.0 * $spare_area / $cell_area}]]
+}
+if {[env_var_exists_and_non_empty NTR_ECO_SPARE_SHARE]} {
+    ntr_eco_spares $::env(NTR_ECO_SPARE_SHARE)
 }
 
 proc inst_moved {inst location} {
@@ -141,6 +245,12 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted [dict create]
+foreach name $::ntr_eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set rerouted $name $net
+    }
+}
 foreach inst $touched {
     foreach net [ntr_eco_signal_nets $inst] {
         dict set rerouted [$net getName] $net

@@ -319,3 +319,66 @@ proc ntr_keep_supply_pins {block layer_name} {
         }
     }
 }
+
+# Latest rising arrival at a pin over the loaded corners, empty when it has
+# none
+proc ntr_rise_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        return ""
+    }
+    return $arrival
+}
+
+proc ntr_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc ntr_pin_flop {pin} {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} {
+        return ""
+    }
+    if {![ntr_is_flop [$inst getMaster]]} {
+        return ""
+    }
+    return $inst
+}
+
+# Port registers: those that a path from an input reaches or that start a
+# path to an output, as a dictionary of instances. Scan holds off while they
+# are found, as in sign-off's functional mode, since every chain reaches the
+# scan ports.
+proc ntr_port_flops {} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set port_flops {}
+    foreach start [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
+        set inst [ntr_pin_flop $start]
+        if {$inst ne ""} {
+            dict set port_flops $inst 1
+        }
+    }
+    foreach end [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] {
+        set inst [ntr_pin_flop $end]
+        if {$inst ne ""} {
+            dict set port_flops $inst 1
+        }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return $port_flops
+}
+
+# One set of a spare cluster, as kind and cell pairs: two scan flops and the
+# small gates of the architecture's spares
+proc ntr_spare_set {} {
+    return {
+        flop SDFHx1_ASAP7_75t_L
+        flop SDFHx1_ASAP7_75t_L
+        nand2 NAND2x1_ASAP7_75t_R
+        nor2 NOR2x1_ASAP7_75t_R
+        inv INVx1_ASAP7_75t_R
+        ao21 AO21x1_ASAP7_75t_R
+        aoi22 AOI22x1_ASAP7_75t_R
+        oai21 OAI21x1_ASAP7_75t_R
+        xor2 XOR2x1_ASAP7_75t_R
+    }
+}

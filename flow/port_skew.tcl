@@ -8,48 +8,8 @@
 
 source $::env(NTR_FLOW)/ntr_util.tcl
 
-proc ntr_rise_arrival {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-        return ""
-    }
-    return $arrival
-}
-
-proc ntr_mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 set block [ord::get_db_block]
-
-# Port registers
-proc ntr_pin_flop {pin} {
-    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} {
-        return ""
-    }
-    if {![ntr_is_flop [$inst getMaster]]} {
-        return ""
-    }
-    return $inst
-}
-
-# Scan holds off while they are found, as in sign-off's functional mode,
-# since every chain reaches the scan ports.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set port_flops {}
-foreach start [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
-    set inst [ntr_pin_flop $start]
-    if {$inst ne ""} {
-        dict set port_flops $inst 1
-    }
-}
-foreach end [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] {
-    set inst [ntr_pin_flop $end]
-    if {$inst ne ""} {
-        dict set port_flops $inst 1
-    }
-}
-unset_case_analysis [get_ports {scan_en test_mode}]
+set port_flops [ntr_port_flops]
 if {![dict size $port_flops]} {
     error "Port skew: no register reaches a port"
 }

@@ -3,42 +3,12 @@
 source [file dirname [info script]]/../flow/ntr_util.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file dirname [info script]]/check_util.tcl
 
 set level [setting CLOCK_LEVEL ntr_partition]
 set corner [setting CLOCK_CORNER slow]
-set failures {}
-set figures {}
-
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    lappend failures $message
-}
-
-proc finish {} {
-    global failures figures level corner
-    if {[llength $failures]} {
-        puts "CLOCK REPORT FAILED $level $corner: [join $failures {; }]"
-        exit 1
-    }
-    puts "CLOCK REPORT PASS $level $corner: [join $figures {, }]"
-    exit 0
-}
-
-# Late arrival of the rising edge at a pin (ps), empty where no clock arrives
-proc latency {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-        return ""
-    }
-    return $arrival
-}
+set ::check_title "CLOCK REPORT"
+set ::check_context "$level $corner"
 
 proc spread {values} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -54,18 +24,7 @@ if {![dict exists {slow SS fast FF} $corner] || $level ni {ntr_partition ntr_top
 }
 # Reads a SPEF with the hierarchy divider that its header names
 proc ntr_read_spef {spef args} {
-    set handle [open $spef]
-    set divider /
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-            break
-        }
-        if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
-            break
-        }
-    }
-    close $handle
-    sta::set_path_divider $divider
+    sta::set_path_divider [ntr_spef_divider $spef]
     set status [catch {read_spef {*}$args $spef} message]
     sta::set_path_divider /
     if {$status} {
@@ -123,28 +82,7 @@ if {[catch {
     if {[dict exists $inputs spef]} {
         # The SPEF names its own hierarchy divider (sign-off's writes '|')
         ntr_read_spef [dict get $inputs spef]
-        sta::redirect_string_begin
-        report_parasitic_annotation -report_unannotated
-        set bare 0
-        foreach line [split [sta::redirect_string_end] \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match Found* $name]} {
-                continue
-            }
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL"} {
-                incr bare
-                continue
-            }
-            set others [$pin connected_pin_iterator]
-            while {[$others has_next]} {
-                if {[[$others next] is_load]} {
-                    incr bare
-                    break
-                }
-            }
-            $others finish
-        }
+        set bare [ntr_bare_loaded_nets]
         if {$bare} {
             fail "$bare loaded nets without parasitics in [dict get $inputs spef]"
             finish
@@ -204,7 +142,7 @@ if {[catch {
             if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
                 continue
             }
-            set arrival [latency $pin]
+            set arrival [ntr_rise_arrival $pin]
             if {$arrival eq ""} {
                 incr unclocked
                 continue
@@ -288,7 +226,7 @@ if {[catch {
         }
         lassign [spread [dict values $talk]] low mean high
         foreach pin $clock_pins {
-            set arrival [latency $pin]
+            set arrival [ntr_rise_arrival $pin]
             if {$arrival eq ""} {
                 fail "[get_full_name $pin] gets no clock edge"
                 continue
@@ -314,7 +252,7 @@ if {[catch {
         set mean [dict get $clock_means clk]
         foreach instance [ntr_insts_of $block ntr_partition] {
             set pin [get_pins [$instance getName]/clk]
-            set arrival [latency $pin]
+            set arrival [ntr_rise_arrival $pin]
             if {$arrival eq ""} {
                 fail "[get_full_name $pin] gets no clock edge"
                 continue

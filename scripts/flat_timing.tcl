@@ -2,33 +2,12 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file dirname [info script]]/check_util.tcl
 
 set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
-set failures {}
-set figures {}
-
-proc fail {message} {
-    global failures
-    puts "FAIL $message"
-    lappend failures $message
-}
-
-proc finish {} {
-    global failures figures corner mode
-    if {[llength $failures]} {
-        puts "FLAT TIMING FAILED $corner $mode: [join $failures {; }]"
-        exit 1
-    }
-    puts "FLAT TIMING PASS $corner $mode: [join $figures {, }]"
-    exit 0
-}
+set ::check_title "FLAT TIMING"
+set ::check_context "$corner $mode"
 
 proc ps {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
@@ -123,17 +102,7 @@ if {[catch {
     # its divider and every '/' inside a name escaped.
     proc ntr_read_spef {spef args} {
         global root
-        set handle [open $spef]
-        set divider /
-        while {[gets $handle line] >= 0} {
-            if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-                break
-            }
-            if {[string match "*D_NET*" $line]} {
-                break
-            }
-        }
-        close $handle
+        set divider [ntr_spef_divider $spef]
         if {$divider ne "/"} {
             set copy $root/build/flat/[file tail [file dirname [file dirname $spef]]]_[file tail $spef]
             file mkdir [file dirname $copy]

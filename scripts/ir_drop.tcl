@@ -12,30 +12,12 @@
 # pairs), IR_VOLTS (0.7). Prints IR DROP PASS or IR DROP FAILED.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set failures {}
-proc fail {message} {
-    global failures
-    lappend failures $message
-    puts "FAIL $message"
-}
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-proc finish {} {
-    global failures level figures
-    if {[llength $failures]} {
-        puts "IR DROP FAILED $level: [join $failures {; }]"
-        exit 1
-    }
-    puts "IR DROP PASS $level: [join $figures {; }]"
-    exit 0
-}
+source [file dirname [info script]]/check_util.tcl
 
 set level [setting IR_LEVEL ntr_partition]
-set figures {}
+set ::check_title "IR DROP"
+set ::check_context $level
+set ::check_join {; }
 set limit [setting IR_LIMIT_PCT 1.0]
 set volts [setting IR_VOLTS 0.7]
 set macro_mw [setting IR_MACRO_MW {fakeregfile_64x64 1.2 fakeram7_64x256 2.5 fakeregfile_128x64 1.8}]
@@ -71,6 +53,11 @@ if {[catch {
     set_propagated_clock [all_clocks]
     if {$spef ne "none"} {
         read_spef $spef
+        # A SPEF of another layout would leave nets bare and the power low
+        set bare [ntr_bare_loaded_nets]
+        if {$bare} {
+            fail "$bare loaded nets without parasitics in $spef"
+        }
     } else {
         set ::env(PLATFORM_DIR) $platform
         source $root/flow/set_rc.tcl

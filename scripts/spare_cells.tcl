@@ -20,17 +20,7 @@ set core_height [ntr_um $block [$core dy]]
 set columns [expr {int(ceil($core_width / $reach))}]
 set rows [expr {int(ceil($core_height / $reach))}]
 
-set spare_set {
-    flop SDFHx1_ASAP7_75t_L
-    flop SDFHx1_ASAP7_75t_L
-    nand2 NAND2x1_ASAP7_75t_R
-    nor2 NOR2x1_ASAP7_75t_R
-    inv INVx1_ASAP7_75t_R
-    ao21 AO21x1_ASAP7_75t_R
-    aoi22 AOI22x1_ASAP7_75t_R
-    oai21 OAI21x1_ASAP7_75t_R
-    xor2 XOR2x1_ASAP7_75t_R
-}
+set spare_set [ntr_spare_set]
 set set_area 0.0
 foreach {kind name} $spare_set {
     set master [$db findMaster $name]

@@ -105,6 +105,12 @@ expect_failure ir_open_straps "IR DROP FAILED ntr_partition: VDD" env IR_LEVEL=n
     IR_DB="$build/cases/ir_open_straps.odb" IR_SPEF=none \
     openroad -no_splash -no_init -threads 1 -exit "$root/scripts/ir_drop.tcl"
 
+# IR drop of the placed partition with parasitics for only its first 100 nets
+awk '/^\*D_NET/ {nets++} nets <= 100' "$build/cases/flat_partition.spef" > "$build/cases/ir_spef_partial.spef"
+expect_failure ir_spef_partial "loaded nets without parasitics" env IR_LEVEL=ntr_partition \
+    IR_DB="$partition/3_place.odb" IR_SPEF="$build/cases/ir_spef_partial.spef" \
+    openroad -no_splash -no_init -threads 1 -exit "$root/scripts/ir_drop.tcl"
+
 # Clock report on the partition before its tree is built
 expect_failure clock_no_tree "no clock tree" env CLOCK_LEVEL=ntr_partition CLOCK_DB="$partition/3_place.odb" \
     CLOCK_SPEF=estimate openroad -exit -no_init -no_splash -threads 1 "$root/scripts/clock_report.tcl"
