@@ -23,14 +23,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set from $::env(NTR_ECO_FROM)
-set repairs $::env(NTR_ECO_REPAIR)
+set repairs [expr {[env_var_exists_and_non_empty NTR_ECO_REPAIR] ? $::env(NTR_ECO_REPAIR) : {}}]
 foreach repair $repairs {
     if {$repair ni {design setup hold}} {
         error "ECO: unknown repair '$repair' in NTR_ECO_REPAIR (design, setup or hold)"
     }
 }
-if {![llength $repairs]} {
-    error "ECO: NTR_ECO_REPAIR names no repair"
+set clock_repairs [expr {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW] || [env_var_exists_and_non_empty NTR_ECO_PORT_SKEW]}]
+if {![llength $repairs] && !$clock_repairs} {
+    error "ECO: neither NTR_ECO_REPAIR nor a clock repair is given"
 }
 
 read_db $from/6_final.odb
@@ -258,15 +259,21 @@ foreach inst $touched {
     set box [$inst getBBox]
     set left [expr {[$box xMin] - $reach}]
     set right [expr {[$box xMax] + $reach}]
-    for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
-        if {![dict exists $buckets "$column,[$box yMin]"]} {
-            continue
-        }
-        foreach other [dict get $buckets "$column,[$box yMin]"] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
-                foreach net [ntr_eco_signal_nets $other {POWER GROUND CLOCK}] {
-                    dict set rerouted [$net getName] $net
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # Its own row and the rows above and below: on the top, a pin in the row
+    # below a new cell lost its access point (DRT-1231) in the second round of
+    # detailed routing.
+    foreach row [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+        for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+            if {![dict exists $buckets "$column,$row"]} {
+                continue
+            }
+            foreach other [dict get $buckets "$column,$row"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+                    foreach net [ntr_eco_signal_nets $other {POWER GROUND CLOCK}] {
+                        dict set rerouted [$net getName] $net
+                    }
                 }
             }
         }
@@ -301,9 +308,17 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $printed -> pin_name]} {
         error "ECO: detailed route stopped: $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # The database keeps the netlist's escapes (input_frame\[11\]), which
+    # the log may or may not print
     set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {} [ {\[} ] {\]}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         error "ECO: detailed route stopped at $pin_name, whose cell is not found: $message"
     }
