@@ -241,8 +241,27 @@ Post-route ECO
 Each routed level has an ECO stage of its own (``flow/eco.tcl``) in the ``eco`` variant of its flow. It reads the
 routed database with its extracted wires, repairs slew and capacitance, setup or hold, moves only new and resized
 cells, reroutes the nets of those cells and of their neighbours, fills, and hands the result to the flow's final
-report and GDS. The partition's views and sign-off come from that variant. The top's stage has not run yet, so its
-sign-off reads the routed top.
+report and GDS. The partition's views and sign-off come from that variant.
+
+The top's ECO (``make top-eco``) first mends its clock tree (``flow/eco_clock.tcl``):
+
+- Port-register skew. Sign-off holds every register on a port path within 5% of the period (58.8 ps) of their mean
+  arrival. A leaf whose port registers are late has its buffer moved up its clock path, through buffers only, to the
+  net whose arrival comes closest to taking those registers to the mean, when that at least halves the error. Delay
+  cells that the tree's own port-skew step had put in front of such a leaf, and that then drive nothing, are
+  removed.
+- Clock slew. A leaf whose registers see more than 55 ps at the slow corner (about 50 ps at typical, against
+  sign-off's 60 ps) is split: a copy of its buffer, on the same input net, takes the half of its registers farther
+  from it. A net with a single register load gets the next stronger buffer instead.
+
+It then repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and hold with a 5 ps
+margin, and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until spares are 2.6%
+of the cell area again. After reading the extraction the stage sets placement as the resizer's source of estimates:
+the nets that no repair touches keep their extracted parasitics, and the repairs can plan buffered nets and estimate
+the nets they or the clock edits change. Without it, the top's setup repair could not buffer any long net
+(``RSZ-0075``), and the repairs saw the edited clock nets without wires. A first step that mended and routed the
+clock alone, so that the repairs could read its extraction, stopped in its second round of detailed routing on a
+pin with no access point; it is not part of the flow.
 
 Timing budgets
 --------------

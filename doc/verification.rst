@@ -100,7 +100,8 @@ Check                  What it does
 ``check-ir``           Static IR drop of the partition after its ECO in OpenROAD's grid analysis, fed over its M6 pins,
                        with the cells' power at TT and the requirements' SRAM power, against the partition's 1%
                        (``scripts/ir_drop.tcl``). It stands in for sign-off's IR check, which the locked macro list
-                       stops on the partition.
+                       stops on the partition. It also fails when a loaded net has no parasitics in the SPEF it reads
+                       (case ``ir_spef_partial``: the placed partition with parasitics for 100 of its nets).
 =====================  ===============================================================================================
 
 Weaknesses of these checks:
@@ -122,8 +123,13 @@ Known weaknesses
 * The rebuilt top was built on the views of the routed partition before its ECO. The ECO changed three cells, so
   its views differ only on those paths; the top was not built again on them.
 * The top's global route is allowed its last overflow (337 wires on the rebuilt top, at most 2 in a gcell) and skips
-  repair after global routing, and its post-route ECO stage has not run, so its slew and timing misses stand as
-  routed.
+  repair after global routing, so slew and timing are mended only by its post-route ECO, on extracted wires.
+* The top's ECO repairs timing while the clock nets it has just edited carry placement estimates, not their routed
+  wires (``flow/eco_clock.tcl``); its run recorded in ``runs/top_eco.rst`` predates even those and saw them without
+  wires, so its hold repair read the moved and split leaves early by their new wires' delay. Sign-off on the result
+  is the judge; the ECO's own figures for those leaves are not.
+* The ECO's clock steps are flow steps, not checks, and have no failing case of their own; sign-off's clocks and
+  slack checks judge them.
 * ``check-ir`` takes its activity from a toggle rate of 0.1 at the inputs, not from the workload, and the
   requirements' SRAM power, so its power and drop are estimates. It fails on an analysis that stops, on a missing
   report line and on a drop over the level's share; its case is a grid cut from its pins, not a grid that is merely

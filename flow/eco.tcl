@@ -59,6 +59,12 @@ proc ntr_eco_read_parasitics {} {
     }
 }
 ntr_eco_read_parasitics
+# The repairs plan buffered nets from placement estimates. With only the
+# SPEF read they have no source for them: on the top, setup repair failed on
+# every long net (RSZ-0075) and inserted no buffer. Nets that no repair
+# touches keep their extracted parasitics; the edited ones are estimated
+# from placement when the repairs start.
+est::set_parasitics_src placement
 
 proc ntr_eco_report {label} {
     puts "ECO $label:"
@@ -305,25 +311,30 @@ for {set attempt 1} {1} {incr attempt} {
     set handle [open $route_log]
     set printed [read $handle]
     close $handle
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $printed -> pin_name]} {
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $printed]
+    if {$attempt >= 3 || ![llength $pin_names]} {
         error "ECO: detailed route stopped: $message"
     }
-    # The database keeps the netlist's escapes (input_frame\[11\]), which
-    # the log may or may not print
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    # Every pin that the router named loses its cell's wires. The database
+    # keeps the netlist's escapes (input_frame\[11\]), which the log may or
+    # may not print.
+    set nets {}
+    foreach {line pin_name} $pin_names {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {} [ {\[} ] {\]}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: detailed route stopped at $pin_name, whose cell is not found: $message"
+        }
+        lappend nets {*}[ntr_eco_signal_nets $inst]
+        puts "ECO: $pin_name had no access point; the nets of its cell are rerouted"
     }
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {} [ {\[} ] {\]}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "ECO: detailed route stopped at $pin_name, whose cell is not found: $message"
-    }
-    set nets [ntr_eco_signal_nets $inst]
-    puts "ECO: $pin_name had no access point; [llength $nets] nets of its cell rerouted"
     global_route -start_incremental
     ntr_eco_unroute $nets
     global_route -end_incremental

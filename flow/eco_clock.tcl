@@ -2,13 +2,14 @@
 #
 # Each edit lists the names of the nets whose wires must go in
 # ::ntr_eco_nets. The edits work from the arrivals and slews of the routed
-# tree. The nets they change carry no parasitics until the final report
-# extracts the layout: the repairs that follow see them without wires
-# (EST-0027), since neither a single net's estimate
-# (est::estimate_parasitic_net crashed) nor an estimate from global routes
-# (RSZ-0074 on untouched nets) served beside the extracted ones. The port
-# registers' arrivals reported after the design repair are therefore early
-# for the leaves that were moved.
+# tree. The nets they change carry no extracted parasitics until the final
+# report extracts the layout. A single net's estimate
+# (est::estimate_parasitic_net) crashed here and an estimate from global
+# routes stopped on untouched nets (RSZ-0074); the ECO now sets placement as
+# the source of estimates, which the repairs apply to the nets they find
+# edited (flow/eco.tcl). Before that the repairs saw these nets without
+# wires (EST-0027). The port registers' arrivals reported after the design
+# repair rest on those estimates.
 
 source $::env(NTR_FLOW)/ntr_util.tcl
 
