@@ -4,7 +4,8 @@ Runs
 Every flow run of this phase, newest last. Timing is at SS with 5% derates and 35 ps uncertainty, with ideal clocks
 before the tree. Hold is at FF. Overflow is the global router's, where it was run. Area is the standard-cell area at
 the stage reached. The commit column names the RTL; the flow scripts of the placement runs are those first
-committed in e79bc2e, which the runs used from the working tree.
+committed in e79bc2e, which the runs used from the working tree. A commit with a plus sign names the last commit
+before the working tree that the run used.
 
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 Run                          Commit     Level        Stage reached        WNS (ps)  TNS (ps)   Hold WNS (ps)   Overflow     DRC    Area (um2)
@@ -72,6 +73,18 @@ top, scaled estimates        8568d9c    top          detailed route       -346.7
 partition, rebuilt by        9acad77    partition    global route,        --        --         --              --           --     --
 make check-ir                                        stopped
 top, scaled estimates        9acad77    top          GDS, sign-off        -345.9    -18,990    -82.7           337 allowed  0      8,162
+top, ECO in one step 1       36788fc+   top          ECO, failed (a       --        --         --              --           --     --
+                                                     one-load clock net)
+top, ECO in one step 2       36788fc+   top          ECO, stopped         --        --         --              --           --     --
+                                                     (orphan delay cells)
+top, ECO in one step 3       60901b3    top          ECO, failed (script  --        --         -131 before     --           --     8,536
+                                                     edited while run)                         repair
+top, ECO clock alone         60901b3+   top          ECO, failed          --        --         --              --           351    --
+                                                     DRT-1231 in round 3                                                after 2
+top, ECO in one step 4       60901b3+   top          ECO, failed (script  --        --         --              --           --     --
+                                                     error)
+top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9    --         +5.0 after      --           2,845  8,536
+                                                     round 3, retried                          repair                       after 2
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -86,6 +99,9 @@ Records of the runs that decided something:
 - ``third_full_pass.rst``: the first sign-off run of the routed top and what it found, the post-route ECO stage
   and the partition's ECO, the top's rebuild on scaled wire estimates, its own checks and the one RTL change since
   the freeze. The top's sign-off row counts the SS setup TNS in ps; its DRC column holds judged markers.
+- ``top_eco.rst``: what the rebuilt top missed as routed, the top's post-route ECO stage and its runs, and why its
+  setup repair inserted no buffer. Its rows' WNS and hold are the ECO's own figures after repair, with the edited
+  clock nets and the rerouted nets not yet extracted; its DRC column holds the router's violations.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was

@@ -1,0 +1,106 @@
+Top post-route ECO
+==================
+
+This record covers the first post-route ECO of the rebuilt top (the third pass's top, routed on scaled wire
+estimates) and the sign-off run on its result. Every flow run used 8 threads (``FLOW_CORES``). Timing is at SS with
+5% derates and 35 ps uncertainty, and hold at FF, unless a line names another corner.
+
+What the routed top missed
+--------------------------
+
+The rebuilt top's sign-off run (commit 9acad77) and an OpenROAD session on its routed database with sign-off's SS
+and FF extraction (which gave the same -345.9 ps setup and -82.7 ps hold as sign-off) showed four kinds of miss:
+
+- Setup, -345.9 ps: the worst path's last buffer, ``place34072`` (BUFx5), drives 116.8 fF of wire to
+  ``u_partition3/cfg_address[11]``, and the pin sees 2.2 ns of slew. The top's flow skips repair after global
+  routing, so nothing had mended the long nets that routing made.
+- Slew, 296 pins at SS: mostly the scan-enable tree's ends in the issue and exit buffers (470 ps at their SE pins)
+  and a few long nets (646 ps worst).
+- Port-register skew, 133.5 ps against 58.8 ps at SS. 183 of the core clock's 3,479 port registers were more than
+  58.8 ps after the mean (829.6 ps in that session); none were early. The late ones sat behind the issue buffer's
+  head clock gate, on 20 leaves from 862 to 955 ps. Its subtree has a level that drives 50 fF through ten BUFx12
+  loads (77 ps) and leaves of up to 131 ps. Leaves of the exit and parser buffers' entry gates followed, 30 to 60
+  ps late, many still behind the delay cells that the tree's port-skew step had put there for a clock estimated
+  earlier than it routed.
+- Clock slew, 96 pins over 60 ps at TT: 27 leaf nets over 70 ps at SS, each 25 to 50 um long with 8 to 11
+  registers on a BUFx8 (146 ps worst at SS).
+- Hold in shift mode, -95.6 ps at SS, from ``rst_n`` into the core reset synchronizer: the shift SDC timed the
+  reset pins as ordinary core inputs. It now bounds them as the functional SDC does (commit 60901b3), so this path
+  needs no cells.
+
+The ECO stage
+-------------
+
+``flow/eco.tcl`` with ``flow/eco_clock.tcl`` (``make top-eco``): the clock edits described in the specification's
+Post-route ECO section, then ``repair_design`` with a 5% margin, ``repair_timing -setup`` bounded to 300
+iterations, ``repair_timing -hold`` with a 5 ps margin, spare gates up to 2.6% of the cell area, detailed placement
+of the new and resized cells only, and rerouting of their nets and their neighbours'.
+
+Runs
+----
+
+======================================  =====================================================================
+Run                                     Outcome
+======================================  =====================================================================
+one step, first try                     stopped on a clock net with a single register load (a partition's
+                                        clock pin), which the leaf split did not handle; such nets now get a
+                                        stronger buffer
+one step, second try                    stopped by hand: moving leaves past the tree's port-skew delay cells
+                                        left 45 of those cells driving nothing; they are now removed
+one step, third try (commit 60901b3)    62 leaves fed from earlier, 45 delay cells removed, 45 leaves split,
+                                        one clock buffer upsized; ``repair_design`` fixed the slew misses in
+                                        14 s; setup repair stopped at its bound; hold repair found 1,957
+                                        endpoints (WNS -131.0 ps on the edited clock) and put in 4,614
+                                        buffers; spares 2.34% to 2.60% with 217 gates. It then failed: the
+                                        stage's own script had been edited while it ran, and the flow reads
+                                        a script as it goes
+clock alone, routed first               the clock edits alone (47 cells, 346 nets), so that the repairs could
+                                        read their extraction: detailed routing took 22 minutes for its first
+                                        round (2,631 violations) and 20 for its second (351), then stopped on
+                                        ``DRT-1231`` at ``u_ring_node/input_frame[11]$_DFF_P_/SE``. The retry
+                                        did not find the cell, whose name the database keeps with the
+                                        netlist's escapes. The retry now tries both spellings, and the cells
+                                        in the rows above and below a touched cell have their nets rerouted
+                                        too. Two routed steps did not fit the time left, so the flow keeps one
+one step, fourth try                    stopped after hold repair on an error in the new neighbour-row code
+                                        (a database box has no ``dy``)
+one step, fifth try (commit 5557aab)    the same edits and repairs as the third try, 5,132 cells new, resized
+                                        or moved and 27,179 nets rerouted. Detailed routing: 47,394
+                                        violations after its first round (34 minutes), 2,845 after the
+                                        second (27 minutes), then ``DRT-1231`` again at
+                                        ``u_ring_node/input_frame[11]$_DFF_P_/SE`` and at
+                                        ``u_deparser/u_buffer/g_spare[0].spare[103]$_DFF_P_/D`` in the third.
+                                        The retry found the first cell, rerouted its 5 nets and started
+                                        detailed routing again (30,256 violations after its first round)
+======================================  =====================================================================
+
+Setup repair found no buffer to insert
+--------------------------------------
+
+In every one-step run the design repair fixed 171 slew misses with 64 buffers and resized 27 cells, but the setup
+repair printed ``RSZ-0075`` (makeBufferedNet failed) 181 times for the drivers of the long nets, inserted no
+buffer, and left setup at -293.9 ps after resizing 235 cells: with the extracted wires read from a SPEF the resizer
+has no source of estimates, so it cannot plan a buffered net. A session on the same routed top with the same SPEF
+and ``est::set_parasitics_src placement`` after reading it (run ``rsz_test``, 4 threads, not a flow run) kept the
+extracted parasitics of the nets it did not touch, repaired slew as above, and took setup from -345.9 to -112.0 ps
+under the stage's bound of 300 iterations, inserting 40 buffers and removing 46. 51 endpoints were left: the worst
+``u_partition3/cfg_wdata[19]``, and on the way the admission credits (-158.6 ps) and the issue buffer's spare
+entries (-130.0 ps) had led.
+The ECO stage sets that source since the commit after this run; the run recorded here predates it.
+
+State of the run
+----------------
+
+At this writing the fifth try was in its retried detailed routing, and no sign-off run had read an ECO result of the
+top; the README's top figures are those of the routed top before the ECO. The retry reroutes only the first pin's
+cell; since commit acaf05e it takes every pin that the router names.
+
+Read from these runs for the next one:
+
+- The same pin, ``u_ring_node/input_frame[11]$_DFF_P_/SE``, lost its access point in the third round of detailed
+  routing in both the clock-alone run and the fifth try, which share only the clock edits. Its neighbourhood after
+  those edits is the first thing to read.
+- Detailed routing after an ECO of this size (27,179 nets) takes a full round of 30 minutes or more and about as many
+  rounds as a routing from scratch; a retry starts again from the first round.
+- With placement as the source of estimates the setup repair can buffer; the session above stopped at -112.0 ps, so
+  setup on the top needs more than an ECO.

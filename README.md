@@ -17,16 +17,19 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 ## Status
 
-The design is **not signed off**. The third full pass ran sign-off on the routed top for the first time, mended what
-it found, added a post-route ECO stage and built the top again; `runs/third_full_pass.rst` records it and
-`signoff/pending` lists every open item with its figure. The partition, after its ECO, passes every check of its
-sign-off run but power and IR drop, which cannot run because the locked limits name a macro that the partition does
-not contain; the project's own IR check stands in for the latter. The rebuilt top routes with no violation and passes
-LVS, DRC, its grid, IR drop, gate-level simulation, equivalence and the RTL proof. It misses setup, hold, slew and the
-port-register skew: long nets across the strips route well over their estimates, the top's post-route ECO stage has
-not run on it, and the path from the exit buffer through the parser's hazard check to the admission credits does not
-fit the cycle. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its
-reason in the pass's record.
+The design is **not signed off**. The partition, after its ECO, passes every check of its sign-off run but power and
+IR drop, which cannot run because the locked limits name a macro that the partition does not contain; the project's
+own IR check stands in for the latter. The top's latest full sign-off run is still that of the rebuilt top as routed
+(commit 9acad77, `runs/third_full_pass.rst`): it routes with no violation and passes LVS, DRC, its grid, IR drop,
+gate-level simulation, equivalence and the RTL proof, and misses setup, hold, slew and the port-register skew. The
+top's post-route ECO stage now exists (`runs/top_eco.rst`): it moves late clock leaves up their tree for the
+port-register skew, splits slow clock leaves, repairs slew, setup and hold, and tops the spares up. Its first full run
+on the routed top was still in detailed routing when these figures were written, so the table's top rows are those of
+the routed top before the ECO. The shift SDC now bounds the reset pins as the functional one does, which takes the
+shift-mode hold miss on `rst_n` out of the check (not yet measured on a routed top). Setup on the top misses even with
+buffering: a repair session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration
+write into partition 3. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions,
+has its reason in the third pass's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,13 +43,13 @@ reason in the pass's record.
 | Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the ECO variant's final database, commit 9acad77 |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | -345.9 ps at SS (333 endpoints), -133.0 at TT, -14.9 at FF; flat across the hierarchy -1,049.8 ps at SS | `signoff run --record` on the rebuilt top, commit 9acad77 (no ECO yet); `make check-flat` |
-| Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS | same run |
+| Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS, on `rst_n`, which the shift SDC no longer times for hold | same run |
 | Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
 | Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
 | Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | `signoff run` on the rebuilt top, commit 9acad77 |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss; the ECO adds gates up to 2.60% by its own count), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the rebuilt top, commit 9acad77 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; rebuilt top: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists |
@@ -68,7 +71,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO, which has not run on the top yet: sign-off reads the routed top. |
+| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: clock leaves moved for port-register skew and split for slew, then slew, setup and hold repair and spares), whose result sign-off and the own checks read. |
 | `make check-ir` | Static IR drop of the partition after its ECO, where sign-off's check cannot run. |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
