@@ -37,10 +37,10 @@ signoff-early:
 	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D partition=$(PARTITION_RESULTS) \
 		-j $(THREADS) --out $(BUILD)/signoff/early/ntr_top
 
-# Scan shift through every chain of the final netlists: the partition's after
-# its post-route ECO, the top's as routed (its ECO stage has not run yet)
+# Scan shift through every chain of the final netlists, both after their
+# post-route ECO
 PARTITION_FINAL = $(BUILD)/flow/ntr_partition/results/asap7/ntr_partition/eco
-TOP_FINAL = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/base
+TOP_FINAL = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/eco
 SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 .PHONY: check-scan

@@ -7,9 +7,8 @@ patience = 3
 # the hardened partition's views, after its post-route ECO
 partition = "build/flow/ntr_partition/results/asap7/ntr_partition/eco"
 
-# the routed top as the flow leaves it: its post-route ECO stage (make
-# top-eco) has not run on it yet
-final = "build/flow/ntr_top/results/asap7/ntr_top/base"
+# the routed top after its post-route ECO (make top-eco)
+final = "build/flow/ntr_top/results/asap7/ntr_top/eco"
 
 [files]
 synth = "build/flow/ntr_top/results/asap7/ntr_top/base/1_2_yosys.v"
