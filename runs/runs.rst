@@ -76,15 +76,19 @@ top, scaled estimates        9acad77    top          GDS, sign-off        -345.9
 top, ECO in one step 1       36788fc+   top          ECO, failed (a       --        --         --              --           --     --
                                                      one-load clock net)
 top, ECO in one step 2       36788fc+   top          ECO, stopped         --        --         --              --           --     --
-                                                     (orphan delay cells)
+                                                     (orphaned delay
+                                                     cells)
 top, ECO in one step 3       60901b3    top          ECO, failed (script  --        --         -131 before     --           --     8,536
                                                      edited while run)                         repair
 top, ECO clock alone         60901b3+   top          ECO, failed          --        --         --              --           351    --
-                                                     DRT-1231 in round 3                                                after 2
+                                                     DRT-1231 in round
+                                                     3 (DRC: round 2)
 top, ECO in one step 4       60901b3+   top          ECO, failed (script  --        --         --              --           --     --
                                                      error)
-top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9    --         +5.0 after      --           2,845  8,536
-                                                     round 3, retried                          repair                       after 2
+top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9    --         +5.0 after      --           4,955  8,536
+                                                     round 3, retried,                         repair
+                                                     still routing (DRC:
+                                                     retry's round 3)
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

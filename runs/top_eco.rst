@@ -71,7 +71,9 @@ one step, fifth try (commit 5557aab)    the same edits and repairs as the third 
                                         ``u_ring_node/input_frame[11]$_DFF_P_/SE`` and at
                                         ``u_deparser/u_buffer/g_spare[0].spare[103]$_DFF_P_/D`` in the third.
                                         The retry found the first cell, rerouted its 5 nets and started
-                                        detailed routing again (30,256 violations after its first round)
+                                        detailed routing again: 30,256 violations after its first round,
+                                        6,343 after its second and 4,955 after its third, about 25, 17 and
+                                        13 minutes each; still routing when this pass landed
 ======================================  =====================================================================
 
 Setup repair found no buffer to insert
