@@ -100,8 +100,10 @@ cell; since commit acaf05e it takes every pin that the router names.
 Read from these runs for the next one:
 
 - The same pin, ``u_ring_node/input_frame[11]$_DFF_P_/SE``, lost its access point in the third round of detailed
-  routing in both the clock-alone run and the fifth try, which share only the clock edits. Its neighbourhood after
-  those edits is the first thing to read.
+  routing in both the clock-alone run and the fifth try, which share only the clock edits. The flop stands at x =
+  4.9 um, y = 114.2 um, against the west edge where the ring and scan pins are; the other pin of the fifth try,
+  ``u_deparser/u_buffer/g_spare[0].spare[103]$_DFF_P_/D``, stands at x = 236.3 um, y = 20.8 um. Their
+  neighbourhoods after the clock edits are the first thing to read.
 - Detailed routing after an ECO of this size (27,179 nets) takes a full round of 30 minutes or more and about as many
   rounds as a routing from scratch; a retry starts again from the first round.
 - With placement as the source of estimates the setup repair can buffer; the session above stopped at -112.0 ps, so
