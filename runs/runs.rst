@@ -85,10 +85,10 @@ top, ECO clock alone         60901b3+   top          ECO, failed          --    
                                                      3 (DRC: round 2)
 top, ECO in one step 4       60901b3+   top          ECO, failed (script  --        --         --              --           --     --
                                                      error)
-top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9    --         +5.0 after      --           4,955  8,536
-                                                     round 3, retried,                         repair
-                                                     still routing (DRC:
-                                                     retry's round 3)
+top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9    --         +5.0 after      --           1,703  8,536
+                                                     round 3, retried;                         repair
+                                                     failed with the
+                                                     violations left
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

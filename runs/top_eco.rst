@@ -72,8 +72,9 @@ one step, fifth try (commit 5557aab)    the same edits and repairs as the third 
                                         ``u_deparser/u_buffer/g_spare[0].spare[103]$_DFF_P_/D`` in the third.
                                         The retry found the first cell, rerouted its 5 nets and started
                                         detailed routing again: 30,256 violations after its first round,
-                                        6,343 after its second and 4,955 after its third, about 25, 17 and
-                                        13 minutes each; still routing when this pass landed
+                                        6,343 after its second, 1,837 after its fourth, then 1,703 from its
+                                        ninth round to its thirteenth, where the router stopped. The stage
+                                        wrote its database and failed on the violations left
 ======================================  =====================================================================
 
 Setup repair found no buffer to insert
@@ -93,18 +94,23 @@ The ECO stage sets that source since the commit after this run; the run recorded
 State of the run
 ----------------
 
-At this writing the fifth try was in its retried detailed routing, and no sign-off run had read an ECO result of the
-top; the README's top figures are those of the routed top before the ECO. The retry reroutes only the first pin's
-cell; since commit acaf05e it takes every pin that the router names.
+The fifth try ended with 1,703 routing violations that nine rounds did not reduce, so its database is no sign-off
+candidate. They lie mostly in the north strip (958 of them at y from 140 to 160 um and x from 150 to 450 um), where
+the exit and issue buffers' wide registers stand. Hold repair's worst endpoints were there too, on the scan inputs
+(SI) of the issue buffer's spare entries. Of the 12,311 hold buffers in the stage's database (from the tree's repair,
+its patch and this ECO), 4,387 stand in that window of 300 x 20 um. 663 of the markers name a
+supply net, mostly metal spacing and end-of-line rules against the rails on M2 and M3.
 
 Read from these runs for the next one:
 
 - The same pin, ``u_ring_node/input_frame[11]$_DFF_P_/SE``, lost its access point in the third round of detailed
-  routing in both the clock-alone run and the fifth try, which share only the clock edits. The flop stands at x =
+  routing in both the clock-alone run and the fifth try, whose only common edits are those of the clock. The flop stands at x =
   4.9 um, y = 114.2 um, against the west edge where the ring and scan pins are; the other pin of the fifth try,
   ``u_deparser/u_buffer/g_spare[0].spare[103]$_DFF_P_/D``, stands at x = 236.3 um, y = 20.8 um. Their
   neighbourhoods after the clock edits are the first thing to read.
 - Detailed routing after an ECO of this size (27,179 nets) takes a full round of 30 minutes or more and about as many
   rounds as a routing from scratch; a retry starts again from the first round.
+- The north strip did not route after this hold repair. Chains ordered so that each scan input follows a register
+  on a later clock leaf, or delay cells in place of buffer chains, would ask for fewer hold buffers there.
 - With placement as the source of estimates the setup repair can buffer; the session above stopped at -112.0 ps, so
   setup on the top needs more than an ECO.

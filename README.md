@@ -24,12 +24,13 @@ own IR check stands in for the latter. The top's latest full sign-off run is sti
 gate-level simulation, equivalence and the RTL proof, and misses setup, hold, slew and the port-register skew. The
 top's post-route ECO stage now exists (`runs/top_eco.rst`): it moves late clock leaves up their tree for the
 port-register skew, splits slow clock leaves, repairs slew, setup and hold, and tops the spares up. Its first full run
-on the routed top was still in detailed routing when these figures were written, so the table's top rows are those of
-the routed top before the ECO. The shift SDC now bounds the reset pins as the functional one does, which takes the
-shift-mode hold miss on `rst_n` out of the check (not yet measured on a routed top). Setup on the top misses even with
-buffering: a repair session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration
-write into partition 3. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions,
-has its reason in the third pass's record.
+on the routed top ended with 1,703 routing violations, most of them in the north strip, where 4,387 hold buffers crowd
+a window of 300 x 20 um; it is no sign-off candidate, so the table's top rows are those of the routed top before the
+ECO. The shift SDC now bounds the reset pins as the functional one does, which takes the shift-mode hold miss on
+`rst_n` out of the check (not yet measured on a routed top). Setup on the top misses even with buffering: a repair
+session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration write into partition 3.
+The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its reason in the
+third pass's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
