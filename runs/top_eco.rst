@@ -101,6 +101,32 @@ the exit and issue buffers' wide registers stand. Hold repair's worst endpoints 
 its patch and this ECO), 4,387 stand in that window of 300 x 20 um. 663 of the markers name a
 supply net, mostly metal spacing and end-of-line rules against the rails on M2 and M3.
 
+Sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical``, run ``signoff_top_eco_timing``, 6
+cores) read the fifth try's database after the flow's final report, with the routing violations in place, so the
+figures show what the ECO did rather than a result:
+
+=============================  ==============================  ==============================================
+Check                          Routed top before the ECO       Fifth try, violations in place
+=============================  ==============================  ==============================================
+setup, functional              -345.9 ps at SS (333            -216.3 ps at SS (73 endpoints, worst
+                               endpoints), -133.0 at TT,       ``u_sequencer/cfg_wdata[31]`` into partition
+                               -14.9 at FF                     3); TT and FF met
+hold, functional               -62.8 ps at SS, -75.4 at TT,    -42.5 ps at SS (19), -36.2 at TT (105), -46.3
+                               -82.7 at FF (1,870 at FF)       at FF (369), the worst into scan inputs of the
+                                                               issue buffer
+hold, shift                    -95.6 ps at SS on ``rst_n``     as functional: the ``rst_n`` path is gone
+slew                           296 pins over at SS, worst      71 at SS, 17 at TT, 16 at FF, worst 1.026 ns at
+                               646 ps; 4 over capacitance      ``u_issue/u_link_partition3/_697_/A2``; no pin
+                                                               over capacitance
+clock slew at TT (60 ps)       96 pins over, worst 129.7 ps    none over, worst 42.9 ps (passes)
+port registers (58.8 ps)       133.5 ps at SS (325 over),      80.3 ps at SS (178 over); 55.1 ps at TT and
+                               109.4 at TT, 96.2 at FF         47.3 at FF (pass)
+=============================  ==============================  ==============================================
+
+Setup at TT (+48.3 ps) and FF (+206.5 ps) and shift setup at every corner (+140.0 ps at SS) pass in this run.
+The clock edits did what they were for at TT and FF; at SS the moved leaves' port registers still spread 80 ps from
+their mean, with ``u_issue/u_buffer/out_data[179]`` the latest.
+
 Read from these runs for the next one:
 
 - The same pin, ``u_ring_node/input_frame[11]$_DFF_P_/SE``, lost its access point in the third round of detailed

@@ -25,12 +25,14 @@ gate-level simulation, equivalence and the RTL proof, and misses setup, hold, sl
 top's post-route ECO stage now exists (`runs/top_eco.rst`): it moves late clock leaves up their tree for the
 port-register skew, splits slow clock leaves, repairs slew, setup and hold, and tops the spares up. Its first full run
 on the routed top ended with 1,703 routing violations, most of them in the north strip, where 4,387 hold buffers crowd
-a window of 300 x 20 um; it is no sign-off candidate, so the table's top rows are those of the routed top before the
-ECO. The shift SDC now bounds the reset pins as the functional one does, which takes the shift-mode hold miss on
-`rst_n` out of the check (not yet measured on a routed top). Setup on the top misses even with buffering: a repair
-session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration write into partition 3.
-The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its reason in the
-third pass's record.
+a window of 300 x 20 um; it is no sign-off candidate, so the table's other top rows are those of the routed top before
+the ECO. Sign-off's timing checks alone, on that database with its violations in place, show what the ECO did: no
+clock pin over 60 ps of slew (worst 42.9 ps), port registers within the window at TT and FF and 80.3 ps at SS, setup
+-216.3 ps at SS and met at TT and FF, hold -46.3 ps at worst, 71 slew pins at SS, and the shift-mode `rst_n` miss
+gone. The shift SDC now bounds the reset pins as the functional one does. Setup on the top misses even with buffering:
+a repair session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration write into
+partition 3. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its
+reason in the third pass's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,6 +49,7 @@ third pass's record.
 | Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS, on `rst_n`, which the shift SDC no longer times for hold | same run |
 | Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
+| Top after its ECO's first run (1,703 routing violations left, no sign-off candidate) | as above | setup -216.3 ps at SS, +48.3 at TT, +206.5 at FF; hold -42.5 at SS, -36.2 at TT, -46.3 at FF; 71 slew pins at SS; clock slew 42.9 ps worst at TT (passes); port registers 80.3 ps at SS, 55.1 at TT, 47.3 at FF | `signoff run --only parasitics,slack,clocks,electrical` on the ECO's database, commit e3f3cc4 |
 | Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
 | Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | `signoff run` on the rebuilt top, commit 9acad77 |
