@@ -61,7 +61,7 @@ clock alone, routed first               the clock edits alone (47 cells, 346 net
                                         did not find the cell, whose name the database keeps with the
                                         netlist's escapes. The retry now tries both spellings, and the cells
                                         in the rows above and below a touched cell have their nets rerouted
-                                        too. Two routed steps did not fit the time left, so the flow keeps one
+                                        too. A second routed step doubles the stage's time, so the flow keeps one
 one step, fourth try                    stopped after hold repair on an error in the new neighbour-row code
                                         (a database box has no ``dy``)
 one step, fifth try (commit 5557aab)    the same edits and repairs as the third try, 5,132 cells new, resized
