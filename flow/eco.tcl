@@ -23,15 +23,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set from $::env(NTR_ECO_FROM)
-set repairs [expr {[env_var_exists_and_non_empty NTR_ECO_REPAIR] ? $::env(NTR_ECO_REPAIR) : {}}]
+set repairs $::env(NTR_ECO_REPAIR)
 foreach repair $repairs {
     if {$repair ni {design setup hold}} {
         error "ECO: unknown repair '$repair' in NTR_ECO_REPAIR (design, setup or hold)"
     }
 }
-set clock_repairs [expr {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW] || [env_var_exists_and_non_empty NTR_ECO_PORT_SKEW]}]
-if {![llength $repairs] && !$clock_repairs} {
-    error "ECO: neither NTR_ECO_REPAIR nor a clock repair is given"
+if {![llength $repairs]} {
+    error "ECO: NTR_ECO_REPAIR names no repair"
 }
 
 read_db $from/6_final.odb
