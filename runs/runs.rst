@@ -89,7 +89,7 @@ top, ECO in one step 5       5557aab    top          ECO, DRT-1231 in     -293.9
                                                      round 3, retried;                         repair
                                                      failed with the
                                                      violations left
-top, ECO 5, sign-off         2025b36    top          timing checks        -216.3    -5,038     -46.3           --           --     --
+top, ECO 5, sign-off         9085da2    top          timing checks        -216.3    -5,038     -46.3           --           --     --
 timing checks alone                                  alone, violations
                                                      in place
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========

@@ -49,7 +49,7 @@ reason in the third pass's record.
 | Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS, on `rst_n`, which the shift SDC no longer times for hold | same run |
 | Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
-| Top after its ECO's first run (1,703 routing violations left, no sign-off candidate) | as above | setup -216.3 ps at SS, +48.3 at TT, +206.5 at FF; hold -42.5 at SS, -36.2 at TT, -46.3 at FF; 71 slew pins at SS; clock slew 42.9 ps worst at TT (passes); port registers 80.3 ps at SS, 55.1 at TT, 47.3 at FF | `signoff run --only parasitics,slack,clocks,electrical` on the ECO's database, commit e3f3cc4 |
+| Top after its ECO's first run (1,703 routing violations left, no sign-off candidate) | as above | setup -216.3 ps at SS, +48.3 at TT, +206.5 at FF; hold -42.5 at SS, -36.2 at TT, -46.3 at FF; 71 slew pins at SS; clock slew 42.9 ps worst at TT (passes); port registers 80.3 ps at SS, 55.1 at TT, 47.3 at FF | `signoff run --only parasitics,slack,clocks,electrical` on the ECO's database, commit 9085da2 |
 | Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
 | Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | `signoff run` on the rebuilt top, commit 9acad77 |
