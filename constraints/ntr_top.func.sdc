@@ -104,6 +104,20 @@ set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# Configuration access
+# The sequencer's command registers drive cfg_write, cfg_address and cfg_wdata
+# of every partition, and a partition samples them only at an edge where its
+# cfg_valid is high. The sequencer loads the command registers in IDLE and
+# raises cfg_valid two states later (COMMAND, HOLD), so a partition samples
+# them two edges or more after they change: the paths get two cycles for
+# setup, and hold stays on the launch edge. An assertion in the sequencer
+# checks that no cfg_valid edge follows a load within two edges, and the top
+# bench runs it. The pins are those of the partitions, so the same lines
+# serve the top with the partitions' views and flat across the hierarchy.
+set configuration_pins [get_pins {u_partition*/cfg_write u_partition*/cfg_address[*] u_partition*/cfg_wdata[*]}]
+set_multicycle_path -setup 2 -through $configuration_pins
+set_multicycle_path -hold 1 -through $configuration_pins
+
 # Ring crossing
 # The ring node and the core exchange a four-phase request and acknowledge
 # through two-flop synchronizers, and the data registers beside them hold

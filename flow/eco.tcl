@@ -34,9 +34,7 @@ if {![llength $repairs]} {
 }
 
 read_db $from/6_final.odb
-read_sdc $from/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -58,6 +56,25 @@ proc ntr_eco_read_parasitics {} {
     }
 }
 ntr_eco_read_parasitics
+
+# Constraints: the routed variant's copy, or with NTR_ECO_SDC_SOURCE = 1 the
+# level's own SDC (SDC_FILE), read against the routed tree and its extracted
+# wires, so that port budgets follow the tree as sign-off's do and the
+# exceptions are today's rather than those the variant was routed with.
+set ::ntr_eco_sdc_source [expr {[env_var_exists_and_non_empty NTR_ECO_SDC_SOURCE] && $::env(NTR_ECO_SDC_SOURCE)}]
+proc ntr_eco_read_sdc {} {
+    if {$::ntr_eco_sdc_source} {
+        if {![env_var_exists_and_non_empty SDC_FILE] || ![file exists $::env(SDC_FILE)]} {
+            error "ECO: no SDC_FILE to read"
+        }
+        set ::clock_tree_built 1
+        read_sdc $::env(SDC_FILE)
+    } else {
+        read_sdc $::env(NTR_ECO_FROM)/6_final.sdc
+    }
+    set_propagated_clock [all_clocks]
+}
+ntr_eco_read_sdc
 # The repairs plan buffered nets from placement estimates. With only the
 # SPEF read they have no source for them: on the top, setup repair failed on
 # every long net (RSZ-0075) and inserted no buffer. Nets that no repair
@@ -98,6 +115,11 @@ if {[env_var_exists_and_non_empty NTR_ECO_PORT_SKEW]} {
 if {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW]} {
     ntr_eco_split_leaves $::env(NTR_ECO_CLOCK_SLEW)
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# clock edits have moved: the SDC is read again.
+if {$::ntr_eco_sdc_source && ([dict size $port_flops] || [env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW])} {
+    ntr_eco_read_sdc
+}
 
 set slew_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_MARGIN] ? $::env(NTR_ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SETUP_MARGIN] ? $::env(NTR_ECO_SETUP_MARGIN) : 0}]
@@ -116,7 +138,20 @@ if {"setup" in $repairs} {
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_limit -verbose
 }
 if {"hold" in $repairs} {
+    # With NTR_ECO_HOLD_DELAY_CELLS = 1 the HB delay cells, which the
+    # platform bars with every other xp cell, serve hold as in the tree's
+    # stage (cts_post.tcl): with chains of BUFx2 alone, the top's ECO put
+    # 4,614 buffers into hold paths, 4,387 of the database's hold buffers
+    # then stood in one 300 x 20 um window of the north strip, and detailed
+    # routing stalled there at 1,703 violations.
+    set delay_cells [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_DELAY_CELLS] && $::env(NTR_ECO_HOLD_DELAY_CELLS)}]
+    if {$delay_cells} {
+        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    }
     log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+    if {$delay_cells && [env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
 }
 
 # Spare gates added to the clusters, one set at a time in turn, until the
@@ -289,6 +324,19 @@ proc ntr_eco_unroute {nets} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+        }
+    }
+}
+# NTR_ECO_REROUTE_ALL = 1 reroutes every net with a wire, on the guides it
+# has: on the top, an ECO that rerouted 27,179 nets lost a pin's access
+# point on an untouched cell in its third round of detailed routing twice
+# (DRT-1231), and each retry started detailed routing again from its first
+# round, so a whole reroute costs no more and leaves no stale wire beside a
+# new cell.
+if {[env_var_exists_and_non_empty NTR_ECO_REROUTE_ALL] && $::env(NTR_ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            dict set rerouted [$net getName] $net
         }
     }
 }

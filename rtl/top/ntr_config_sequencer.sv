@@ -189,6 +189,15 @@ module ntr_config_sequencer
     end
   end
 
+  // The partitions sample cfg_write, cfg_address and cfg_wdata only at an edge where cfg_valid is high, and the
+  // command registers behind them were not loaded at either of the two edges before it. The functional SDC gives
+  // the paths from them to the partitions two cycles on that ground.
+  always_ff @(posedge clk) begin
+    if (reset_n && cfg_valid != 4'd0) begin
+      assert (!$past(command_load) && !$past(command_load, 2));
+    end
+  end
+
   // only the partition being served answers
   always_ff @(posedge clk) begin
     if (reset_n && state == WAIT_ANSWER) begin
