@@ -263,6 +263,18 @@ the nets they or the clock edits change. Without it, the top's setup repair coul
 clock alone, so that the repairs could read its extraction, stopped in its second round of detailed routing on a
 pin with no access point; it is not part of the flow.
 
+Three settings of the stage serve the top alone; the partition's ECO, signed off before them, runs without them:
+
+- ``NTR_ECO_SDC_SOURCE``: the repairs read the level's own SDC rather than the routed variant's copy, against the
+  routed tree and its extraction, and read it again after the clock edits, so that the port budgets follow the edited
+  tree as sign-off's do and exceptions added since routing (the configuration paths' two cycles) apply.
+- ``NTR_ECO_HOLD_DELAY_CELLS``: hold repair may use the HB delay cells, as the tree's stage does. With BUFx2 alone,
+  the top's fifth ECO try put 4,614 buffers into hold paths, most into the north strip's scan inputs, and detailed
+  routing stalled there.
+- ``NTR_ECO_REROUTE_ALL``: every net is rerouted on its guides, not only the touched nets and their neighbours'. The
+  partial reroute lost a pin's access point on an untouched cell (``DRT-1231``) in its third round twice, and each
+  retry started detailed routing from its first round again.
+
 Timing budgets
 --------------
 
@@ -287,6 +299,17 @@ recirc_*, sb_*         output  750                             merge to the issu
 done_*                 output  600                             deparser merge in the south strip
 cfg_r*                 output  600                             back to the configuration sequencer
 =====================  ======  ==============================  =========================================
+
+The configuration bus (``cfg_write``, ``cfg_address``, ``cfg_wdata``) runs from the sequencer in the west column to
+all four partitions, about 500 um to partition 3. The sequencer loads its command registers in ``IDLE`` and raises a
+partition's ``cfg_valid`` two states later (``COMMAND``, ``HOLD``), and the partition samples the bus only at an edge
+where ``cfg_valid`` is high, so the bus has settled for two edges or more by then. The top's functional SDC gives
+these paths two cycles for setup and keeps hold on the launch edge; an assertion in the sequencer, which the top
+bench runs, stops the simulation if a ``cfg_valid`` edge follows a load of the command registers within two edges
+(case ``sequencer_early_valid`` shows it firing). On the rebuilt top's extraction at SS (sign-off run of commit
+9acad77, read again in an OpenSTA session with the exception), the worst setup path moved from -345.9 ps (a
+configuration address into partition 3) to -158.6 ps, from the parser queue's entries through the issue grant into
+the admission credits.
 
 Every partition input is driven by one of the top's registers, so its earliest arrival is at least 30 ps after the
 mean clock arrival in both modes, the functional and the scan shift mode alike. These are estimates until flat timing

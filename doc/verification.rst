@@ -104,6 +104,15 @@ Check                  What it does
                        (case ``ir_spef_partial``: the placed partition with parasitics for 100 of its nets).
 =====================  ===============================================================================================
 
+The two-cycle exception on the top's configuration paths (the specification's Timing budgets section) rests on an
+assertion in the configuration sequencer: at every edge where a partition samples the bus, the command registers
+were not loaded at either of the two edges before. The top bench runs it in every run that programs descriptors. Its
+case, ``sequencer_early_valid`` in ``tests/cases/run_cases.sh``, builds the top bench with a sequencer that skips its
+``HOLD`` state and raises ``cfg_valid`` one edge early, and expects the configuration run to stop on the assertion
+(seen to fail so, in 71 s, before it joined the cases). The assertion checks the sequencer's own timing only: that
+each partition samples the bus only while ``cfg_valid`` is high is the partition's RTL, read for this exception, not
+a check.
+
 Weaknesses of these checks:
 
 * The scan shift simulation is zero-delay and two-state (Verilator), so it shows no unknown values and no timing,

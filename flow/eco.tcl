@@ -75,12 +75,6 @@ proc ntr_eco_read_sdc {} {
     set_propagated_clock [all_clocks]
 }
 ntr_eco_read_sdc
-# The repairs plan buffered nets from placement estimates. With only the
-# SPEF read they have no source for them: on the top, setup repair failed on
-# every long net (RSZ-0075) and inserted no buffer. Nets that no repair
-# touches keep their extracted parasitics; the edited ones are estimated
-# from placement when the repairs start.
-est::set_parasitics_src placement
 
 proc ntr_eco_report {label} {
     puts "ECO $label:"
@@ -101,6 +95,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The repairs plan buffered nets from placement estimates. With only the
+# SPEF read they have no source for them: on the top, setup repair failed on
+# every long net (RSZ-0075) and inserted no buffer. Nets that no repair
+# touches keep their extracted parasitics; the edited ones are estimated
+# from placement when the repairs start. The source is set after incremental
+# routing starts, which makes global routing the source: setup repair then
+# stopped on the first net it buffered (GRT-0703, no segment at the pin).
+est::set_parasitics_src placement
 
 # Names of nets rerouted beyond those of new, resized and moved cells
 set ::ntr_eco_nets {}

@@ -115,4 +115,35 @@ expect_failure ir_spef_partial "loaded nets without parasitics" env IR_LEVEL=ntr
 expect_failure clock_no_tree "no clock tree" env CLOCK_LEVEL=ntr_partition CLOCK_DB="$partition/3_place.odb" \
     CLOCK_SPEF=estimate openroad -exit -no_init -no_splash -threads 1 "$root/scripts/clock_report.tcl"
 
+# The sequencer's assertion behind the configuration paths' two cycles, with
+# the HOLD state skipped so that cfg_valid rises one edge after COMMAND: the
+# top bench's configuration run must stop on it.
+sequencer_case=$build/cases/sequencer_early_valid
+mkdir -p "$sequencer_case"
+python3 - "$root/rtl/top/ntr_config_sequencer.sv" "$sequencer_case/ntr_config_sequencer.sv" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "            state <= HOLD;\n            hold_broadcast <= 1'b1;\n"
+new = "            state <= DISPATCH;\n            cfg_valid <= partition_select;\n"
+if text.count(old) != 1:
+    sys.exit("the sequencer's COMMAND branch is not as the case expects")
+open(sys.argv[2], "w").write(text.replace(old, new))
+PY
+if [ $? -ne 0 ]; then
+    echo "FAIL sequencer_early_valid: could not build the case"
+    failed=1
+else
+    sequencer_files=$(python3 "$root/flow/rtl_files.py" "$root" ntr_top | tr ' ' '\n' \
+        | sed "s|.*/ntr_config_sequencer.sv\$|$sequencer_case/ntr_config_sequencer.sv|")
+    sequencer_bench() {
+        verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+            --Mdir "$sequencer_case/obj" --top-module ntr_top_tb -o bench -I"$root/rtl/common" \
+            $sequencer_files $root/tb/macros/*.v $root/tb/cells/*.v "$root/model/ntr_ref_pkg.sv" \
+            "$root/tb/ntr_top_scoreboard_pkg.sv" "$root/tb/ntr_top_tb.sv" > "$sequencer_case/build.log" 2>&1 \
+            || { echo "could not build the bench, see $sequencer_case/build.log"; return 1; }
+        (cd "$root" && "$sequencer_case/obj/bench" +test=config +period_ns=1.176)
+    }
+    expect_failure sequencer_early_valid "Assertion failed in .*u_sequencer" sequencer_bench
+fi
+
 exit $failed
