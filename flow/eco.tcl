@@ -93,15 +93,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# NTR_ECO_REROUTE_ALL = 1 routes every net again, globally and in detail,
+# once the edits are done; otherwise incremental global routing follows the
+# edits and only their nets and their neighbours' are rerouted. On the top,
+# an ECO that rerouted 27,179 nets lost a pin's access point on an untouched
+# cell in its third round of detailed routing twice (DRT-1231), and each
+# retry started detailed routing again from its first round; and setup repair
+# with incremental routing running stopped on a net it had buffered
+# (GRT-0703, no segment at the pin).
+set reroute_all [expr {[env_var_exists_and_non_empty NTR_ECO_REROUTE_ALL] && $::env(NTR_ECO_REROUTE_ALL)}]
 remove_fillers
-global_route -start_incremental
+if {!$reroute_all} {
+    global_route -start_incremental
+}
 # The repairs plan buffered nets from placement estimates. With only the
 # SPEF read they have no source for them: on the top, setup repair failed on
 # every long net (RSZ-0075) and inserted no buffer. Nets that no repair
 # touches keep their extracted parasitics; the edited ones are estimated
-# from placement when the repairs start. The source is set after incremental
-# routing starts, which makes global routing the source: setup repair then
-# stopped on the first net it buffered (GRT-0703, no segment at the pin).
+# from placement when the repairs start.
 est::set_parasitics_src placement
 
 # Names of nets rerouted beyond those of new, resized and moved cells
@@ -329,22 +338,34 @@ proc ntr_eco_unroute {nets} {
         }
     }
 }
-# NTR_ECO_REROUTE_ALL = 1 reroutes every net with a wire, on the guides it
-# has: on the top, an ECO that rerouted 27,179 nets lost a pin's access
-# point on an untouched cell in its third round of detailed routing twice
-# (DRT-1231), and each retry started detailed routing again from its first
-# round, so a whole reroute costs no more and leaves no stale wire beside a
-# new cell.
-if {[env_var_exists_and_non_empty NTR_ECO_REROUTE_ALL] && $::env(NTR_ECO_REROUTE_ALL)} {
+if {$reroute_all} {
+    # Every signal and clock net loses its wires and is routed again, as in
+    # the flow's own global route (its PRE_GLOBAL_ROUTE_TCL, pin access and
+    # GLOBAL_ROUTE_ARGS), so that the new guides and wires see the edits.
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             dict set rerouted [$net getName] $net
         }
     }
+    ntr_eco_unroute [dict values $rerouted]
+    puts "ECO: [llength $touched] cells new, resized or moved; every net, [dict size $rerouted], rerouted"
+    if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    log_cmd pin_access
+    set global_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt]
+    if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+        lappend global_args {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    if {[env_var_exists_and_non_empty ENABLE_RESISTANCE_AWARE] && $::env(ENABLE_RESISTANCE_AWARE)} {
+        lappend global_args -resistance_aware
+    }
+    log_cmd global_route {*}$global_args
+} else {
+    ntr_eco_unroute [dict values $rerouted]
+    puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"
+    global_route -end_incremental
 }
-ntr_eco_unroute [dict values $rerouted]
-puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"
-global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
