@@ -243,18 +243,21 @@ routed database with its extracted wires, repairs slew and capacitance, setup or
 cells, reroutes the nets of those cells and of their neighbours, fills, and hands the result to the flow's final
 report and GDS. The partition's views and sign-off come from that variant.
 
-The top's ECO (``make top-eco``) first mends its clock tree (``flow/eco_clock.tcl``):
+The stage can mend the clock tree first (``flow/eco_clock.tcl``):
 
-- Port-register skew. Sign-off holds every register on a port path within 5% of the period (58.8 ps) of their mean
-  arrival. A leaf whose port registers are late has its buffer moved up its clock path, through buffers only, to the
-  net whose arrival comes closest to taking those registers to the mean, when that at least halves the error. Delay
-  cells that the tree's own port-skew step had put in front of such a leaf, and that then drive nothing, are
-  removed.
-- Clock slew. A leaf whose registers see more than 55 ps at the slow corner (about 50 ps at typical, against
-  sign-off's 60 ps) is split: a copy of its buffer, on the same input net, takes the half of its registers farther
-  from it. A net with a single register load gets the next stronger buffer instead.
+- Port-register skew (``NTR_ECO_PORT_SKEW``). Sign-off holds every register on a port path within 5% of the period
+  (58.8 ps) of their mean arrival. A leaf whose port registers are late has its buffer moved up its clock path,
+  through buffers only, to the net whose arrival comes closest to taking those registers to the mean, when that at
+  least halves the error. Delay cells that the tree's own port-skew step had put in front of such a leaf, and that
+  then drive nothing, are removed. The top's ECO no longer uses it: the move is judged by the new net's arrival
+  alone, but the moved buffer loads that net, whose driver then slows for every leaf below it. On the top's sixth
+  try sign-off read the issue buffer's output registers about 100 ps later than the stage had reckoned, hold into
+  them missed by 110.5 ps, and the port registers spread 169.5 ps from their mean, against 133.5 ps without the ECO.
+- Clock slew (``NTR_ECO_CLOCK_SLEW``). A leaf whose registers see more than 55 ps at the slow corner (about 50 ps at
+  typical, against sign-off's 60 ps) is split: a copy of its buffer, on the same input net, takes the half of its
+  registers farther from it. A net with a single register load gets the next stronger buffer instead.
 
-It then repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and hold with a 5 ps
+After the clock edits the stage repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and hold with a 5 ps
 margin, and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until spares are 2.6%
 of the cell area again. After reading the extraction the stage sets placement as the resizer's source of estimates:
 the nets that no repair touches keep their extracted parasitics, and the repairs can plan buffered nets and estimate
@@ -271,9 +274,17 @@ Three settings of the stage serve the top alone; the partition's ECO, signed off
 - ``NTR_ECO_HOLD_DELAY_CELLS``: hold repair may use the HB delay cells, as the tree's stage does. With BUFx2 alone,
   the top's fifth ECO try put 4,614 buffers into hold paths, most into the north strip's scan inputs, and detailed
   routing stalled there.
-- ``NTR_ECO_REROUTE_ALL``: every net is rerouted on its guides, not only the touched nets and their neighbours'. The
-  partial reroute lost a pin's access point on an untouched cell (``DRT-1231``) in its third round twice, and each
-  retry started detailed routing from its first round again.
+- ``NTR_ECO_REROUTE_ALL``: the edits run without incremental global routing, and then every net loses its wires
+  and is routed again, globally (with the flow's own layer adjustments and allowed overflow) and in detail. The
+  partial reroute lost a pin's access point on an untouched cell (``DRT-1231``) in its third round twice, each retry
+  started detailed routing from its first round again, and setup repair that buffers stopped beside incremental
+  global routing (``GRT-0703``). The price is that the untouched nets' routes change too, so their extraction after
+  the ECO differs from the one the repairs read.
+
+The top's ECO (``make top-eco``) splits slow clock leaves, repairs slew, setup and hold, tops the spares up and
+routes every net again. A settling pass (``make top-eco-settle``, variant ``settle``) then reads that result with its
+own extraction, repairs slew and hold alone with the HB cells, and reroutes only the touched nets and their
+neighbours'; sign-off and the own checks read its result.
 
 Timing budgets
 --------------

@@ -215,7 +215,12 @@ proc ntr_eco_spares {share} {
         set index 0
         foreach {kind name} $gates {
             set master [$db findMaster $name]
-            set inst [odb::dbInst_create $block $master spare_c${cluster}_${kind}_eco${turn}_$index]
+            # names stay unique over successive ECO passes
+            set inst_name spare_c${cluster}_${kind}_eco${turn}_$index
+            for {set pass 2} {[$block findInst $inst_name] ne "NULL"} {incr pass} {
+                set inst_name spare_c${cluster}_${kind}_eco${turn}_${index}_$pass
+            }
+            set inst [odb::dbInst_create $block $master $inst_name]
             foreach iterm [$inst getITerms] {
                 set type [[$iterm getMTerm] getSigType]
                 if {$type in {POWER GROUND}} {

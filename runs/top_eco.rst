@@ -140,3 +140,103 @@ Read from these runs for the next one:
   on a later clock leaf, or delay cells in place of buffer chains, would ask for fewer hold buffers there.
 - With placement as the source of estimates the setup repair can buffer; the session above stopped at -112.0 ps, so
   setup on the top needs more than an ECO.
+
+Second pass: two cycles for configuration, delay cells for hold, every net rerouted
+----------------------------------------------------------------------------------
+
+Changes since the fifth try, each from a report above:
+
+- The configuration bus gets two cycles into the partitions (the specification's Timing budgets section, with the
+  sequencer's assertion and its case). On the routed top's sign-off extraction at SS, read again in an OpenSTA
+  session with the exception, the worst setup path moved from -345.9 ps to -158.6 ps: from the parser queue's
+  entries through the issue grant into the admission credits (24 endpoints), then the issue buffer's spare entries
+  from the parser head (-130.0 ps) and from the grant (-106.8 ps), and the exit buffer's read pointer into
+  partition 3's ``exit_data`` (-121.4 ps).
+- The stage reads the top's own SDC (``NTR_ECO_SDC_SOURCE``), lets hold repair use the HB delay cells
+  (``NTR_ECO_HOLD_DELAY_CELLS``; the fifth try's 4,614 hold buffers were all BUFx2), and routes every net again
+  (``NTR_ECO_REROUTE_ALL``).
+
+======================================  =====================================================================
+Run                                     Outcome
+======================================  =====================================================================
+sixth try, first start (commit          stopped in setup repair on ``GRT-0703`` (no route segment at a pin),
+aa954f7)                                after ten iterations had taken setup from -158.6 to -100.0 ps in the
+                                        stage's own figures
+sixth try, second start (commit         the resizer's source of estimates set after incremental global
+c847873)                                routing started: the same stop at the same point. Setup repair with
+                                        buffering and incremental global routing do not run together here
+sixth try (commit 30a74bc)              no incremental routing: the edits and repairs first, then every
+                                        net's wires destroyed and the whole top routed again, globally
+                                        (13.6 minutes, 355 wires of overflow allowed as in the flow) and in
+                                        detail. The clock edits as in the fifth try (62 leaves moved, 45
+                                        delay cells removed, 45 leaves split); setup repair from -158.6 to
+                                        -91.5 ps (47 endpoints) in the stage's figures; hold repair on 1,800
+                                        endpoints with HB cells; spares 2.38% to 2.60% (182 gates); 2,499
+                                        cells new, resized or moved. Detailed routing: 19,138 violations
+                                        after its first round, 3,921 after its second, none after its sixth
+                                        (63 minutes, 36 GB at its peak). Final report and GDS written
+======================================  =====================================================================
+
+The sixth try's database is the first of the top's ECO results to route clean. Sign-off in full on it (commit
+30a74bc, 8 cores, 30 minutes) passed 25 of its checks, among them routing (no violation), DRC (no judged marker;
+242,007 in the rules that stock blocks break too), LVS, the grid, IR drop (1.22%), power (49.8 mW), gate-level
+simulation, equivalence and the RTL proof, and missed four:
+
+=============================  ==============================  ==============================================
+Check                          Routed top before the ECO       Sixth try, routed
+=============================  ==============================  ==============================================
+setup, functional, SS          -345.9 ps (333 endpoints);      -231.9 ps (317 endpoints), the grant into the
+                               -158.6 with the two-cycle       issue buffer's spare entries through two HB4
+                               exception                       cells that hold repair put on the merge chain;
+                                                               +86.9 at TT, +232.1 at FF
+hold, both modes               -62.8 at SS, -75.4 at TT,       -110.5 at SS, -107.3 at TT, -107.4 at FF (753
+                               -82.7 at FF (1,870 at FF)       endpoints at FF), the spare entries into the
+                                                               issue buffer's output registers
+port registers (58.8 ps)       133.5 ps at SS                  169.5 ps at SS, 134.8 at TT, 116.1 at FF
+clock slew at TT (60 ps)       96 pins over, worst 129.7       12 pins over, worst 84.8 ps
+slew and capacitance, SS       296 pins, 4 over capacitance    123 pins (worst 480 ps, scan enables of the
+                                                               spare entries), 1 over capacitance
+=============================  ==============================  ==============================================
+
+The own checks on it: scan shift passes through all 21 chains; the floorplan check passes, with spares at 2.60% of
+the top's cell area; flat timing reads setup -296.4 ps at SS (it was -1,049.8 before the exception) and hold
+-110.5 ps.
+
+Why the sixth try came out worse in timing than its own figures:
+
+- The port-skew edit moves a late leaf's buffer onto a net higher in its tree, and judges the move by that net's
+  arrival alone. The net's driver then carries the moved buffer too and slows down for every leaf below it. In the
+  routed result the issue buffer's head-gate tree has a BUFx12 driving 80 fF on sixteen loads (66 ps at FF) and
+  the next level 77 ps, so the output registers' clock arrives about 100 ps later than the stage reckoned. That is
+  the hold miss into them and the larger port-register spread.
+- Hold repair, reading the same clock, put HB4 cells on the issue merge chain (148 and 113 ps at SS on the worst
+  path), which is the spare entries' setup path.
+- Every net was routed again, so the extracted parasitics of the nets that the stage did not touch, on which its
+  repairs counted, no longer hold exactly; the scan enable nets of the spare entries came out over the slew limit.
+
+The same ECO without the port-skew edit (run ``eco2``, commit 30a74bc with the settings of the commit after it: the
+clock-slew split, setup, hold and spares, every net routed again) split 46 leaves, took setup from -158.6 to
+-73.8 ps in its own figures (47 endpoints), repaired hold with HB cells, added 196 spare gates (2.36% to 2.60%), and
+touched 2,886 cells. Global routing took 12.9 minutes (347 wires of overflow) and detailed routing ended with no
+violation. Sign-off's timing checks on it (``--only parasitics,slack,clocks,electrical``, 4 cores, 12 minutes):
+
+=============================  ==============================  ==============================================
+Check                          Sixth try (with the moves)      Without the moves
+=============================  ==============================  ==============================================
+setup, functional              -231.9 ps at SS (317            -210.3 ps at SS (136 endpoints, 10.37 ns in
+                               endpoints, 19.36 ns in all)     all), the parser queue's entries into the
+                                                               admission's unit count; +80.1 at TT, +241.2 at
+                                                               FF
+hold, functional               -110.5 / -107.3 / -107.4 ps     -69.0 / -73.2 / -77.6 ps at SS / TT / FF (363
+                               at SS / TT / FF (753 at FF)     endpoints at FF), spare entries into the issue
+                                                               buffer's output registers
+port registers (58.8 ps)       169.5 / 134.8 / 116.1 ps        136.1 / 111.9 / 98.3 ps
+clock slew at TT (60 ps)       12 pins, worst 84.8 ps          15 pins, worst 90.0 ps (output registers of
+                                                               the issue buffer)
+slew at SS                     123 pins, 1 over capacitance    153 pins (worst 512 ps), 1 over capacitance
+=============================  ==============================  ==============================================
+
+Without the moves the ECO is better in every timing figure but clock slew, and the flow's ECO drops the port-skew
+edit. Its port registers are back where the tree left them (133.5 ps at SS before the ECO), and its remaining setup
+misses are in the RTL's paths: the admission credits and unit count (-210 ps at SS), the issue buffer's spare
+entries from the grant and the parser head, and the exit buffer's read pointer into partition 3.
