@@ -25,16 +25,17 @@ ntr_top,bench_ring_service_top_slots,4
 ntr_top,bench_samekey_held_windows,4
 ntr_top,bench_workload_from_ns,13415
 ntr_top,bench_workload_to_ns,16481
-ntr_top,cell_area_um2,8162.07
+ntr_top,cell_area_um2,8450.95
 ntr_top,core_area_um2,122015
 ntr_top,die_area_um2,122210
-ntr_top,excepted_endpoints,348
-ntr_top,exceptions,14
-ntr_top,hold_slack_ns,-0.095561
+ntr_top,excepted_endpoints,1046
+ntr_top,exceptions,18
+ntr_top,hold_slack_ns,-0.077557
 ntr_top,max_delays_ns,1.176
+ntr_top,multicycles,3
 ntr_top,period_ns,1.176
-ntr_top,power_mw,49.4764
-ntr_top,setup_slack_ns,-0.345929
+ntr_top,power_mw,49.902
+ntr_top,setup_slack_ns,-0.210334
 ntr_top,synth_cells,34921
 ntr_top,timed_endpoints,42812
-ntr_top,wire_length_um,1.61722e+06
+ntr_top,wire_length_um,1.61809e+06

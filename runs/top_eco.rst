@@ -142,7 +142,7 @@ Read from these runs for the next one:
   setup on the top needs more than an ECO.
 
 Second pass: two cycles for configuration, delay cells for hold, every net rerouted
-----------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------
 
 Changes since the fifth try, each from a report above:
 
@@ -237,6 +237,40 @@ slew at SS                     123 pins, 1 over capacitance    153 pins (worst 5
 =============================  ==============================  ==============================================
 
 Without the moves the ECO is better in every timing figure but clock slew, and the flow's ECO drops the port-skew
-edit. Its port registers are back where the tree left them (133.5 ps at SS before the ECO), and its remaining setup
+edit (commit d2ad2ec); its result is the top's ``eco`` variant. Sign-off in full on it (commit d2ad2ec, 8 cores, 31
+minutes, recorded in ``runs/signoff.csv``) gave the same timing figures and passed 25 checks: routing (no violation),
+DRC (no judged marker; 243,351 in the rules that stock blocks break too), LVS, the grid, IR drop (1.25%), power
+(49.9 mW), gate-level simulation, equivalence, the RTL proof, coverage (98.6% of lines, 97.8% of branches) and the
+mutants (93.3%, 95% in control logic). Shift setup is +142.8 ps at SS. The own checks on it: scan shift passes
+through all 21 chains; the floorplan check passes, spares 2.60% of the cell area (8,451 um2) with the farthest flop
+21.8 um from a cluster and SLVT 20.1%; flat timing reads setup -247.4 ps at SS and hold -71.5 ps at SS and -77.6 at
+FF; the clock report gives the core clock 808.2 ps of insertion at SS, 273.7 ps of skew and its port registers
+168.4 ps apart. Its port registers are back where the tree left them (133.5 ps at SS before the ECO), and its remaining setup
 misses are in the RTL's paths: the admission credits and unit count (-210 ps at SS), the issue buffer's spare
 entries from the grant and the parser head, and the exit buffer's read pointer into partition 3.
+
+A settling pass on that result (run ``eco3``, not part of the flow) was to repair what the whole reroute had
+left, on the result's own extraction, rerouting only the touched nets and their neighbours'. Its first start
+stopped when a spare gate's name was already taken by the first pass's spares; names now stay unique. Its second
+start found 120 slew and 1 capacitance misses (42 buffers, 16 cells resized) and 609 hold endpoints (100 HB cells),
+added 21 spare gates, touched 781 cells and rerouted 8,433 nets. Detailed routing stopped in its first round on
+``DRT-1231`` at ``u_exit/u_buffer/g_entry[0].entry[372]$_DFF_P_/SE``, a cell that the pass had not touched; the
+retry rerouted that cell's nets and started again, and its first round stood at 37,362 violations at 80% after 12
+minutes. It was stopped there, for the session's time, so the flow has no settling pass yet.
+
+Read from these runs for the next one:
+
+- Three of the four pins that lost their access point in incremental ECO routes were scan-enable (SE) pins
+  (``input_frame[11]`` twice, ``entry[372]`` once; the fourth was a spare entry's D pin). The clock-alone run
+  changed no scan-enable net, so the cause is not the repairs' buffers alone; what the cells' surroundings have in
+  common has not been read yet, and is the next thing to read before another incremental reroute.
+- Rerouting every net costs about an hour of detailed routing and changes the untouched nets' extraction: the
+  repairs' figures (setup -73.8 ps, hold met) came out at -210.3 ps and -77.6 ps. A pass that repairs on the result's
+  own extraction is still needed, and it needs incremental routing that finishes.
+- Port-register skew (136 ps at SS against 58.8) needs the tree, not the ECO: the late registers are the issue
+  buffer's output registers behind its head gate, whose subtree is deeper than the others. Balancing it at the tree
+  stage, or delaying the early leaves as the tree's port-skew step does, keeps the drivers' loads as they were.
+- Setup at SS is set by the RTL's paths: the parser queue's hazard and credit judgement through the issue grant into
+  the admission's credits and unit count (about 1.15 ns of logic and wire from the entry registers, 200 to 300 ps of
+  it in wire between the west column and the centre of the north strip), the grant and the parser head through the
+  merge chain into the issue buffer's entries, and the exit buffer's read pointer into partition 3's ``exit_data``.

@@ -191,10 +191,17 @@ module ntr_config_sequencer
 
   // The partitions sample cfg_write, cfg_address and cfg_wdata only at an edge where cfg_valid is high, and the
   // command registers behind them were not loaded at either of the two edges before it. The functional SDC gives
-  // the paths from them to the partitions two cycles on that ground.
+  // the paths from them to the partitions two cycles on that ground. The history serves only this assertion
+  // (Icarus has no $past), so synthesis drops it with the assertion.
+  logic [1:0] load_history;
+
+  always_ff @(posedge clk) begin
+    load_history <= {load_history[0], command_load};
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n && cfg_valid != 4'd0) begin
-      assert (!$past(command_load) && !$past(command_load, 2));
+      assert (load_history == 2'b00);
     end
   end
 

@@ -19,20 +19,16 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 The design is **not signed off**. The partition, after its ECO, passes every check of its sign-off run but power and
 IR drop, which cannot run because the locked limits name a macro that the partition does not contain; the project's
-own IR check stands in for the latter. The top's latest full sign-off run is still that of the rebuilt top as routed
-(commit 9acad77, `runs/third_full_pass.rst`): it routes with no violation and passes LVS, DRC, its grid, IR drop,
-gate-level simulation, equivalence and the RTL proof, and misses setup, hold, slew and the port-register skew. The
-top's post-route ECO stage now exists (`runs/top_eco.rst`): it moves late clock leaves up their tree for the
-port-register skew, splits slow clock leaves, repairs slew, setup and hold, and tops the spares up. Its first full run
-on the routed top ended with 1,703 routing violations, most of them in the north strip, where 4,387 hold buffers crowd
-a window of 300 x 20 um; it is no sign-off candidate, so the table's other top rows are those of the routed top before
-the ECO. Sign-off's timing checks alone, on that database with its violations in place, show what the ECO did: no
-clock pin over 60 ps of slew (worst 42.9 ps), port registers within the window at TT and FF and 80.3 ps at SS, setup
--216.3 ps at SS and met at TT and FF, hold -46.3 ps at worst, 71 slew pins at SS, and the shift-mode `rst_n` miss
-gone. The shift SDC now bounds the reset pins as the functional one does. Setup on the top misses even with buffering:
-a repair session on the routed top stopped at -112 ps with 51 endpoints left, the worst a configuration write into
-partition 3. The RTL is frozen from commit 6aab90e; the one change since, which touches only assertions, has its
-reason in the third pass's record.
+own IR check stands in for the latter. The top's sign-off run is now that of the top after its post-route ECO
+(`runs/top_eco.rst`, commit d2ad2ec): the ECO splits slow clock leaves, repairs slew, setup and hold (hold with HB
+delay cells), tops the spares up and routes every net again. It routes with no violation and passes DRC, LVS, the
+grid, IR drop, power, gate-level simulation, equivalence and the RTL proof, and misses setup at SS (-210.3 ps),
+hold (-77.6 ps at worst), slew (153 pins at SS), the port-register skew (136.1 ps against 58.8) and clock slew
+(15 pins over 60 ps at TT). The configuration bus into the partitions now has two cycles, backed by an assertion in
+the sequencer; the remaining setup misses are in the RTL's paths (the admission credits behind the parser queue's
+judgement and the issue grant, the issue buffer's entries behind the merge chain, the exit buffer's read pointer
+into partition 3), and the port-register skew is the issue buffer's output registers behind a deeper gated subtree.
+The RTL is frozen from commit 6aab90e; the changes since touch only assertions, each with its reason in a run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,23 +41,23 @@ reason in the third pass's record.
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | sign-off cannot run it (the locked limits name fakeregfile_64x64); own check: VDD 0.72%, VSS 0.79%, 36.9 mW at TT with input activity 0.1 | `make check-ir`, commit 9acad77 |
 | Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the ECO variant's final database, commit 9acad77 |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -345.9 ps at SS (333 endpoints), -133.0 at TT, -14.9 at FF; flat across the hierarchy -1,049.8 ps at SS | `signoff run --record` on the rebuilt top, commit 9acad77 (no ECO yet); `make check-flat` |
-| Top hold, both modes | >= 0 | -62.8 ps at SS, -75.4 at TT, -82.7 at FF (1,870 endpoints); shift -95.6 at SS, on `rst_n`, which the shift SDC no longer times for hold | same run |
-| Top slew and capacitance | Liberty's | 296 pins over at SS (worst 646 ps), 4 over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 133.5 ps; 96 clock pins over 60 ps at TT (worst 129.7 ps); insertion 813.3 ps mean at SS, skew 269.8 ps | same run; `make check-clocks` |
-| Top after its ECO's first run (1,703 routing violations left, no sign-off candidate) | as above | setup -216.3 ps at SS, +48.3 at TT, +206.5 at FF; hold -42.5 at SS, -36.2 at TT, -46.3 at FF; 71 slew pins at SS; clock slew 42.9 ps worst at TT (passes); port registers 80.3 ps at SS, 55.1 at TT, 47.3 at FF | `signoff run --only parasitics,slack,clocks,electrical` on the ECO's database, commit 9085da2 |
-| Top routing, LVS, grid | clean | 0 router violations after 9 rounds, no open or short, LVS clean (wires traced), grid in one piece | same run |
-| Top DRC | no class beyond a stock block's | no judged marker; 241,881 markers only in the 16 rules that stock blocks break too, on 257 of 1,281 windows | `signoff run --only drc` on the rebuilt top, commit 447d866 |
-| Top IR drop, power | IR <= 2% (the top's share of 3%) | VDD 1.05%, VSS 1.23%; 49.5 mW on the workload, partitions not counted | `signoff run` on the rebuilt top, commit 9acad77 |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,162 um2 of cells (12.5% of the free core); spares 2.44% (miss; the ECO adds gates up to 2.60% by its own count), farthest flop 21.8 um; SLVT 20.7% | floorplan check on the rebuilt top's final database |
-| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the rebuilt top, commit 9acad77 |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -210.3 ps at SS (136 endpoints), +80.1 at TT, +241.2 at FF; flat across the hierarchy -247.4 ps at SS | `signoff run --record` on the top after its ECO, commit d2ad2ec; `make check-flat` |
+| Top hold, both modes | >= 0 | -69.0 ps at SS, -73.2 at TT, -77.6 at FF (363 endpoints); shift setup +142.8 ps at SS | same run |
+| Top slew and capacitance | Liberty's, and 320 ps in the SDC | 153 pins over at SS (worst 512 ps), 1 over capacitance | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 136.1 ps at SS, 111.9 at TT, 98.3 at FF; 15 clock pins over 60 ps at TT (worst 90.0 ps); insertion 808.2 ps mean at SS, skew 273.7 ps | same run; `make check-clocks` |
+| Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
+| Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
+| Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,451 um2 of cells (12.9% of the free core); spares 2.60%, farthest flop 21.8 um; SLVT 20.1% | floorplan check on the top's final database, commit d2ad2ec |
+| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d2ad2ec |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; rebuilt top: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists, commit d2ad2ec |
 | Reset | no control output unknown after reset | passes at both levels | `make check-reset` on the RTL of commit 9acad77 |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
-| Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels (the top's on the second pass's run, same top RTL) | `signoff` |
-| Coverage (lines and branches) | 90% | passes at both levels | `signoff` |
+| Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels; the top's 93.3% of all and 95% in control logic | `signoff`; the top's in its run of commit d2ad2ec |
+| Coverage (lines and branches) | 90% | passes at both levels; the top's 98.6% of lines and 97.8% of branches | `signoff`; the top's in its run of commit d2ad2ec |
 
 ## Using it
 
