@@ -218,7 +218,8 @@ The same ECO without the port-skew edit (run ``eco2``, commit 30a74bc with the s
 clock-slew split, setup, hold and spares, every net routed again) split 46 leaves, took setup from -158.6 to
 -73.8 ps in its own figures (47 endpoints), repaired hold with HB cells, added 196 spare gates (2.36% to 2.60%), and
 touched 2,886 cells. Global routing took 12.9 minutes (347 wires of overflow) and detailed routing ended with no
-violation. Sign-off's timing checks on it (``--only parasitics,slack,clocks,electrical``, 4 cores, 12 minutes):
+violation after its eighth round (64 minutes; 44.7 GB at its peak, near the machine's 47 GB, so nothing else of size
+can run beside it). Sign-off's timing checks on it (``--only parasitics,slack,clocks,electrical``, 4 cores, 12 minutes):
 
 =============================  ==============================  ==============================================
 Check                          Sixth try (with the moves)      Without the moves
@@ -248,6 +249,14 @@ FF; the clock report gives the core clock 808.2 ps of insertion at SS, 273.7 ps 
 168.4 ps apart. Its port registers are back where the tree left them (133.5 ps at SS before the ECO), and its remaining setup
 misses are in the RTL's paths: the admission credits and unit count (-210 ps at SS), the issue buffer's spare
 entries from the grant and the parser head, and the exit buffer's read pointer into partition 3.
+
+After that run the sequencer's assertion changed once more (commit bcec5fc): Icarus has no ``$past``, so
+``make check-reset`` stopped on the top with a compile error, as a check that cannot run should. The assertion now
+keeps a two-bit history of the command loads, which feeds nothing else, so synthesis drops it with the assertion.
+With it the reset simulation passes at both levels, the bench passes all 16 items and the case
+``sequencer_early_valid`` still stops on the assertion. Sign-off's checks that read the RTL, run at commit bcec5fc
+against the same layout (``--only lock,design,bench,equiv,rtl,gatesim,structure``, 6 cores), all pass, equivalence
+between the RTL and the layout's netlist included.
 
 A settling pass on that result (run ``eco3``, not part of the flow) was to repair what the whole reroute had
 left, on the result's own extraction, rerouting only the touched nets and their neighbours'. Its first start
