@@ -282,9 +282,10 @@ Three settings of the stage serve the top alone; the partition's ECO, signed off
   the ECO differs from the one the repairs read.
 
 The top's ECO (``make top-eco``) splits slow clock leaves, repairs slew, setup and hold, tops the spares up and
-routes every net again. A settling pass (``make top-eco-settle``, variant ``settle``) then reads that result with its
-own extraction, repairs slew and hold alone with the HB cells, and reroutes only the touched nets and their
-neighbours'; sign-off and the own checks read its result.
+routes every net again; sign-off and the own checks read its result. Rerouting every net leaves new slew and hold
+misses on nets the repairs had read with their old extraction. A settling pass that repairs those on the result's own
+extraction and reroutes only what it touches was tried (``runs/top_eco.rst``) and stopped in detailed routing, so the
+flow has none yet.
 
 Timing budgets
 --------------

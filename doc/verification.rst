@@ -133,10 +133,10 @@ Known weaknesses
   its views differ only on those paths; the top was not built again on them.
 * The top's global route is allowed its last overflow (337 wires on the rebuilt top, at most 2 in a gcell) and skips
   repair after global routing, so slew and timing are mended only by its post-route ECO, on extracted wires.
-* The top's ECO repairs timing while the clock nets it has just edited carry placement estimates, not their routed
-  wires (``flow/eco_clock.tcl``); its run recorded in ``runs/top_eco.rst`` predates even those and saw them without
-  wires, so its hold repair read the moved and split leaves early by their new wires' delay. Sign-off on the result
-  is the judge; the ECO's own figures for those leaves are not.
+* The top's ECO repairs timing on the routed variant's extraction, with the nets it edits estimated from placement,
+  and then routes every net again, so sign-off's figures on its result differ from its own: setup -73.8 ps and hold
+  met in the ECO's figures, -210.3 ps and -77.6 ps at sign-off (``runs/top_eco.rst``). Sign-off on the result is the
+  judge; the ECO's own figures are not.
 * The ECO's clock steps are flow steps, not checks, and have no failing case of their own; sign-off's clocks and
   slack checks judge them.
 * ``check-ir`` takes its activity from a toggle rate of 0.1 at the inputs, not from the workload, and the

@@ -71,7 +71,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: clock leaves moved for port-register skew and split for slew, then slew, setup and hold repair and spares), whose result sign-off and the own checks read. |
+| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: slow clock leaves split, then slew, setup and hold repair, spares topped up, every net routed again), whose result sign-off and the own checks read. |
 | `make check-ir` | Static IR drop of the partition after its ECO, where sign-off's check cannot run. |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
