@@ -266,7 +266,10 @@ the nets they or the clock edits change. Without it, the top's setup repair coul
 clock alone, so that the repairs could read its extraction, stopped in its second round of detailed routing on a
 pin with no access point; it is not part of the flow.
 
-Three settings of the stage serve the top alone; the partition's ECO, signed off before them, runs without them:
+The placement source of estimates is set at both levels, but the partition's signed-off ECO result was made before
+it was, and the partition's ECO has not been run again from the committed flow since, so a rebuild may not give the
+same partition. Three settings of the stage serve the top alone; the partition's ECO, signed off before them, runs
+without them:
 
 - ``NTR_ECO_SDC_SOURCE``: the repairs read the level's own SDC rather than the routed variant's copy, against the
   routed tree and its extraction, and read it again after the clock edits, so that the port budgets follow the edited
