@@ -29,6 +29,9 @@ the sequencer; the remaining setup misses are in the RTL's paths (the admission 
 judgement and the issue grant, the issue buffer's entries behind the merge chain, the exit buffer's read pointer
 into partition 3), and the port-register skew is the issue buffer's output registers behind a deeper gated subtree.
 The RTL is frozen from commit 6aab90e; the changes since touch only assertions, each with its reason in a run record.
+`make signoff` has not yet run from a clean checkout to the end: with the ECO's full reroute the whole build takes
+about 7.5 hours. Each stage has run from the committed flow on its own, except that the partition's signed-off ECO
+result predates a later change to `flow/eco.tcl` (the placement source of estimates).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
