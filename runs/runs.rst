@@ -100,9 +100,16 @@ every net rerouted
 top, ECO without leaf        30a74bc+   top          ECO, GDS, sign-off   -210.3    -10,370    -77.6           347 allowed  0      8,451
 moves (eco2)                                         (full run at
                                                      d2ad2ec)
+top, settling pass (eco3),   30a74bc+   top          ECO, failed (spare   --        --         --              --           --     --
+first start                                          name taken)
 top, settling pass (eco3)    30a74bc+   top          ECO, stopped         --        --         --              --           --     --
                                                      (DRT-1231, then
                                                      for time)
+top, RTL-side sign-off       bcec5fc    top          sign-off, lock,      --        --         --              --           --     --
+checks on the ECO's layout                           design, bench,
+                                                     equiv, rtl,
+                                                     gatesim, structure
+                                                     (all pass)
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
