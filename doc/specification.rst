@@ -49,6 +49,11 @@ fourteen 576-bit packet registers: two in the exit buffer, two in the parser inp
 three in each of the issue and deparser buffers. The planned size of the top is therefore 31,000 cells, and the unit
 holds about 131,000 cells in all.
 
+The limits give each level a cell count (48,000 for a partition, 32,000 for the top) at about twice these estimates,
+because synthesis settings alone move the count by half. It is a ceiling, not a size to reach: sign-off's size check
+maps the synthesised netlist and fails it only above 1.5 times that count (72,000 and 48,000 cells), and nothing
+checks a lower bound.
+
 Data flow
 ---------
 

@@ -18,10 +18,12 @@ export NTR_TYPICAL_MACRO_LIBS = $(NTR_SLOW_MACRO_LIBS)
 # Floorplan
 # The core starts one row up: a rail on the die edge gets no vias to the straps.
 # The strip above the descriptor macro carries the north bus's bits that
-# enter over it (partition_macros.tcl). The width sets 54% utilisation of the
-# routed partition, spares included: 4,741 um2 of cells in the first full pass.
-export DIE_AREA = 0 0 121.5 106.48
-export CORE_AREA = 0 0.27 121.5 106.38
+# enter over it (partition_macros.tcl). The outline is frozen with the RTL at
+# 123.0 x 106.48 um (13,097 um2, the limits' die-area goal): 54% utilisation
+# of the routed partition, spares included, for the 4,844 um2 of cells that
+# the partition's post-route ECO left at 121.5 um, which read 55.0%.
+export DIE_AREA = 0 0 123.0 106.48
+export CORE_AREA = 0 0.27 123.0 106.38
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/partition_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl

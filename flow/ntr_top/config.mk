@@ -17,9 +17,12 @@ export ADDITIONAL_GDS = $(NTR_PARTITION_VIEWS)/6_final.gds
 
 # Floorplan
 # A rectangular die whose south-west notch is blocked. The core starts one row
-# up: a rail on the die edge gets no vias to the straps.
-export DIE_AREA = 0 0 605 202
-export CORE_AREA = 0 0.27 605 201.96
+# up: a rail on the die edge gets no vias to the straps. The width holds the
+# four frozen 123.0 um partitions with their 10 um channels from x = 80 um and
+# 9 um to the east edge (611 x 202 um = 123,422 um2, within the limits'
+# die-area goal).
+export DIE_AREA = 0 0 611 202
+export CORE_AREA = 0 0.27 611 201.96
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
