@@ -146,4 +146,30 @@ else
     expect_failure sequencer_early_valid "Assertion failed in .*u_sequencer" sequencer_bench
 fi
 
+# XOR below M1 of the placed partition, streamed to GDS with the kit's cells,
+# against a copy with one scan flop moved three sites, then against itself.
+# The placed partition stands in for a routed GDS, which CI does not build.
+xor_case=$build/cases/xor
+python=${PYTHON_EXE:-python3}
+mkdir -p "$xor_case"
+if CASE_DB="$partition/3_place.odb" CASE_OUT="$xor_case/ntr_partition.def" \
+    openroad -exit -no_init -no_splash -threads 1 "$cases/xor_placed_def.tcl" > "$xor_case/def.log" 2>&1 \
+    && "$python" "$cases/xor_moved_cell.py" "$xor_case/ntr_partition.def" ntr_partition "$xor_case" \
+    > "$xor_case/gds.log" 2>&1; then
+    expect_failure xor_moved_cell "XOR FAILED ntr_partition: [0-9]* differences on .*Gate" \
+        "$python" "$root/scripts/xor_below_m1.py" "$xor_case/a.gds" "$xor_case/b.gds" ntr_partition \
+        "$xor_case/moved.rpt"
+    grep "^moved" "$xor_case/gds.log" | sed 's/^/    /'
+    if "$python" "$root/scripts/xor_below_m1.py" "$xor_case/a.gds" "$xor_case/a.gds" ntr_partition \
+        "$xor_case/same.rpt" > "$build/cases/xor_same.log" 2>&1; then
+        echo "PASS xor_same: $(grep -m1 '^XOR CLEAN' "$build/cases/xor_same.log")"
+    else
+        echo "FAIL xor_same: the XOR of a GDS with itself failed, see $build/cases/xor_same.log"
+        failed=1
+    fi
+else
+    echo "FAIL xor_moved_cell: could not build the case, see $xor_case"
+    failed=1
+fi
+
 exit $failed
