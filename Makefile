@@ -125,3 +125,14 @@ congestion-top:
 	mkdir -p $(BUILD)/congestion
 	ROUTE_DB=$(TOP_RESULTS)/3_place.odb ROUTE_TOP_LAYER=M7 ROUTE_REPORT=$(BUILD)/congestion/ntr_top.rpt \
 		openroad -no_splash -threads $(THREADS) -exit scripts/global_route.tcl | tee $(BUILD)/congestion/ntr_top.log
+
+# XOR of revision B's GDS against revision A's below M1; the release sets all four
+XOR_A ?=
+XOR_B ?=
+XOR_TOP ?=
+XOR_REPORT ?=
+.PHONY: check-xor
+check-xor:
+	@test -n "$(XOR_A)" -a -n "$(XOR_B)" -a -n "$(XOR_TOP)" -a -n "$(XOR_REPORT)" \
+		|| { echo "XOR FAILED: set XOR_A, XOR_B, XOR_TOP and XOR_REPORT"; exit 1; }
+	$(PYTHON_EXE) scripts/xor_below_m1.py $(XOR_A) $(XOR_B) $(XOR_TOP) $(XOR_REPORT)
