@@ -14,9 +14,9 @@ MASK_LAYERS = ["well", "fin", "Active", "Nselect", "Pselect", "Gate", "GCut", "S
                "SLVT", "LVT"]
 
 # Also below M1, but drawn by no cell that the flow places (Dummy by no kit
-# cell, SRAMVT only by the SRAM-threshold library, P_SUB only as a pin). These,
-# and the other purposes of the mask layers, are compared when either file has
-# them.
+# cell, SRAMVT only by the SRAM-threshold library, P_SUB only as a pin text).
+# These, and the other purposes of the mask layers, are compared when either
+# file draws shapes on them.
 OTHER_LAYERS = ["Dummy", "SRAMVT", "P_SUB"]
 
 DEFAULT_MAP = "asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"
@@ -69,10 +69,18 @@ def placements(layout, top):
 
 
 def flat_shape_count(layout, counts, layer, datatype):
+    """Polygons, boxes and paths in the flattened top. Texts (the kit's well
+    and substrate pins are texts) are no mask data, and the XOR skips them too."""
     index = layout.find_layer(layer, datatype)
     if index is None:
         return 0
-    return sum(count * layout.cell(cell).shapes(index).size() for cell, count in counts.items() if count)
+    total = 0
+    for cell, count in counts.items():
+        if count:
+            shapes = layout.cell(cell).shapes(index)
+            texts = sum(1 for _ in shapes.each(db.Shapes.STexts))
+            total += count * (shapes.size() - texts)
+    return total
 
 
 def layers_to_compare(entries, shape_count):
@@ -167,7 +175,7 @@ def main():
             if not region.is_empty():
                 failing.append((name, region))
         lines.append("")
-        lines.append(f"in neither file: {', '.join(absent)}")
+        lines.append(f"no drawn shape in either file: {', '.join(absent)}")
         lines.append("")
 
         for name, region in failing:
