@@ -447,3 +447,131 @@ from its exit transfer until its update would be visible in the snooping counts:
 buffer, and from the edge ``a`` that loads ``p0`` through the cycle before edge ``a+5``. The history is a five-stage
 shift register loaded at each broadcast and shifted every cycle, so a key expires after a fixed time whatever else
 exits. A parser entry whose key matches the exit buffer or the history is not eligible.
+
+Revision B
+----------
+
+Revision B changes two things that can be seen at the ports. The issue merge gives recirculating packets priority
+over new ones, and a partition releases a packet that reaches the pass limit instead of sending it round again.
+Everything else in this document holds for both revisions.
+
+Issue priority
+~~~~~~~~~~~~~~
+
+In every cycle in which a grant can be made (the issue buffer has room, as in revision A), the merge grant chooses:
+
+1. the parser head, when it is eligible and has lost eight times;
+2. otherwise a partition that requests;
+3. otherwise the parser head, when it is eligible.
+
+A partition requests as in revision A, with ``recirc_valid``, or with ``recirc_more`` in the cycle after its own
+grant. Revision A's round-robin order is kept: after a grant to requester ``r`` the search starts at ``r + 1`` in the
+order parser, partition 0, 1, 2, 3. The parser head takes part in that search only in the first and third cases, and
+the partitions only in the second. So after a parser grant the search among the partitions starts at partition 0.
+
+A loss is a cycle in which a grant can be made, the parser head is eligible and a partition is granted. The loss
+count starts at zero and goes up by one at each loss, up to eight. It returns to zero at the edge that registers a
+parser grant, and at a core reset. Nothing else changes it: a cycle in which no grant can be made, or in which the
+head is not eligible (no head, a count not yet arrived or not zero, its key in the exit-key history, no credit, the
+unit at its cap), neither adds a loss nor clears the count. The head changes only when it is granted, so the count
+is the number of losses of the packet now at the head.
+
+Example. The head is eligible from cycle 0 and partition 1 requests in every cycle. Cycles 0 to 7 are losses and go
+to partition 1. Cycle 8 is the ninth contention and goes to the head. The count of the next head starts at zero, and
+partition 1 is granted in cycle 9. Had the head's key entered the exit-key history in cycle 8 and left it after cycle
+20, partition 1 would have been granted in cycles 8 to 20 without a loss, the count would have stayed at eight, and
+the head would have been granted in cycle 21, its first eligible cycle.
+
+Every cycle in which a grant can be made still grants a requester when there is one, so with ``issue_ready`` held
+high the unit issues one packet per cycle, and an uncontended recirculating packet is issued 9 edges after its exit
+transfer. An eligible head is granted by its ninth contention. A recirculating packet waits for the head at most once
+in nine contended grants.
+
+Pass limit
+~~~~~~~~~~
+
+The pass count of an exit record is the number of passes completed before the one that has just ended, so the exit
+that ends a packet's sixteenth pass carries 15. Revision B adds one rule to case 3 of the resolution. When ``R`` is 0
+to 47 and the exit record's pass count is 15 or more, the packet is done instead of recirculating, with its drop bit
+set. Such a packet is called dropped. A count above 15 can only come from the parser, and counts up to the saturated
+31 are dropped too, so every packet leaves within sixteen passes.
+
+The new pass record of a dropped packet:
+
+=================  ==================================================================================
+Field              Dropped
+=================  ==================================================================================
+next table         ``R``
+predication mask   enable mask AND bits ``R`` to 47, the mask the packet would have recirculated with
+pass count         plus one, saturating at 31
+drop               1
+tracked            0
+error              unchanged
+others             unchanged
+=================  ==================================================================================
+
+Cases 1 and 2, and case 3 with ``R`` of 48 or more, are unchanged at every pass count. A chain that ends or meets an
+out-of-range table on the sixteenth pass is done as in revision A, and its drop bit is carried unchanged. A dropped
+packet sends the update of a done packet: one decrement when it is tracked, nothing when it is not. It takes the done
+queue at the same edge as any done packet, so with no contention it reaches the deparser 9 edges after its exit
+transfer. The drop bit of an exit record is carried as in revision A. The partition never clears it, and a record
+that arrives with drop set and a count below 15 recirculates with the bit still set.
+
+=================================  ===========================================================
+Exit record                        Outcome in revision B
+=================================  ===========================================================
+count 14, ``R`` = 12               recirculates with count 15
+count 15, ``R`` = 12               dropped with count 16, next table 12
+count 31, ``R`` = 12               dropped with count 31
+count 15, ``R`` = 63               done with count 16, drop unchanged
+count 15, ``R`` = 50               done with the error bit and count 16, status bit 0 set
+count 20, ``N`` = 63               done (case 1) with count 21, drop unchanged
+count 3, drop 1, ``R`` = 12        recirculates with count 4 and drop 1, status unchanged
+=================================  ===========================================================
+
+Status register
+~~~~~~~~~~~~~~~
+
+In revision B the partition status register (0x200) has two sticky bits:
+
+======  ======================================================================================
+Bit     Meaning
+======  ======================================================================================
+0       Sticky error bit, set by an out-of-range next table, as in revision A.
+1       Sticky drop bit, set by a packet dropped at the pass limit.
+31:2    Read 0.
+======  ======================================================================================
+
+Bit 1 is set at edge ``a+4`` for a dropped packet whose ``p0`` was loaded at edge ``a``, the edge at which bit 0
+would be set for an out-of-range outcome. An exit record that arrives with drop already set does not set it. Both
+bits are cleared by writing 1. A write whose ``cfg_valid`` is sampled at edge ``E`` clears, at edge ``E+1``, each
+bit that is 1 in its write data, and leaves the bits written 0 unchanged. When a set and a clear of one bit fall on
+one edge, that bit stays set. A read whose ``cfg_valid`` is sampled at edge ``E`` returns both bits as they stand
+after edge ``E+1``. On the ring the register is read and cleared like any other partition register, at address
+``{p, 0x200}`` for partition ``p``, with the same service time.
+
+Example. A dropped packet loads ``p0`` at edge 100, so bit 1 is set at edge 104. A clear of bit 1 sampled at edge 103
+falls on edge 104 and loses, and the bit stays set. A clear sampled at edge 104 clears it at edge 105. A read sampled
+at edge 103 returns bit 1 set, and a read sampled at edge 102 returns it clear.
+
+Events in one cycle
+~~~~~~~~~~~~~~~~~~~
+
+=========================================================  ========================================================
+Case                                                       Outcome
+=========================================================  ========================================================
+Pass limit and an out-of-range table on one packet         Cannot meet. The limit acts only when ``R`` is 0 to 47.
+Pass limit on a record that arrived with error set         Dropped, error bit kept. Only status bit 1 is set.
+Status bits 0 and 1 set at one edge                        Cannot happen in one partition, which resolves one
+                                                           packet per edge.
+Set of one bit and a clear of the other at one edge        Each bit follows its own rule.
+Set and clear of bit 1 at one edge                         Bit 1 stays set.
+Partition reset at the edge of a set                       The reset wins, and both bits are 0 after it.
+Core reset with packets that would be dropped              Every packet is discarded as in revision A and sets
+                                                           nothing. Both bits read 0 after the reset.
+Status read sampled at the first edge after reset          Answered as usual, and returns 0.
+Ring reset with a clear handed to the core                 Done once, and the answer is lost. A repeated clear also
+                                                           clears a bit set between the two writes, so a master
+                                                           that counts drops reads before it clears.
+Loss count at eight and a core reset                       The count returns to zero with the reset.
+=========================================================  ========================================================
