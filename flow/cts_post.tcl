@@ -116,10 +116,6 @@ set ::clock_tree_built 1
 read_sdc $::env(NTR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[info exists ::env(NTR_PORT_SKEW)] && $::env(NTR_PORT_SKEW)} {
-    source $::env(NTR_FLOW)/port_skew.tcl
-    estimate_parasitics -placement
-}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -382,3 +382,18 @@ proc ntr_spare_set {} {
         xor2 XOR2x1_ASAP7_75t_R
     }
 }
+
+# Insertion delay inside a hardened block, in ps, from its Liberty view's
+# max_clock_tree_path
+proc ntr_view_insertion {path} {
+    set handle [open $path]
+    set view [read $handle]
+    close $handle
+    set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $view] ? 1000.0 : 1.0}]
+    set paths [regexp -all -inline \
+        {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $view]
+    if {[llength $paths] != 2} {
+        error "$path gives no single scalar max_clock_tree_path"
+    }
+    return [expr {[lindex $paths 1] * $scale}]
+}

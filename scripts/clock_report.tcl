@@ -239,16 +239,7 @@ if {[catch {
     # Hardened partitions: the pin's arrival plus the insertion delay inside,
     # from the view's max_clock_tree_path, against the top's own registers
     if {$level eq "ntr_top"} {
-        set handle [open [dict get $inputs partition_view]]
-        set view [read $handle]
-        close $handle
-        set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $view] ? 1000.0 : 1.0}]
-        set paths [regexp -all -inline \
-            {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $view]
-        if {[llength $paths] != 2} {
-            error "the partition view gives no single scalar max_clock_tree_path"
-        }
-        set inside [expr {[lindex $paths 1] * $scale}]
+        set inside [ntr_view_insertion [dict get $inputs partition_view]]
         set mean [dict get $clock_means clk]
         foreach instance [ntr_insts_of $block ntr_partition] {
             set pin [get_pins [$instance getName]/clk]

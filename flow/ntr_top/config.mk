@@ -47,8 +47,20 @@ export NTR_SIGNAL_RC_SCALE = 1.6 1.4
 export NTR_CLOCK_RC_SCALE = 1.3 1.2
 
 # Clock tree
-# Early leaves of port registers are delayed to the late ones (port_skew.tcl)
-export NTR_PORT_SKEW = 1
+# The top builds its own: each gate copied by groups of its bank and a tap
+# for each group of ungated registers (top_cts_pre.tcl), leaf trees under
+# them by the tree builder, and a trunk from each port with padding that
+# balances every branch, the partitions' inside included (top_trunk.tcl).
+# The specification's Clock tree section derives the figures.
+export PRE_CTS_TCL = $(NTR_FLOW)/top_cts_pre.tcl
+export POST_CTS_TCL = $(NTR_FLOW)/top_cts_post.tcl
+export NTR_CLOCK_GATE_FLOPS = 150
+export NTR_CLOCK_TAP_FLOPS = 80
+export NTR_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export NTR_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export NTR_TRUNK_STEP = 100
+export NTR_TRUNK_SPINE_OFFSET = 4
+export NTR_TRUNK_PADS = HB4xp67_ASAP7_75t_L 120 BUFx2_ASAP7_75t_L 25
 # Setup repair after the tree is bounded: on the scaled estimates it stalled
 # at -138 ps on the path from the exit buffer through the parser's hazard
 # check to the admission credits, with no gain over its last 200 iterations.

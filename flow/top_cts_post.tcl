@@ -1,0 +1,4 @@
+# Top after the leaf trees: the trunk, then the steps both levels share
+
+source $::env(NTR_FLOW)/top_trunk.tcl
+source $::env(NTR_FLOW)/cts_post.tcl
