@@ -165,12 +165,31 @@ count below 256 whatever the array's depth, but with an array of a few tens of p
 model's array was made two places deep so that the cap matters in it, and the run without the cap then
 overflows a count.
 
+Revision B
+----------
+
+The protocol models cover revision B without change. The pass limit turns a decision to recirculate into a done
+outcome, and both models already let every record reach either outcome at its decision. The merge grant of the packet
+loop chooses freely among its requesters, which includes strict priority for the partitions and the head's turn after
+eight losses. A dropped packet that is tracked sends a decrement as any done packet does, so the ownership and data
+checks hold for it as they stand.
+
+The reference model changes with the RTL. Revision A's ``model/ntr_ref_pkg.sv`` stays as it is, and revision B's
+change is the patch ``eco/reference_model.patch``, which ``make revb-sources`` applies to a copy with the other
+patches in ``eco/``. In the patched model, ``resolve`` drops a record whose resolved table is 0 to 47 and whose new
+pass count is 16 or more, as the interface document's Revision B section states. The outcome is done, the drop bit is
+set and the tracked bit cleared, the next table and mask are those the packet would have recirculated with, and the
+new result field ``drop_set`` marks the outcome that sets status bit 1. Updates follow from the done outcome. Both
+benches read the model, so the top bench of revision B needs its own patch for the drop before it can run on the copy.
+
 What the models leave out
 -------------------------
 
 * Core reset, the scoreboard clear after it and exits dropped during the clear (design review L1), and ring reset.
 * The ring and the descriptor contents. Every decision is free, so the next-table, error, drop and pass-count fields
-  are not modelled, nor is revision B's pass limit.
+  are not modelled. Revision B's pass limit is one of those free decisions.
+* Revision B's loss count. The merge grant is free, so no model checks that a new packet is granted by its ninth
+  contention.
 * Cycle timing in the packet loop, the three-place buffer occupancy rules (throughput only) and ``recirc_more``.
 * Credits, slots, the cap and the deparser in the pipeline model, and packets without key valid, which hold nothing
   and send no update. The pipeline model has one partition pipeline, because every partition's update leaves at the
