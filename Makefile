@@ -105,6 +105,7 @@ check-reset:
 
 -include flow/Makefile.inc
 -include model/Makefile.inc
+-include eco/Makefile.inc
 
 # Placement pictures for runs/, from the placed databases
 PICTURE_STAGE ?= 3_place

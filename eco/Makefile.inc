@@ -1,0 +1,38 @@
+# Revision B: the frozen sources copied and patched, and their benches
+
+REVB ?= $(BUILD)/revb
+REVB_TREES := rtl model tb designs
+REVB_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
+.PHONY: revb-sources revb-bench-partition revb-cases
+
+# A's sources stay as they are. Every hunk must apply with its whole context,
+# so a patch written against other sources stops the copy.
+revb-sources:
+	rm -rf $(REVB)/src
+	mkdir -p $(REVB)/src
+	cp -R $(REVB_TREES) $(REVB)/src/
+	for patch in $(REVB_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(REVB)/src -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+			|| { echo "REVB SOURCES FAILED: $$patch does not apply"; exit 1; }; \
+	done
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(REVB)/src/\1/#' $(REVB)/src/designs/ntr_partition.json \
+		> $(REVB)/ntr_partition.json
+
+revb-bench-partition: revb-sources
+	eco/run_bench.sh $(abspath $(REVB)/src) ntr_partition $(abspath $(REVB)/bench/ntr_partition) \
+		$(MACRO_MODELS) $(CELL_MODELS)
+
+# Each must fail: a patch whose context is not in the sources, and the
+# partition bench of revision B on revision A's RTL
+revb-cases:
+	mkdir -p $(BUILD)/revb_cases
+	! $(MAKE) --no-print-directory revb-sources REVB=$(BUILD)/revb_cases/stale \
+		REVB_PATCHES="eco/partition_rtl.patch tests/cases/revb_stale_hunk.patch" \
+		> $(BUILD)/revb_cases/stale.log 2>&1
+	grep "REVB SOURCES FAILED: tests/cases/revb_stale_hunk.patch" $(BUILD)/revb_cases/stale.log
+	! $(MAKE) --no-print-directory revb-bench-partition REVB=$(BUILD)/revb_cases/revision_a_rtl \
+		REVB_PATCHES="eco/reference_model.patch eco/partition_bench.patch" \
+		> $(BUILD)/revb_cases/revision_a_rtl.log 2>&1
+	grep "REVB BENCH FAILED ntr_partition" $(BUILD)/revb_cases/revision_a_rtl.log
