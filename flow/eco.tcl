@@ -8,10 +8,8 @@
 # changed or moved, fills, and writes 6_1_fill.odb and .sdc for the variant's
 # 'do-6_report do-gds'.
 #
-# Clock repairs first (flow/eco_clock.tcl): NTR_ECO_PORT_SKEW (ps) feeds
-# clock leaves whose port registers are late from earlier on their clock
-# path, and NTR_ECO_CLOCK_SLEW (ps at the slow corner) splits clock
-# leaves whose registers see more slew.
+# Clock repair first (flow/eco_clock.tcl): NTR_ECO_CLOCK_SLEW (ps at the
+# slow corner) splits clock leaves whose registers see more slew.
 #
 # Parasitics: NTR_ECO_SPEF_SLOW and NTR_ECO_SPEF_FAST if given (for example
 # sign-off's per-corner extraction), else the routed variant's 6_final.spef at
@@ -116,20 +114,14 @@ est::set_parasitics_src placement
 # Names of nets rerouted beyond those of new, resized and moved cells
 set ::ntr_eco_nets {}
 
-# Both clock repairs read the routed tree's arrivals and slews: neither
-# changes what the other reads (a leaf buffer's input, the leaves' loads).
 source $::env(NTR_FLOW)/eco_clock.tcl
-set port_flops {}
-if {[env_var_exists_and_non_empty NTR_ECO_PORT_SKEW]} {
-    set port_flops [ntr_eco_port_skew $::env(NTR_ECO_PORT_SKEW)]
-}
 if {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW]} {
     ntr_eco_split_leaves $::env(NTR_ECO_CLOCK_SLEW)
-}
-# The port budgets count from the registers' mean clock arrival, which the
-# clock edits have moved: the SDC is read again.
-if {$::ntr_eco_sdc_source && ([dict size $port_flops] || [env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW])} {
-    ntr_eco_read_sdc
+    # The port budgets count from the registers' mean clock arrival, which
+    # the split has moved: the SDC is read again.
+    if {$::ntr_eco_sdc_source} {
+        ntr_eco_read_sdc
+    }
 }
 
 set slew_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_MARGIN] ? $::env(NTR_ECO_SLEW_MARGIN) : 0}]
@@ -137,9 +129,6 @@ set setup_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SETUP_MARGIN] ? $:
 set hold_margin [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_MARGIN] ? $::env(NTR_ECO_HOLD_MARGIN) : 0}]
 if {"design" in $repairs} {
     log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-    if {[dict size $port_flops]} {
-        ntr_eco_report_port_leaves [ntr_eco_port_leaves $port_flops] $::env(NTR_ECO_PORT_SKEW) "after the design repair"
-    }
 }
 if {"setup" in $repairs} {
     set setup_limit {}
@@ -291,16 +280,6 @@ proc ntr_eco_signal_nets {inst {skip {POWER GROUND}}} {
     }
     return $nets
 }
-# Cells in buckets of 5 um along their row
-set bucket [ord::microns_to_dbu 5.0]
-set reach [ord::microns_to_dbu 1.0]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
-        dict lappend buckets "$column,[$box yMin]" $inst
-    }
-}
 set rerouted [dict create]
 foreach name $::ntr_eco_nets {
     set net [$block findNet $name]
@@ -312,23 +291,37 @@ foreach inst $touched {
     foreach net [ntr_eco_signal_nets $inst] {
         dict set rerouted [$net getName] $net
     }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $reach}]
-    set right [expr {[$box xMax] + $reach}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    # Its own row and the rows above and below: on the top, a pin in the row
-    # below a new cell lost its access point (DRT-1231) in the second round of
-    # detailed routing.
-    foreach row [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
-        for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
-            if {![dict exists $buckets "$column,$row"]} {
-                continue
-            }
-            foreach other [dict get $buckets "$column,$row"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
-                    foreach net [ntr_eco_signal_nets $other {POWER GROUND CLOCK}] {
-                        dict set rerouted [$net getName] $net
+}
+# Neighbours in their own row and the rows above and below, in buckets of 5 um
+# along each row: on the top, a pin in the row below a new cell lost its
+# access point (DRT-1231) in the second round of detailed routing. A whole
+# reroute takes every net anyway.
+if {!$reroute_all} {
+    set bucket [ord::microns_to_dbu 5.0]
+    set reach [ord::microns_to_dbu 1.0]
+    set buckets [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $bucket}]} {$column <= [$box xMax] / $bucket} {incr column} {
+            dict lappend buckets "$column,[$box yMin]" $inst
+        }
+    }
+    foreach inst $touched {
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $reach}]
+        set right [expr {[$box xMax] + $reach}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        foreach row [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+            for {set column [expr {$left / $bucket}]} {$column <= $right / $bucket} {incr column} {
+                if {![dict exists $buckets "$column,$row"]} {
+                    continue
+                }
+                foreach other [dict get $buckets "$column,$row"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+                        foreach net [ntr_eco_signal_nets $other {POWER GROUND CLOCK}] {
+                            dict set rerouted [$net getName] $net
+                        }
                     }
                 }
             }
