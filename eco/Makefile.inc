@@ -4,7 +4,7 @@ REVB ?= $(BUILD)/revb
 REVB_TREES := rtl model tb designs
 REVB_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
-.PHONY: revb-sources revb-bench-partition revb-cases
+.PHONY: revb-sources revb-bench-partition revb-spares revb-cases
 
 # A's sources stay as they are. Every hunk must apply with its whole context,
 # so a patch written against other sources stops the copy.
@@ -24,8 +24,17 @@ revb-bench-partition: revb-sources
 	eco/run_bench.sh $(abspath $(REVB)/src) ntr_partition $(abspath $(REVB)/bench/ntr_partition) \
 		$(MACRO_MODELS) $(CELL_MODELS)
 
-# Each must fail: a patch whose context is not in the sources, and the
-# partition bench of revision B on revision A's RTL
+# Free spares for each gate of the partition change on A's routed partition
+REVB_SPARE_DB ?= $(PARTITION_FINAL)/6_final.odb
+
+revb-spares:
+	mkdir -p $(REVB)
+	SPARE_DB=$(REVB_SPARE_DB) SPARE_REACH=$(or $(SPARE_REACH),25) openroad -no_init -no_splash -threads 1 -exit eco/spare_reach.tcl \
+		> $(REVB)/spare_reach.log 2>&1; status=$$?; cat $(REVB)/spare_reach.log; \
+		[ $$status -eq 0 ] && grep -q "^SPARE REACH PASS" $(REVB)/spare_reach.log
+
+# Each must fail: a patch whose context is not in the sources, the partition
+# bench of revision B on revision A's RTL, and spares sought within 5 um
 revb-cases:
 	mkdir -p $(BUILD)/revb_cases
 	! $(MAKE) --no-print-directory revb-sources REVB=$(BUILD)/revb_cases/stale \
@@ -36,3 +45,6 @@ revb-cases:
 		REVB_PATCHES="eco/reference_model.patch eco/partition_bench.patch" \
 		> $(BUILD)/revb_cases/revision_a_rtl.log 2>&1
 	grep "REVB BENCH FAILED ntr_partition" $(BUILD)/revb_cases/revision_a_rtl.log
+	! $(MAKE) --no-print-directory revb-spares REVB=$(BUILD)/revb_cases/reach SPARE_REACH=5 \
+		> $(BUILD)/revb_cases/reach.log 2>&1
+	grep "SPARE REACH FAILED: .* within 5 um" $(BUILD)/revb_cases/reach.log
