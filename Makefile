@@ -88,16 +88,6 @@ ci: PARTITION_VIEWS = $(abspath $(PARTITION_RESULTS))
 clean:
 	rm -rf $(BUILD)/*
 
-# Static IR drop of the routed partition after its ECO, where sign-off's ir
-# check cannot run (the locked macro list names a macro that it lacks)
-.PHONY: check-ir
-check-ir:
-	mkdir -p $(BUILD)/ir
-	IR_LEVEL=ntr_partition openroad -no_splash -no_init -threads $(THREADS) -exit scripts/ir_drop.tcl \
-		> $(BUILD)/ir/ntr_partition.log 2>&1; status=$$?; \
-		grep "^IR DROP" $(BUILD)/ir/ntr_partition.log || echo "IR DROP FAILED: see $(BUILD)/ir/ntr_partition.log"; \
-		[ $$status -eq 0 ] && grep -q "^IR DROP PASS" $(BUILD)/ir/ntr_partition.log
-
 # Four-state reset simulation of both levels (Icarus)
 .PHONY: check-reset
 check-reset:

@@ -1,5 +1,5 @@
-# Helpers of the project's own checks (clock_report.tcl, flat_timing.tcl,
-# ir_drop.tcl): settings from the environment, failures gathered to one
+# Helpers of the project's own checks (clock_report.tcl, flat_timing.tcl):
+# settings from the environment, failures gathered to one
 # verdict line, and the reading of SPEF headers and annotation.
 #
 # A check sets ::check_title (for example "CLOCK REPORT"), ::check_context

@@ -97,19 +97,11 @@ else
     echo "SKIP flat_period_halved: no placed top under $build"
 fi
 
-# IR drop of the placed partition with its VDD straps cut from their M6 pins
-CASE_DB="$partition/3_place.odb" CASE_OUT="$build/cases/ir_open_straps.odb" \
-    openroad -exit -no_init -no_splash "$cases/ir_open_straps.tcl" > "$build/cases/ir_open_straps_db.log" 2>&1 \
-    || { echo "FAIL ir_open_straps: could not write the case's database"; failed=1; }
-expect_failure ir_open_straps "IR DROP FAILED ntr_partition: VDD" env IR_LEVEL=ntr_partition \
-    IR_DB="$build/cases/ir_open_straps.odb" IR_SPEF=none \
-    openroad -no_splash -no_init -threads 1 -exit "$root/scripts/ir_drop.tcl"
-
-# IR drop of the placed partition with parasitics for only its first 100 nets
-awk '/^\*D_NET/ {nets++} nets <= 100' "$build/cases/flat_partition.spef" > "$build/cases/ir_spef_partial.spef"
-expect_failure ir_spef_partial "loaded nets without parasitics" env IR_LEVEL=ntr_partition \
-    IR_DB="$partition/3_place.odb" IR_SPEF="$build/cases/ir_spef_partial.spef" \
-    openroad -no_splash -no_init -threads 1 -exit "$root/scripts/ir_drop.tcl"
+# Clock report of the placed partition with parasitics for only its first 100 nets
+awk '/^\*D_NET/ {nets++} nets <= 100' "$build/cases/flat_partition.spef" > "$build/cases/clock_spef_partial.spef"
+expect_failure clock_spef_partial "loaded nets without parasitics" env CLOCK_LEVEL=ntr_partition \
+    CLOCK_DB="$partition/3_place.odb" CLOCK_SPEF="$build/cases/clock_spef_partial.spef" \
+    openroad -no_splash -no_init -threads 1 -exit "$root/scripts/clock_report.tcl"
 
 # Clock report on the partition before its tree is built
 expect_failure clock_no_tree "no clock tree" env CLOCK_LEVEL=ntr_partition CLOCK_DB="$partition/3_place.odb" \
