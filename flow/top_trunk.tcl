@@ -31,6 +31,7 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     lappend channels [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
 }
 lappend channels [expr {[[[lindex $partitions end] getBBox] xMax] + [ntr_dbu $block 4.0]}]
+set ::ntr_trunk_floorplan [dict create spine_y $spine_y row_top $row_top row_west $row_west channels $channels]
 
 proc ntr_trunk_buffer {name master x y input} {
     set block [ord::get_db_block]
@@ -47,7 +48,7 @@ proc ntr_trunk_buffer {name master x y input} {
 # Turning points from the spine to a sink: down into the strip or column
 # where it stands, or down the nearest channel and along the south strip
 proc ntr_trunk_path {x y} {
-    global spine_y row_top row_west channels
+    dict with ::ntr_trunk_floorplan {}
     if {$y >= $row_top || $x < $row_west} {
         return [list [list $x $spine_y] [list $x $y]]
     }
