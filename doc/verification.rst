@@ -29,7 +29,8 @@ errors            Next table 63 and 48 to 62 at exit and as resolved pointers in
 onegroup          One port group recirculating at one packet per cycle (goal 99.5%).
 backtoback        Back-to-back new packets with same-key and last-credit cases (review O1).
 laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4).
-arbitration       The round-robin order with all five requesters busy, and done packets not starved.
+arbitration       The round-robin order with all five requesters busy, then with partition 1 idle so that the search
+                  after partition 0 passes over an empty requester, and done packets not starved.
 ================  ===================================================================================================
 
 Common checks in every run: each issued packet and each deparser packet against the model, per-group order, new

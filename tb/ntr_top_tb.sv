@@ -213,6 +213,7 @@ module ntr_top_tb;
   int  rotation_last = -1;
   int  rotation_judged = 0;
   int  rotation_full = 0;
+  int  rotation_skipped = 0;
   int  parser_grant_delay = 0;
 
   function automatic logic [9:0] choose_key();
@@ -313,6 +314,7 @@ module ntr_top_tb;
       foreach (requesting[r]) every &= requesting[r];
       rotation_judged++;
       if (every) rotation_full++;
+      if (rotation_last == 1 && !requesting[2] && requesting[3]) rotation_skipped++;
     end
     rotation_last = requester;
   endfunction
@@ -1896,6 +1898,32 @@ module ntr_top_tb;
     if (rotation_full < 800) fail($sformatf("arbitration: only %0d grants met five waiting requesters", rotation_full));
     for (int p = 0; p < 4; p++) end_chains(p);
     drain(4000, "five requesters");
+
+    // Partition 1 idle while the others stay saturated, so that the search after a grant to partition 0
+    // must pass over an empty requester to partition 2.
+    program_tables(4'b1101);
+    previous = board.issues_new;
+    for (int n = 0; n < 48; n++) begin
+      int group;
+      group = (n % 3 == 0) ? 0 : n % 3 + 1;
+      send_packet(build_packet(group, n[2], choose_key(), 6'(table_list[group][n / 3 % 2])));
+    end
+    wait_packet_count(previous + 48);
+    group_mode = GROUPS_FIXED;
+    group_fixed = 0;
+    start_traffic(100000);
+    wait_cycles(100);
+    rotation_enable = 1'b1;
+    wait_cycles(1000);
+    rotation_enable = 1'b0;
+    generate_remaining = 0;
+    wait_generated();
+    $display("arbitration: %0d grants after partition 0 with partition 1 idle and partition 2 waiting",
+             rotation_skipped);
+    if (rotation_skipped < 100) fail($sformatf("arbitration: only %0d grants passed over an idle partition 1",
+                                               rotation_skipped));
+    for (int p = 0; p < 4; p++) end_chains(p);
+    drain(4000, "partition 1 idle");
 
     // done packets against a sustained recirculation stream, one group at a time
     key_valid_percent = 50;
