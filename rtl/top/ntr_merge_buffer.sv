@@ -1,7 +1,7 @@
 // Three-packet output buffer popped by the receiver's ready in the same cycle.
-// The port is driven by a fixed head register, and two spare entries behind it take loads that cannot go straight
-// to the head. Every load is written into the spare at the write pointer whether or not the head takes it, so ready
-// only reaches the head's clock-gate enable and a handful of valid and pointer flops.
+// The port is driven by a fixed head register, and two overflow entries behind it take loads that cannot go straight
+// to the head. Every load is written into the overflow entry at the write pointer whether or not the head takes it,
+// so ready only reaches the head's clock-gate enable and a handful of valid and pointer flops.
 module ntr_merge_buffer
   import ntr_pkg::*;
 (
@@ -24,20 +24,20 @@ module ntr_merge_buffer
   logic                         head_free;
   logic                         head_enable;
   logic                         head_clk;
-  logic                         spare_any;
-  logic                         spare_take;
-  logic                         spare_store;
-  logic                         spare_write_pointer;
-  logic                         spare_read_pointer;
-  logic [1:0]                   spare_valid;
-  logic [1:0]                   spare_valid_next;
-  logic [1:0][PACKET_WIDTH-1:0] spare_data;
+  logic                         overflow_any;
+  logic                         overflow_take;
+  logic                         overflow_store;
+  logic                         overflow_write_pointer;
+  logic                         overflow_read_pointer;
+  logic [1:0]                   overflow_valid;
+  logic [1:0]                   overflow_valid_next;
+  logic [1:0][PACKET_WIDTH-1:0] overflow_data;
 
-  assign spare_any = |spare_valid;
+  assign overflow_any = |overflow_valid;
 
   // head register
   assign head_free = ~out_valid | out_ready;
-  assign head_enable = head_free & (spare_any | load);
+  assign head_enable = head_free & (overflow_any | load);
 
   ntr_clock_gate u_head_gate (
     .clk       (clk),
@@ -48,64 +48,64 @@ module ntr_merge_buffer
   );
 
   always_ff @(posedge head_clk) begin
-    out_data <= spare_any ? spare_data[spare_read_pointer] : load_data;
+    out_data <= overflow_any ? overflow_data[overflow_read_pointer] : load_data;
   end
 
-  // spare entries
-  assign spare_take = head_free & spare_any;
-  assign spare_store = load & (~head_free | spare_any);
+  // overflow entries
+  assign overflow_take = head_free & overflow_any;
+  assign overflow_store = load & (~head_free | overflow_any);
 
-  for (genvar e = 0; e < 2; e++) begin : g_spare
-    logic                    spare_clk;
-    logic [PACKET_WIDTH-1:0] spare;
+  for (genvar e = 0; e < 2; e++) begin : g_overflow
+    logic                    overflow_clk;
+    logic [PACKET_WIDTH-1:0] overflow;
 
     ntr_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load & (spare_write_pointer == 1'(e))),
+      .enable    (load & (overflow_write_pointer == 1'(e))),
       .scan_en   (scan_en),
       .test_mode (test_mode),
-      .gated_clk (spare_clk)
+      .gated_clk (overflow_clk)
     );
 
-    always_ff @(posedge spare_clk) begin
-      spare <= load_data;
+    always_ff @(posedge overflow_clk) begin
+      overflow <= load_data;
     end
 
-    assign spare_data[e] = spare;
+    assign overflow_data[e] = overflow;
 
-    assign spare_valid_next[e] = (spare_valid[e] & ~(spare_take & (spare_read_pointer == 1'(e))))
-                               | (spare_store & (spare_write_pointer == 1'(e)));
+    assign overflow_valid_next[e] = (overflow_valid[e] & ~(overflow_take & (overflow_read_pointer == 1'(e))))
+                               | (overflow_store & (overflow_write_pointer == 1'(e)));
   end
 
   // valid bits and pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
-      spare_valid <= '0;
-      spare_write_pointer <= 1'b0;
-      spare_read_pointer <= 1'b0;
+      overflow_valid <= '0;
+      overflow_write_pointer <= 1'b0;
+      overflow_read_pointer <= 1'b0;
     end else begin
       if (head_free) begin
-        out_valid <= spare_any | load;
+        out_valid <= overflow_any | load;
       end
-      spare_valid <= spare_valid_next;
-      if (spare_store) begin
-        spare_write_pointer <= ~spare_write_pointer;
+      overflow_valid <= overflow_valid_next;
+      if (overflow_store) begin
+        overflow_write_pointer <= ~overflow_write_pointer;
       end
-      if (spare_take) begin
-        spare_read_pointer <= ~spare_read_pointer;
+      if (overflow_take) begin
+        overflow_read_pointer <= ~overflow_read_pointer;
       end
     end
   end
 
   // the head is always filled first
-  assign holds_two = spare_any;
-  assign holds_three = &spare_valid;
+  assign holds_two = overflow_any;
+  assign holds_three = &overflow_valid;
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(load && holds_three));
-      assert (out_valid || !spare_any);
+      assert (out_valid || !overflow_any);
     end
   end
 
