@@ -21,13 +21,17 @@
     "rtl/partition/ntr_partition_config.sv",
     "rtl/partition/ntr_partition.sv",
     "rtl/top/ntr_input_buffer.sv",
+    "rtl/top/ntr_exit_buffer.sv",
     "rtl/top/ntr_exit_stage.sv",
     "rtl/top/ntr_scoreboard.sv",
+    "rtl/top/ntr_parser_judge.sv",
     "rtl/top/ntr_parser_queue.sv",
     "rtl/top/ntr_admission.sv",
     "rtl/top/ntr_round_robin.sv",
     "rtl/top/ntr_merge_link.sv",
+    "rtl/top/ntr_issue_link.sv",
     "rtl/top/ntr_merge_buffer.sv",
+    "rtl/top/ntr_issue_grant.sv",
     "rtl/top/ntr_issue_merge.sv",
     "rtl/top/ntr_deparser_merge.sv",
     "rtl/top/ntr_config_sequencer.sv",

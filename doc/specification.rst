@@ -129,6 +129,67 @@ The match-action array must return key valid, the hazard key and the pass record
 decrement a counter that the packet never incremented, and a changed port group would return a credit to the wrong
 partition.
 
+Grant region and long wires
+---------------------------
+
+The one-cycle grant is a loop. The judged parser entry's eligibility feeds the grant, the parser's share of the grant
+charges a credit and the unit count, and those registers feed the next cycle's eligibility. In the first routed top
+(sign-off run of commit d2ad2ec) the loop ran from the parser queue's packet registers at the strip's west end to the
+grant at its centre and back, and missed setup at SS by 210.3 ps, with 200 to 300 ps of it in wire. Two more paths
+lost to wire that no ECO can remove: the grant and the parser head pointer through the merge chain into the issue
+buffer, and the exit buffer's read pointer into partition 3's ``exit_data``. The RTL is therefore arranged so that
+the whole loop sits in one region beside the issue buffer, and every long wire starts at a flop or at the
+scoreboard memory's read data.
+
+The grant region holds these instances, and the floorplan finds them by their names:
+
+=============================  ===================================================================================
+Instances                      Contents
+=============================  ===================================================================================
+``u_parser/u_judge/*``         each entry's valid bit, its copies of key, key valid and partition (one-hot), its
+                               hazard count and the count's registered zero test; the tail pointer, the judge
+                               pointer and the granted entry; the forming key and the count formed from the lookup
+``u_admission/*``              credits, unit count and their flags, each formed for both outcomes of the grant
+``u_issue/u_grant/*``          requests, room in the issue buffer, the round-robin and the grant register, which is
+                               ``recirc_ready``
+=============================  ===================================================================================
+
+Every signal that enters the region starts at a register next to its source: the parser input buffer's head (a
+2:1 select of its two entries), the lookup copy's read data, U1, U2 and the last write, the exit buffer and the key
+history, the partitions' ``recirc_valid`` and ``recirc_more``, the issue buffer's occupancy, and the deparser
+grant's done transfers. What leaves it is registered or is the grant being decided, which goes only into the merge
+select registers described below and into the region's own registers.
+
+The parser queue's 576-bit packets stay beside the parser pins and the scoreboard. Its judgement keeps copies of the
+three fields that eligibility reads, written at the same edges from the same input buffer head as the packet, so
+they always equal the packet's own bits. Both sides need the queue's write condition (the input buffer has a packet,
+and an entry is free or leaving), and each forms it from registers, so that no signal crosses the strip twice in one
+cycle: the data side reads the region's valid bits and tail pointer, and the region reads the input buffer's head
+valid. An entry leaves in the cycle after its parser grant. That grant is registered twice from the same input, as
+the granted entry in the region, which clears the entry's valid bit, and as the one-hot merge select beside the
+packets (``u_parser/merge_select``), which drives the AND-OR of the four entries. The parser's contribution to the
+merge is therefore zero unless it is granted, and it starts the west chain without a link of its own.
+
+Each partition's merge link (``u_issue/u_link_partition<N>``) has its own select register (``merge_select``),
+loaded from the grant being decided, so it always equals that partition's bit of the grant register. The select
+fans out to the 576 AND gates beside the partition's recirculation pins, and the chain's wire back to the issue
+buffer starts at flops. The price is that the grant being decided crosses the strip to the select registers at the
+end of its cycle, where the old select crossed it at the start of the next cycle with a fanout of 576.
+
+The exit buffer keeps its two places, but as a head register that drives the broadcast and an overflow entry
+behind it. A packet that arrives while the head is free or leaving and the overflow is empty goes straight into the
+head. Otherwise it waits in the overflow, which refills the head when the head leaves. The broadcast to the four
+partitions therefore starts at the head's flops, with no read-pointer select in front of it. Occupancy, order and
+``exit_ready`` are those of the two-entry buffer. The exit stage decodes at the port whether a record may recirculate
+and stores that flag beside the packet, so that the key history reads a register instead of decoding the stored
+packet.
+
+None of this changes what the ports show. Each copy is loaded at the same edges from the same data as the value
+it copies, so every port of the top behaves cycle by cycle as before, and the latency, the rate of one packet per
+cycle and the one-cycle grant are unchanged. The grant region is where revision B's priority and loss count will
+land. Its inputs there (the eligible head, the partitions' requests and the room in the buffer) are all formed inside
+the region, so the fence must leave room for the spare cells that the change will use.
+
 Clocks, resets and modes
 ------------------------
 
@@ -186,7 +247,8 @@ north strip: exit, grant, issue, scoreboard, parser queue    0 to 605        136
 
 The partitions stand in one row with their packet pins on the north edge and their done pins on the south edge, so
 no top-level bus crosses a partition. The exit broadcast and the issue merge run along the north strip. The merge is
-an AND-OR chain per bit from each end of the row towards the issue buffer at the centre.
+an AND-OR chain per bit from each end of the row towards the issue buffer at the centre, each link with its select
+register beside it, and the grant region stands beside the issue buffer.
 
 North strip width. A cut through the strip carries about 1,150 bus wires (the broadcast and the merge, 576 bits
 each) plus about 260 configuration, scan and reset wires. The 65.5 um strip above the partitions gives 2,390 tracks
@@ -300,7 +362,9 @@ Timing budgets
 
 Top port budgets come from the requirements: issue and exit 470 ps, parser 420 ps, deparser 530 ps, ring 5 ns, all
 against the mean clock arrival at the port registers. Inputs go straight into flops and outputs come straight from
-flops. The receiver's ``issue_ready`` and ``deparser_ready`` pop the output buffers in the same cycle, which leaves
+flops, with two exceptions at the exit port. ``exit_data`` reaches the exit buffer's head register through a 2:1
+select (the head or the overflow entry), and four of its bits (key valid, tracked and the top two bits of the next
+table) are decoded into the flag stored with each packet. The receiver's ``issue_ready`` and ``deparser_ready`` pop the output buffers in the same cycle, which leaves
 about 670 ps and 610 ps inside the block for the pop.
 
 Partition budgets follow from the top's wires. The farthest partition pin is about 250 um from the centre of the north
@@ -357,7 +421,8 @@ Revision B reuses revision A's masks below M1. It carries two changes of under 3
 routed database from the spare cells:
 
 * Top: recirculation gets strict priority over new packets, with a 3-bit counter so that a hazard-free new packet
-  takes the slot after eight straight losses. The change lands on the one-cycle grant, whose inputs are all registered.
+  takes the slot after eight straight losses. The change lands on the one-cycle grant (``u_issue/u_grant``), whose
+  inputs are all formed in the grant region.
 * Partition: a packet finishing its sixteenth pass goes to the deparser marked drop instead of recirculating, and sets
   status bit 1. The drop bit is carried through the datapath in A so that B taps a real net.
 

@@ -50,22 +50,27 @@ Mutants
 -------
 
 Sign-off's mutant check passes at both levels (``make ci``): the partition catches 29 of 30 and 19 of 20 in control
-logic, the top 28 of 30 and 19 of 20. The survivors and why no functional test shows them:
+logic, the top 29 of 30 and 18 of 20. The survivors and why no functional test shows them:
 
 ==========================================  ===========================================================================
 Survivor                                    Reason
 ==========================================  ===========================================================================
 Clock-gate test enable stuck at 0 or        Visible only with ``scan_en`` or ``test_mode`` high, where the interface
-inverted (partition 21, top 21)             defines no port behaviour. The inverted one loads ``p1`` every cycle, and
+inverted (partition 21, top 24)             defines no port behaviour. The inverted one loads ``p1`` every cycle, and
                                             ``p2`` only takes ``p1`` when it holds a packet. The scan shift simulation
                                             of the netlist is the test for the test pins.
 Descriptor memory enable stuck at 1         Extra reads whose data no stage uses: descriptor data is used only in the
-(partition 103, top 28)                     cycle after its own read.
+(partition 103)                             cycle after its own read.
 Sequencer answer loaded while waiting       The answer register reloads until the ring node captures it, so the
-(top 102)                                   answer is stable in simulation at every sampling point the interface
+(top 101)                                   answer is stable in simulation at every sampling point the interface
                                             gives. On silicon it would break the crossing's rule that the answer is
                                             stable while sampled, which sign-off's crossings check and a review of the
                                             sequencer cover, not the bench.
+Unit count's floor on a release stuck       The count would wrap on a done transfer with no packet in the unit. Every
+open (top 95)                               done transfer belongs to a packet charged at its grant, unless the array
+                                            returns a packet that the unit never issued, which the interface rules out,
+                                            so no legal traffic reaches the floor. The admission's assertion stops a
+                                            simulation that does.
 ==========================================  ===========================================================================
 
 Own checks of the netlists and layouts
@@ -149,12 +154,12 @@ Known weaknesses
   clips it at the view's pin. The two differ most there (-1,049.8 against -345.9 ps at SS on the rebuilt top).
 * The port-register skew step and the hold patch are flow steps, not checks, and have no failing case of their own.
   Their results are judged by sign-off's clocks and slack checks and by the clock report.
-* Started from random or all-ones state, the top's RTL assertions in the parser queue and the admission fire at the
-  first edge, before the reset has reached their registers. The partition's assertions (free list, slot queues,
-  output buffer, the partition's own, and the descriptor store's port assertion, now in the partition) judge only
-  once the partition's reset has been low, since the top's gate-level runs simulate the partition as RTL behind a
-  reset register that reads high at power-up. The top's netlist carries no assertions, so its gate-level runs pass,
-  and every RTL run passes from zero state.
+* Started from random or all-ones state, the top's RTL assertions in the parser queue, its judgement and the
+  admission fire at the first edge, before the reset has reached their registers. The partition's assertions (free
+  list, slot queues, output buffer, the partition's own, and the descriptor store's port assertion, now in the
+  partition) judge only once the partition's reset has been low, since the top's gate-level runs simulate the
+  partition as RTL behind a reset register that reads high at power-up. The top's netlist carries no assertions, so
+  its gate-level runs pass, and every RTL run passes from zero state.
 * The model counterexamples document proposes two directed tests, a unit-cap test with 256 packets of one key and a
   full-group test of ``SLOTS`` packets making sixteen passes. They are not written as runs; ``laststall`` and
   ``onegroup`` cover the cap and a full group recirculating in part.

@@ -1,5 +1,5 @@
 // The exit stage buffers exit records, broadcasts them to the partitions and remembers the keys that may recirculate.
-// The head of the two-entry buffer drives every partition's exit_data, and the port group picks the one exit_valid.
+// The buffer's head register drives every partition's exit_data, and the port group picks the one exit_valid.
 // A hold from the configuration sequencer keeps the head for one cycle. Each broadcast key that may recirculate
 // then walks a five-stage history, so it is held exactly until its scoreboard update reaches the parser counts.
 module ntr_exit_stage
@@ -32,10 +32,14 @@ module ntr_exit_stage
   logic                         head_valid;
   logic                         pop;
   logic                         dropped;
+  logic                         exit_may_recirculate;
+  logic                         overflow_valid;
+  logic                         overflow_may_recirculate;
+  // only the overflow entry's key is read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PACKET_WIDTH-1:0]      overflow_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                         drop_seen;
-  logic [1:0]                   entry_valid;
-  logic [1:0][PACKET_WIDTH-1:0] entry_data;
-  logic [1:0]                   entry_may_recirculate;
   logic                         head_may_recirculate;
   logic [GROUP_WIDTH-1:0]       head_group;
   logic [HISTORY-1:0]           history_valid;
@@ -52,23 +56,25 @@ module ntr_exit_stage
 
   assign pop = head_valid & ~held;
 
-  ntr_input_buffer u_buffer (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .in_valid     (exit_valid),
-    .in_data      (exit_data),
-    .in_ready     (exit_ready),
-    .ready_enable (1'b1),
-    .discard      (sweep_active),
-    .dropped      (dropped),
-    .pop          (pop),
-    .pop_assured  (~hold_broadcast),
-    .head_valid   (head_valid),
-    .head_data    (broadcast_data),
-    .entry_valid  (entry_valid),
-    .entry_data   (entry_data)
+  ntr_exit_buffer u_buffer (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .in_valid       (exit_valid),
+    .in_data        (exit_data),
+    .in_flag        (exit_may_recirculate),
+    .in_ready       (exit_ready),
+    .discard        (sweep_active),
+    .dropped        (dropped),
+    .pop            (pop),
+    .pop_assured    (~hold_broadcast),
+    .head_valid     (head_valid),
+    .head_data      (broadcast_data),
+    .head_flag      (head_may_recirculate),
+    .overflow_valid (overflow_valid),
+    .overflow_data  (overflow_data),
+    .overflow_flag  (overflow_may_recirculate)
   );
 
   // broadcast
@@ -78,18 +84,16 @@ module ntr_exit_stage
     assign broadcast_valid[p] = pop & (head_group == 2'(p));
   end
 
-  // records that may recirculate: key valid, untracked, next table below 48
-  for (genvar e = 0; e < 2; e++) begin : g_entry_key
-    assign entry_may_recirculate[e] = entry_data[e][KEY_VALID_BIT]
-                                    & ~entry_data[e][TRACKED_BIT]
-                                    & ~(&entry_data[e][NEXT_LSB + 4 +: 2]);
-    assign held_valid[e] = entry_valid[e] & entry_may_recirculate[e];
-    assign held_key[e] = entry_data[e][KEY_LSB +: KEY_WIDTH];
-  end
+  // Records that may recirculate (key valid, untracked, next table below 48) are flagged at the port and the
+  // flag is stored with the packet, which keeps the decode out of the parser's judgement.
+  assign exit_may_recirculate = exit_data[KEY_VALID_BIT]
+                              & ~exit_data[TRACKED_BIT]
+                              & ~(&exit_data[NEXT_LSB + 4 +: 2]);
 
-  assign head_may_recirculate = broadcast_data[KEY_VALID_BIT]
-                              & ~broadcast_data[TRACKED_BIT]
-                              & ~(&broadcast_data[NEXT_LSB + 4 +: 2]);
+  assign held_valid[0] = head_valid & head_may_recirculate;
+  assign held_key[0] = broadcast_data[KEY_LSB +: KEY_WIDTH];
+  assign held_valid[1] = overflow_valid & overflow_may_recirculate;
+  assign held_key[1] = overflow_data[KEY_LSB +: KEY_WIDTH];
 
   // key history, one stage per cycle after the broadcast
   always_ff @(posedge clk) begin

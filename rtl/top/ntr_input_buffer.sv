@@ -1,8 +1,7 @@
 // Two-packet input buffer behind a registered ready.
 // The port data goes straight into the entry that the write pointer names, and the head is read through a 2:1
-// mux. Ready for the next cycle assumes a packet arrives whenever ready is high, so it only needs the head to be
-// sure of leaving when both entries could be full. A caller that knows the head leaves on the following edge
-// (pop_assured) keeps ready high through back-to-back traffic.
+// mux. Ready for the next cycle assumes a packet arrives whenever ready is high, so it falls whenever both entries
+// could be full.
 module ntr_input_buffer
   import ntr_pkg::*;
 (
@@ -16,18 +15,14 @@ module ntr_input_buffer
   output logic                         in_ready,
 
   input  logic                         ready_enable,
-  input  logic                         discard,
-  output logic                         dropped,
 
   input  logic                         pop,
-  input  logic                         pop_assured,
   output logic                         head_valid,
   output logic [PACKET_WIDTH-1:0]      head_data,
   output logic [1:0]                   entry_valid,
   output logic [1:0][PACKET_WIDTH-1:0] entry_data
 );
 
-  logic       accept;
   logic       store;
   logic       write_pointer;
   logic       read_pointer;
@@ -37,9 +32,7 @@ module ntr_input_buffer
   logic [1:0] occupancy_worst;
   logic       ready_next;
 
-  assign accept = in_valid & in_ready;
-  assign store = accept & ~discard;
-  assign dropped = accept & discard;
+  assign store = in_valid & in_ready;
 
   // entries
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -66,7 +59,7 @@ module ntr_input_buffer
   // ready for the next cycle
   assign occupancy = 2'(valid[0]) + 2'(valid[1]);
   assign occupancy_worst = occupancy - 2'(pop) + 2'(in_ready);
-  assign ready_next = ready_enable & ~((occupancy_worst == 2'd2) & ~pop_assured);
+  assign ready_next = ready_enable & (occupancy_worst != 2'd2);
 
   // pointers and valid bits
   always_ff @(posedge clk) begin

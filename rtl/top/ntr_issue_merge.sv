@@ -1,7 +1,7 @@
 // The issue merge grants the parser head or one of four recirculation outputs in one cycle and fills the issue buffer.
 // The grant is registered and is recirc_ready itself, and the next cycle selects the named packet into the buffer.
-// A partition granted in the previous cycle requests with recirc_more, because its recirc_valid still shows the
-// head that is leaving. Grants stop while the buffer plus the load already granted would exceed three packets.
+// Every source's merge select is a copy of the grant registered beside the source, so the chain's selects never
+// travel the strip: the parser queue keeps its own, and each partition's link has one.
 module ntr_issue_merge
   import ntr_pkg::*;
 (
@@ -13,7 +13,6 @@ module ntr_issue_merge
   input  logic                         parser_request,
   input  logic [PACKET_WIDTH-1:0]      parser_data,
   output logic                         parser_grant_next,
-  output logic                         parser_granted,
 
   input  logic [3:0]                   recirc_valid,
   input  logic [3:0]                   recirc_more,
@@ -25,42 +24,29 @@ module ntr_issue_merge
   input  logic                         issue_ready
 );
 
-  logic [4:0]              request;
-  // only the parser's share of the grant being decided is charged
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0]              grant_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]              grant;
-  logic                    holds_two;
-  logic                    holds_three;
-  logic                    room;
-  logic [PACKET_WIDTH-1:0] new_packet;
-  logic [PACKET_WIDTH-1:0] merged;
+  logic [4:0]                   grant_next;
+  logic [4:0]                   grant;
+  logic                         holds_two;
+  logic                         holds_three;
+  logic [PACKET_WIDTH-1:0]      new_packet;
+  logic [PACKET_WIDTH-1:0]      merged;
   logic [2:0][PACKET_WIDTH-1:0] west_chain;
   logic [1:0][PACKET_WIDTH-1:0] east_chain;
 
-  // requests, parser first in the search order
-  assign request[0] = parser_request;
-
-  for (genvar p = 0; p < 4; p++) begin : g_request
-    assign request[p + 1] = grant[p + 1] ? recirc_more[p] : recirc_valid[p];
-  end
-
-  assign room = ~holds_three & ~(holds_two & (|grant));
-
-  ntr_round_robin #(
-    .REQUESTERS (5)
-  ) u_grant (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .request    (request),
-    .enable     (room),
-    .grant_next (grant_next),
-    .grant      (grant)
+  // grant, placed in the grant region
+  ntr_issue_grant u_grant (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .parser_request (parser_request),
+    .recirc_valid   (recirc_valid),
+    .recirc_more    (recirc_more),
+    .holds_two      (holds_two),
+    .holds_three    (holds_three),
+    .grant_next     (grant_next),
+    .grant          (grant)
   );
 
   assign parser_grant_next = grant_next[0];
-  assign parser_granted = grant[0];
   assign recirc_ready = grant[4:1];
 
   // new packets leave untracked
@@ -72,40 +58,44 @@ module ntr_issue_merge
   // selection of the granted packet
   // Each side of the row is one chain that picks up its sources on the way to
   // the buffer at the centre, so a cut through the strip carries one merged bus
-  // per side instead of one bus per source. The parser queue starts the west chain.
-  ntr_merge_link u_link_parser (
-    .chain_in  ({PACKET_WIDTH{1'b0}}),
-    .select    (grant[0]),
-    .data      (new_packet),
-    .chain_out (west_chain[0])
+  // per side instead of one bus per source. The parser queue's head, already
+  // selected and zero unless granted, starts the west chain.
+  assign west_chain[0] = new_packet;
+
+  ntr_issue_link u_link_partition0 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .select_next (grant_next[1]),
+    .chain_in    (west_chain[0]),
+    .data        (recirc_data[0]),
+    .chain_out   (west_chain[1])
   );
 
-  ntr_merge_link u_link_partition0 (
-    .chain_in  (west_chain[0]),
-    .select    (grant[1]),
-    .data      (recirc_data[0]),
-    .chain_out (west_chain[1])
+  ntr_issue_link u_link_partition1 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .select_next (grant_next[2]),
+    .chain_in    (west_chain[1]),
+    .data        (recirc_data[1]),
+    .chain_out   (west_chain[2])
   );
 
-  ntr_merge_link u_link_partition1 (
-    .chain_in  (west_chain[1]),
-    .select    (grant[2]),
-    .data      (recirc_data[1]),
-    .chain_out (west_chain[2])
+  ntr_issue_link u_link_partition3 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .select_next (grant_next[4]),
+    .chain_in    ({PACKET_WIDTH{1'b0}}),
+    .data        (recirc_data[3]),
+    .chain_out   (east_chain[0])
   );
 
-  ntr_merge_link u_link_partition3 (
-    .chain_in  ({PACKET_WIDTH{1'b0}}),
-    .select    (grant[4]),
-    .data      (recirc_data[3]),
-    .chain_out (east_chain[0])
-  );
-
-  ntr_merge_link u_link_partition2 (
-    .chain_in  (east_chain[0]),
-    .select    (grant[3]),
-    .data      (recirc_data[2]),
-    .chain_out (east_chain[1])
+  ntr_issue_link u_link_partition2 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .select_next (grant_next[3]),
+    .chain_in    (east_chain[0]),
+    .data        (recirc_data[2]),
+    .chain_out   (east_chain[1])
   );
 
   assign merged = west_chain[2] | east_chain[1];

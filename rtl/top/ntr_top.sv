@@ -101,7 +101,6 @@ module ntr_top
   logic [3:0]              head_partition;
   logic [PACKET_WIDTH-1:0] head_data;
   logic                    parser_grant_next;
-  logic                    parser_granted;
   logic [3:0][7:0]         credits;
   logic [8:0]              unit_count;
   logic [3:0]              credit_available;
@@ -311,7 +310,6 @@ module ntr_top
     .head_request      (head_request),
     .head_partition    (head_partition),
     .grant_next        (parser_grant_next),
-    .granted           (parser_granted),
     .head_data         (head_data)
   );
 
@@ -319,7 +317,8 @@ module ntr_top
   ntr_admission u_admission (
     .clk              (clk),
     .reset_n          (core_reset_n),
-    .charge           ({4{parser_grant_next}} & head_partition),
+    .charge           (parser_grant_next),
+    .charge_partition (head_partition),
     .release_credit   (done_transfer),
     .credits          (credits),
     .unit_count       (unit_count),
@@ -336,7 +335,6 @@ module ntr_top
     .parser_request    (head_request),
     .parser_data       (head_data),
     .parser_grant_next (parser_grant_next),
-    .parser_granted    (parser_granted),
     .recirc_valid      (recirc_valid),
     .recirc_more       (recirc_more),
     .recirc_data       (recirc_data),
