@@ -184,6 +184,25 @@ partitions therefore starts at the head's flops, with no read-pointer select in 
 and stores that flag beside the packet, so that the key history reads a register instead of decoding the stored
 packet.
 
+The synthesised top (``make top-synth``, hierarchy kept) timed in OpenSTA at SS with ideal clocks and no wires shows
+what moved. The figures are gate delays from the launching clock edge, so they leave out exactly the wire that the
+change takes off the loop, and only a new placement and route can show the slack.
+
+=========================================  ============================  ============================
+Path, worst at SS without wires            Before (commit 309c6f9)       After (commit d4a151d)
+=========================================  ============================  ============================
+Parser entry fields to admission           665.2 ps, 21 levels           644.0 ps, 21 levels
+Exit stage to admission                    667.0 ps, 21 levels           691.8 ps, 22 levels
+Into the issue buffer's entries            419.4 ps, 12 levels           284.7 ps, 5 levels
+Grant being decided to a merge select      (none)                        606.4 ps, 19 levels
+Into partition 3's ``exit_data``           208.4 ps, 7 levels            189.3 ps, 2 levels
+=========================================  ============================  ============================
+
+The exit stage's path is longer by one buffer level because the head register's key bits now drive the four
+partitions' pins beside the key checks, a load that repair buffers after placement. The top has 32,667 cells and
+8,781 flops after the change, against 34,921 and 8,707 before: the read-pointer and head selects go, and the copies
+add 74 flops.
+
 None of this changes what the ports show. Each copy is loaded at the same edges from the same data as the value
 it copies, so every port of the top behaves cycle by cycle as before, and the latency, the rate of one packet per
 cycle and the one-cycle grant are unchanged. The grant region is where revision B's priority and loss count will
