@@ -2,17 +2,18 @@ name,figure,value
 ntr_partition,bench_cycles,43180
 ntr_partition,bench_done_rate_pct,100
 ntr_partition,bench_recirc_rate_pct,100
-ntr_partition,cell_area_um2,4844.26
-ntr_partition,core_area_um2,12892.4
-ntr_partition,die_area_um2,12937.3
+ntr_partition,cell_area_um2,4826.07
+ntr_partition,core_area_um2,13047.1
+ntr_partition,die_area_um2,13097
 ntr_partition,excepted_endpoints,0
 ntr_partition,exceptions,4
-ntr_partition,hold_slack_ns,0.01032
+ntr_partition,hold_slack_ns,0.007424
 ntr_partition,period_ns,1.176
-ntr_partition,setup_slack_ns,0.036572
-ntr_partition,synth_cells,24947
+ntr_partition,power_mw,75.3804
+ntr_partition,setup_slack_ns,0.023553
+ntr_partition,synth_cells,24960
 ntr_partition,timed_endpoints,29048
-ntr_partition,wire_length_um,255753
+ntr_partition,wire_length_um,253120
 ntr_top,bench_core_clear_cycles,130
 ntr_top,bench_cycles,14775
 ntr_top,bench_deparser_rate_pct,100
