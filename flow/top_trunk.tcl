@@ -108,15 +108,17 @@ proc ntr_leaf_registers {net} {
     return $registers
 }
 
-# Insertion inside a partition, from its slow view
-set inside ""
-foreach lib $::env(NTR_SLOW_MACRO_LIBS) {
-    if {[string match *ntr_partition*.lib $lib]} {
-        set inside [ntr_view_insertion $lib]
+# Insertion inside a partition, from its slow and fast views
+set inside {}
+foreach variable {NTR_SLOW_MACRO_LIBS NTR_FAST_MACRO_LIBS} {
+    foreach lib $::env($variable) {
+        if {[string match *ntr_partition*.lib $lib]} {
+            lappend inside [ntr_view_insertion $lib]
+        }
     }
 }
-if {$inside eq ""} {
-    error "Clock trunk: no slow partition view among NTR_SLOW_MACRO_LIBS"
+if {[llength $inside] != 2} {
+    error "Clock trunk: expected one partition view in each of NTR_SLOW_MACRO_LIBS and NTR_FAST_MACRO_LIBS"
 }
 
 # Branches
@@ -256,27 +258,34 @@ proc ntr_branch_totals {branches} {
     foreach branch $branches {
         lassign $branch clock_name index sink_name iterm sink_inside
         set inst [$iterm getInst]
-        set arrival [ntr_rise_arrival [get_pins $sink_name/[[$iterm getMTerm] getName]]]
+        set pin [get_pins $sink_name/[[$iterm getMTerm] getName]]
+        set arrival [ntr_rise_arrival $pin]
+        set early [get_property $pin arrival_min_rise]
         if {$arrival eq ""} {
             error "Clock trunk: $sink_name gets no clock edge"
         }
         if {$sink_inside ne ""} {
-            set total [expr {$arrival + $sink_inside}]
+            lassign $sink_inside inside_slow inside_fast
+            set total [expr {$arrival + $inside_slow}]
+            set total_early [expr {$early + $inside_fast}]
         } else {
             set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
             set arrivals {}
+            set earlies {}
             foreach register [ntr_leaf_registers [[$inst findITerm $output] getNet]] {
                 set value [ntr_rise_arrival $register]
                 if {$value ne ""} {
                     lappend arrivals $value
+                    lappend earlies [get_property $register arrival_min_rise]
                 }
             }
             if {![llength $arrivals]} {
                 error "Clock trunk: no register below $sink_name"
             }
             set total [ntr_mean $arrivals]
+            set total_early [ntr_mean $earlies]
         }
-        dict set totals $clock_name,$index [list $arrival $total]
+        dict set totals $clock_name,$index [list $arrival $total $total_early]
     }
     return $totals
 }
@@ -284,11 +293,12 @@ proc ntr_branch_totals {branches} {
 set target [dict create]
 set pads [dict create]
 set round 0
-set fine_ps [lindex $::env(NTR_TRUNK_PADS) end]
-set kinds [expr {[llength $::env(NTR_TRUNK_PADS)] / 2}]
+set fine_ps [lindex $::env(NTR_TRUNK_PADS) end-1]
+set kinds [expr {[llength $::env(NTR_TRUNK_PADS)] / 3}]
 set kind 0
-foreach {pad_cell pad_ps} $::env(NTR_TRUNK_PADS) {
+foreach {pad_cell pad_ps pad_offset} $::env(NTR_TRUNK_PADS) {
     incr kind
+    set pad_offset [ntr_dbu $block $pad_offset]
     set pad_master [$db findMaster $pad_cell]
     set short_of [expr {$kind < $kinds ? 2 * $fine_ps : 0}]
     set branch_ps [dict create]
@@ -328,7 +338,8 @@ foreach {pad_cell pad_ps} $::env(NTR_TRUNK_PADS) {
             lassign [$head getLocation] x y
             for {set number 0} {$number < $count} {incr number} {
                 set pad_index [expr {[dict exists $pads $key] ? [dict get $pads $key] : 0}]
-                set input [ntr_trunk_buffer ${clock_name}_${index}_pad$pad_index $pad_master $x $y $input]
+                set pad_x [expr {$x + ($number % 2 ? 0 : ($x + $pad_offset < [$core xMax] ? $pad_offset : -$pad_offset))}]
+                set input [ntr_trunk_buffer ${clock_name}_${index}_pad$pad_index $pad_master $pad_x $y $input]
                 dict set pads $key [expr {$pad_index + 1}]
             }
             [$head findITerm A] disconnect
@@ -389,8 +400,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 set totals [ntr_branch_totals $branches]
 foreach branch $branches {
     lassign $branch clock_name index sink_name iterm
-    lassign [dict get $totals $clock_name,$index] arrival total
+    lassign [dict get $totals $clock_name,$index] arrival total early
     set pad_count [expr {[dict exists $pads $clock_name,$index] ? [dict get $pads $clock_name,$index] : 0}]
-    puts [format "Clock trunk: %-8s %-50s pin %6.1f ps, registers %6.1f ps, %d delay cells" \
-        $clock_name $sink_name $arrival $total $pad_count]
+    puts [format "Clock trunk: %-8s %-50s pin %6.1f ps, registers %6.1f ps late, %6.1f early, %d delay cells" \
+        $clock_name $sink_name $arrival $total $early $pad_count]
 }

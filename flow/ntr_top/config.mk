@@ -60,7 +60,7 @@ export NTR_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export NTR_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export NTR_TRUNK_STEP = 100
 export NTR_TRUNK_SPINE_OFFSET = 4
-export NTR_TRUNK_PADS = HB4xp67_ASAP7_75t_L 120 BUFx2_ASAP7_75t_L 25
+export NTR_TRUNK_PADS = BUFx16f_ASAP7_75t_L 90 40 BUFx2_ASAP7_75t_L 25 0
 # Setup repair after the tree is bounded: on the scaled estimates it stalled
 # at -138 ps on the path from the exit buffer through the parser's hazard
 # check to the admission credits, with no gain over its last 200 iterations.
