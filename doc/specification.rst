@@ -302,9 +302,8 @@ grid ends on M7, because the top is limited to M7. Its M7 straps over the whole 
 partitions' M6 pins through V6. The strips carry no M6 straps, so the buses keep those tracks.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1% to the partition and
-2% to the top. Memory power for the analysis is 1.2 mW per 64x64, 2.5 mW per 64x256 and 1.8 mW per 128x64 macro. The
-locked limits list the partition's memories as the 64x64 plan has them, so sign-off's IR check cannot run on the
-96-slot partition; ``make check-ir`` measures it with the figures above.
+2% to the top. Memory power for the analysis is 2.5 mW per 64x256 and 1.8 mW per 128x64 macro, as the limits list
+them, and sign-off's power and IR checks measure both levels.
 
 Clock tree
 ----------

@@ -103,11 +103,6 @@ Check                  What it does
                        for skew or insertion, so it fails only when there is no tree or no annotated parasitics.
 ``check-floorplan``    Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and
                        scan chains of a placed or final database (``scripts/check_floorplan.tcl``).
-``check-ir``           Static IR drop of the partition after its ECO in OpenROAD's grid analysis, fed over its M6 pins,
-                       with the cells' power at TT and the requirements' SRAM power, against the partition's 1%
-                       (``scripts/ir_drop.tcl``). It stands in for sign-off's IR check, which the locked macro list
-                       stops on the partition. It also fails when a loaded net has no parasitics in the SPEF it reads
-                       (case ``ir_spef_partial``: the placed partition with parasitics for 100 of its nets).
 =====================  ===============================================================================================
 
 The two-cycle exception on the top's configuration paths (the specification's Timing budgets section) rests on an
@@ -145,10 +140,6 @@ Known weaknesses
   judge; the ECO's own figures are not.
 * The ECO's clock steps are flow steps, not checks, and have no failing case of their own; sign-off's clocks and
   slack checks judge them.
-* ``check-ir`` takes its activity from a toggle rate of 0.1 at the inputs, not from the workload, and the
-  requirements' SRAM power, so its power and drop are estimates. It fails on an analysis that stops, on a missing
-  report line and on a drop over the level's share; its case is a grid cut from its pins, not a grid that is merely
-  too weak.
 * The flat check reads the partition's final netlist and SPEF, but a net that the top drives with a 2.2 ns slew into
   a partition pin reaches the partition's registers with that slew in flat timing, while the hierarchical sign-off
   clips it at the view's pin. The two differ most there (-1,049.8 against -345.9 ps at SS on the rebuilt top).

@@ -35,15 +35,15 @@ result predates a later change to `flow/eco.tcl` (the placement source of estima
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +36.6 ps at SS, +209.9 at TT, +293.5 at FF, routed and extracted | `signoff run` (full, --record) on the partition after its ECO, commit 36cb06e |
-| Partition hold, both modes | >= 0 | +10.3 ps at FF, +18.4 at TT, +27.4 at SS | same run |
-| Partition shift mode setup | >= 0 | +4,293.6 ps at SS | same run |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +23.6 ps at SS, +198.8 at TT, +263.7 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt at the frozen outline, after its ECO, commit cd6f614 |
+| Partition hold, both modes | >= 0 | +7.4 ps at FF, +16.6 at TT, +27.2 at SS (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
+| Partition shift mode setup | >= 0 | +4,269.0 ps at SS | same run |
 | Partition routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | same run |
-| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run; 3 pins (worst 303.5 ps) before the ECO |
-| Partition clock tree | slew <= 60 ps, port registers within 30 ps | passes sign-off; insertion 342.6 ps at SS, skew 79.6 ps, port registers 52.5 ps apart | same run; `make check-clocks` |
-| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | sign-off cannot run it (the locked limits name fakeregfile_64x64); own check: VDD 0.72%, VSS 0.79%, 36.9 mW at TT with input activity 0.1 | `make check-ir`, commit 9acad77 |
-| Partition utilisation, spares included | 54% +- 3 routed | 55.0% (4,844 um2 of cells) at 121.5 x 106.48 um | floorplan check on the ECO variant's final database, commit 9acad77 |
-| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61%, farthest flop 21.9 um; SLVT 19.5% | same check |
+| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run |
+| Partition clock tree | slew <= 60 ps, port registers within 30 ps | passes sign-off; insertion 321.3 ps at SS, skew 74.7 ps, port registers 40.0 ps, clock slew 34.6 ps | same run |
+| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.80%; 75.4 mW on the workload, 64.1 mW of it the memories' | same run |
+| Partition utilisation, spares included | 54% +- 3 routed | 53.8% (4,826 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database, commit cd6f614 |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.62%, farthest flop 20.8 um; SLVT 19.2% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | -210.3 ps at SS (136 endpoints), +80.1 at TT, +241.2 at FF; flat across the hierarchy -247.4 ps at SS | `signoff run --record` on the top after its ECO, commit d2ad2ec; `make check-flat` |
 | Top hold, both modes | >= 0 | -69.0 ps at SS, -73.2 at TT, -77.6 at FF (363 endpoints); shift setup +142.8 ps at SS | same run |
 | Top slew and capacitance | Liberty's, and 320 ps in the SDC | 153 pins over at SS (worst 512 ps), 1 over capacitance | same run |
@@ -75,7 +75,6 @@ Debian's `rumur` for the protocol models.
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
 | `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: slow clock leaves split, then slew, setup and hold repair, spares topped up, every net routed again), whose result sign-off and the own checks read. |
-| `make check-ir` | Static IR drop of the partition after its ECO, where sign-off's check cannot run. |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
