@@ -180,16 +180,18 @@ foreach bterm [$block getBTerms] {
             dict lappend leaves [$leaf getName] [list $inst $x $y]
         }
     }
-    # Branches walked back from the scan output's pin, so that the chain ends
-    # beside it: its last register drives the pin with no cycle to spare.
+    # Branches from the one nearest the scan input's pin to the one nearest
+    # the scan output's: both pins are driven with no cycle to spare.
     set branches {}
     dict for {branch leaves} $tree {
         lappend branches [list $leaves {*}[ntr_centre_of [concat {*}[dict values $leaves]]]]
     }
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
     lassign [ntr_bterm_xy $scan_out] x y
-    set branch_order [lreverse [ntr_nearest_walk $branches $x $y]]
+    set last [lindex [ntr_nearest_walk $branches $x $y] 0]
+    set index [lsearch -exact [lmap branch $branches {lindex $branch 0}] $last]
     lassign [ntr_bterm_xy $bterm] x y
+    set branch_order [concat [ntr_nearest_walk [lreplace $branches $index $index] $x $y] [list $last]]
     set order {}
     foreach leaves $branch_order {
         set groups {}
