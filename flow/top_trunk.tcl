@@ -245,9 +245,9 @@ foreach inst [$block getInsts] {
 }
 
 # Padding
-# Each branch gets delay cells between its spine node and its first buffer
-# until its registers' mean arrival meets the latest branch of its clock:
-# coarse cells first, to within two fine cells of it, then fine ones
+# Each branch gets delay cells in front of its last buffer until its
+# registers' mean arrival meets the latest branch of its clock: coarse cells
+# first, to within two fine cells of it, then fine ones
 # (NTR_TRUNK_PADS, cells with a first guess of their delay). A guess on the
 # long side keeps any branch from passing the target, and each cell's delay
 # is read again after each pass.
@@ -293,6 +293,38 @@ proc ntr_branch_totals {branches} {
 set target [dict create]
 set pads [dict create]
 set round 0
+# The cells go in front of the branch's last buffer, beside its sink, and
+# every other one a step away from it: stacked at the spine's nodes, where
+# the branches start, their wires overflowed global routing there.
+proc ntr_branch_last {branch} {
+    lassign $branch clock_name index sink_name iterm sink_inside path first number
+    return [[ord::get_db_block] findInst clkbuf_trunk_${clock_name}_${index}_[expr {$number - 1}]]
+}
+
+proc ntr_pad_offset {x y offset} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach step [list [list $offset 0] [list -$offset 0] [list 0 $offset] [list 0 -$offset]] {
+        lassign $step dx dy
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+            continue
+        }
+        set free 1
+        foreach macro [ntr_macros $block] {
+            set box [$macro getBBox]
+            if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            return $step
+        }
+    }
+    return {0 0}
+}
+
 set fine_ps [lindex $::env(NTR_TRUNK_PADS) end-1]
 set kinds [expr {[llength $::env(NTR_TRUNK_PADS)] / 3}]
 set kind 0
@@ -333,13 +365,15 @@ foreach {pad_cell pad_ps pad_offset} $::env(NTR_TRUNK_PADS) {
             if {$count <= 0} {
                 continue
             }
-            set head [$block findInst clkbuf_trunk_${clock_name}_${index}_0]
+            set head [ntr_branch_last $branch]
             set input [[$head findITerm A] getNet]
             lassign [$head getLocation] x y
+            lassign [ntr_pad_offset $x $y $pad_offset] dx dy
             for {set number 0} {$number < $count} {incr number} {
                 set pad_index [expr {[dict exists $pads $key] ? [dict get $pads $key] : 0}]
-                set pad_x [expr {$x + ($number % 2 ? 0 : ($x + $pad_offset < [$core xMax] ? $pad_offset : -$pad_offset))}]
-                set input [ntr_trunk_buffer ${clock_name}_${index}_pad$pad_index $pad_master $pad_x $y $input]
+                set odd [expr {$number % 2}]
+                set input [ntr_trunk_buffer ${clock_name}_${index}_pad$pad_index $pad_master \
+                    [expr {$x + $odd * $dx}] [expr {$y + $odd * $dy}] $input]
                 dict set pads $key [expr {$pad_index + 1}]
             }
             [$head findITerm A] disconnect
@@ -380,7 +414,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
         set last [expr {[dict get $pads $key] - 1}]
         set pad [$block findInst clkbuf_trunk_${clock_name}_${index}_pad$last]
-        set head [$block findInst clkbuf_trunk_${clock_name}_${index}_0]
+        set head [ntr_branch_last $branch]
         set input [[$pad findITerm A] getNet]
         set output [[$pad findITerm Y] getNet]
         [$head findITerm A] disconnect
