@@ -216,6 +216,19 @@ module ntr_top_tb;
   int  rotation_skipped = 0;
   int  parser_grant_delay = 0;
 
+  // edges of single packets in the directed grant-region cases
+  bit         edge_record = 1'b0;
+  longint     new_issue_edges [$];
+  longint     parser_edges [$];
+  longint     deparser_edges [$];
+  longint     deparser_pulse_from = -1;
+  longint     deparser_pulse_to = -1;
+  bit         key_edges_enable = 1'b0;
+  logic [9:0] key_edges_key;
+  longint     key_first_exit = -1;
+  longint     key_final_exit = -1;
+  longint     key_recirculation = -1;
+
   function automatic logic [9:0] choose_key();
     logic [9:0] key;
     bit clash;
@@ -352,6 +365,7 @@ module ntr_top_tb;
 
     issue_ready = ($urandom_range(0, 99) < issue_ready_percent);
     deparser_ready = ($urandom_range(0, 99) < deparser_ready_percent);
+    if (next_edge >= deparser_pulse_from && next_edge <= deparser_pulse_to) deparser_ready = 1'b1;
   endtask
 
   task automatic sample_core();
@@ -450,6 +464,10 @@ module ntr_top_tb;
         watch_armed = 1'b0;
         watch_recirculation = 1'b1;
       end
+      if (key_edges_enable && key_valid(exit_data) && hazard_key(exit_data) == key_edges_key) begin
+        if (tracked(exit_data)) key_final_exit = edge_number;
+        else if (key_first_exit < 0) key_first_exit = edge_number;
+      end
       case (core_phase)
         PHASE_NORMAL: board.on_exit(edge_number, exit_data);
         PHASE_CLEAR: exit_drops++;
@@ -474,6 +492,10 @@ module ntr_top_tb;
         entry.ready_edge = edge_number + longint'(array_latency);
         array_pipe.push_back(entry);
         if (issue_data[31:0] == watch_tag) watch_issue_edge = edge_number;
+        if (key_edges_enable && key_valid(issue_data) && hazard_key(issue_data) == key_edges_key
+            && tracked(issue_data)) begin
+          key_recirculation = edge_number;
+        end
         if (watch_recirculation && key_valid(issue_data) && hazard_key(issue_data) == watch_key
             && tracked(issue_data)) begin
           window_latencies.push_back(int'(edge_number - window_edges[$]));
@@ -481,6 +503,7 @@ module ntr_top_tb;
         end
         if (board.issues_new != new_count) begin
           last_issue_edge = edge_number;
+          if (edge_record) new_issue_edges.push_back(edge_number);
           if (measure_enable) measure_new++;
         end
       end else begin
@@ -492,6 +515,7 @@ module ntr_top_tb;
     if (deparser_transfer) begin
       if (core_phase == PHASE_NORMAL || core_phase == PHASE_RESET_EARLY) begin
         board.on_deparser(edge_number, deparser_data);
+        if (edge_record) deparser_edges.push_back(edge_number);
       end else begin
         fail("deparser transfer during core reset or clear");
       end
@@ -502,6 +526,7 @@ module ntr_top_tb;
       if (core_phase == PHASE_NORMAL || core_phase == PHASE_RESET_EARLY) begin
         board.on_parser(edge_number, parser_data);
         last_parser_edge = edge_number;
+        if (edge_record) parser_edges.push_back(edge_number);
       end else begin
         fail("parser transfer during core reset or clear");
       end
@@ -1245,6 +1270,114 @@ module ntr_top_tb;
     send_packet(second);
   endtask
 
+  // Issue edge of a new packet with key valid, taken from the parser at edge p, behind a packet of its key that
+  // exits first at edge e1 and finally at ef. Its count is valid from edge p + 2, so it is first judged in that
+  // cycle on the exits transferred by then. It issues at p + 5 when e1 comes later, and otherwise not before
+  // ef + 9, because the decrement of the final exit reaches the counts at ef + 6.
+  function automatic longint held_issue_edge(longint parser_edge, longint first_exit, longint final_exit);
+    if (parser_edge + 2 < first_exit) return parser_edge + 5;
+    return (parser_edge + 5 > final_exit + 9) ? parser_edge + 5 : final_exit + 9;
+  endfunction
+
+  function automatic void watch_key_edges(logic [9:0] key);
+    key_edges_key = key;
+    key_edges_enable = 1'b1;
+    key_first_exit = -1;
+    key_final_exit = -1;
+    key_recirculation = -1;
+  endfunction
+
+  // A packet makes two passes, and a same-key packet reaches the parser near its final exit, so that the count
+  // reaches zero before, at or after the edge that forms the new entry's count.
+  task automatic release_edge_window(int offset, int group, output longint parser_to_final);
+    packet_t first;
+    packet_t second;
+    logic [9:0] key;
+    longint expected;
+    parser_to_final = 0;
+    key = choose_key();
+    first = build_packet(group, 1'b1, key, 6'(chain[group][1]));
+    watch_key_edges(key);
+    watch_tag = first[31:0];
+    watch_issue_edge = 0;
+    send_packet(first);
+    while (watch_issue_edge == 0) @(posedge clk);
+
+    // final exit at 12 + 9 + 12 edges after the first issue
+    while (cycle + 1 < watch_issue_edge + 33 + offset - 1) @(posedge clk);
+    parser_edges.delete();
+    new_issue_edges.delete();
+    edge_record = 1'b1;
+    second = build_packet($urandom_range(0, 3), 1'b1, key, END_OF_CHAIN);
+    send_packet(second);
+    drain(1000, "release edge window");
+    edge_record = 1'b0;
+    key_edges_enable = 1'b0;
+
+    if (parser_edges.size() != 1 || new_issue_edges.size() != 1 || key_final_exit < 0) begin
+      fail("samekey: release edge window lost track of its packets");
+      return;
+    end
+    parser_to_final = parser_edges[0] - key_final_exit;
+    expected = held_issue_edge(parser_edges[0], key_first_exit, key_final_exit);
+    if (new_issue_edges[0] != expected) begin
+      fail($sformatf("samekey: packet taken at edge %0d with its key's final exit at %0d issued at %0d, expected %0d",
+                     parser_edges[0], key_final_exit, new_issue_edges[0], expected));
+    end
+  endtask
+
+  // A configuration read holds the broadcast early in a stream of 48 back-to-back exits. The exit buffer then keeps
+  // two records, so each later exit spends its first cycle in the overflow entry, and the stream's last packet R
+  // recirculates 10 edges after its exit. A same-key packet is first judged near R's exit transfer.
+  task automatic overflow_window(int shift, int group, output bit through_overflow, output longint judged_offset);
+    packet_t last;
+    packet_t second;
+    logic [9:0] key;
+    longint last_issue;
+    longint expected;
+    int id;
+    through_overflow = 1'b0;
+    judged_offset = 0;
+    key = choose_key();
+    watch_key_edges(key);
+    new_issue_edges.delete();
+    parser_edges.delete();
+    edge_record = 1'b1;
+    // The first packet has a key, so that its count leaves the queue one entry ahead and R's own count, formed an
+    // edge after its entry is written, costs no issue slot.
+    for (int n = 0; n < 47; n++) send_packet(build_packet(n % 4, n == 0, ~key, END_OF_CHAIN));
+    last = build_packet(group, 1'b1, key, 6'(chain[group][1]));
+    send_packet(last);
+    while (new_issue_edges.size() == 0) @(posedge clk);
+    wait_cycles(8);
+    id = ring_submit(KIND_READ, descriptor_address(group, chain[group][1], 0), 32'h0, 1'b0);
+    while (new_issue_edges.size() < 48) @(posedge clk);
+    last_issue = new_issue_edges[47];
+
+    // R exits at its issue plus 12, and the new packet is judged two edges after its parser transfer
+    while (cycle + 1 < last_issue + 12 - 2 + shift - 1) @(posedge clk);
+    parser_edges.delete();
+    second = build_packet($urandom_range(0, 3), 1'b1, key, END_OF_CHAIN);
+    send_packet(second);
+    ring_wait(id);
+    accesses.delete(id);
+    drain(1000, "overflow window");
+    edge_record = 1'b0;
+    key_edges_enable = 1'b0;
+
+    if (parser_edges.size() != 1 || new_issue_edges.size() != 49 || key_first_exit < 0 || key_final_exit < 0) begin
+      fail("samekey: overflow window lost track of its packets");
+      return;
+    end
+    through_overflow = (key_recirculation - key_first_exit == 10);
+    judged_offset = parser_edges[0] + 2 - key_first_exit;
+    expected = held_issue_edge(parser_edges[0], key_first_exit, key_final_exit);
+    if (new_issue_edges[48] != expected) begin
+      fail($sformatf("samekey: packet taken at edge %0d, first judged %0d edges after its key's exit, issued at %0d, expected %0d",
+                     parser_edges[0], judged_offset, new_issue_edges[48], expected));
+    end
+  endtask
+
   task automatic run_samekey();
     int parser_to_issue;
     int hold_windows;
@@ -1305,6 +1438,38 @@ module ntr_top_tb;
     $display("FIGURE samekey_held_windows %0d", hold_windows);
     if (window_latencies.size() != 32) fail("samekey: a window packet did not recirculate");
     if (hold_windows == 0) fail("samekey: no configuration access held the broadcast inside a window");
+
+    // the count reaching zero around the edge that forms a waiting entry's count
+    begin
+      longint nearest;
+      longint farthest;
+      nearest = 1000;
+      farthest = -1000;
+      for (int offset = -10; offset <= 6; offset++) begin
+        longint gap;
+        release_edge_window(offset, (offset + 10) % 4, gap);
+        if (gap < nearest) nearest = gap;
+        if (gap > farthest) farthest = gap;
+      end
+      $display("samekey: same-key packets taken %0d to %0d edges from the final exit, each at its expected edge",
+               nearest, farthest);
+    end
+
+    // a key held only by the exit buffer's overflow entry
+    begin
+      int overflow_hits;
+      overflow_hits = 0;
+      for (int n = 0; n < 6; n++) begin
+        bit through_overflow;
+        longint judged_offset;
+        overflow_window(n % 3 - 1, n % 4, through_overflow, judged_offset);
+        if (through_overflow && judged_offset == 0) overflow_hits++;
+      end
+      $display("samekey: %0d of 6 same-key packets first judged while the key waited in the overflow entry",
+               overflow_hits);
+      $display("FIGURE samekey_overflow_windows %0d", overflow_hits);
+      if (overflow_hits == 0) fail("samekey: no same-key packet was judged while its key waited in the overflow entry");
+    end
     check_idle_registers("after the same-key run");
   endtask
 
@@ -1746,6 +1911,66 @@ module ntr_top_tb;
     drain(3000, what);
   endtask
 
+  // A charge and a return of the last credit at one edge. The group is filled to one credit with the deparser
+  // stalled. Two new packets follow back to back (parser edges p1 and p2), and one deparser pop at edge X returns a
+  // credit at X + 2 through the registered deparser grant. The first packet issues at p1 + 4 and the second at
+  // max(p2 + 4, X + 5), so with X = p1 the charge and the return meet at p1 + 2 and the second follows at once.
+  task automatic credit_return_sweep(int group);
+    int met;
+    logic [31:0] credits;
+    deparser_ready_percent = 0;
+    fill_group_stalled(group, SLOTS + 2);
+    wait_quiet(80);
+    met = 0;
+    for (int shift = -3; shift <= 3; shift++) begin
+      longint pulse;
+      longint expected;
+      ring_read(register_address(TARGET_TOP, TOP_CREDITS), credits);
+      if (credits[8 * group +: 8] !== 8'd1) begin
+        fail($sformatf("credit return sweep: credits %h, expected one left in group %0d", credits, group));
+      end
+      parser_edges.delete();
+      new_issue_edges.delete();
+      deparser_edges.delete();
+      edge_record = 1'b1;
+      pulse = cycle + 12;
+      deparser_pulse_from = pulse;
+      deparser_pulse_to = pulse;
+      while (cycle + 1 < pulse - shift - 1) @(posedge clk);
+      send_packet(build_packet(group, 1'b0, 10'h0, END_OF_CHAIN));
+      send_packet(build_packet(group, 1'b0, 10'h0, END_OF_CHAIN));
+      wait_quiet(40);
+      edge_record = 1'b0;
+      if (parser_edges.size() != 2 || deparser_edges.size() != 1 || new_issue_edges.size() != 2) begin
+        fail($sformatf("credit return sweep: %0d parser, %0d deparser and %0d issue transfers, expected 2, 1 and 2",
+                       parser_edges.size(), deparser_edges.size(), new_issue_edges.size()));
+      end else begin
+        if (new_issue_edges[0] != parser_edges[0] + 4) begin
+          fail($sformatf("credit return sweep: first packet taken at %0d issued at %0d", parser_edges[0],
+                         new_issue_edges[0]));
+        end
+        expected = (parser_edges[1] + 4 > deparser_edges[0] + 5) ? parser_edges[1] + 4 : deparser_edges[0] + 5;
+        if (new_issue_edges[1] != expected) begin
+          fail($sformatf("credit return sweep: second packet taken at %0d with a deparser pop at %0d issued at %0d, expected %0d",
+                         parser_edges[1], deparser_edges[0], new_issue_edges[1], expected));
+        end
+        if (deparser_edges[0] == parser_edges[0]) met++;
+      end
+
+      // one more pop returns the second packet's credit
+      pulse = cycle + 4;
+      deparser_pulse_from = pulse;
+      deparser_pulse_to = pulse;
+      wait_cycles(20);
+    end
+    deparser_pulse_from = -1;
+    deparser_pulse_to = -1;
+    $display("credit return sweep: %0d of 7 charges of the last credit met a return at one edge", met);
+    if (met == 0) fail("credit return sweep: no charge of the last credit met a return at one edge");
+    deparser_ready_percent = 100;
+    drain(3000, "credit return sweep");
+  endtask
+
   task automatic run_backtoback();
     real rate;
     board.strict_hazard = 1'b1;
@@ -1812,6 +2037,7 @@ module ntr_top_tb;
     choose_tables(2, 2, 2, 0);
     program_tables(4'hf);
     last_credit(1, "L4 one credit");
+    credit_return_sweep(0);
 
     // unit cap: three group 3 packets fill the deparser buffer, then groups in turn
     deparser_ready_percent = 0;
@@ -1846,6 +2072,34 @@ module ntr_top_tb;
     ring_read_check(register_address(TARGET_TOP, TOP_CREDITS),
                     {8'(credit[3]), 8'(credit[2]), 8'(credit[1]), 8'(credit[0])}, "unit cap, credits");
     $display("l4: unit cap reached with %0d packets in the unit, %0d issued", in_unit, expected_total);
+
+    // At the cap, k deparser pops from edge X return k places from X + 2, and k waiting packets issue at X + 5 to
+    // X + 4 + k. Each charge after the first meets a return at one edge with 254 packets in the unit.
+    for (int k = 1; k <= 3; k++) begin
+      longint pulse;
+      new_issue_edges.delete();
+      deparser_edges.delete();
+      edge_record = 1'b1;
+      pulse = cycle + 8;
+      deparser_pulse_from = pulse;
+      deparser_pulse_to = pulse + k - 1;
+      wait_cycles(40);
+      edge_record = 1'b0;
+      if (deparser_edges.size() != k || new_issue_edges.size() != k) begin
+        fail($sformatf("unit cap: %0d deparser pops let %0d new packets issue, expected %0d and %0d",
+                       deparser_edges.size(), new_issue_edges.size(), k, k));
+      end else begin
+        foreach (new_issue_edges[n]) begin
+          if (new_issue_edges[n] != deparser_edges[0] + 5 + n) begin
+            fail($sformatf("unit cap: new packet %0d of %0d issued at %0d after pops from %0d, expected %0d", n + 1, k,
+                           new_issue_edges[n], deparser_edges[0], deparser_edges[0] + 5 + n));
+          end
+        end
+      end
+      ring_read_check(register_address(TARGET_TOP, TOP_UNIT_COUNT), 32'(in_unit), "unit cap after deparser pops");
+    end
+    deparser_pulse_from = -1;
+    deparser_pulse_to = -1;
     deparser_ready_percent = 100;
     drain(4000, "unit cap");
     check_idle_registers("after the L4 run");
