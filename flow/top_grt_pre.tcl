@@ -21,3 +21,8 @@ if {[info commands ::ntr_global_route] eq ""} {
 # keeps 0.25 on every layer)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# Clock nets from M4 up: the trunk's branches, routed as signals, took M2 and
+# M3 around the congested channel mouths, and the partitions' pins spread from
+# 18 ps apart after the tree to 98 ps at global routing.
+set_routing_layers -signal M2-M7 -clock M4-M7

@@ -69,3 +69,5 @@ foreach macro $scoreboard {
 foreach inst [ntr_macros $block] {
     $inst setPlacementStatus FIRM
 }
+
+source $::env(NTR_FLOW)/top_regions.tcl

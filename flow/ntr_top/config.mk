@@ -28,6 +28,10 @@ export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/top_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/top_pins.tcl
+# The grant loop's cells in a box beside the issue buffer's west end, north of
+# it (top_regions.tcl, x0 y0 x1 y1 in um)
+export NTR_GRANT_REGION = 170 166 220 196
+export NTR_GRANT_CELLS = ^(u_parser/u_judge/|u_admission/|u_issue/u_grant/)
 
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
@@ -59,7 +63,7 @@ export NTR_CLOCK_TAP_FLOPS = 80
 export NTR_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export NTR_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export NTR_TRUNK_STEP = 100
-export NTR_TRUNK_SPINE_OFFSET = 4
+export NTR_TRUNK_SPINE_OFFSET = 10
 export NTR_TRUNK_PADS = BUFx16f_ASAP7_75t_L 90 40 BUFx2_ASAP7_75t_L 25 0
 # Setup repair after the tree is bounded: on the scaled estimates it stalled
 # at -138 ps on the path from the exit buffer through the parser's hazard
