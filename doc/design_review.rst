@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in it, working concrete cases through it step
-by step. A second reading of the plan added six cases (S1 to S6). Each row gives the failing case, its severity, the fix
-now in the specification or the reason for none, and the test or run that covers it. Top bench runs are named
-``top:NAME`` and partition bench runs ``partition:NAME``.
+The plan was read against the requirements by readers who had no part in it, working concrete cases through it step by
+step. A second reading of the plan added six cases (S1 to S6), and the review of the later grant-region change ten
+more (G1 to G10). Each row gives the failing case, its severity, the fix now in the specification or the reason for
+none, and the test or run that covers it. Top bench runs are named ``top:NAME`` and partition bench runs
+``partition:NAME``.
 
 Ordinary operation
 ------------------
@@ -173,3 +174,117 @@ Second reading
      - high
      - The macros stand upright; the floorplan check rejects any 90-degree rotation.
      - floorplan check (macros upright), and its failing case with an R90 macro
+
+Grant-region change
+-------------------
+
+The RTL change that gathers the one-cycle grant loop beside the issue buffer (commit d4a151d, with the overflow
+entries' rename of commit 766b8a0 and the specification's section Grant region and long wires) was reviewed apart from
+its writing. Each case below was worked from the requirements, the specification and the interface document through
+the new RTL (parser judgement, admission, issue grant and links, exit buffer, and the changed parser queue, exit
+stage, issue merge, input and merge buffers), and then simulated. The runs were the twelve top bench runs, five seeds
+each, with the bench before and after commit ddb29f0 on the RTL of commit 6b2141d, and a monitor bound to the RTL for
+this review only (not in the repository). It counted each case, and checked in every cycle that the judgement's key,
+key valid and partition copies equal the queued packets' own bits, that both sides of the queue form the same write
+condition and that every merge select equals its bit of the grant register. No cycle broke these. With three seeds of
+every run, the top's outputs (valids, readies, data while valid, ring output) were also traced at every edge on this
+RTL and on that of commit 766b8a0, and no edge of 641,707 differed. The synthesis figures in the specification were
+not checked, and no placement or route of this RTL was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Exits arrive in every cycle. A held cycle leaves two records in the exit buffer, and it keeps two while exits
+       keep coming. The next held cycle, 60 or more edges later, drops ``exit_ready`` for one cycle. The interface's
+       Exit interface section says that a single held cycle leaves it high and that it falls only when held cycles
+       come in consecutive cycles. The RTL before the change does the same, edge for edge.
+     - low
+     - None in the RTL, because a full two-place buffer, which the requirements set, cannot take an exit in a held
+       cycle. The Exit interface section must say that ``exit_ready`` falls for one cycle after a held cycle whenever
+       the buffer then holds two records, that is from a held cycle with an exit arriving until the first cycle
+       without one. Not yet corrected there.
+     - port traces of the twelve runs at seed 1: 340 one-cycle drops, each right after a held cycle. The bench accepts
+       ``exit_ready`` low during any configuration access, so it does not check this rule.
+   * - G2
+     - A same-key packet is judged while the only record that holds its key waits in the exit buffer's overflow
+       entry. The RTL holds the key as specified, but no run reached the case in five seeds, and with the overflow
+       entry left out of the key history all twelve runs still passed.
+     - medium
+     - No RTL change. In the bench a configuration read during a stream of 48 back-to-back exits leaves the buffer
+       holding two records, and a same-key packet is timed to be judged in the key's first cycle in the buffer, its
+       issue edge checked exactly.
+     - ``top:samekey`` (six overflow windows, two of them reach the case in every seed). The faulty copy fails them
+       and the hazard rule.
+   * - G3
+     - A charge and a return of a partition's last credit at one edge. The count must stay at one and the credit
+       available, so the next packet of the group issues in the next cycle, as the RTL does. The runs met this twice
+       per seed by chance and judged only the final counts, so with the credit read as spent whenever a return met
+       the charge all twelve runs passed. A charge at zero credits cannot happen, because a grant needs the credit.
+     - low
+     - No RTL change. The bench sweeps one deparser pop against two packets at the last credit and checks both issue
+       edges (the second at max(p2 + 4, X + 5) for parser edge p2 and pop X).
+     - ``top:laststall`` (seven trials, one with the charge and the return at one edge, three with a return at zero
+       credits). The faulty copy fails it.
+   * - G4
+     - A charge and a return at one edge with 254 packets in the unit. The count stays at 254 with room, so a second
+       waiting packet issues in the next cycle, as the RTL does. With room read as taken whenever a packet was
+       charged at 254, all twelve runs passed. A charge at 255 cannot happen, because room is low.
+     - low
+     - No RTL change. The bench pops the stalled deparser 1, 2 and 3 times at the cap and checks that one new packet
+       issues per pop, at X + 5 onwards.
+     - ``top:laststall`` (unit cap). The faulty copy fails it.
+   * - G5
+     - A hazard count reaches zero in the cycle of judgement, or a new entry's count is formed while the decrement is
+       in U1, U2 or the write. No fault: the registered zero test is loaded from the count's next value, so in every
+       cycle it equals the zero test of the count itself.
+     - none
+     - None needed. The bench now checks the issue edge of a same-key packet exactly, max(p + 5, ef + 9) for parser
+       edge p and final exit ef, for packets taken from 10 edges before to 6 after the final exit.
+     - ``top:samekey`` (17 release windows). A zero test one edge late fails them and the hazard rule.
+   * - G6
+     - A parser grant in the same cycle as a queue write into the judged entry. No fault: a write reaches the judged
+       entry only when the queue is empty, and an invalid entry is never eligible. With the queue full, the write
+       goes into the entry granted in the cycle before, whose grant has already moved the judge pointer.
+     - none
+     - None needed. Over five seeds the review monitor counted 5,678 writes into the judged entry, none while it
+       was valid, and 76,981 writes into a full queue's leaving entry.
+     - ``top:backtoback``, ``top:workload`` and every run with new packets, each packet against the model
+   * - G7
+     - Grants alternate between the parser and a partition in back-to-back cycles. No fault: each merge select
+       register loads the grant being decided in every cycle and resets with the grant register, so the parser's
+       select is zero unless its grant is registered.
+     - none
+     - None needed. About 44,000 alternations each way over five seeds, with every select equal to its grant bit.
+     - every traffic run, each issued packet against the model
+   * - G8
+     - The exit buffer holds two records, the head leaves and an exit arrives in one cycle. No fault: the overflow
+       entry refills the head and the new record takes the overflow entry at that edge, and ``exit_ready`` stays
+       high with two records only when the head surely leaves.
+     - none
+     - None needed. About 129,000 such cycles over five seeds.
+     - ``top:config``, ``top:ring_reset``, ``top:arbitration``, ``top:core_reset``, ``top:onegroup`` (order and
+       content of every packet)
+   * - G9
+     - A core reset in mid-traffic. No fault: every new control register (valid bits, count flags, pointers, merge
+       selects, the exit buffer's valid bits and ready) has a synchronous reset, and the copies and counts without
+       one are read only behind valid bits.
+     - none
+     - None needed. Each of the 16 resets of a run met a full overflow entry, a registered grant and queued
+       entries.
+     - ``top:core_reset`` (parser access in the first cycle after the clear)
+   * - G10
+     - ``scan_en`` or ``test_mode`` must open every clock gate. No fault: the exit buffer's two new gates take both
+       through the gate wrapper, and the new select and copy registers are narrower than 64 bits and ungated.
+     - none
+     - None needed. In a review simulation of ``ntr_top`` with every enable idle, eight gates (exit buffer, parser
+       queue and input buffer, issue and deparser buffers) passed every clock edge with either pin high and none with
+       both low.
+     - review simulation only, not in the repository. The scan shift simulation was not run on a netlist of this
+       RTL.
