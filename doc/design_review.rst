@@ -209,7 +209,7 @@ not checked, and no placement or route of this RTL was run.
      - None in the RTL, because a full two-place buffer, which the requirements set, cannot take an exit in a held
        cycle. The Exit interface section must say that ``exit_ready`` falls for one cycle after a held cycle whenever
        the buffer then holds two records, that is from a held cycle with an exit arriving until the first cycle
-       without one. Not yet corrected there.
+       without one. The section now says so.
      - port traces of the twelve runs at seed 1: 340 one-cycle drops, each right after a held cycle. The bench accepts
        ``exit_ready`` low during any configuration access, so it does not check this rule.
    * - G2

@@ -139,9 +139,9 @@ Exit interface
 
 ``exit_ready`` is registered. The exit buffer holds two packets, so a packet offered while ``exit_ready`` is high is
 always taken. The buffer drains one packet per cycle except in a cycle in which the broadcast is held for a
-configuration access. A single held cycle leaves ``exit_ready`` high; it can fall only when held cycles come in
-consecutive cycles with exits arriving, and during a core reset. A held cycle delays every packet still in the exit
-buffer by one cycle. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
+configuration access. After a held cycle with exits arriving, the buffer holds two packets and keeps holding two
+while exits come every cycle, so any later held cycle lowers ``exit_ready`` for one cycle; it is also low during a core
+reset. A held cycle delays every packet still in the exit buffer by one cycle. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
 
 Issue interface
 ---------------

@@ -19,7 +19,8 @@ latency           Uncontended recirculation and release, exactly 9 edges each. P
                   recirc_latency_cycles``.
 backpressure      Random ``issue_ready`` and ``deparser_ready``: every packet leaves exactly once.
 samekey           Same-key bursts, the hold from the exit transfer, and configuration reads that hold the broadcast
-                  inside the window.
+                  inside the window; exact issue edges for a same-key packet from 10 edges before to 6 after its
+                  key's final exit, and with the key held only in the exit buffer's overflow entry (review G2).
 config            Descriptor rewrites during traffic (whole old or whole new), back-to-back ring writes with busy
                   answers, reads during staging.
 core_reset        Core reset alone in mid-traffic, the clear, dropped exits counted, a parser packet in the first
@@ -28,7 +29,8 @@ ring_reset        Ring reset alone in mid-access, the first frames after release
 errors            Next table 63 and 48 to 62 at exit and as resolved pointers in every partition, the sticky bit.
 onegroup          One port group recirculating at one packet per cycle (goal 99.5%).
 backtoback        Back-to-back new packets with same-key and last-credit cases (review O1).
-laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4).
+laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4); exact issue edges
+                  when a return meets the charge at the last credit and at the cap (review G3, G4).
 arbitration       The round-robin order with all five requesters busy, then with partition 1 idle so that the search
                   after partition 0 passes over an empty requester, and done packets not starved.
 ================  ===================================================================================================
