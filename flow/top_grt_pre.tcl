@@ -22,7 +22,8 @@ if {[info commands ::ntr_global_route] eq ""} {
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 
-# Clock nets from M4 up: the trunk's branches, routed as signals, took M2 and
-# M3 around the congested channel mouths, and the partitions' pins spread from
-# 18 ps apart after the tree to 98 ps at global routing.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock nets on M6 and M7, whose wires the tree's estimate takes (M6): routed
+# as signals, the trunk's branches spread the partitions' pins from 18 ps
+# apart after the tree to 98 ps at global routing, and 104 ps with clock nets
+# on M4 to M7, where the horizontal spine took M4.
+set_routing_layers -signal M2-M7 -clock M6-M7

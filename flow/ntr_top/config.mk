@@ -49,6 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the tree to -434 ps at global routing.
 export NTR_SIGNAL_RC_SCALE = 1.6 1.4
 export NTR_CLOCK_RC_SCALE = 1.3 1.2
+# Clock nets are routed on M6 and M7 (top_grt_pre.tcl) and estimated as M6
+export NTR_CLOCK_LAYER = M6
 
 # Clock tree
 # The top builds its own: each gate copied by groups of its bank and a tap
