@@ -310,10 +310,39 @@ Clock tree
 
 Each level builds its own tree. The memories' clock pins hang on the register tree, not on a separate macro tree,
 because the tree builder otherwise clocks memories well before the flops that talk to them. Clock wires are estimated
-with M5's resistance. The top's tree is balanced against the partitions' own insertion delay, taken from their timing
-views. After the tree, the top's port registers are brought together by delay cells in front of the early leaves'
-drivers, aimed at each clock's 95th percentile, and the hold misses that repair leaves get a delay cell at the
-endpoint. A project script reports insertion delay and skew at the port registers of each level.
+with M5's resistance. A project script reports insertion delay and skew at the port registers of each level.
+
+The partition's stock tree takes 321 ps at SS from its west-edge pin to its registers (sign-off of commit cd6f614),
+with 75 ps of skew and its port registers 40 ps apart. It is what the top has to meet.
+
+The top's tree follows the data flow instead of the stock builder, which balanced the partitions' inside against
+delay chains above every top register (insertion 808 ps, skew 274 ps and 12,311 hold buffers in the third pass). It
+is built in four steps (``flow/top_cts_pre.tcl``, ``flow/top_trunk.tcl``, ``flow/top_chain_order.tcl``):
+
+#. Every clock gate is copied once for about 150 registers of its bank, and each copy is placed at the centre of
+   its group. A single gate for a 576-bit bank spread over 200 x 100 um took 320 ps to its registers, 113 ps
+   between the first and the last. The ungated registers get a tap buffer for each group of about 80.
+#. The tree builder makes one leaf tree under each gate and tap, and nothing above them. The partitions' and the
+   memories' clock pins are held off until the trunk feeds them.
+#. The trunk runs from the core clock's port at the north edge's centre along a spine of buffers every 100 um, just
+   above the partition row, and a branch leaves the spine for every gate, tap and partition pin: down into the north
+   strip and the west column, or down the channel beside a partition to its pin and on to the south strip. Each
+   branch is then padded until the mean clock arrival of its registers, or the partition's pin arrival plus its
+   views' insertion, meets that of the latest branch. The partition farthest from the port sets the target: its pin
+   is about 330 um of trunk away and takes about 375 ps at SS, and its inside adds 339 ps. The pads are trunk
+   buffers, every other one a step aside, then BUFx2 cells for the last picoseconds, in front of each branch's last
+   buffer.
+#. The scan chains keep their registers but are walked again along the tree, branch by branch and leaf by leaf from
+   the branch nearest the scan input to the one nearest the scan output. A hold check between registers on different
+   branches carries the 5% derate on both sides of the clock paths after they part at the spine, about 40 ps at FF,
+   more than a scan flop's clock-to-output leaves over its hold time.
+
+The top aims at an insertion of about 715 ps at SS for its registers and the partitions' alike, with the branch means
+within 25 ps of each other at SS and the port registers within the limits' 58.8 ps. The figure is set by the
+distance from the port to the farthest partition pin, not by delay chains. Wire delay scales less than cell delay
+between the corners, so branches that are mostly pads come out early at FF: at the tree stage of the top of commit 9ddc9ae the branch
+means spread 25 ps at SS and 47 ps at FF, the partitions latest at FF. Hold repair takes what remains (4,985 buffers
+after the tree, against 12,311 in the third pass).
 
 At the top, wire estimates are scaled by what its first route gave (signal resistance 1.6 and capacitance 1.4 times
 the platform's estimate, clock wires 1.3 and 1.2 times M5's), global routing assigns layers by resistance, and setup

@@ -110,6 +110,15 @@ checks on the ECO's layout                           design, bench,
                                                      equiv, rtl,
                                                      gatesim, structure
                                                      (all pass)
+partition, frozen outline    cd6f614    partition    ECO, GDS, sign-off   +24.5     0          -0.3            0            0      4,820
+partition, ECO with hold     cd6f614    partition    ECO, GDS, sign-off   +23.6     0          +7.4            0            0      4,826
+top, own tree, first         309c6f9    top          clock tree, failed   --        --         --              --           --     --
+top, own tree, second        8320637    top          global route,        -603.5    --         -94.2 before    655 (in      --     --
+                                                     stopped                                   repair          round 10)
+top, own tree, third         9ddc9ae    top          global route         -196.4    --         -164.5, no      196 allowed  --     --
+                                                                                               repair
+top, grant loop fenced       fb3e211    top          global route         -74.8     --         -215.2, no      207 allowed  --     --
+                                                                                               repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -130,6 +139,8 @@ Records of the runs that decided something:
   with the edited clock nets and the rerouted nets not yet extracted (the sixth try's failed starts: the figure
   where setup repair stopped); from the sixth try on they are sign-off's. The DRC column holds the router's
   violations.
+- ``fourth_pass.rst``: the partition rebuilt at the frozen outline and signed off, the top's own clock tree and its
+  experiments, and the top's builds on the grant-region RTL.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was

@@ -17,21 +17,19 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 ## Status
 
-The design is **not signed off**. The partition, after its ECO, passes every check of its sign-off run but power and
-IR drop, which cannot run because the locked limits name a macro that the partition does not contain; the project's
-own IR check stands in for the latter. The top's sign-off run is now that of the top after its post-route ECO
-(`runs/top_eco.rst`, commit d2ad2ec): the ECO splits slow clock leaves, repairs slew, setup and hold (hold with HB
-delay cells), tops the spares up and routes every net again. It routes with no violation and passes DRC, LVS, the
-grid, IR drop, power, gate-level simulation, equivalence and the RTL proof, and misses setup at SS (-210.3 ps),
-hold (-77.6 ps at worst), slew (153 pins at SS), the port-register skew (136.1 ps against 58.8) and clock slew
-(15 pins over 60 ps at TT). The configuration bus into the partitions now has two cycles, backed by an assertion in
-the sequencer; the remaining setup misses are in the RTL's paths (the admission credits behind the parser queue's
-judgement and the issue grant, the issue buffer's entries behind the merge chain, the exit buffer's read pointer
-into partition 3), and the port-register skew is the issue buffer's output registers behind a deeper gated subtree.
-The RTL is frozen from commit 6aab90e; the changes since touch only assertions, each with its reason in a run record.
-`make signoff` has not yet run from a clean checkout to the end: with the ECO's full reroute the whole build takes
-about 7.5 hours. Each stage has run from the committed flow on its own, except that the partition's signed-off ECO
-result predates a later change to `flow/eco.tcl` (the placement source of estimates).
+The design is **not signed off** as a whole. The partition is: rebuilt from the committed flow at the outline fixed
+at RTL freeze (123.0 x 106.48 um), with its post-route ECO now repairing hold to 12 ps at FF, it gives SIGNOFF PASS
+with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`).
+
+The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
+loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
+flops, and the merge buffers' spare entries are now overflow entries. Every top port behaves as before, cycle for
+cycle; an independent review worked cases through it (the design review's rows G1 to G10). The top also builds its
+own clock tree now, from the data flow: gates copied by their banks, leaf trees, a padded trunk that balances every
+branch against the partitions' inside, and scan chains walked along the tree. The rebuilt top reaches global routing
+in about 45 minutes; it has not been routed to the end or signed off, so the top's sign-off figures below are still
+those of the third pass's top after its ECO (commit d2ad2ec), with the rebuilt top's stage figures in
+`runs/fourth_pass.rst`. `make signoff` has not run from a clean checkout to the end.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,6 +47,7 @@ result predates a later change to `flow/eco.tcl` (the placement source of estima
 | Top slew and capacitance | Liberty's, and 320 ps in the SDC | 153 pins over at SS (worst 512 ps), 1 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 136.1 ps at SS, 111.9 at TT, 98.3 at FF; 15 clock pins over 60 ps at TT (worst 90.0 ps); insertion 808.2 ps mean at SS, skew 273.7 ps | same run; `make check-clocks` |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
+| Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the grant loop fenced, hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
@@ -56,11 +55,11 @@ result predates a later change to `flow/eco.tcl` (the placement source of estima
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d2ad2ec |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists, commit d2ad2ec |
-| Reset | no control output unknown after reset | passes at both levels | `make check-reset` on the RTL of commit 9acad77 |
+| Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
-| Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels; the top's 93.3% of all and 95% in control logic | `signoff`; the top's in its run of commit d2ad2ec |
-| Coverage (lines and branches) | 90% | passes at both levels; the top's 98.6% of lines and 97.8% of branches | `signoff`; the top's in its run of commit d2ad2ec |
+| Mutants (partition, top) | 26 of 30, 14 of 20 | pass at both levels; the partition's 96.7% of all and 95% in control logic (commit cd6f614), the top's 29 of 30 and 18 of 20 on the grant-region RTL | `signoff`; the top's `--only lock,design,bench,coverage,mutants` after the review's bench additions (commit ddb29f0) |
+| Coverage (lines and branches) | 90% | passes at both levels; the partition's 100% and 100%, the top's 98.7% and 98.0% on the grant-region RTL | same runs |
 
 ## Using it
 
