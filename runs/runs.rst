@@ -113,8 +113,8 @@ checks on the ECO's layout                           design, bench,
 partition, frozen outline    cd6f614    partition    ECO, GDS, sign-off   +24.5     0          -0.3            0            0      4,820
 partition, ECO with hold     cd6f614    partition    ECO, GDS, sign-off   +23.6     0          +7.4            0            0      4,826
 top, own tree, first         309c6f9    top          clock tree, failed   --        --         --              --           --     --
-top, own tree, second        8320637    top          global route,        -603.5    --         -94.2 before    655 (in      --     --
-                                                     stopped                                   repair          round 10)
+top, own tree, second        8320637    top          global route,        --        --         --              655 (in      --     --
+                                                     stopped                                                   round 10)
 top, own tree, third         9ddc9ae    top          global route         -196.4    --         -164.5, no      196 allowed  --     --
                                                                                                repair
 top, grant loop fenced       fb3e211    top          global route         -74.8     --         -215.2, no      207 allowed  --     --
