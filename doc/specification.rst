@@ -476,6 +476,168 @@ routed database from the spare cells:
 No instance is added, moved, resized or swapped in B. Each change is proved equivalent to the changed RTL and signed
 off again.
 
+Partition change at gate level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's change is written against revision A's synthesised netlist. That is the netlist of the current RTL,
+and the partition rebuilt at the frozen outline carries the same cell and net names, so the nets below can be found
+by name in its routed database. Two facts of that netlist shape the change. The resolution's outcome already exists
+in both polarities (``u_pipeline/u_resolve/_0594_`` is the inverse of ``resolve_recirculate``), and every register
+is a scan flop with only a ``QN`` output, so the inverse of each register we read is on its ``QN`` net.
+
+The pass limit is bit 4 of the incremented pass count, ``u_pipeline/p2_record[58]``. One NOR2 turns the resolved
+class into the outcome, and the loads that decide the outcome move to it: the ``resolved_recirculate`` register,
+the tracked bit (record bit 62) and the scoreboard update. Predication mask bit 47 (``u_resolve/_1270_``) also reads
+``resolve_recirculate``, and it stays there, because a dropped packet keeps the mask it would have recirculated with.
+A done outcome with a table below 48 comes only from the pass limit, so status bit 1 is set from registers that p3
+already has, and the only new register is the sticky bit itself. It stores the next state on its ``D`` and gives the
+inverse of status bit 1 on its ``QN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Cell
+     - Function
+     - Inputs
+     - Drives
+   * - recirculate
+     - NOR2
+     - ``u_resolve/_0594_``, ``p2_record[58]``
+     - ``u_pipeline/_3161_`` A2 (the ``resolved_recirculate`` register), ``u_resolve/_1271_`` B (record bit 62) and
+       the update's increment (``u_resolve/_1285_`` A in the synthesised netlist, ``u_pipeline/_3173_`` D once repair
+       has removed that buffer)
+   * - recirculate_n
+     - INV
+     - recirculate
+     - ``u_resolve/_1276_`` A2 (update valid), in place of ``_0594_``
+   * - key_below_limit
+     - NOR2
+     - ``u_pipeline/_0012_`` (``p2_key_valid`` ``QN``), ``p2_record[58]``
+     - ``u_resolve/_1275_`` B, in place of ``p2_key_valid``
+   * - record_drop
+     - OAI21
+     - ``u_resolve/_0594_``, ``u_pipeline/_0029_`` (``p2_record[58]`` ``QN``), ``u_pipeline/_0032_``
+       (``p2_record[61]`` ``QN``)
+     - ``resolved_record[61]`` D (drop bit), in place of ``p2_record[61]``
+   * - table_high_n
+     - NAND2
+     - ``resolved_record[52]``, ``resolved_record[53]``
+     - drop_next
+   * - done_valid
+     - NOR2
+     - ``u_pipeline/_0014_`` (``resolved_valid`` ``QN``), ``resolved_recirculate``
+     - drop_next
+   * - write_bit1_n
+     - NAND2
+     - ``descriptor_write``, ``descriptor_wdata[1]`` (the request's write flag and data bit 1)
+     - drop_clear
+   * - status_hit_n
+     - NAND2
+     - ``u_config/_0422_`` (a valid request to 0x200 but for address bit 0), ``u_config/_0076_``
+       (``request_address[0]`` ``QN``)
+     - drop_clear
+   * - drop_clear
+     - NOR2
+     - write_bit1_n, status_hit_n
+     - drop_keep
+   * - sticky_drop
+     - SDFHx1 (flop)
+     - ``D`` from drop_d; clock, scan enable and chain as the spare has them
+     - drop_keep, drop_answer (both from ``QN``)
+   * - drop_keep
+     - NOR2
+     - sticky_drop ``QN``, drop_clear
+     - drop_next
+   * - drop_next
+     - AO21
+     - done_valid and table_high_n, drop_keep
+     - drop_reset_n
+   * - drop_reset_n
+     - NAND2
+     - drop_next, the partition reset (the buffered net at ``u_config/_1440_`` A2)
+     - drop_d
+   * - drop_d
+     - INV
+     - drop_reset_n
+     - sticky_drop ``D``
+   * - drop_answer
+     - NOR2
+     - ``u_config/_0005_`` (``answer_valid`` ``QN``), sticky_drop ``QN``
+     - answer_bit1
+   * - answer_bit1
+     - AO21
+     - drop_answer and ``u_config/_0376_`` (``answer_status``), ``u_config/_0158_``
+     - ``cfg_rdata[1]`` D, in place of ``u_config/_0158_``
+
+That is 15 gates and one flop, against the limit of 30 gates: six NOR2, four NAND2, two AO21, one OAI21 and two
+inverters. A spare of another kind can stand in where the nearest cluster lacks one:
+an AOI22 with its inputs joined in pairs is a NOR2, an OAI21 with its two OR inputs joined is a NAND2, and a NAND2
+or NOR2 with its inputs joined is an inverter. The old buffer into ``resolved_record[61]`` and the inverter
+``u_resolve/_1256_`` stay in place, the buffer without a load.
+
+Applied by hand to the flattened synthesised netlist of revision A, this change passes all eleven runs of revision
+B's partition bench (zero delay, each cell modelled from its Liberty function, seeds 1 to 4 for the runs that
+depend on them), and the netlist without it fails ten of the eleven. The hand edit was made for that check and is
+not part of the flow. The change has not been timed. The recirculate NOR2 adds one gate, and the wire to a spare
+about 15 um away, to the p2 to p3 resolution path. Sign-off of the partition at the frozen outline (commit cd6f614) gave +23.6 ps of setup slack at SS over the whole partition.
+
+Spares for the partition change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make revb-spares`` (``eco/spare_reach.tcl``) looks for a free spare for each of the 16 cells in a routed partition.
+A spare is free when every input is on its cluster's tie net and its output drives nothing. A spare flop must also be
+clocked from the tree and pass its ``QN`` on in a scan chain, directly or through hold buffers. Each cell takes the
+free spare of a kind that can do its function that stands within 25 um (x plus y, the spare grid's own bound) of one
+of the registers it connects, choosing the least mean distance to all of them.
+
+Both routed partitions that exist hold 765 spares in 29 clusters (85 sets). Every one is free, and all 170 spare
+flops are on the clock tree and in a chain. Within 25 um of the change's registers there are:
+
+=================================  ======  ======  ======  =====  =====  =====  =====  =====
+Routed partition                   flops   NOR2    NAND2   INV    AO21   AOI22  OAI21  XOR2
+=================================  ======  ======  ======  =====  =====  =====  =====  =====
+second full pass                   98      48      46      48     49     49     49     49
+rebuilt at the frozen outline (a)  89      44      43      44     44     45     43     45
+=================================  ======  ======  ======  =====  =====  =====  =====  =====
+
+(a) Its ECO before the hold repair; the hold repair added 47 buffers and left the spares as they were.
+
+In both, every one of the 16 cells finds its own free spare within 25 um. On the rebuilt partition the farthest
+nearest register is 16.1 um away (recirculate_n, on a NOR2 of cluster 10) and the largest mean distance is 33.7 um
+(recirculate, whose registers lie from the north-east corner to the middle of the partition). The cells of the
+status bit take spares of clusters 4 and 9 in the west half, next to the configuration registers, and record_drop
+an OAI21 of cluster 26 beside ``p2_record[61]``.
+
+=================  =====================  ===============  ==============
+Cell               Spare (rebuilt)        Nearest (um)     Mean (um)
+=================  =====================  ===============  ==============
+sticky_drop        spare_c9_flop_1_1      11.2             19.1
+drop_next          spare_c9_ao21_2_5      7.0              8.0
+answer_bit1        spare_c9_ao21_1_5      10.6             18.7
+record_drop        spare_c26_oai21_2_7    4.4              25.4
+recirculate        spare_c13_nor2_1_3     14.3             33.7
+key_below_limit    spare_c24_nor2_2_3     15.0             21.7
+done_valid         spare_c9_nor2_1_3      6.8              7.1
+drop_clear         spare_c4_nor2_1_3      11.6             12.1
+drop_keep          spare_c9_nor2_0_3      8.6              8.6
+drop_answer        spare_c9_aoi22_0_6     8.8              16.6
+table_high_n       spare_c28_oai21_0_7    1.3              2.3
+write_bit1_n       spare_c4_nand2_1_2     12.4             18.8
+status_hit_n       spare_c4_nand2_2_2     11.2             11.5
+drop_reset_n       spare_c9_nand2_2_2     9.2              9.2
+recirculate_n      spare_c10_nor2_0_3     16.1             17.4
+drop_d             spare_c9_inv_1_4       8.9              8.9
+=================  =====================  ===============  ==============
+
+The second full pass was routed from an earlier synthesis whose gate and net names differ, so the count places each
+cell by its registers, whose names are the same in every build, and not by the nets themselves. On the rebuilt
+partition we also looked each tapped net up by name: all are there with the drivers and loads given above, except
+that placement buffers now sit on some of them and repair has removed the buffers into ``resolved_record[61]`` and
+the update's increment. The count was seen to fail with a reach of 5 um (``make revb-cases``). It shows that the
+cells exist near the logic, not that the change routes or meets timing, which only revision B's change script and
+its sign-off run can show.
+
 Verification
 ------------
 

@@ -96,7 +96,7 @@ third                  9ddc9ae   detailed routing (running at the   see below
                                  time of writing)
 fourth                 fb3e211   global route                       grant loop fenced, spine 10 um up, clock nets on
                                                                     M4 to M7
-fifth                  fbe1f29   global route (running at the     clock nets on M6 and M7, estimated as M6
+fifth                  fbe1f29   global route (running at the       clock nets on M6 and M7, estimated as M6
                                  time of writing)
 =====================  ========  =================================  =================================================
 
