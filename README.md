@@ -79,6 +79,8 @@ Debian's `rumur` for the protocol models.
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
+| `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
+| `make revb-sources`, `make revb-bench-partition`, `make revb-spares`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, the partition's revision B bench on that copy, the free spares near the partition change's registers, and the failing cases of those steps. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
