@@ -96,6 +96,7 @@ check-reset:
 -include flow/Makefile.inc
 -include model/Makefile.inc
 -include eco/Makefile.inc
+-include flow/handoff.mk
 
 # Placement pictures for runs/, from the placed databases
 PICTURE_STAGE ?= 3_place

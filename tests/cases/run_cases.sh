@@ -164,4 +164,25 @@ else
     failed=1
 fi
 
+# Hand-off folder with a view missing, one empty and one of the other level,
+# then the whole folder; and a hand-off whose database does not exist
+handoff_case=$build/cases/handoff
+mkdir -p "$handoff_case"
+if tclsh "$cases/handoff_incomplete.tcl" "$handoff_case/whole" "$handoff_case/broken"; then
+    expect_failure handoff_incomplete "HANDOFF FAILED broken: ntr_partition.lef is missing" \
+        tclsh "$root/scripts/check_handoff.tcl" "$handoff_case/broken" ntr_partition
+    if tclsh "$root/scripts/check_handoff.tcl" "$handoff_case/whole" ntr_partition > "$build/cases/handoff_whole.log" 2>&1; then
+        echo "PASS handoff_whole: $(grep -m1 '^HANDOFF PASS' "$build/cases/handoff_whole.log")"
+    else
+        echo "FAIL handoff_whole: a whole hand-off folder failed, see $build/cases/handoff_whole.log"
+        failed=1
+    fi
+else
+    echo "FAIL handoff_incomplete: could not build the case"
+    failed=1
+fi
+expect_failure handoff_no_database "HANDOFF FAILED A_ntr_partition: no .*no_such.odb" \
+    make --no-print-directory -C "$root" handoff-A-ntr_partition HANDOFF="$handoff_case/views" \
+    HANDOFF_DB_A_ntr_partition="$handoff_case/no_such.odb"
+
 exit $failed
