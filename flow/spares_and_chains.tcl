@@ -5,6 +5,10 @@ source $::env(NTR_ROOT)/scripts/spare_cells.tcl
 
 set block [ord::get_db_block]
 
+if {[info exists ::env(NTR_GRANT_REGION)]} {
+    source $::env(NTR_FLOW)/top_regions.tcl
+}
+
 # Scan chains
 # Chains are given as clock port and scan port bits, for example
 # "clk 0 1 2 3 ring_clk 20". The flops of each clock are cut into bands of

@@ -70,4 +70,3 @@ foreach inst [ntr_macros $block] {
     $inst setPlacementStatus FIRM
 }
 
-source $::env(NTR_FLOW)/top_regions.tcl
