@@ -18,8 +18,10 @@ if {[info commands ::ntr_global_route] eq ""} {
 }
 
 # Less of M2 and M3 for global routes, so that long nets climb (the platform
-# keeps 0.25 on every layer)
-set_global_routing_layer_adjustment M2 0.45
+# keeps 0.25 on every layer). M2 at 0.45 left 123 wires of overflow, signal
+# nets alone on the placed top, where the exit broadcast and the issue merge's
+# chains pass partition 2's north-west corner; at 0.30 it left 65.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.35
 
 # Clock nets on M6 and M7, whose wires the tree's estimate takes (M6): routed
