@@ -94,7 +94,7 @@ second                 8320637   global route, stopped              tree in 5.9 
                                                                     its scan input
 third                  9ddc9ae   detailed routing (running at the   see below
                                  time of writing)
-fourth                 fb3e211   global route                       grant loop fenced, spine 10 um up, clock nets on
+fourth                 fb3e211   global route                       grant region (not held), spine 10 um up, clock nets on
                                                                     M4 to M7
 fifth                  fbe1f29   global route (running at the       clock nets on M6 and M7, estimated as M6
                                  time of writing)
@@ -125,7 +125,10 @@ branches were routed as signals, on M2 and M3 around the channel mouths. The ove
 y 130 to 150 um, at partition 2's north-west corner, on the exit broadcast, the issue merge's two chains and
 ``u_issue/merged``. Detailed routing started at 20,960 violations after its first round (20 minutes, 27 GB).
 
-Fourth build, to global routing: the fence held the grant loop's 2,034 cells in 170 to 220 um by 166 to 196 um.
+Fourth build, to global routing: the grant loop's 2,034 cells were given a region of 170 to 220 um by 166 to 196 um.
+Read again on a later placement of the same flow, the region held none of them: the cells had been added to the
+region alone, which the placers do not read, and every one was placed outside it (see the fifth pass). The change
+in setup below came from the other two changes of that build.
 Setup at global routing came to -74.8 ps (-73.3 ps grant register to credits, -74.8 ps from the parser input
 buffer's read pointer into the queue's entries). Hold stood at -215.2 ps, again the parser's input buffer, and the
 partitions' pins were 349 to 452 ps apart: with clock nets on M4 to M7 the horizontal spine took M4. The same 207

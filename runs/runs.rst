@@ -117,7 +117,7 @@ top, own tree, second        8320637    top          global route,        --    
                                                      stopped                                                   round 10)
 top, own tree, third         9ddc9ae    top          global route         -196.4    --         -164.5, no      196 allowed  --     --
                                                                                                repair
-top, grant loop fenced       fb3e211    top          global route         -74.8     --         -215.2, no      207 allowed  --     --
+top, grant region not held   fb3e211    top          global route         -74.8     --         -215.2, no      207 allowed  --     --
                                                                                                repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 

@@ -47,7 +47,7 @@ those of the third pass's top after its ECO (commit d2ad2ec), with the rebuilt t
 | Top slew and capacitance | Liberty's, and 320 ps in the SDC | 153 pins over at SS (worst 512 ps), 1 over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 136.1 ps at SS, 111.9 at TT, 98.3 at FF; 15 clock pins over 60 ps at TT (worst 90.0 ps); insertion 808.2 ps mean at SS, skew 273.7 ps | same run; `make check-clocks` |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
-| Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the grant loop fenced, hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
+| Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
