@@ -82,8 +82,6 @@ $(CLOCK_RUNS): clocks-%:
 # The test command. The partition is placed for its floorplan check and its
 # views, which the top's synthesis needs for its early check.
 ci: lint signoff-function partition-ci partition-abstract-placed top-constraints signoff-early check-cases
-# CI's top reads the placed partition's views
-ci: PARTITION_VIEWS = $(abspath $(PARTITION_RESULTS))
 
 clean:
 	rm -rf $(BUILD)/*
