@@ -141,6 +141,9 @@ Records of the runs that decided something:
   violations.
 - ``fourth_pass.rst``: the partition rebuilt at the frozen outline and signed off, the top's own clock tree and its
   experiments, and the top's builds on the grant-region RTL.
+- ``fifth_pass.rst``: the partition rebuilt and signed off again on a new machine, the grant region made after
+  global placement, the placed top's congestion by M2 adjustment, and the top placed beside the partition and built
+  to global routing.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was

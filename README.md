@@ -48,6 +48,7 @@ those of the third pass's top after its ECO (commit d2ad2ec), with the rebuilt t
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 136.1 ps at SS, 111.9 at TT, 98.3 at FF; 15 clock pins over 60 ps at TT (worst 90.0 ps); insertion 808.2 ps mean at SS, skew 273.7 ps | same run; `make check-clocks` |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
+| Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
@@ -73,7 +74,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-final`, `make top-eco` | The top to GDS on the partition's views, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: slow clock leaves split, then slew, setup and hold repair, spares topped up, every net routed again), whose result sign-off and the own checks read. |
+| `make top-final`, `make top-eco` | The top to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: slow clock leaves split, then slew, setup and hold repair, spares topped up, every net routed again), whose result sign-off and the own checks read. |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
@@ -81,6 +82,7 @@ Debian's `rumur` for the protocol models.
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-spares`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, the partition's revision B bench on that copy, the free spares near the partition change's registers, and the failing cases of those steps. |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
