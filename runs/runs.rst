@@ -119,6 +119,13 @@ top, own tree, third         9ddc9ae    top          global route         -196.4
                                                                                                repair
 top, grant region not held   fb3e211    top          global route         -74.8     --         -215.2, no      207 allowed  --     --
                                                                                                repair
+partition, new machine       a194738    partition    ECO, GDS, sign-off   +23.6     0          +7.4            0            0      4,826
+top, own tree, fifth         fbe1f29    top          global route, lost   --        --         --              --           --     --
+                                                     with the machine
+top, placed, signal nets,    0680b52    top          global route of      --        --         --              123 / 65     --     --
+M2 at 0.45 / 0.30                                    the placed top
+top, region drawn in after   5a63863    top          global route         -60.4     --         -106.3, no      1,017        --     --
+global placement                                                                               repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
