@@ -4,7 +4,7 @@ REVB ?= $(BUILD)/revb
 REVB_TREES := rtl model tb designs
 REVB_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
-.PHONY: revb-sources revb-bench-partition revb-spares revb-cases
+.PHONY: revb-sources revb-bench-partition revb-bench-top revb-spares revb-cases
 
 # A's sources stay as they are. Every hunk must apply with its whole context,
 # so a patch written against other sources stops the copy.
@@ -17,11 +17,17 @@ revb-sources:
 		patch -d $(REVB)/src -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch \
 			|| { echo "REVB SOURCES FAILED: $$patch does not apply"; exit 1; }; \
 	done
-	sed -e 's#"\(rtl\|model\|tb\)/#"$(REVB)/src/\1/#' $(REVB)/src/designs/ntr_partition.json \
-		> $(REVB)/ntr_partition.json
+	for level in ntr_partition ntr_top; do \
+		sed -e 's#"\(rtl\|model\|tb\)/#"$(REVB)/src/\1/#' $(REVB)/src/designs/$$level.json \
+			> $(REVB)/$$level.json || exit 1; \
+	done
 
 revb-bench-partition: revb-sources
 	eco/run_bench.sh $(abspath $(REVB)/src) ntr_partition $(abspath $(REVB)/bench/ntr_partition) \
+		$(MACRO_MODELS) $(CELL_MODELS)
+
+revb-bench-top: revb-sources
+	eco/run_bench.sh $(abspath $(REVB)/src) ntr_top $(abspath $(REVB)/bench/ntr_top) \
 		$(MACRO_MODELS) $(CELL_MODELS)
 
 # Free spares for each gate of the partition change on A's routed partition
