@@ -638,6 +638,148 @@ the update's increment. The count was seen to fail with a reach of 5 um (``make 
 cells exist near the logic, not that the change routes or meets timing, which only revision B's change script and
 its sign-off run can show.
 
+Top change at gate level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's change sits in the issue grant, ``u_issue/u_grant``. The top is synthesised with its hierarchy kept, so the
+grant module's ports and the wires that meet its round-robin (``u_issue/u_grant/u_round_robin``) keep their names.
+No top of the current RTL has been routed yet, so the sketch names its nets by those wires rather than by netlist
+names, and the change script has to look up their drivers and loads in A's routed database. It taps five of them:
+
+======================  =========================================================================================
+Net in ``u_grant``      Revision A's meaning
+======================  =========================================================================================
+``parser_request``      The judged parser entry is eligible (``head_request``). Only the round-robin reads it.
+``request[1]`` to 4     Partition 0 to 3 requests: ``recirc_more`` in the cycle after its own grant, else
+                        ``recirc_valid``.
+``room``                A grant can be made (the round-robin's ``enable``).
+``grant_next[0]``       The parser grant being decided (``parser_grant_next``).
+``reset_n``             The core reset at the grant's registers.
+======================  =========================================================================================
+
+Two groups of loads move. The round-robin's loads of ``parser_request`` move to parser_pass, and its loads of each
+``request[p]`` move to that partition's recirc_pass. The round-robin then sees requests from one side only: from the
+partitions, unless the head is starved or no partition requests, and from the parser otherwise. Its own search is
+left as it is, so it keeps revision A's order among the partitions, and a parser grant still makes the next search
+start at partition 0.
+
+The loss count is three bits and a starved bit, the count's carry, each in a spare flop. A spare flop has only
+``QN``, so each flop stores the inverse of its bit and ``QN`` gives the bit itself. Every ``D`` comes from a NAND2
+with keep, which is low in reset and in the cycle of a parser grant, so the count is zero after that edge, as in the
+RTL. A loss needs no look at which partition won. In a cycle in which a grant can be made, the head is eligible and
+the parser is not granted, a partition is, so the count steps on ``parser_request`` and ``room`` whenever keep is
+high. At the eighth loss the three bits wrap to zero and starved is set. Starved stays set until a parser grant,
+because the count cannot step while it is set: an eligible starved head is always granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - Cell
+     - Function
+     - Inputs
+     - Drives
+   * - quiet_low
+     - NOR2
+     - ``request[1]``, ``request[2]``
+     - parser_clear
+   * - quiet_high
+     - NOR2
+     - ``request[3]``, ``request[4]``
+     - parser_clear
+   * - parser_clear
+     - AO21
+     - quiet_low and quiet_high, starved ``QN``
+     - parser_pass
+   * - parser_pass
+     - AO21 as AND2
+     - ``parser_request``, parser_clear
+     - the round-robin's loads of ``parser_request``
+   * - parser_first_n
+     - NAND2
+     - ``parser_request``, starved ``QN``
+     - the four recirc_pass
+   * - recirc_pass (four)
+     - AO21 as AND2
+     - ``request[p]``, parser_first_n
+     - the round-robin's loads of ``request[p]``
+   * - reset
+     - INV
+     - ``reset_n``
+     - keep
+   * - keep
+     - NOR2
+     - reset, ``grant_next[0]``
+     - the four ``D`` NAND2s
+   * - step
+     - AO21 as AND2
+     - ``parser_request``, ``room``
+     - toggle0, carry0
+   * - toggle0
+     - XOR2
+     - loss0 ``QN``, step
+     - loss0_d
+   * - carry0
+     - AO21 as AND2
+     - loss0 ``QN``, step
+     - toggle1, carry1
+   * - toggle1
+     - XOR2
+     - loss1 ``QN``, carry0
+     - loss1_d
+   * - carry1
+     - AO21 as AND2
+     - loss1 ``QN``, carry0
+     - toggle2, starved_next
+   * - toggle2
+     - XOR2
+     - loss2 ``QN``, carry1
+     - loss2_d
+   * - starved_next
+     - AO21
+     - loss2 ``QN`` and carry1, starved ``QN``
+     - starved_d
+   * - loss0_d, loss1_d, loss2_d, starved_d
+     - NAND2 (four)
+     - keep, and toggle0, toggle1, toggle2 or starved_next
+     - ``D`` of its flop
+   * - loss0, loss1, loss2, starved
+     - SDFHx1 (four flops)
+     - ``D`` from their NAND2s; clock, scan enable and chain as the spares have them
+     - from ``QN`` as above
+
+That is 22 gates and four flops, against the limit of 30 gates: ten AO21, five NAND2, three NOR2, three XOR2 and one
+inverter. Eight AO21s work as AND2, with their ``B`` input left on the cluster's tie net, which is low. AO21 is the
+only non-inverting gate among the spares, so an AND2 has no other one-gate stand-in, and one without a free AO21
+costs a NAND2 and an inverter; the change stays under 30 gates with up to seven of those. The other kinds have
+stand-ins as in the partition: a NAND2 is an OAI21 with ``A2`` on the tie or an AOI22 with ``B1`` and ``B2`` on it, a
+NOR2 is an AOI22 with its inputs joined in pairs, and an inverter is a NAND2 or NOR2 with its inputs joined.
+
+We checked the sketch against revision B's RTL with Yosys. A structural copy of it, built round revision A's request
+selects and round-robin with each cell written as its Liberty function and each spare flop without reset, was
+compared with revision B's ``ntr_issue_grant``. A bounded proof of 40 cycles from a reset and a temporal induction
+over the grant, round-robin and count registers both pass. With carry0 in place of carry1 at starved_next, both
+fail. The copy was made for that check and is not part of the flow.
+
+The change lengthens the grant loop, which has been the top's worst setup path in every build. The parser's request
+passes one AO21 more before the round-robin, and ``parser_request`` reaches the partitions' requests through a NAND2
+and an AO21. The count's ``D`` inputs hang two gates after ``grant_next[0]``, which already ends the loop at the
+grant register and the admission. The spares may also stand outside the grant region. The change has not been timed.
+
+Spares for the top change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs four spare flops on the core clock's tree and in a chain, ten AO21s, five gates that can be a
+NAND2, three that can be a NOR2, three XOR2s and one inverter, all near the registers of the grant region (``x``
+170 to 220 um, ``y`` 166 to 196 um). The top's spare grid divides its core into 28 columns and 10 rows, about 21.8
+by 20.2 um, and each cluster holds at least one set of two flops and one gate of each kind. Twelve grid points lie
+within 25 um (``x`` plus ``y``) of the region, four in each of the three rows of the north strip at ``x`` of about
+164, 186, 207 and 229 um. If every one of them is kept, at least 24 flops, twelve AO21s and twelve XOR2s stand
+within reach, and 36 cells that can be a NAND2. The AO21s are the tightest kind, ten of twelve.
+
+This is an estimate from the spare script's grid. No routed top of the current RTL exists to count the spares on,
+and ``make revb-spares`` counts only the partition's.
+
 Verification
 ------------
 
