@@ -251,7 +251,7 @@ that rests on them is an estimate. Their pins all lie on the left edge, on M4.
 Floorplan
 ---------
 
-The top is L-shaped, 605 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
+The top is L-shaped, 611 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
 parser meets the stage array. The notch is a full placement and routing blockage of a rectangular die.
 
 ===========================================================  ==============  ==============
@@ -259,9 +259,9 @@ Region                                                       x (um)          y (
 ===========================================================  ==============  ==============
 notch (outside the block)                                    0 to 70         0 to 60
 west column: parser input, ring node, reset synchronisers    0 to 70         60 to 130
-south strip: deparser merge, done buffers                    80 to 605       0 to 30
-partitions, four in a row, 10 um channels                    80 to 596       30 to 136.5
-north strip: exit, grant, issue, scoreboard, parser queue    0 to 605        136.5 to 202
+south strip: deparser merge, done buffers                    80 to 611       0 to 30
+partitions, four in a row, 10 um channels                    80 to 602       30 to 136.5
+north strip: exit, grant, issue, scoreboard, parser queue    0 to 611        136.5 to 202
 ===========================================================  ==============  ==============
 
 The partitions stand in one row with their packet pins on the north edge and their done pins on the south edge, so
@@ -280,7 +280,7 @@ Pins. Exit and issue pins share the centre of the north edge, deparser pins the 
 pins the notch's north-facing and east-facing edges, and ring, scan and test pins the west edge above the notch. The
 core clock and reset enter at the north edge centre.
 
-Partition. The outline is 121.5 um by 106.48 um. The nine context macros stand upright in a row across the middle in
+Partition. The outline is 123.0 um by 106.48 um. The nine context macros stand upright in a row across the middle in
 mirrored pairs, MY beside R0, with their backs abutted, so two pin edges share one channel of about 7 um (halo, hold
 buffers, halo). The row is about 110 um wide. The descriptor macro stands in the north-east corner with its pin edge
 towards the resolution logic, and 6.48 um below the north edge, so that the bus bits whose pins lie above it can
@@ -289,10 +289,12 @@ the south edge. The outline is set for 54% standard-cell utilisation of the rout
 measured as standard-cell area over the core area less macros.
 
 The macros of a partition take 4,084 um2 (9 x 281 + 1,556). The first full pass routed 4,741 um2 of cells, spares
-included, on a 120 x 106.48 um outline (54.8%), so the core less macros must be about 8,780 um2, and 121.5 x 106.48
-um gives 8,808 um2. The clock tree, hold buffers and timing repair add about 15% to the cell area after placement
-(4,108 um2 placed in that pass), so the placed partition stands near 47%, and CI holds it there. The first cut of
-120 x 100 um routed with overflow in the north-east corner, where the descriptor stood flush with the north edge.
+included, on a 120 x 106.48 um outline (54.8%), so the core less macros must be about 8,780 um2, and 121.5 x 106.48 um
+gives 8,808 um2. The outline frozen with the RTL is 123.0 x 106.48 um (13,097 um2), which 54% gives for the partition
+as it stood at the freeze, and with it the top is 611 um wide, with 9 um between the last partition and the east edge.
+The clock tree, hold buffers and timing repair add about 15% to the cell area after placement (4,108 um2 placed in
+that pass), so the placed partition stands near 47%, and CI holds it there. The first cut of 120 x 100 um routed with
+overflow in the north-east corner, where the descriptor stood flush with the north edge.
 
 Power
 -----
