@@ -62,3 +62,112 @@ foreach inst $members {
 }
 puts "Grant region: [llength $members] cells drawn from\
     [ntr_um $block $low_x] [ntr_um $block $low_y] [ntr_um $block $high_x] [ntr_um $block $high_y] into $x0 $y0 $x1 $y1 um"
+
+# Placement buffers off the loop's nets
+# Timing-driven global placement keeps the buffers it inserted (place*),
+# placed where the loop's cells stood before they were drawn in, so the
+# grant's net to the admission ran through a buffer at x = 493 um and back.
+# Those buffers come out, and repair after placement buffers the nets again.
+set member_names [dict create]
+foreach inst $members {
+    dict set member_names [$inst getName] 1
+}
+set removed [dict create]
+set pending {}
+foreach inst $members {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $member_names $name] || [dict exists $removed $name] ||
+            ![regexp {(^|/)place[0-9]+$} $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set removed $name 1
+        foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                lappend pending [$other getNet]
+            }
+        }
+    }
+}
+# Each load moves to the buffer's input net. remove_buffers is not used: given
+# this list it took out 9,253 buffers of the whole design.
+set taken 0
+foreach name [dict keys $removed] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr taken
+}
+puts "Grant region: $taken placement buffers taken off the loop's nets"
+
+# Far loads on a buffer of their own
+# A loop output that also leaves the box (the grant's recirc_ready to a
+# partition, the link selects along the row) would get one buffer tree,
+# which could feed the loop's own loads from its far end. Loads
+# more than 20 um outside the box hang on a buffer beside the driver, so the
+# loop's own loads keep a short net.
+set reach [ntr_dbu $block 20.0]
+set far_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split 0
+foreach inst $members {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set near 0
+        set far {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            lassign [$load getAvgXY] ok x y
+            if {$x < $left - $reach || $x > $right + $reach || $y < $bottom - $reach || $y > $top + $reach} {
+                lappend far $load
+            } else {
+                incr near
+            }
+        }
+        if {!$near || ![llength $far]} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $far_master grant_far_$split]
+        set far_net [odb::dbNet_create $block grant_far_net_$split]
+        foreach load $far {
+            $load disconnect
+            $load connect $far_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $group addInst $buffer
+        incr split
+    }
+}
+global_connect
+puts "Grant region: $split nets split, their loads over 20 um outside the box on a buffer of their own"

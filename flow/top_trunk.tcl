@@ -7,7 +7,10 @@
 # it at the node nearest to where it turns off: straight down into the north
 # strip and the west column, or down the channel beside a partition to the
 # partition's pin and on to the south strip. The partitions take about 340 ps
-# inside, so their branches get no padding and set the target for the rest.
+# inside, so each partition pin has a feed of its own from the root, with no
+# other load on the way: hung on the spine, the farthest pin came 341 ps after
+# the port and every top register needed about 300 ps of delay cells to meet
+# the partitions' registers.
 
 source $::env(NTR_FLOW)/ntr_util.tcl
 
@@ -166,7 +169,9 @@ foreach clock [all_clocks] {
     foreach sink $sinks {
         lassign $sink sink_name iterm sink_inside
         lassign [$iterm getAvgXY] ok x y
-        if {$spine} {
+        if {$spine && $sink_inside ne ""} {
+            set path [list [list $root_x $root_y] [list $root_x $spine_y] {*}[ntr_trunk_path $x $y]]
+        } elseif {$spine} {
             set path [ntr_trunk_path $x $y]
         } else {
             set path [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
@@ -182,6 +187,9 @@ foreach clock [all_clocks] {
         set reach_east $root_x
         foreach branch $branches {
             if {[lindex $branch 0] ne $clock_name} {
+                continue
+            }
+            if {[lindex $branch 4] ne ""} {
                 continue
             }
             set start_x [lindex $branch 5 0 0]
@@ -211,7 +219,9 @@ foreach clock [all_clocks] {
             lappend built $branch
             continue
         }
-        if {$spine} {
+        if {$spine && $sink_inside ne ""} {
+            set feed $root
+        } elseif {$spine} {
             lassign [lindex $path 0] start_x start_y
             set k [expr {round(double($start_x - $root_x) / $step)}]
             while {![dict exists $nodes $k]} {
