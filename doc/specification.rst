@@ -160,6 +160,13 @@ history, the partitions' ``recirc_valid`` and ``recirc_more``, the issue buffer'
 grant's done transfers. What leaves it is registered or is the grant being decided, which goes only into the merge
 select registers described below and into the region's own registers.
 
+The region is made after global placement, because the placer did not keep a group inside it, and the loop's cells
+are drawn into the box (``flow/top_regions.tcl``). The buffers that timing-driven placement had put on the loop's
+nets stay where the spread cells needed them, so they are taken off before repair, and a loop output that also
+feeds loads more than 20 um outside the box (a partition's ``recirc_ready``, the link selects) drives them through a
+buffer of its own. Without these two steps the grant's path to the admission credits ran out to x = 491 um and back,
+and read -366.6 ps after the tree.
+
 The parser queue's 576-bit packets stay beside the parser pins and the scoreboard. Its judgement keeps copies of the
 three fields that eligibility reads, written at the same edges from the same input buffer head as the packet, so
 they always equal the packet's own bits. Both sides need the queue's write condition (the input buffer has a packet,
@@ -327,24 +334,27 @@ is built in four steps (``flow/top_cts_pre.tcl``, ``flow/top_trunk.tcl``, ``flow
 #. The tree builder makes one leaf tree under each gate and tap, and nothing above them. The partitions' and the
    memories' clock pins are held off until the trunk feeds them.
 #. The trunk runs from the core clock's port at the north edge's centre along a spine of buffers every 100 um, just
-   above the partition row, and a branch leaves the spine for every gate, tap and partition pin: down into the north
-   strip and the west column, or down the channel beside a partition to its pin and on to the south strip. Each
-   branch is then padded until the mean clock arrival of its registers, or the partition's pin arrival plus its
-   views' insertion, meets that of the latest branch. The partition farthest from the port sets the target: its pin
-   is about 330 um of trunk away and takes about 375 ps at SS, and its inside adds 339 ps. The pads are trunk
-   buffers, every other one a step aside, then BUFx2 cells for the last picoseconds, in front of each branch's last
-   buffer.
+   above the partition row, and a branch leaves the spine for every gate and tap: down into the north strip and the
+   west column, or down the channel beside a partition and on to the south strip. Each partition pin has a feed of
+   its own from the root buffer instead, with a buffer every 100 um along the same route and no other load, because
+   the partitions' inside is the longest part of any branch. Each branch is then padded until the mean clock arrival
+   of its registers, or the partition's pin arrival plus its views' insertion, meets that of the latest branch. The
+   partition farthest from the port sets the target: its pin is about 330 um of trunk away and takes about 263 ps at
+   SS, and its inside adds 339 ps. Hung on the spine, whose nodes each drive about 20 branches, the same pin took
+   341 ps. The pads are trunk buffers, every other one a step aside, then BUFx2 cells for the last picoseconds, in
+   front of each branch's last buffer.
 #. The scan chains keep their registers but are walked again along the tree, branch by branch and leaf by leaf from
    the branch nearest the scan input to the one nearest the scan output. A hold check between registers on different
    branches carries the 5% derate on both sides of the clock paths after they part at the spine, about 40 ps at FF,
    more than a scan flop's clock-to-output leaves over its hold time.
 
-The top aims at an insertion of about 715 ps at SS for its registers and the partitions' alike, with the branch means
-within 25 ps of each other at SS and the port registers within the limits' 58.8 ps. The figure is set by the
-distance from the port to the farthest partition pin, not by delay chains. Wire delay scales less than cell delay
-between the corners, so branches that are mostly pads come out early at FF: at the tree stage of the top of commit 9ddc9ae the branch
-means spread 25 ps at SS and 47 ps at FF, the partitions latest at FF. Hold repair takes what remains (4,985 buffers
-after the tree, against 12,311 in the third pass).
+The top aims at an insertion of about 600 ps at SS for its registers and the partitions' alike (602.4 ps at the tree
+stage of commit 2c7fcc7), with the branch means within 25 ps of each other at SS and the port registers within the
+limits' 58.8 ps. The figure is set by the distance from the port to the farthest partition pin and by the partition's
+own 339 ps, not by delay chains. Wire delay scales less than cell delay between the corners, so branches that are
+mostly pads come out early at FF: at the tree stage of the top of commit 9ddc9ae the branch means spread 25 ps at SS
+and 47 ps at FF, the partitions latest at FF. Hold repair takes what remains (3,152 buffers after the tree of commit
+2c7fcc7, 4,985 at commit 9ddc9ae and 12,311 in the third pass).
 
 At the top, wire estimates are scaled by what its first route gave (signal resistance 1.6 and capacitance 1.4 times
 the platform's estimate, clock wires 1.3 and 1.2 times M5's), global routing assigns layers by resistance, and setup

@@ -126,6 +126,14 @@ top, placed, signal nets,    0680b52    top          global route of      --    
 M2 at 0.45 / 0.30                                    the placed top
 top, region drawn in after   5a63863    top          global route         -60.4     --         -106.3, no      1,017        --     --
 global placement                                                                               repair
+partition, sixth pass        d5bcef7    partition    ECO, GDS, sign-off   +23.6     0          +7.4            0            0      4,826
+top, tree-stage views        d5bcef7    top          clock tree           -366.6    -19,983    -0.7            --           --     --
+top, partition feeds only    d5bcef7+   top          clock tree, stopped  -531.7    --         --              --           --     --
+                                                     in setup repair      before
+                                                                          repair
+top, feeds, loop buffers     2c7fcc7    top          clock tree           -31.0     -408       +2.9            --           --     --
+top, feeds, loop buffers     2c7fcc7    top          global route         +7.4      --         -87.7, no       538 allowed  --     --
+                                                                                               repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -151,6 +159,8 @@ Records of the runs that decided something:
 - ``fifth_pass.rst``: the partition rebuilt and signed off again on a new machine, the grant region made after
   global placement, the placed top's congestion by M2 adjustment, and the top placed beside the partition and built
   to global routing.
+- ``sixth_pass.rst``: the partition rebuilt and signed off on a third machine, the grant loop's placement buffers
+  and the partitions' own clock feeds at the top, and the top's global route with setup met.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was

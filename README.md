@@ -19,17 +19,22 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 The design is **not signed off** as a whole. The partition is: rebuilt from the committed flow at the outline fixed
 at RTL freeze (123.0 x 106.48 um), with its post-route ECO now repairing hold to 12 ps at FF, it gives SIGNOFF PASS
-with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`).
+with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`). It was built again
+from an empty folder on a new machine at commit d5bcef7 (2 hours 49 minutes) and gave SIGNOFF PASS with the same
+figures (`runs/sixth_pass.rst`).
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
 flops, and the merge buffers' spare entries are now overflow entries. Every top port behaves as before, cycle for
-cycle; an independent review worked cases through it (the design review's rows G1 to G10). The top also builds its
-own clock tree now, from the data flow: gates copied by their banks, leaf trees, a padded trunk that balances every
-branch against the partitions' inside, and scan chains walked along the tree. The rebuilt top reaches global routing
-in about 45 minutes; it has not been routed to the end or signed off, so the top's sign-off figures below are still
-those of the third pass's top after its ECO (commit d2ad2ec), with the rebuilt top's stage figures in
-`runs/fourth_pass.rst`. `make signoff` has not run from a clean checkout to the end.
+cycle; an independent review worked cases through it (the design review's rows G1 to G10). The top builds its own
+clock tree from the data flow: gates copied by their banks, leaf trees, a padded trunk, and a feed of its own from
+the root to each partition's clock pin, with scan chains walked along the tree. With the grant loop's stray placement
+buffers taken off (commit 2c7fcc7), the rebuilt top meets setup at global routing (+7.4 ps, hold -87.7 ps at FF,
+538 wires of overflow allowed, `runs/sixth_pass.rst`). It has not been routed to the end and signed off since, so the
+top's sign-off figures below are still those of the third pass's top after its ECO (commit d2ad2ec). `make signoff`
+has not run from a clean checkout to the end. Revision B's patches, benches and configurations exist for both
+levels; its ECO scripts, databases, XOR and the release have not been built, since they start from revision A's
+final top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,6 +54,7 @@ those of the third pass's top after its ECO (commit d2ad2ec), with the rebuilt t
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
+| Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
@@ -81,8 +87,8 @@ Debian's `rumur` for the protocol models.
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
-| `make revb-sources`, `make revb-bench-partition`, `make revb-spares`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, the partition's revision B bench on that copy, the free spares near the partition change's registers, and the failing cases of those steps. |
-| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. |
+| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, and the failing cases of those steps. |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -92,4 +98,6 @@ Build results go to `build/`, which may be a link to a cache folder.
 - `doc/interface.rst`: every port and register, the packet format and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings with the test or run that covers each.
 - `doc/models.rst`: the protocol models and what they leave out.
+- `doc/verification.rst`: the benches, coverage and mutants.
+- `doc/integration.rst`: the integration notes for the chip (outline, pins, clocks, budgets, power, ring, scan).
 - `runs/`: the table of runs and a record of each run that decided something.
