@@ -80,8 +80,18 @@ $(CLOCK_RUNS): clocks-%:
 		[ $$status -eq 0 ] && grep -q "^CLOCK REPORT PASS" $(BUILD)/clocks/$*.log
 
 # The test command. The partition is placed for its floorplan check and its
-# views, which the top's synthesis needs for its early check.
-ci: lint signoff-function partition-ci partition-abstract-placed top-constraints signoff-early check-cases
+# views, which the top's synthesis needs for its early check. The function
+# checks need only the sources, so they run beside the flow, each side in
+# order.
+.PHONY: ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 lint signoff-function
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 partition-ci partition-abstract-placed top-constraints signoff-early check-cases
 
 clean:
 	rm -rf $(BUILD)/*
