@@ -135,3 +135,25 @@ revb-sources`` applies all five patches, and the function groups of revision B's
 Lines are 98.7% covered and branches 98.0%, and 96.7% of all mutants and 90% of those in control logic are killed.
 Three survivors are listed, among them the admission's ``unit_count != 0`` stuck at 1 in ``unit_uncharged``. The
 revision B top was not synthesised, timed or laid out, because its ECO starts from revision A's final top.
+
+CI time
+-------
+
+``make ci`` now runs the function checks (lint, then the bench, coverage and mutants of both levels) beside the
+flow's side (the partition's placement and floorplan check, its placed views, the top's synthesis and constraint
+checks, both early sign-off runs and the failing cases), each side in its own order. ``.ci/run`` on a clean clone
+passed in 2,007 s, on a machine where the top's 12-thread detailed route was running, so the figure is not a clean
+measurement. Output times in that run:
+
+================================================  ==========
+Step ends                                         After
+================================================  ==========
+Function checks of both levels                    8.3 min
+Partition placed                                  19.1 min
+Top synthesised                                   22.8 min
+Early sign-off of both levels                     26.3 min
+Failing cases, end of CI                          33.5 min
+================================================  ==========
+
+The flow's side is now the whole of CI's time, and the partition's placement is most of it. The aim of 20 minutes
+is not reached.
