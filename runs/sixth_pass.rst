@@ -110,6 +110,13 @@ iteration. After the fifteenth, what remained stood at the same place as in the 
 channel between partitions 1 and 2 (x 330 to 350 um, y 130 to 150 um), on the exit broadcast, the issue merge's east
 and west chains and ``u_issue/merged``.
 
+A count on the globally routed database shows what meets there. Every partition carries its 576 ``exit_data`` and
+576 ``recirc_data`` pins along the whole north edge, about 48 pins of each bus in every 10 um, so the mouth has
+partition 1's east end and partition 2's west end of both buses on either side of it. The box x 320 to 355 um, y 130
+to 155 um also holds 548 cells of the issue buffer, 274 of ``u_issue``'s merge, 172 of the three merge links and 386
+placement buffers. Moving the issue buffer's cells north, away from the row's edge at that channel, is the next
+change to try. It was not run in this pass.
+
 The hold misses are the partitions' recirculation data into the issue buffer's overflow entries, at FF. Partition
 1's clock pin is reached in 124 ps at FF by its own feed, its ``recirc_data`` leaves 241 ps later, and the data
 reaches the overflow entry through two gates at 411.6 ps, while that entry's clock, behind 234 ps of trunk delay
@@ -133,8 +140,11 @@ revb-sources`` applies all five patches, and the function groups of revision B's
     figures: ... bench_issue_rate_pct=100 ... bench_recirc_latency_cycles=9 ...
 
 Lines are 98.7% covered and branches 98.0%, and 96.7% of all mutants and 90% of those in control logic are killed.
-Three survivors are listed, among them the admission's ``unit_count != 0`` stuck at 1 in ``unit_uncharged``. The
+Three survivors are listed, among them the admission's ``unit_count != 0`` stuck at 1 in ``unit_uncharged``. The partition's configuration passes the same groups (bench 14 of 14, coverage and mutants). The
 revision B top was not synthesised, timed or laid out, because its ECO starts from revision A's final top.
+
+``make revb-spares`` on this pass's routed partition after its ECO finds a free spare for each of the 16 gates and
+flops of the partition change within 25 um of its registers (``SPARE REACH PASS``), the farthest 18.8 um away.
 
 CI time
 -------
