@@ -144,7 +144,8 @@ Three survivors are listed, among them the admission's ``unit_count != 0`` stuck
 revision B top was not synthesised, timed or laid out, because its ECO starts from revision A's final top.
 
 ``make revb-spares`` on this pass's routed partition after its ECO finds a free spare for each of the 16 gates and
-flops of the partition change within 25 um of its registers (``SPARE REACH PASS``), the farthest 18.8 um away.
+flops of the partition change within 25 um of the nearest of its registers (``SPARE REACH PASS``). The nearest
+distances run from 1.3 to 16.1 um, and the mean distance to all of a gate's registers is up to 33.7 um.
 
 CI time
 -------
