@@ -168,3 +168,27 @@ Failing cases, end of CI                          33.5 min
 
 The flow's side is now the whole of CI's time, and the partition's placement is most of it. The aim of 20 minutes
 is not reached.
+
+Stage times and memory
+----------------------
+
+Elapsed time and peak memory of each stage, from the flow's logs of this pass. The partition ran on 8 threads with
+top runs beside it. The top's placement and tree ran on 6 and 12 threads, global routing on 12.
+
+==========================================  ====================  ====================
+Stage                                       Partition             Top
+==========================================  ====================  ====================
+Synthesis                                   1.4 min, 0.4 GB       1.8 min, 0.4 GB
+Global placement                            3.5 min, 1.2 GB       7.2 min, 1.2 GB
+Resizing                                    2.3 min, 0.9 GB       5.2 min, 1.1 GB
+Detailed placement and repair               3.0 min, 1.0 GB       6.5 min, 1.3 GB
+Clock tree and repair                       4.8 min, 1.2 GB       11.3 min, 1.6 GB
+Global routing                              11.5 min, 1.7 GB      31.9 min, 3.0 GB
+Detailed routing                            70.1 min, 12.5 GB     not finished
+Final report                                4.3 min, 1.6 GB       --
+Post-route ECO                              44 min, 13.3 GB       --
+Views, three corners                        3 min                 --
+==========================================  ====================  ====================
+
+The partition's post-route ECO spent 36.8 minutes of its 44 in detailed routing (its hold buffers' nets and their
+neighbours), so the ECO and the first detailed route are most of the partition's 2 hours 49 minutes.
