@@ -54,3 +54,16 @@ revb-cases:
 	! $(MAKE) --no-print-directory revb-spares REVB=$(BUILD)/revb_cases/reach SPARE_REACH=5 \
 		> $(BUILD)/revb_cases/reach.log 2>&1
 	grep "SPARE REACH FAILED: .* within 5 um" $(BUILD)/revb_cases/reach.log
+
+# Revision B's partition change on A's routed partition, written to $(REVB)/flow/ntr_partition
+REVB_ECO_FROM ?= $(PARTITION_FINAL)
+REVB_ECO_THREADS ?= 3
+
+.PHONY: revb-partition-eco
+revb-partition-eco:
+	mkdir -p $(REVB)/flow/ntr_partition
+	REVB_ECO_FROM=$(REVB_ECO_FROM) REVB_ECO_OUT=$(REVB)/flow/ntr_partition SPARE_REACH=$(or $(SPARE_REACH),25) \
+		openroad -no_init -no_splash -threads $(REVB_ECO_THREADS) -exit eco/partition_change.tcl \
+		> $(REVB)/flow/ntr_partition/partition_change.log 2>&1; status=$$?; \
+		grep "^REVB ECO\|^SPARE REACH\|Error\|ERROR" $(REVB)/flow/ntr_partition/partition_change.log; \
+		[ $$status -eq 0 ] && grep -q "^REVB ECO PASS" $(REVB)/flow/ntr_partition/partition_change.log
