@@ -125,6 +125,22 @@ endpoints on placement estimates, and global routing moves the trunk's arrivals 
 The top skips repair after global routing (it cannot route in steps while overflow is allowed), so these are left
 to the post-route ECO.
 
+Detailed routing
+----------------
+
+Detailed routing of that top started at 21:57 UTC on 12 threads and had not finished when this pass ended. Its first
+rounds:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 31971.
+    [INFO DRT-0267] cpu time = 06:53:24, elapsed time = 00:38:51, memory = 25365.89 (MB), peak = 29579.71 (MB)
+    [INFO DRT-0199]   Number of violations = 7124.
+    [INFO DRT-0267] cpu time = 10:07:10, elapsed time = 00:53:52, memory = 26750.61 (MB), peak = 31283.53 (MB)
+
+The route's peak of 31.3 GB is two thirds of the machine's memory, against the aim of well under half, so no other
+large run can go beside it. Its result, the post-route ECO and sign-off of the top are not part of this record.
+
 Revision B function checks
 --------------------------
 
@@ -184,7 +200,7 @@ Resizing                                    2.3 min, 0.9 GB       5.2 min, 1.1 G
 Detailed placement and repair               3.0 min, 1.0 GB       6.5 min, 1.3 GB
 Clock tree and repair                       4.8 min, 1.2 GB       11.3 min, 1.6 GB
 Global routing                              11.5 min, 1.7 GB      31.9 min, 3.0 GB
-Detailed routing                            70.1 min, 12.5 GB     not finished
+Detailed routing                            70.1 min, 12.5 GB     over 93 min, 31.3 GB
 Final report                                4.3 min, 1.6 GB       --
 Post-route ECO                              44 min, 13.3 GB       --
 Views, three corners                        3 min                 --
@@ -192,3 +208,16 @@ Views, three corners                        3 min                 --
 
 The partition's post-route ECO spent 36.8 minutes of its 44 in detailed routing (its hold buffers' nets and their
 neighbours), so the ECO and the first detailed route are most of the partition's 2 hours 49 minutes.
+
+Revision B partition change
+---------------------------
+
+``make revb-partition-eco`` (``eco/partition_change.tcl``) wires the 15 gates and one flop of the partition change
+onto the spares that ``eco/spare_reach.tcl`` chooses on revision A's routed partition, moves the seven loads that the
+specification names, and routes only the touched nets. Its one run (3 threads, 22:48 to 23:38 UTC) wired 16 spares
+and touched 43 nets, with every one of the 67,688 cells unchanged in master, location, orientation and status. Its
+detailed route sweeps the whole partition in every round: the first took 29.3 minutes (after 15 minutes of pin
+access) and left 362 violations, and the run was stopped in the second, so no revision B database exists yet. The
+script stops on a spare sought within 5 um (12 of 16 gates without one) and on a cell moved during the edit. It names
+several of this build's synthesised nets, so a rebuild that renames them stops it, and it writes no GDS, SPEF or
+synthesis of revision B, which B's sign-off configuration needs.

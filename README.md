@@ -76,7 +76,7 @@ Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, the function checks of both levels (bench, coverage, mutants), the partition flow through placement with its floorplan check, both levels' early sign-off checks and the failing cases of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command, in two sides that run together: lint and the function checks of both levels (bench, coverage, mutants), and the partition flow through placement with its floorplan check, both levels' early sign-off checks and the failing cases of the project's own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
@@ -87,7 +87,7 @@ Debian's `rumur` for the protocol models.
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
-| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, and the failing cases of those steps. |
+| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition (its route has not yet finished, `runs/sixth_pass.rst`), and the failing cases of those steps. |
 | `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
 
 Build results go to `build/`, which may be a link to a cache folder.
