@@ -3,14 +3,14 @@
 # included, get their edge at the same time
 #
 # The core clock enters at the north edge's centre. A spine of buffers runs
-# along the north strip just above the partition row, and each branch leaves
-# it at the node nearest to where it turns off: straight down into the north
-# strip and the west column, or down the channel beside a partition to the
-# partition's pin and on to the south strip. The partitions take about 340 ps
-# inside, so each partition pin has a feed of its own from the root, with no
-# other load on the way: hung on the spine, the farthest pin came 341 ps after
-# the port and every top register needed about 300 ps of delay cells to meet
-# the partitions' registers.
+# along the north strip just above the partition row, and each gate's or
+# tap's branch leaves it at the node nearest to where it turns off: straight
+# down into the north strip and the west column, or down the channel beside a
+# partition to the south strip. The partitions take about 340 ps inside, so
+# each partition pin has a feed of its own from the root along the same route,
+# with no other load on the way: hung on the spine, the farthest pin came
+# 341 ps after the port and every top register needed about 300 ps of delay
+# cells to meet the partitions' registers.
 
 source $::env(NTR_FLOW)/ntr_util.tcl
 
