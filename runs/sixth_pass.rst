@@ -43,7 +43,8 @@ had buffered that net while the loop's cells were still spread across the strip,
 where they were put when the loop's cells are drawn into their region afterwards. The loop's own loads were then fed
 from the far end of a 300 um buffer chain. A placement with only the far loads split off (the second step below)
 kept those buffers, and its paths read -452.9 ps in a separate timing run on the placed top, although the flow's
-placement report gave +8.5 ps there. That difference was not traced.
+placement report gave +8.5 ps there. That difference was not traced. Its tree stage, on the routed partition's views, stopped setup
+repair at -410.3 ps (TNS -2,382 ps) on the same paths and was stopped in hold repair.
 
 ``flow/top_regions.tcl`` now takes the placement buffers off every net of the loop's cells once they are drawn in
 (471 buffers on this top), and hangs the loads that lie more than 20 um outside the box on a buffer of their own
