@@ -31,9 +31,14 @@ signoff-function:
 PARTITION_RESULTS = $(BUILD)/flow/ntr_partition/results/asap7/ntr_partition/base
 TOP_RESULTS = $(BUILD)/flow/ntr_top/results/asap7/ntr_top/base
 
-signoff-early:
+.PHONY: signoff-early-partition signoff-early-top
+signoff-early: signoff-early-partition signoff-early-top
+
+signoff-early-partition:
 	signoff run signoff/ntr_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(THREADS) \
 		--out $(BUILD)/signoff/early/ntr_partition
+
+signoff-early-top:
 	signoff run signoff/ntr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D partition=$(PARTITION_RESULTS) \
 		-j $(THREADS) --out $(BUILD)/signoff/early/ntr_top
 
@@ -79,19 +84,20 @@ $(CLOCK_RUNS): clocks-%:
 		status=$$?; grep "^CLOCK REPORT" $(BUILD)/clocks/$*.log || echo "CLOCK REPORT FAILED $*: see $(BUILD)/clocks/$*.log"; \
 		[ $$status -eq 0 ] && grep -q "^CLOCK REPORT PASS" $(BUILD)/clocks/$*.log
 
-# The test command. The partition is placed for its floorplan check and its
-# views, which the top's synthesis needs for its early check. The function
-# checks need only the sources, so they run beside the flow, each side in
-# order.
-.PHONY: ci-function ci-flow
+# The test command. The function checks run in order beside the flow's
+# checks, and each of those starts once its inputs exist (flow/Makefile.inc).
+# Six jobs at most run at once: the partition's flow on its 8 threads (about
+# two cores in use while it places), each sign-off run on 6 and every other
+# job on one. The early sign-off runs wait for the partition's placement, by
+# which time the function checks have normally ended. With -k every check
+# still runs when one fails, and each job's output is printed in one piece.
+CI_JOBS = 6
+.PHONY: ci-function
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-function ci-flow
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 lint signoff-function
-
-ci-flow:
-	$(MAKE) --no-print-directory -j 1 partition-ci partition-abstract-placed top-constraints signoff-early check-cases
+	$(MAKE) --no-print-directory -j 1 THREADS=6 lint signoff-function
 
 clean:
 	rm -rf $(BUILD)/*
