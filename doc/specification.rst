@@ -341,8 +341,10 @@ is built in four steps (``flow/top_cts_pre.tcl``, ``flow/top_trunk.tcl``, ``flow
    of its registers, or the partition's pin arrival plus its views' insertion, meets that of the latest branch. The
    partition farthest from the port sets the target: its pin is about 330 um of trunk away and takes about 263 ps at
    SS, and its inside adds 339 ps. Hung on the spine, whose nodes each drive about 20 branches, the same pin took
-   341 ps. The pads are trunk buffers, every other one a step aside, then BUFx2 cells for the last picoseconds, in
-   front of each branch's last buffer.
+   341 ps. The pads are BUFx2 cells side by side in front of each branch's last buffer, about 17 ps each at SS once
+   placed. Trunk buffers set 40 um apart, which the tree used up to commit 2c7fcc7, put 12 mm of clock wire on M6
+   and M7. Global routing detoured that wire, and a branch of nine such pads arrived 122 ps later at FF than its
+   estimate at the tree stage while the partitions' feeds barely moved.
 #. The scan chains keep their registers but are walked again along the tree, branch by branch and leaf by leaf from
    the branch nearest the scan input to the one nearest the scan output. A hold check between registers on different
    branches carries the 5% derate on both sides of the clock paths after they part at the spine, about 40 ps at FF,

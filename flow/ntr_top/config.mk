@@ -66,7 +66,14 @@ export NTR_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export NTR_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export NTR_TRUNK_STEP = 100
 export NTR_TRUNK_SPINE_OFFSET = 10
-export NTR_TRUNK_PADS = BUFx16f_ASAP7_75t_L 90 40 BUFx2_ASAP7_75t_L 25 0
+# Pads are BUFx2 cells side by side, with no wire between them. Trunk
+# buffers set 40 um apart put 12 mm of clock wire on M6 and M7, where global
+# routing detoured it: a branch of nine such pads came out 122 ps later at FF
+# than its estimate at the tree stage while the partitions' feeds, with two,
+# did not, and hold from the partitions into the issue buffer missed by
+# 87.7 ps. Cell delay also scales between corners as the partitions' inside
+# does.
+export NTR_TRUNK_PADS = BUFx2_ASAP7_75t_L 25 0
 # Setup repair after the tree is bounded: on the scaled estimates it stalled
 # at -138 ps on the path from the exit buffer through the parser's hazard
 # check to the admission credits, with no gain over its last 200 iterations.
