@@ -1,7 +1,11 @@
 export DESIGN_NAME = ntr_partition
 include $(dir $(DESIGN_CONFIG))../common.mk
 
-export VERILOG_FILES ?= $(shell python3 $(NTR_FLOW)/rtl_files.py $(NTR_ROOT) ntr_partition)
+# Worked out once: a recursive variable would run the script some 27 times a
+# step
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(shell python3 $(NTR_FLOW)/rtl_files.py $(NTR_ROOT) ntr_partition)
+endif
 export SDC_FILE = $(NTR_ROOT)/constraints/ntr_partition.func.sdc
 
 # The context store takes the 128-deep macro above 64 slots, so both views
