@@ -55,15 +55,63 @@ revb-cases:
 		> $(BUILD)/revb_cases/reach.log 2>&1
 	grep "SPARE REACH FAILED: .* within 5 um" $(BUILD)/revb_cases/reach.log
 
-# Revision B's partition change on A's routed partition, written to $(REVB)/flow/ntr_partition
+# Revision B's partition, built in its own folder from A's routed partition.
+# The flow's own steps are run there with the partition's configuration, so
+# that synthesis, the final report and the GDS are made as A's were.
+REVB_PARTITION = $(abspath $(REVB))/flow/ntr_partition
 REVB_ECO_FROM ?= $(PARTITION_FINAL)
-REVB_ECO_THREADS ?= 3
+REVB_ECO_THREADS ?= 4
 
-.PHONY: revb-partition-eco
-revb-partition-eco:
-	mkdir -p $(REVB)/flow/ntr_partition
-	REVB_ECO_FROM=$(REVB_ECO_FROM) REVB_ECO_OUT=$(REVB)/flow/ntr_partition SPARE_REACH=$(or $(SPARE_REACH),25) \
-		openroad -no_init -no_splash -threads $(REVB_ECO_THREADS) -exit eco/partition_change.tcl \
-		> $(REVB)/flow/ntr_partition/partition_change.log 2>&1; status=$$?; \
-		grep "^REVB ECO\|^SPARE REACH\|Error\|ERROR" $(REVB)/flow/ntr_partition/partition_change.log; \
-		[ $$status -eq 0 ] && grep -q "^REVB ECO PASS" $(REVB)/flow/ntr_partition/partition_change.log
+revb_flow = $(MAKE) --no-print-directory -C $(REVB_PARTITION) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(NTR_ROOT_DIR)/flow/ntr_partition/config.mk \
+	WORK_HOME=$(REVB_PARTITION)/work FLOW_VARIANT=revb RESULTS_DIR=$(REVB_PARTITION) \
+	NUM_CORES=$(REVB_ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: revb-partition-synth
+revb-partition-synth: revb-sources
+	mkdir -p $(REVB_PARTITION)
+	$(revb_flow) VERILOG_FILES="$$(python3 flow/rtl_files.py $(abspath $(REVB))/src ntr_partition)" synth
+
+# The change on A's routed partition, in four steps: the spares wired and the
+# touched nets unrouted, those nets routed in a scratch session with every
+# other net held, their wires put back, and the flow's final report and GDS.
+revb_eco_step = $(revb_flow) run RUN_SCRIPT=$(NTR_ROOT_DIR)/eco/partition_$(1).tcl RUN_LOG_NAME_STEM=revb_$(1) \
+	REVB_ECO_FROM=$(abspath $(REVB_ECO_FROM)) SPARE_REACH=$(or $(SPARE_REACH),25)
+
+.PHONY: revb-partition-eco revb-partition-change revb-partition-wiring
+revb-partition-eco: revb-partition-change
+	$(call revb_eco_step,route)
+	$(call revb_eco_step,splice)
+	$(revb_flow) do-6_report do-gds
+	$(MAKE) --no-print-directory revb-partition-wiring
+
+revb-partition-change:
+	mkdir -p $(REVB_PARTITION)
+	$(call revb_eco_step,change)
+
+# B's partition from its patched sources and A's routed partition
+.PHONY: revb-partition
+revb-partition: revb-partition-synth revb-partition-eco
+
+# Every cell and every untouched net of B as in A
+REVB_TOUCHED = $(REVB_PARTITION)/work/objects/asap7/ntr_partition/revb/revb_touched_nets.txt
+
+revb-partition-wiring:
+	REVB_WIRING_A=$(REVB_ECO_FROM)/6_final.odb REVB_WIRING_B=$(REVB_PARTITION)/6_final.odb \
+		REVB_WIRING_TOUCHED=$(REVB_TOUCHED) \
+		openroad -no_init -no_splash -threads 1 -exit eco/held_wiring.tcl
+
+# Each must fail on revision B's built partition: the change applied a second
+# time, where the loads it moves are no longer on their old nets, and the
+# wiring check told that one rerouted net was untouched
+.PHONY: revb-partition-cases
+revb-partition-cases:
+	mkdir -p $(BUILD)/revb_cases
+	! $(MAKE) --no-print-directory revb-partition-change REVB=$(BUILD)/revb_cases/applied \
+		REVB_ECO_FROM=$(REVB_PARTITION) > $(BUILD)/revb_cases/applied.log 2>&1
+	grep "REVB ECO FAILED: 0 loads of" $(BUILD)/revb_cases/applied.log
+	tail -n +2 $(REVB_TOUCHED) > $(BUILD)/revb_cases/touched_but_one.txt
+	! $(MAKE) --no-print-directory revb-partition-wiring REVB_TOUCHED=$(abspath $(BUILD))/revb_cases/touched_but_one.txt \
+		> $(BUILD)/revb_cases/wiring.log 2>&1
+	grep -F "REVB WIRING FAILED: 1 untouched nets differ from A: $$(head -n 1 $(REVB_TOUCHED))" \
+		$(BUILD)/revb_cases/wiring.log

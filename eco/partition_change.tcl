@@ -1,8 +1,8 @@
-# Revision B of the partition, wired from revision A's spare cells on its routed database
+# Revision B of the partition: the pass-limit change wired from A's spare cells
 
 set source_dir $::env(REVB_ECO_FROM)
-set output_dir $::env(REVB_ECO_OUT)
-file mkdir $output_dir
+set work_dir $::env(OBJECTS_DIR)
+file mkdir $work_dir
 
 # Spare for each gate
 # spare_reach.tcl reads the database and stops if any gate of the change has
@@ -34,9 +34,10 @@ proc placement_snapshot {block} {
 }
 set placement_before [placement_snapshot $block]
 
-# Incremental global routing follows every net made or connected from here on
-global_route -start_incremental
-
+# Lookups
+# Nets are found from the RTL's own net names, the registers' pins and the
+# reset port. Gate and net names that synthesis made up are never used, so a
+# rebuild of A from the same RTL keeps this script working.
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -45,29 +46,32 @@ proc find_net {name} {
     return $net
 }
 
-proc find_pin {inst_name pin} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "REVB ECO FAILED: cell $inst_name is not in the database"
+proc find_register {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || ![ntr_is_flop [$inst getMaster]]} {
+        error "REVB ECO FAILED: register $name is not in the database"
     }
-    return [$inst findITerm $pin]
+    return $inst
 }
 
-# Every register is a scan flop with QN only
-proc register_qn {name} {
-    return [[find_pin $name QN] getNet]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 # The net ahead of any placement or hold buffers on this one
 proc unbuffered {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -75,28 +79,176 @@ proc unbuffered {net} {
     return $net
 }
 
+# Every register is a scan flop with QN only
+proc register_qn {name} {
+    return [[[find_register $name] findITerm QN] getNet]
+}
+
+proc register_d {name} {
+    return [unbuffered [[[find_register $name] findITerm D] getNet]]
+}
+
+# The one input pin on a net within the logic that feeds a register's D,
+# searched through gates and buffers but not through other registers
+proc cone_load {register net} {
+    set frontier [list [[find_register $register] findITerm D]]
+    set seen [dict create]
+    set found {}
+    for {set depth 0} {$depth < 10 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach iterm $frontier {
+            set input_net [$iterm getNet]
+            if {$input_net eq "NULL"} {
+                continue
+            }
+            if {$input_net eq $net} {
+                lappend found $iterm
+                continue
+            }
+            set driver [driver_of $input_net]
+            if {$driver eq "NULL" || [dict exists $seen $driver] || [ntr_is_flop [$driver getMaster]]} {
+                continue
+            }
+            dict set seen $driver 1
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend next $input
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $found] != 1} {
+        error "REVB ECO FAILED: [llength $found] loads of [$net getName] feed $register, where one was expected"
+    }
+    # A buffer here may feed other logic too, which must not move with it
+    set load [lindex $found 0]
+    if {[is_buffer [$load getInst]]} {
+        error "REVB ECO FAILED: [$net getName] reaches $register through buffer [[$load getInst] getName]"
+    }
+    return $load
+}
+
 # Tapped nets
 set nets [dict create]
 dict set nets resolve_recirculate   [find_net u_pipeline/resolve_recirculate]
-dict set nets resolve_recirculate_n [find_net u_pipeline/u_resolve/_0594_]
 dict set nets pass_limit            [find_net {u_pipeline/p2_record\[58\]}]
-dict set nets pass_limit_n          [register_qn {u_pipeline/p2_record\[58\]$_DFFE_PP_}]
+dict set nets pass_limit_n          [register_qn {u_pipeline/p2_record[58]$_DFFE_PP_}]
 dict set nets key_valid             [find_net u_pipeline/p2_key_valid]
 dict set nets key_valid_n           [register_qn {u_pipeline/p2_key_valid$_DFFE_PP_}]
 dict set nets drop_in               [find_net {u_pipeline/p2_record\[61\]}]
-dict set nets drop_in_n             [register_qn {u_pipeline/p2_record\[61\]$_DFFE_PP_}]
+dict set nets drop_in_n             [register_qn {u_pipeline/p2_record[61]$_DFFE_PP_}]
 dict set nets table_52              [find_net {resolved_record\[52\]}]
 dict set nets table_53              [find_net {resolved_record\[53\]}]
 dict set nets resolved_valid_n      [register_qn {u_pipeline/resolved_valid$_SDFF_PN0_}]
 dict set nets resolved_recirculate  [find_net resolved_recirculate]
 dict set nets write                 [find_net descriptor_write]
 dict set nets write_data_1          [find_net {descriptor_wdata\[1\]}]
-dict set nets status_request        [find_net u_config/_0422_]
-dict set nets address_0_n           [register_qn {u_config/request_address\[0\]$_DFFE_PP_}]
+dict set nets address_0_n           [register_qn {u_config/request_address[0]$_DFFE_PP_}]
 dict set nets answer_valid_n        [register_qn {u_config/answer_valid$_SDFF_PN0_}]
-dict set nets answer_status         [find_net u_config/_0376_]
-dict set nets answer_other          [find_net u_config/_0158_]
-dict set nets reset_n               [[find_pin u_config/_1440_ A2] getNet]
+dict set nets answer_other          [register_d {u_config/cfg_rdata[1]$_DFFE_PP_}]
+
+# The resolution's outcome in the other polarity is the input of the
+# inverter that drives resolve_recirculate
+set driver [driver_of [dict get $nets resolve_recirculate]]
+if {$driver eq "NULL" || ![string match INV* [[$driver getMaster] getName]]} {
+    error "REVB ECO FAILED: resolve_recirculate is not driven by an inverter"
+}
+dict set nets resolve_recirculate_n [[$driver findITerm A] getNet]
+
+# answer_status in true polarity is the output of the one inverter on its QN
+set inverters {}
+foreach iterm [[register_qn {u_config/answer_status$_DFFE_PP_}] getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        lappend inverters [$iterm getInst]
+    }
+}
+if {[llength $inverters] != 1} {
+    error "REVB ECO FAILED: answer_status has [llength $inverters] inverters on its QN, where one was expected"
+}
+dict set nets answer_status [[[lindex $inverters 0] findITerm Y] getNet]
+
+# A valid request to the status register but for address bit 0. The gate
+# that gives answer_status its next state ANDs it with request_address[0]
+# QN, in the same group of inputs (A1 to A3 of an AO32), and it is the only
+# input of that group that no register drives.
+set status_gate [driver_of [register_d {u_config/answer_status$_DFFE_PP_}]]
+set group ""
+foreach iterm [$status_gate getITerms] {
+    if {[$iterm getNet] eq [dict get $nets address_0_n]} {
+        set group [string index [[$iterm getMTerm] getName] 0]
+    }
+}
+set candidates {}
+foreach iterm [$status_gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$group eq "" || ![$iterm isInputSignal] || [string index $pin 0] ne $group || $net eq "NULL"
+        || $net eq [dict get $nets address_0_n]} {
+        continue
+    }
+    set net_driver [driver_of $net]
+    if {$net_driver ne "NULL" && ![ntr_is_flop [$net_driver getMaster]]} {
+        lappend candidates $net
+    }
+}
+if {[llength $candidates] != 1} {
+    error "REVB ECO FAILED: [llength $candidates] status decodes beside request_address\[0\] at [$status_gate getName]"
+}
+dict set nets status_request [lindex $candidates 0]
+
+# The partition reset, from the rst_n port's buffer tree, where it reaches
+# the gate that gives sticky_error its next state
+set reset_tree [dict create]
+set pending [list [[[[ord::get_db_block] findBTerm rst_n] getNet] getName]]
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    dict set reset_tree $name 1
+    foreach iterm [[find_net $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            lappend pending [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+}
+set reset_nets {}
+foreach iterm [[driver_of [register_d {u_config/sticky_error$_SDFF_PN0_}]] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $reset_tree [[$iterm getNet] getName]]} {
+        lappend reset_nets [$iterm getNet]
+    }
+}
+if {[llength $reset_nets] != 1} {
+    error "REVB ECO FAILED: [llength $reset_nets] reset nets at sticky_error's next state, where one was expected"
+}
+dict set nets reset_n [lindex $reset_nets 0]
+
+# Loads that move to the new gates, found before any pin moves: the
+# register whose logic holds the load, the net it leaves, the net it joins.
+# Mask bit 47 also reads resolve_recirculate and stays there, so a dropped
+# packet keeps the mask it would have recirculated with.
+set moved_loads {
+    {u_pipeline/resolved_recirculate$_DFFE_PP_} resolve_recirculate   recirculate
+    {u_pipeline/resolved_record[62]$_DFF_P_}    resolve_recirculate   recirculate
+    {u_pipeline/sb_increment$_DFFE_PP_}         resolve_recirculate   recirculate
+    {u_pipeline/sb_valid$_SDFF_PN0_}            resolve_recirculate_n recirculate_n
+    {u_pipeline/sb_valid$_SDFF_PN0_}            key_valid             key_below_limit
+}
+set load_pins {}
+foreach {register old new} $moved_loads {
+    lappend load_pins [cone_load $register [dict get $nets $old]] $new
+}
+
+# The drop bit and status bit 1 move at the registers themselves
+foreach {register old new} {
+    {u_pipeline/resolved_record[61]$_DFF_P_} drop_in      record_drop
+    {u_config/cfg_rdata[1]$_DFFE_PP_}        answer_other answer_bit1
+} {
+    set iterm [[find_register $register] findITerm D]
+    if {[unbuffered [$iterm getNet]] ne [dict get $nets $old]} {
+        error "REVB ECO FAILED: $register D is not on [[dict get $nets $old] getName]"
+    }
+    lappend load_pins $iterm $new
+}
 
 # The new flop keeps its spare QN net, which already carries the scan chain on
 dict set nets sticky_drop_n [[[dict get $spare_of sticky_drop] findITerm QN] getNet]
@@ -161,6 +313,15 @@ proc move_pin {iterm net} {
     touch $net
 }
 
+puts "REVB ECO: tapped nets"
+foreach name [lsort [dict keys $nets]] {
+    puts [format "  %-22s %s" $name [[dict get $nets $name] getName]]
+}
+puts "REVB ECO: moved loads"
+foreach {iterm new} $load_pins {
+    puts [format "  %-48s %-4s to revb_%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $new]
+}
+
 # Spare gates
 dict for {gate inputs} $gate_inputs {
     set spare [dict get $spare_of $gate]
@@ -190,25 +351,8 @@ dict for {gate inputs} $gate_inputs {
     puts [format "REVB ECO: %-16s %-5s on %s" $gate $function [$spare getName]]
 }
 
-# Loads that move to the new gates: cell, pin, net it leaves (ahead of any
-# buffers), net it joins. Mask bit 47 (u_resolve/_1270_) stays on
-# resolve_recirculate, so a dropped packet keeps the mask it would have
-# recirculated with.
-set moved_loads {
-    u_pipeline/_3161_                          A2 resolve_recirculate   recirculate
-    u_pipeline/u_resolve/_1271_                B  resolve_recirculate   recirculate
-    u_pipeline/_3173_                          D  resolve_recirculate   recirculate
-    u_pipeline/u_resolve/_1276_                A2 resolve_recirculate_n recirculate_n
-    u_pipeline/u_resolve/_1275_                B  key_valid             key_below_limit
-    {u_pipeline/resolved_record\[61\]$_DFF_P_} D  drop_in               record_drop
-    {u_config/cfg_rdata\[1\]$_DFFE_PP_}        D  answer_other          answer_bit1
-}
-foreach {inst_name pin old new} $moved_loads {
-    set iterm [find_pin $inst_name $pin]
-    set current [$iterm getNet]
-    if {$current eq "NULL" || [unbuffered $current] ne [dict get $nets $old]} {
-        error "REVB ECO FAILED: $inst_name/$pin is not on [[dict get $nets $old] getName]"
-    }
+# Moved loads
+foreach {iterm new} $load_pins {
     move_pin $iterm [dict get $nets $new]
 }
 
@@ -253,57 +397,22 @@ if {$changed} {
 }
 puts "REVB ECO: [dict size $placement_after] cells, each with A's master, location, orientation and status"
 
-# Reroute the touched nets
+# Touched nets lose their wires
+# Every other net keeps A's wiring. The touched ones are routed in a scratch
+# session (partition_route.tcl) and their new wires are put back here by
+# partition_splice.tcl.
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "REVB ECO: [dict size $touched] nets touched and rerouted"
-global_route -end_incremental
-
-set route_start [clock seconds]
-detailed_route -output_drc $output_dir/5_route_drc.rpt -droute_end_iter 12 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "REVB ECO: detailed route took [expr {[clock seconds] - $route_start}] s and left $violations violations"
-
-set unrouted {}
-foreach net [dict values $touched] {
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
+set handle [open $work_dir/revb_touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $handle $name
 }
+close $handle
 
-# The route must not have moved anything either
-set placement_routed [placement_snapshot $block]
-if {$placement_routed ne $placement_after} {
-    error "REVB ECO FAILED: placement changed during routing"
-}
-
-# Fillers, taps and decaps stay out of the netlist, as in A's 6_final.v
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal_pins 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signal_pins
-            }
-        }
-        if {!$signal_pins} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-
-write_db $output_dir/6_final.odb
-write_verilog -remove_cells $physical_only $output_dir/6_final.v
-
-if {[llength $unrouted]} {
-    error "REVB ECO FAILED: [llength $unrouted] touched nets without wires: [lrange $unrouted 0 9]"
-}
-if {$violations > 0} {
-    error "REVB ECO FAILED: $violations routing violations left"
-}
-puts "REVB ECO PASS: [dict size $spare_of] spares wired, [dict size $touched] nets rerouted, placement unchanged"
+write_db $work_dir/revb_edit.odb
+write_def $work_dir/revb_edit.def
+puts "REVB ECO PASS: [dict size $spare_of] spares wired, [dict size $touched] nets touched, placement unchanged"
