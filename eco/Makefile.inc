@@ -115,3 +115,5 @@ revb-partition-cases:
 		> $(BUILD)/revb_cases/wiring.log 2>&1
 	grep -F "REVB WIRING FAILED: 1 untouched nets differ from A: $$(head -n 1 $(REVB_TOUCHED))" \
 		$(BUILD)/revb_cases/wiring.log
+
+include eco/top.mk
