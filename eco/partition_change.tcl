@@ -4,23 +4,15 @@ set source_dir $::env(REVB_ECO_FROM)
 set work_dir $::env(OBJECTS_DIR)
 file mkdir $work_dir
 
-# Spare for each gate
-# spare_reach.tcl reads the database and stops if any gate of the change has
-# no free spare. Its choices are kept in the order of its gates, so they are
-# paired with that order here rather than chosen a second time.
+# Free spares
+# spare_reach.tcl reads the database, lists the free spares of each kind and
+# stops if any gate of the change has none within reach of its registers.
 set ::env(SPARE_DB) $source_dir/6_final.odb
 source [file dirname [info script]]/spare_reach.tcl
 
 set functions [dict create]
 foreach {gate function anchors} $sketch {
     dict set functions $gate $function
-}
-set spare_of [dict create]
-foreach {gate function} $order spare [dict keys $taken] {
-    dict set spare_of $gate [$block findInst $spare]
-}
-if {[dict size $spare_of] != [dict size $functions]} {
-    error "REVB ECO FAILED: [dict size $spare_of] spares chosen for [dict size $functions] gates"
 }
 
 # Placement before the change
@@ -132,7 +124,6 @@ proc cone_load {register net} {
 # Tapped nets
 set nets [dict create]
 dict set nets resolve_recirculate   [find_net u_pipeline/resolve_recirculate]
-dict set nets pass_limit            [find_net {u_pipeline/p2_record\[58\]}]
 dict set nets pass_limit_n          [register_qn {u_pipeline/p2_record[58]$_DFFE_PP_}]
 dict set nets key_valid             [find_net u_pipeline/p2_key_valid]
 dict set nets key_valid_n           [register_qn {u_pipeline/p2_key_valid$_DFFE_PP_}]
@@ -227,9 +218,9 @@ dict set nets reset_n [lindex $reset_nets 0]
 # Mask bit 47 also reads resolve_recirculate and stays there, so a dropped
 # packet keeps the mask it would have recirculated with.
 set moved_loads {
-    {u_pipeline/resolved_recirculate$_DFFE_PP_} resolve_recirculate   recirculate
+    {u_pipeline/resolved_recirculate$_DFFE_PP_} resolve_recirculate   recirculate_far
     {u_pipeline/resolved_record[62]$_DFF_P_}    resolve_recirculate   recirculate
-    {u_pipeline/sb_increment$_DFFE_PP_}         resolve_recirculate   recirculate
+    {u_pipeline/sb_increment$_DFFE_PP_}         resolve_recirculate   recirculate_far
     {u_pipeline/sb_valid$_SDFF_PN0_}            resolve_recirculate_n recirculate_n
     {u_pipeline/sb_valid$_SDFF_PN0_}            key_valid             key_below_limit
 }
@@ -250,26 +241,13 @@ foreach {register old new} {
     lappend load_pins $iterm $new
 }
 
-# The new flop keeps its spare QN net, which already carries the scan chain on
-dict set nets sticky_drop_n [[[dict get $spare_of sticky_drop] findITerm QN] getNet]
-
-# Outputs of the spare gates
-foreach gate [dict keys $functions] {
-    if {$gate eq "sticky_drop"} {
-        continue
-    }
-    set name revb_$gate
-    if {[$block findNet $name] ne "NULL"} {
-        error "REVB ECO FAILED: net $name already exists, so this database has had the change"
-    }
-    dict set nets $gate [odb::dbNet_create $block $name]
-}
-
 # Gate inputs, in pin order (A B, A1 A2 B, D)
 set gate_inputs {
-    recirculate      {resolve_recirculate_n pass_limit}
+    pass_limit_local {pass_limit_n}
+    recirculate      {resolve_recirculate_n pass_limit_local}
+    recirculate_far  {resolve_recirculate_n pass_limit_local}
     recirculate_n    {recirculate}
-    key_below_limit  {key_valid_n pass_limit}
+    key_below_limit  {key_valid_n pass_limit_local}
     record_drop      {resolve_recirculate_n pass_limit_n drop_in_n}
     table_high_n     {table_52 table_53}
     done_valid       {resolved_valid_n resolved_recirculate}
@@ -283,6 +261,105 @@ set gate_inputs {
     drop_answer      {answer_valid_n sticky_drop_n}
     answer_bit1      {drop_answer answer_status answer_other}
     sticky_drop      {drop_d}
+}
+
+# Spares by the cells each gate connects to
+# A gate takes the free spare with the least sum of distances (x plus y) to
+# the cells on its nets: the drivers of the nets it reads, the loads it takes
+# over and the spares of the gates next to it, once those are chosen. The
+# gate with the most such cells goes next, so one that meets mostly other new
+# gates waits for them.
+set gate_loads [dict create]
+foreach {iterm new} $load_pins {
+    dict lappend gate_loads $new [$iterm getInst]
+}
+
+proc gate_points {gate} {
+    set points {}
+    foreach input [dict get $::gate_inputs $gate] {
+        set source [expr {$input eq "sticky_drop_n" ? "sticky_drop" : $input}]
+        if {[dict exists $::gate_inputs $source]} {
+            if {[dict exists $::spare_of $source]} {
+                lappend points [centre [dict get $::spare_of $source]]
+            }
+        } elseif {[set driver [driver_of [dict get $::nets $input]]] ne "NULL"} {
+            lappend points [centre $driver]
+        }
+    }
+    if {[dict exists $::gate_loads $gate]} {
+        foreach inst [dict get $::gate_loads $gate] {
+            lappend points [centre $inst]
+        }
+    }
+    dict for {other inputs} $::gate_inputs {
+        if {($gate in $inputs || ($gate eq "sticky_drop" && "sticky_drop_n" in $inputs))
+            && [dict exists $::spare_of $other]} {
+            lappend points [centre [dict get $::spare_of $other]]
+        }
+    }
+    return $points
+}
+
+set spare_of [dict create]
+set chosen [dict create]
+set pending [dict keys $gate_inputs]
+while {[llength $pending]} {
+    set gate ""
+    set points {}
+    foreach candidate $pending {
+        set candidate_points [gate_points $candidate]
+        if {[llength $candidate_points] > [llength $points]} {
+            set gate $candidate
+            set points $candidate_points
+        }
+    }
+    if {$gate eq ""} {
+        error "REVB ECO FAILED: gates with no cell or placed gate on their nets: $pending"
+    }
+    set best ""
+    set best_sum 1e12
+    foreach kind [dict get $substitutes [dict get $functions $gate]] {
+        if {![dict exists $spares $kind]} {
+            continue
+        }
+        foreach spare [dict get $spares $kind] {
+            set inst [lindex $spare 0]
+            if {[dict exists $chosen [$inst getName]]} {
+                continue
+            }
+            set sum 0.0
+            foreach point $points {
+                set sum [expr {$sum + [distance_um $block [lrange $spare 1 2] $point]}]
+            }
+            if {$sum < $best_sum} {
+                set best $inst
+                set best_sum $sum
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "REVB ECO FAILED: no free spare left for $gate"
+    }
+    dict set spare_of $gate $best
+    dict set chosen [$best getName] 1
+    set pending [lsearch -all -inline -exact -not $pending $gate]
+    puts [format "REVB ECO: %-16s on %-22s %5.1f um from %d cells on average" $gate [$best getName] \
+        [expr {$best_sum / [llength $points]}] [llength $points]]
+}
+
+# The new flop keeps its spare QN net, which already carries the scan chain on
+dict set nets sticky_drop_n [[[dict get $spare_of sticky_drop] findITerm QN] getNet]
+
+# Outputs of the spare gates
+foreach gate [dict keys $functions] {
+    if {$gate eq "sticky_drop"} {
+        continue
+    }
+    set name revb_$gate
+    if {[$block findNet $name] ne "NULL"} {
+        error "REVB ECO FAILED: net $name already exists, so this database has had the change"
+    }
+    dict set nets $gate [odb::dbNet_create $block $name]
 }
 
 # Spare pins for each input, by function and the spare kind standing in for it

@@ -12,11 +12,20 @@ set block [ord::get_db_block]
 set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 25.0}]
 
 # Gate, function and the registers around it. The gates are those of the
-# specification's Revision B sketch. The new status flop stands nearest the
-# registers of the configuration answer.
+# specification's Revision B sketch with two changes, because the sketch as
+# drawn missed the slew limit at SS: the recirculate NOR2 comes in two
+# copies, one beside the resolution's update logic and one for the resolved
+# recirculate and increment registers to the west, and these and
+# key_below_limit read the pass limit from an inverter of their own on the
+# register's QN, since the existing inverter stands 50 um away beside
+# resolved_record[58]. The new status flop stands nearest the registers of
+# the configuration answer.
 set sketch {
-    recirculate      nor2  {u_pipeline/p2_record[58]$_DFFE_PP_ u_pipeline/resolved_recirculate$_DFFE_PP_
-                            u_pipeline/resolved_record[62]$_DFF_P_ u_pipeline/sb_increment$_DFFE_PP_}
+    pass_limit_local inv   {u_pipeline/p2_record[58]$_DFFE_PP_ u_pipeline/sb_valid$_SDFF_PN0_}
+    recirculate      nor2  {u_pipeline/p2_record[58]$_DFFE_PP_ u_pipeline/resolved_record[62]$_DFF_P_
+                            u_pipeline/sb_valid$_SDFF_PN0_}
+    recirculate_far  nor2  {u_pipeline/p2_record[58]$_DFFE_PP_ u_pipeline/resolved_recirculate$_DFFE_PP_
+                            u_pipeline/sb_increment$_DFFE_PP_}
     recirculate_n    inv   {u_pipeline/resolved_recirculate$_DFFE_PP_ u_pipeline/sb_valid$_SDFF_PN0_}
     key_below_limit  nor2  {u_pipeline/p2_key_valid$_DFFE_PP_ u_pipeline/p2_record[58]$_DFFE_PP_
                             u_pipeline/sb_valid$_SDFF_PN0_}
