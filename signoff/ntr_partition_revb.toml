@@ -10,7 +10,8 @@ revb = "build/revb"
 revision_a = "build/flow/ntr_partition/results/asap7/ntr_partition/eco"
 
 # Equivalence is against revision B's RTL synthesised with the partition's own
-# settings, and the layout is A's after B's change script
+# settings, and the layout is A's after B's change script. make
+# revb-partition writes both here, and the hand-off reads the same folder.
 [files]
 synth = "$revb/flow/ntr_partition/1_2_yosys.v"
 odb = "$revb/flow/ntr_partition/6_final.odb"
