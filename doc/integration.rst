@@ -238,40 +238,85 @@ Revision B
 ----------
 
 Revision B is a metal-only respin of A. It reuses A's masks below M1, and no instance is added, moved, resized or
-swapped, so the outline, the pins, the LEF's pins and the supply pins stay as in A. The netlists, Liberty and SPEF
-views change. Two behaviours change at the ports, as the interface document's Revision B section specifies:
+swapped, so the outline, the pins and the supply pins stay as in A. The netlists, the Liberty and SPEF views and the
+GDS from M1 up change. Two behaviours change at the ports, as the interface document's Revision B section specifies:
 
 - The issue merge gives recirculating packets strict priority over new ones. A new packet that is eligible and has
   lost eight times takes the next slot.
 - A packet that would start a seventeenth pass is released to the deparser with its drop bit (pass record bit 61)
   set, and sets bit 1 of its partition's status register.
 
-Software that reads the status register must accept bit 1 in B, and the deparser must act on the drop bit. The
-partition's change is specified at gate level (15 gates and one flop, from spare cells, in the specification's
-Revision B section), and its RTL, reference model and bench patches are in ``eco/``. The top's change has no patch
-yet, no change script of either level has run, and no revision B database, GDS or sign-off result exists.
+Software that reads the status register must accept bit 1 in B, and the deparser must act on the drop bit.
 
-The XOR of B's GDS against A's below M1 (``make check-xor``, ``scripts/xor_below_m1.py``) compares every drawn layer
-below M1 (well, fin, Active, Nselect, Pselect, Gate, GCut, SDT, LIG, LISD, V0, SLVT and LVT, and Dummy, SRAMVT and
-P_SUB where drawn), and clean is zero differences on each. No revision B GDS exists, so there is no XOR result yet.
+Each change is made on A's routed database from spare cells, and the RTL, reference model and bench patches of both
+levels are in ``eco/``. The specification's Revision B section gives both changes at gate level. The partition's
+change uses 17 spare gates and one spare flop and reroutes 44 nets. Its sticky drop bit is a spare flop that A
+already has on a clock leaf and in a scan chain, and the change keeps the flop's chain connections, so the partition
+keeps A's four chains of 1,561 flops. The scan shift simulation has not been run on B's netlist.
+
+B's partition is built and passes sign-off in every check but ``record``, because no run of it has been recorded
+yet. Against A's partition:
+
+=====================================  =================  =================  =====================================
+Partition figure                       A                  B                  Run
+=====================================  =================  =================  =====================================
+Setup WNS at SS (func)                 +23.6 ps           +23.3 ps           sign-off of commits cd6f614 (A) and
+                                                                             a1482b9 (B, record "Revision B
+                                                                             partition", section "Sign-off")
+Hold WNS at FF                         +7.4 ps            +7.4 ps            same runs
+Pins over the slew limit               0                  0                  same runs
+IR drop, worst rail (estimate)         0.80%              0.80%              same runs
+Power on the workload (estimate)       75.4 mW            76.4 mW            same runs
+Cell area                              4,826 um2          4,826 um2          same runs
+Wire length                            253,120 um         253,630 um         same runs
+=====================================  =================  =================  =====================================
+
+B's top has a gate-level sketch, checked against B's grant RTL with Yosys, and a spare check that finds a spare for
+each of its 22 gates and four flops on a globally routed top (commit 38f6e26). No run of the top's change is
+recorded, so B's top has no database, views, sign-off or XOR yet.
+
+The XOR of B's GDS against A's (``make check-xor``, ``scripts/xor_below_m1.py``) compares every drawn layer below M1,
+and clean is zero differences on each. For the partition it is clean on all 13 layers drawn (record "Revision B
+partition", section "XOR below M1"). Dummy, SRAMVT and P_SUB have no drawn shape in either file.
+
+==========  ========  ============  ============  =====
+Layer       GDS       A shapes      B shapes      XOR
+==========  ========  ============  ============  =====
+well        1/0       67,678        67,678        0
+fin         2/0       677,630       677,630       0
+Gate        7/0       528,157       528,157       0
+GCut        10/0      263,409       263,409       0
+Active      11/0      158,891       158,891       0
+Nselect     12/0      67,763        67,763        0
+Pselect     13/0      67,763        67,763        0
+LIG         16/0      354,879       354,879       0
+LISD        17/0      646,158       646,158       0
+V0          18/0      1,519,572     1,519,572     0
+SDT         88/0      666,515       666,515       0
+SLVT        97/0      12,546        12,546        0
+LVT         98/0      27,984        27,984        0
+==========  ========  ============  ============  =====
+
 The check is seen to fail on a partition with one scan flop moved (case ``xor_moved_cell`` of ``make check-cases``).
+The top's XOR waits for B's top.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels in both revisions into ``build/handoff/<revision>_<level>/``, for
-example ``build/handoff/A_ntr_top/``. Revision A is read from each level's ECO variant (``eco``), revision B from
-``eco_revb``. ``HANDOFF_VARIANT_A`` and ``HANDOFF_VARIANT_B`` name other variants, ``HANDOFF_SOURCE_<revision>_<level>``
-another folder and ``HANDOFF_DB_<revision>_<level>`` another database. A level whose database, GDS or flow SDC is
-missing fails with ``HANDOFF FAILED``, and its folder is never filled from anything else. The top's views are written
-on the partition's views of the same revision, so the partition of a revision is built first. ``make
-check-handoff`` checks every folder again.
+example ``build/handoff/A_ntr_top/``. Revision A is read from each level's ECO variant (``eco``). Revision B's
+partition is read from ``build/revb/flow/ntr_partition``, where ``make revb-partition`` builds it and its sign-off
+reads it, and B's top from ``build/revb/flow/ntr_top``. ``HANDOFF_VARIANT_A`` names another variant of A,
+``HANDOFF_SOURCE_<revision>_<level>`` another folder and ``HANDOFF_DB_<revision>_<level>`` another database. A level
+whose database, GDS or flow SDC is missing fails with ``HANDOFF FAILED``, and its folder is never filled from anything
+else. The top's views are written on the partition's views of the same revision, so the partition of a revision is
+built first. ``make check-handoff`` checks every folder again.
 
 =========================  ================================================================================
 File                       Content
 =========================  ================================================================================
-``LEVEL.gds``              The signed-off GDS of the source folder. The top's holds the partition's. The
-                           SRAMs are the kit's models and have no layout.
+``LEVEL.gds``              The final GDS of the source folder, the one sign-off reads. The top's holds the
+                           partition's. The SRAMs are the kit's models and have no layout.
 ``LEVEL.lef``              Abstract, every occupied layer blocked over the outline, the top's notch left free.
 ``LEVEL_slow.lib``,        Timing view of each corner (SS, TT, FF), written in a session with that corner
 ``_typical.lib``,          alone, from the level's extracted wires. SRAM paths are estimates.
@@ -285,8 +330,9 @@ File                       Content
 =========================  ================================================================================
 
 In this revision ``make handoff`` has built revision A's partition from the partition rebuilt from the committed flow,
-and its Liberty views and LEF came out identical to those of the flow's own abstract step. Revision A's top and both
-levels of revision B stop with ``HANDOFF FAILED``, because their databases do not exist yet.
+and its Liberty views and LEF came out identical to those of the flow's own abstract step. Revision B's partition
+views were written from its final build (``make handoff-B-ntr_partition``) and pass the check with all 11 files
+(record "Revision B partition"). Both tops stop with ``HANDOFF FAILED``, because their databases do not exist yet.
 
 The SDC files source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the
 port registers, so a chip flow that reads them needs that file or must set the reference itself. The views are

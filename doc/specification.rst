@@ -493,19 +493,35 @@ off again.
 Partition change at gate level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's change is written against revision A's synthesised netlist. That is the netlist of the current RTL,
-and the partition rebuilt at the frozen outline carries the same cell and net names, so the nets below can be found
-by name in its routed database. Two facts of that netlist shape the change. The resolution's outcome already exists
-in both polarities (``u_pipeline/u_resolve/_0594_`` is the inverse of ``resolve_recirculate``), and every register
-is a scan flop with only a ``QN`` output, so the inverse of each register we read is on its ``QN`` net.
+The partition's change is made on A's routed partition after its post-route ECO, and the names below are those of
+that database. Two facts of its netlist shape the change. The resolution's outcome already exists in both polarities
+(``u_pipeline/u_resolve/_0594_`` is the inverse of ``resolve_recirculate``, through the inverter
+``u_resolve/_1256_``), and every register is a scan flop with only a ``QN`` output, so the inverse of each register
+we read is on its ``QN`` net.
 
-The pass limit is bit 4 of the incremented pass count, ``u_pipeline/p2_record[58]``. One NOR2 turns the resolved
-class into the outcome, and the loads that decide the outcome move to it: the ``resolved_recirculate`` register,
-the tracked bit (record bit 62) and the scoreboard update. Predication mask bit 47 (``u_resolve/_1270_``) also reads
-``resolve_recirculate``, and it stays there, because a dropped packet keeps the mask it would have recirculated with.
+The change script (``eco/partition_change.tcl``) never uses a name that synthesis made up. It finds each net from the
+RTL's net names, the registers' pins and the ``rst_n`` port, and stops when a lookup does not give exactly one match.
+For example, ``_0594_`` is found as the input of the inverter that drives ``resolve_recirculate``, a moved load as the
+one pin on the old net in the logic in front of a named register's ``D``, and the reset as the net of the ``rst_n``
+buffer tree that reaches the next-state gate of ``sticky_error``. A rebuild of A from the same RTL may give other
+names, and the script follows them as long as the gate structure is the same. Sign-off's equivalence check is what
+proves the wiring.
+
+The pass limit is bit 4 of the incremented pass count, the register ``u_pipeline/p2_record[58]``. Its true value is
+made by an inverter that stands beside ``resolved_record[58]``, about 50 um from the resolution logic, so the change
+inverts the register's ``QN`` again with a spare of its own (pass_limit_local). A NOR2 of the inverse outcome and the
+pass limit gives revision B's outcome, and the loads that decide the outcome move to it: the ``resolved_recirculate``
+register, the tracked bit (record bit 62), the scoreboard increment and, through an inverter, the update valid. The
+NOR2 is built twice. The copy named recirculate stands by the update logic and drives record bit 62 and the inverter,
+and recirculate_far drives the ``resolved_recirculate`` and increment registers to the west. Predication mask bit 47
+(``u_resolve/_1270_``) also reads ``resolve_recirculate``, and it stays there, because a dropped packet keeps the mask
+it would have recirculated with.
+
 A done outcome with a table below 48 comes only from the pass limit, so status bit 1 is set from registers that p3
-already has, and the only new register is the sticky bit itself. It stores the next state on its ``D`` and gives the
-inverse of status bit 1 on its ``QN``.
+already has, and the only new register is the sticky bit itself. It is a spare flop, which stores the next state on
+its ``D`` and gives the inverse of status bit 1 on its ``QN``. Each new gate drives a net named ``revb_`` and the
+cell's name (``revb_recirculate``, for example). The flop keeps its spare's ``QN`` net, which also carries the scan
+chain on.
 
 .. list-table::
    :header-rows: 1
@@ -515,19 +531,26 @@ inverse of status bit 1 on its ``QN``.
      - Function
      - Inputs
      - Drives
+   * - pass_limit_local
+     - INV
+     - ``u_pipeline/_0029_`` (``p2_record[58]`` ``QN``)
+     - recirculate, recirculate_far, key_below_limit
    * - recirculate
      - NOR2
-     - ``u_resolve/_0594_``, ``p2_record[58]``
-     - ``u_pipeline/_3161_`` A2 (the ``resolved_recirculate`` register), ``u_resolve/_1271_`` B (record bit 62) and
-       the update's increment (``u_resolve/_1285_`` A in the synthesised netlist, ``u_pipeline/_3173_`` D once repair
-       has removed that buffer)
+     - ``u_resolve/_0594_``, pass_limit_local
+     - ``u_resolve/_1271_`` B (record bit 62), recirculate_n
+   * - recirculate_far
+     - NOR2
+     - ``u_resolve/_0594_``, pass_limit_local
+     - ``u_pipeline/_3161_`` A2 (the ``resolved_recirculate`` register), ``u_pipeline/_3173_`` D (the update's
+       increment)
    * - recirculate_n
      - INV
      - recirculate
      - ``u_resolve/_1276_`` A2 (update valid), in place of ``_0594_``
    * - key_below_limit
      - NOR2
-     - ``u_pipeline/_0012_`` (``p2_key_valid`` ``QN``), ``p2_record[58]``
+     - ``u_pipeline/_0012_`` (``p2_key_valid`` ``QN``), pass_limit_local
      - ``u_resolve/_1275_`` B, in place of ``p2_key_valid``
    * - record_drop
      - OAI21
@@ -569,7 +592,7 @@ inverse of status bit 1 on its ``QN``.
      - drop_reset_n
    * - drop_reset_n
      - NAND2
-     - drop_next, the partition reset (the buffered net at ``u_config/_1440_`` A2)
+     - drop_next, the partition reset (``net5325``, the ``rst_n`` tree at ``sticky_error``'s next state)
      - drop_d
    * - drop_d
      - INV
@@ -584,81 +607,145 @@ inverse of status bit 1 on its ``QN``.
      - drop_answer and ``u_config/_0376_`` (``answer_status``), ``u_config/_0158_``
      - ``cfg_rdata[1]`` D, in place of ``u_config/_0158_``
 
-That is 15 gates and one flop, against the limit of 30 gates: six NOR2, four NAND2, two AO21, one OAI21 and two
-inverters. A spare of another kind can stand in where the nearest cluster lacks one:
-an AOI22 with its inputs joined in pairs is a NOR2, an OAI21 with its two OR inputs joined is a NAND2, and a NAND2
-or NOR2 with its inputs joined is an inverter. The old buffer into ``resolved_record[61]`` and the inverter
-``u_resolve/_1256_`` stay in place, the buffer without a load.
-
-Applied by hand to the flattened synthesised netlist of revision A, this change passes all eleven runs of revision
-B's partition bench (zero delay, each cell modelled from its Liberty function, seeds 1 to 4 for the runs that
-depend on them), and the netlist without it fails ten of the eleven. The hand edit was made for that check and is
-not part of the flow. The change has not been timed. The recirculate NOR2 adds one gate, and the wire to a spare
-about 15 um away, to the p2 to p3 resolution path. Sign-off of the partition at the frozen outline (commit cd6f614) gave +23.6 ps of setup slack at SS over the whole partition.
+That is 17 gates and one flop, against the limit of 30 gates: seven NOR2, four NAND2, three inverters, two AO21 and
+one OAI21. A spare of another kind can stand in where the best place lacks one. An AOI22 with its inputs joined in
+pairs is a NOR2, an OAI21 with its two OR inputs joined is a NAND2, and a NAND2 or NOR2 with its inputs joined is an
+inverter.
 
 Spares for the partition change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make revb-spares`` (``eco/spare_reach.tcl``) looks for a free spare for each of the 16 cells in a routed partition.
-A spare is free when every input is on its cluster's tie net and its output drives nothing. A spare flop must also be
-clocked from the tree and pass its ``QN`` on in a scan chain, directly or through hold buffers. Each cell takes the
-free spare of a kind that can do its function that stands within 25 um (x plus y, the spare grid's own bound) of one
-of the registers it connects, choosing the least mean distance to all of them.
+A's routed partition holds 765 spares in 29 clusters (85 sets). Every one is free, and all 170 spare flops are on the
+clock tree and in a chain. A spare is free when every input is on its cluster's tie net and its output drives
+nothing. A spare flop must also be clocked from the tree and pass its ``QN`` on in a scan chain, directly or through
+hold buffers.
 
-Both routed partitions that exist hold 765 spares in 29 clusters (85 sets). Every one is free, and all 170 spare
-flops are on the clock tree and in a chain. Within 25 um of the change's registers there are:
+``make revb-spares`` (``eco/spare_reach.tcl``) checks that each of the 18 cells has a free spare of a kind that can do
+its function within 25 um (x plus y, the spare grid's own bound) of one of the registers it connects. The change
+script runs this check first and stops if it fails. In the change step of commit a1482b9, 89 free flops and 43 to 45
+free gates of each kind stood within that reach of the change's registers, and every cell found one, the farthest
+23.8 um from its nearest register (recirculate). The check was seen to fail with a reach of 5 um
+(``make revb-cases``).
 
-=================================  ======  ======  ======  =====  =====  =====  =====  =====
-Routed partition                   flops   NOR2    NAND2   INV    AO21   AOI22  OAI21  XOR2
-=================================  ======  ======  ======  =====  =====  =====  =====  =====
-second full pass                   98      48      46      48     49     49     49     49
-rebuilt at the frozen outline (a)  89      44      43      44     44     45     43     45
-=================================  ======  ======  ======  =====  =====  =====  =====  =====
+The change then chooses its spares by the cells on each gate's nets rather than by its registers, because a spare
+near the registers can still be far from the gates it drives. Those cells are the drivers of the nets the gate reads,
+the loads it takes over and the spares of the gates next to it that are already chosen. A gate takes the free spare
+with the least sum of distances (x plus y) to them. The gate with the most such cells goes next, so a gate that meets
+mostly other new gates waits for them. The change step of the build at commit a1482b9 took these spares:
 
-(a) Its ECO before the hold repair; the hold repair added 47 buffers and left the spares as they were.
+=================  =======  =====================  ===================
+Cell, as chosen    Kind     Spare                  Mean distance (um)
+=================  =======  =====================  ===================
+record_drop        OAI21    spare_c26_oai21_2_7    35.1
+recirculate_far    NOR2     spare_c12_nor2_1_3     22.9
+answer_bit1        AO21     spare_c8_ao21_1_5      19.3
+pass_limit_local   INV      spare_c13_inv_0_4      33.4
+recirculate        NOR2     spare_c12_nor2_2_3     19.5
+key_below_limit    NOR2     spare_c13_nor2_1_3     17.3
+recirculate_n      INV      spare_c12_inv_1_4      7.5
+table_high_n       NAND2    spare_c28_nand2_1_2    8.1
+done_valid         NOR2     spare_c9_nor2_1_3      6.6
+write_bit1_n       NAND2    spare_c4_nand2_1_2     18.8
+status_hit_n       NAND2    spare_c9_nand2_2_2     11.9
+drop_clear         NOR2     spare_c4_nor2_1_3      11.4
+drop_next          AO21     spare_c9_ao21_2_5      39.1
+drop_keep          AOI22    spare_c9_aoi22_2_6     11.2
+drop_reset_n       OAI21    spare_c9_oai21_1_7     5.8
+drop_answer        NOR2     spare_c8_nor2_0_3      8.2
+sticky_drop        flop     spare_c9_flop_1_1      11.1
+drop_d             INV      spare_c9_inv_2_4       1.3
+=================  =======  =====================  ===================
 
-In both, every one of the 16 cells finds its own free spare within 25 um. On the rebuilt partition the farthest
-nearest register is 16.1 um away (recirculate_n, on a NOR2 of cluster 10) and the largest mean distance is 33.7 um
-(recirculate, whose registers lie from the north-east corner to the middle of the partition). The cells of the
-status bit take spares of clusters 4 and 9 in the west half, next to the configuration registers, and record_drop
-an OAI21 of cluster 26 beside ``p2_record[61]``.
+The mean is over the cells that were placed when the gate was chosen. The outcome's gates share clusters 12 and 13,
+and the status bit's gates clusters 4, 8 and 9. The spare for drop_keep is an AOI22 standing in for a NOR2, and the
+one for drop_reset_n an OAI21 standing in for a NAND2. The reach check's own picks by register distance are not used.
 
-=================  =====================  ===============  ==============
-Cell               Spare (rebuilt)        Nearest (um)     Mean (um)
-=================  =====================  ===============  ==============
-sticky_drop        spare_c9_flop_1_1      11.2             19.1
-drop_next          spare_c9_ao21_2_5      7.0              8.0
-answer_bit1        spare_c9_ao21_1_5      10.6             18.7
-record_drop        spare_c26_oai21_2_7    4.4              25.4
-recirculate        spare_c13_nor2_1_3     14.3             33.7
-key_below_limit    spare_c24_nor2_2_3     15.0             21.7
-done_valid         spare_c9_nor2_1_3      6.8              7.1
-drop_clear         spare_c4_nor2_1_3      11.6             12.1
-drop_keep          spare_c9_nor2_0_3      8.6              8.6
-drop_answer        spare_c9_aoi22_0_6     8.8              16.6
-table_high_n       spare_c28_oai21_0_7    1.3              2.3
-write_bit1_n       spare_c4_nand2_1_2     12.4             18.8
-status_hit_n       spare_c4_nand2_2_2     11.2             11.5
-drop_reset_n       spare_c9_nand2_2_2     9.2              9.2
-recirculate_n      spare_c10_nor2_0_3     16.1             17.4
-drop_d             spare_c9_inv_1_4       8.9              8.9
-=================  =====================  ===============  ==============
+Building the partition change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The second full pass was routed from an earlier synthesis whose gate and net names differ, so the count places each
-cell by its registers, whose names are the same in every build, and not by the nets themselves. On the rebuilt
-partition we also looked each tapped net up by name: all are there with the drivers and loads given above, except
-that placement buffers now sit on some of them and repair has removed the buffers into ``resolved_record[61]`` and
-the update's increment. The count was seen to fail with a reach of 5 um (``make revb-cases``). It shows that the
-cells exist near the logic, not that the change routes or meets timing, which only revision B's change script and
-its sign-off run can show.
+``make revb-partition`` builds B's partition in ``build/revb/flow/ntr_partition`` from A's routed partition after its
+ECO, with the flow's own steps and the partition's configuration:
+
+1. ``make revb-partition-synth`` synthesises B's patched RTL with the partition's settings, for equivalence.
+2. The change step wires the spares and removes the wires of every touched net (44 in all, with the tie nets of the
+   seven clusters used). It checks that every instance keeps A's master, location, orientation and status, and stops
+   on any difference.
+3. The touched nets are routed in a scratch session (``eco/partition_route.tcl``).
+4. Their new wires are copied code by code into the edited database (``eco/partition_splice.tcl``).
+5. The flow's final report writes the SPEF and ``6_final``, and its GDS step the merged GDS.
+6. ``make revb-partition-wiring`` (``eco/held_wiring.tcl``) checks that every cell and every untouched net of B is
+   A's, wire code for wire code.
+
+The scratch session is needed because the detailed router rips up every regular net it is given. Our first script
+routed in A's database and its first round swept the whole partition (29.3 minutes, 362 violations). The scratch
+session reads the edited partition as a DEF and turns every untouched net into a special net, its wires copied shape
+by shape into special wires, which the router takes as fixed metal. It reads the DEF rather than the database because
+held nets in a database read from ``.odb`` crash the router. Cells and special wires more than 4 um from the touched
+nets' global-route guides are then deleted, and routing obstructions on M2 to M6 close the rest of the die, so no new
+wire can go where A's wires were dropped. Nothing else of that session is kept.
+
+=====================================  ==================================  ==================================
+Route of the change                    Reroute in A's database             Held nets in a scratch session
+=====================================  ==================================  ==================================
+Nets routed                            43, and the whole partition swept   44
+First round                            29.3 minutes, 362 violations        5.0 minutes, 208 violations
+Detailed route to the end              stopped in round 2                  16.1 minutes, 0 violations
+Peak memory                            10.5 GB                             5.0 GB
+Untouched nets                         rerouted                            A's wiring
+=====================================  ==================================  ==================================
+
+The final route gave the 44 nets 918 um of wire with 1,513 vias (record "Revision B partition", section "Routing only
+what changed"). Most of its time goes to the two rounds that rip up every tile and the last one, whatever the size of
+the change.
+
+Timing and sign-off of the partition change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sketch had 15 gates. One recirculate NOR2 drove five pins, and recirculate and key_below_limit read the
+existing ``p2_record[58]`` net. On spares chosen by distance to their registers it failed setup and slew at SS. The
+NOR2 stood at (74, 96) um, 35 um from the resolution logic at (81, 68) um that drives and reads it, and carried
+19.3 fF with 331 ps of slew. The update valid went out through it and an inverter at (51, 97) um and back, 376 ps on
+the path from ``p2_lane`` to ``sb_key`` and ``sb_valid``. The pass-limit net gained two loads about 80 um from its
+inverter. A try with the two NOR2s but the old pass-limit net still had 6 pins over the slew limit (worst 291.7 ps)
+at +23.9 ps of setup. The final change meets both (record "Revision B partition", section "Timing of the change"):
+
+=====================================  =======================  =======================
+Sign-off at SS (func)                  First sketch             Final change
+=====================================  =======================  =======================
+Setup WNS                              -255.3 ps (12 missed)    +23.3 ps
+Pins over the slew limit (280 ps)      10 (worst 331.8 ps)      0
+Hold WNS at FF                         +7.4 ps                  +7.4 ps
+Spares used                            16                       18
+Nets touched                           43                       44
+=====================================  =======================  =======================
+
+Sign-off of ``ntr_partition-revb`` on the build of commit a1482b9 (record "Revision B partition", section
+"Sign-off") passes every check but ``record``, which fails because no run of B has been recorded with
+``--record``. Its configuration keeps the partition's limits and adds a frozen table that holds base layers,
+placement, pins and outline to A's routed partition.
+
+=====================================  =============================================================================
+Check                                  Result
+=====================================  =============================================================================
+Frozen                                 no cell added, removed, moved or resized, 44 nets rerouted
+Setup, hold                            +23.3 ps at SS (A: +23.6 ps), +7.4 ps at FF
+Slew, capacitance, fanout              no pin over
+Equivalence                            passes against B's RTL synthesised with the partition's settings
+Testbench on the netlist               22 of 22 items
+Routing, DRC, LVS                      no router marker, DRC (the deck's default 36 of 143 windows) and LVS pass
+IR drop, power                         0.80% (5.6 mV) as in A, 76.4 mW on the workload (A: 75.4 mW)
+Record                                 fails, no recorded run
+=====================================  =============================================================================
+
+The XOR of B's GDS against A's shows no difference on any of the 13 drawn layers below M1 (record "Revision B
+partition", section "XOR below M1").
 
 Top change at gate level
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's change sits in the issue grant, ``u_issue/u_grant``. The top is synthesised with its hierarchy kept, so the
-grant module's ports and the wires that meet its round-robin (``u_issue/u_grant/u_round_robin``) keep their names.
-No top of the current RTL has been routed yet, so the sketch names its nets by those wires rather than by netlist
-names, and the change script has to look up their drivers and loads in A's routed database. It taps five of them:
+grant module's ports and the wires that meet its round-robin (``u_issue/u_grant/u_round_robin``) keep their names,
+and the sketch names its nets by those wires rather than by netlist names. It taps five of them:
 
 ======================  =========================================================================================
 Net in ``u_grant``      Revision A's meaning
@@ -670,6 +757,13 @@ Net in ``u_grant``      Revision A's meaning
 ``grant_next[0]``       The parser grant being decided (``parser_grant_next``).
 ``reset_n``             The core reset at the grant's registers.
 ======================  =========================================================================================
+
+The top's spare check (``eco/top_spare_reach.tcl``) finds these nets in a routed top and checks each against the
+logic around it. ``head_request`` must be driven from outside the grant, and the partition requests and ``room`` by
+the grant's request logic outside the round-robin. ``parser_grant_next`` must reach the ``D`` of ``grant[0]`` through
+one gate, and the reset is the net of ``core_reset_n``'s buffer tree that enters that gate. The round-robin's loads
+of a request may sit behind placement buffers inside it, which move with them, and the check stops if a buffer
+outside the round-robin feeds it.
 
 Two groups of loads move. The round-robin's loads of ``parser_request`` move to parser_pass, and its loads of each
 ``request[p]`` move to that partition's recirc_pass. The round-robin then sees requests from one side only: from the
@@ -778,21 +872,29 @@ fail. The copy was made for that check and is not part of the flow.
 The change lengthens the grant loop, which has been the top's worst setup path in every build. The parser's request
 passes one AO21 more before the round-robin, and ``parser_request`` reaches the partitions' requests through a NAND2
 and an AO21. The count's ``D`` inputs hang two gates after ``grant_next[0]``, which already ends the loop at the
-grant register and the admission. The spares may also stand outside the grant region. The change has not been timed.
+grant register and the admission. The change has not been timed.
 
 Spares for the top change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change needs four spare flops on the core clock's tree and in a chain, ten AO21s, five gates that can be a
-NAND2, three that can be a NOR2, three XOR2s and one inverter, all near the registers of the grant region (``x``
-170 to 220 um, ``y`` 166 to 196 um). The top's spare grid divides its core into 28 columns and 10 rows, about 21.8
-by 20.2 um, and each cluster holds at least one set of two flops and one gate of each kind. Twelve grid points lie
-within 25 um (``x`` plus ``y``) of the region, four in each of the three rows of the north strip at ``x`` of about
-164, 186, 207 and 229 um. If every one of them is kept, at least 24 flops, twelve AO21s and twelve XOR2s stand
-within reach, and 36 cells that can be a NAND2. The AO21s are the tightest kind, ten of twelve.
+NAND2, three that can be a NOR2, three XOR2s and one inverter, all near the grant region (``x`` 170 to 220 um, ``y``
+166 to 196 um).
 
-This is an estimate from the spare script's grid. No routed top of the current RTL exists to count the spares on,
-and ``make revb-spares`` counts only the partition's.
+``make revb-top-spares`` takes for each gate a free spare within 25 um (x plus y) of the region's box. As in the
+partition, it is the one nearest on average to the cells of A that the gate connects to and to the spares already
+taken by the gates it meets. The gates are taken in the order of the check's table, which starts from the parser
+head's request, the top's slowest path, on its way to the partitions' requests. A spare flop must be clocked from a
+leaf of the core clock's tree through buffers and an even number of inverters but no clock gate, so that it counts
+on every rising edge, and its ``QN`` must go on in a scan chain.
+
+On the globally routed top with the trunk pads side by side (variant ``pads0`` of commit bfce99f, check of commit
+38f6e26) every gate and flop finds a spare. The AO21s are still the tightest kind, with 20 free within reach for the
+ten needed, and the four flops sit on leaves of the core clock's tap tree and in chains. ``make revb-top-cases`` sees
+the check fail with a reach of 5 um, and on the placed top, whose spare flops are not yet on the clock tree.
+
+That top is not the one the change will be made on, which is A's final top after its post-route ECO, so the check
+must be run again there. No run of the top's change is recorded yet, and B's top has no database, sign-off or XOR.
 
 Verification
 ------------
