@@ -142,6 +142,11 @@ top, far loads split only    d5bcef7+   top          clock tree, stopped  -410.3
                                                      in hold repair
 partition, revision B        730e31d    partition    ECO route, stopped   --        --         --              --           362    --
 change                                               after 1 round
+top, feeds, loop buffers,    2c7fcc7    top          detailed route,      --        --         --              --           31971  --
+seventh pass                                         stopped in round 2
+top, pads side by side       bfce99f    top          clock tree           -41.9     -557       +1.8            --           --     --
+top, pads side by side       bfce99f    top          global route         -11.7     -20.5      -64.2, no       352 allowed  --     --
+                                                                                               repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -169,6 +174,8 @@ Records of the runs that decided something:
   to global routing.
 - ``sixth_pass.rst``: the partition rebuilt and signed off on a third machine, the grant loop's placement buffers
   and the partitions' own clock feeds at the top, and the top's global route with setup met.
+- ``seventh_pass.rst``: the trunk's pads set side by side after their detoured wires were found to delay the issue
+  buffer's leaves at global routing, the top's detailed route on that tree, and CI's checks run side by side.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was

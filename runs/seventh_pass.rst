@@ -1,0 +1,104 @@
+Seventh pass: the trunk's pads and the top's route
+=================================================
+
+This pass ran on the machine of the sixth, whose build folder survived, so the partition of the sixth pass (its
+routed database after the post-route ECO, and its views written one corner a session) is the one the top reads.
+Timing is at SS with 5% derates and 35 ps uncertainty, hold at FF, and stage figures are the flow's own on placement
+or global-routing estimates unless a line says otherwise.
+
+Hold after global routing
+-------------------------
+
+The top of commit 2c7fcc7 met hold after its tree (+2.9 ps) and missed it by 87.7 ps at global routing, from the
+partitions' ``recirc_data`` into the issue buffer's overflow entries. One path, read on the tree-stage database and
+on the global-routing database of the same run:
+
+====================================================  ==============  ==============
+Clock path at FF (ps)                                 after the tree  global routing
+====================================================  ==============  ==============
+``clkbuf_trunk_clk_spine_1/Y``                        104.7           132.7
+``clkbuf_trunk_clk_33_0/Y`` (branch start)            120.7           150.2
+``clkbuf_trunk_clk_33_1/Y`` (after nine pads)         290.3           397.9
+issue buffer overflow register ``CLK``                367.0           489.1
+``u_partition1/clk`` (launch)                         about 124       124.4
+====================================================  ==============  ==============
+
+The capture clock came 122 ps later, 78 ps of it in the branch's pads, while the partition's feed did not move. The
+pads were trunk buffers with every other one 40 um aside, so each pair carried 40 to 80 um of clock wire. Clock nets
+are routed on M6 and M7 only, and those two layers held most of the overflow (333 and 144 wires of 538). The
+guides of the pad nets were 55 to 75 um long on M7 for 27 to 38 um of vertical distance, so the router had detoured
+them. In all, 316 such pads put about 12 mm of clock wire on M6 and M7.
+
+The pads are now BUFx2 cells side by side in front of each branch's last buffer, with no wire between them. The tree
+was built again on the same placement (variant ``pads0``, 4 threads):
+
+========================================  ==============  ==============
+Top at the tree and at global routing     2c7fcc7         pads side by side
+========================================  ==============  ==============
+tree target, SS                           602.4 ps        602.4 ps
+pad cells                                 316 BUFx16f,    608 BUFx2
+                                          134 BUFx2
+setup after the tree                      -31.0 ps        -41.9 ps
+hold after the tree (hold buffers)        +2.9 (3,152)    +1.8 (2,681)
+setup at global routing                   +7.4 ps         -11.7 ps
+hold at global routing                    -87.7 ps        -64.2 ps
+overflow (M6, M7)                         538 (333, 144)  352 (242, 55)
+global routing time                       31.9 min        41.9 min, on a
+                                                          shared machine
+========================================  ==============  ==============
+
+Hold at global routing now misses at 735 endpoints, nearly all of them port registers whose leaves came out later
+than at the tree stage: ``parser_data`` into the parser buffer's entries (289 endpoints, -64.2 ps), ``exit_data``
+into the exit buffer (217, -29.6 ps) and partition 1's outputs into the deparser's overflow entries (149, -34.4 ps).
+The port budgets count from the registers' mean arrival, so a leaf that moves later than the rest turns into input
+hold misses. The spine is the next suspect: its first node drives 23 branch buffers and 106 fF, and its far end sees
+178 ps of slew at SS at global routing.
+
+Continuous integration
+----------------------
+
+CI ran every step in one line on its flow side, so the partition's placement (done at 19.1 minutes) was followed by
+its views, the top's synthesis, the constraint checks, the early sign-off and the test cases one after another
+(2,007 s in all in the sixth pass). Each check now starts once the stage that it reads exists. The top is
+synthesized on views of the floorplanned partition, which give the same netlist and database byte for byte as the
+placed partition's views, so that synthesis runs beside the placement. CI's flow steps also skip ORFS's metric
+reports, which nothing in CI reads (every stage's database keeps its sha1), and the flow gets each level's file list
+once instead of working it out at every expansion.
+
+================================  ==========  ==========
+Clean-clone ``.ci/run``           commit      time
+================================  ==========  ==========
+sixth pass, one line              522b769     2,007 s
+checks side by side               94a37b9     1,260 s
+and no metric reports in CI       5dd7d19     1,093 s
+================================  ==========  ==========
+
+Both new runs passed and gave the same 56 verdict lines as before, on a machine shared with the top's detailed
+route. The flat-timing case with a halved period still prints SKIP in CI, since CI never places the top; it runs
+only where a placed top exists.
+
+Detailed route of the top
+-------------------------
+
+The route of commit 2c7fcc7 was started again from its global routing on 8 threads and stopped early in its second
+round, once the tree with side-by-side pads had reached global routing: its first round ended at 31,971 violations,
+the same count as in the sixth pass. The top with side-by-side pads was then routed on 10 threads, beside
+the revision B runs and CI's test runs (4 threads each):
+
+=====  ==========  ==========  ========
+Round  violations  time (min)  peak GB
+=====  ==========  ==========  ========
+0      30,548      56.6        28.9
+1      6,787       75.3        29.8
+2      5,269       36.1        29.8
+3      1,290       19.4        29.8
+4      883         8.0         29.8
+=====  ==========  ==========  ========
+
+The first round's violations by layer differ little from the sixth pass's: M6 metal spacing 3,139 (3,232 before), M2
+end-of-line keep-out 4,779 (4,983), and 1,452 cut-spacing violations on V3 to V6 (1,600). The spacing and cut
+violations sit in the layers that the top's power grid crosses with a stack of vias from the M2 rails to every M7
+strap, one about every 0.54 um along each strap, and in M6, which the clock nets share with those stacks. We have
+not yet mapped the markers, so this is a lead for the next pass rather than a finding. The route's memory does not
+follow its thread count: 21 GB at 8 threads in the first round against 21.4 GB at 12, and about 17 GB is taken as
+soon as the first round starts.

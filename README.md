@@ -28,13 +28,20 @@ loop sits in one region beside the issue buffer, the merge select and the exit b
 flops, and the merge buffers' spare entries are now overflow entries. Every top port behaves as before, cycle for
 cycle; an independent review worked cases through it (the design review's rows G1 to G10). The top builds its own
 clock tree from the data flow: gates copied by their banks, leaf trees, a padded trunk, and a feed of its own from
-the root to each partition's clock pin, with scan chains walked along the tree. With the grant loop's stray placement
-buffers taken off (commit 2c7fcc7), the rebuilt top meets setup at global routing (+7.4 ps, hold -87.7 ps at FF,
-538 wires of overflow allowed, `runs/sixth_pass.rst`). It has not been routed to the end and signed off since, so the
-top's sign-off figures below are still those of the third pass's top after its ECO (commit d2ad2ec). `make signoff`
-has not run from a clean checkout to the end. Revision B's patches, benches and configurations exist for both
-levels; its ECO scripts, databases, XOR and the release have not been built, since they start from revision A's
-final top.
+the root to each partition's clock pin, with scan chains walked along the tree. The trunk's pads are now BUFx2 cells
+side by side (commit bfce99f): pads set 40 um apart had their clock wires detoured on M6 and M7, and the issue
+buffer's leaves came out 122 ps late at FF after global routing. On that tree the top reaches global routing with
+setup -11.7 ps, hold -64.2 ps at FF (port registers whose leaves moved later than at the tree stage) and 352 wires
+of overflow allowed, and it has been routed in detail on 10 threads at a peak of 29.8 GB (`runs/seventh_pass.rst`).
+It has not been through its post-route ECO or sign-off since the third pass, so the top's sign-off figures below are
+still those of the third pass's top after its ECO (commit d2ad2ec). `make signoff` has not run from a clean checkout
+to the end.
+
+Revision B of the partition is built by its change script from revision A's routed partition and passes every
+sign-off check but `record` (setup +23.3 ps at SS, hold +7.4 ps at FF), with its GDS equal to A's on every layer
+below M1 (`runs/revb_partition.rst`). Revision B of the top has its patches, bench, synthesis and a spare-reach check
+that passes on the globally routed top; its change script, database, sign-off and XOR, and the release, wait for
+revision A's final top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,6 +62,7 @@ final top.
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
+| Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548, 6,787, 5,269, 1,290 and 883 violations after its first five rounds, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
@@ -87,7 +95,7 @@ Debian's `rumur` for the protocol models.
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
-| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition (its route has not yet finished, `runs/sixth_pass.rst`), and the failing cases of those steps. |
+| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), the top's spare-reach check (`make revb-top-spares`), and the failing cases of those steps. |
 | `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
 
 Build results go to `build/`, which may be a link to a cache folder.
