@@ -71,9 +71,10 @@ Clean-clone ``.ci/run``           commit      time
 sixth pass, one line              522b769     2,007 s
 checks side by side               94a37b9     1,260 s
 and no metric reports in CI       5dd7d19     1,093 s
+configurations' file list once    f93328b     713 s
 ================================  ==========  ==========
 
-Both new runs passed and gave the same 56 verdict lines as before, on a machine shared with the top's detailed
+Each of these runs passed. The first two gave the same 56 verdict lines as before, on a machine shared with the top's detailed
 route. The flat-timing case with a halved period still prints SKIP in CI, since CI never places the top; it runs
 only where a placed top exists.
 

@@ -84,7 +84,7 @@ Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls. Lint and the function checks of both levels (bench, coverage, mutants) run in order beside the partition's flow through placement, and every other check starts as soon as the stage it reads exists, six jobs at a time. These are the SDC checks, the floorplan check, both levels' early sign-off and the failing cases of the project's own checks. The top is synthesized on the floorplanned partition's views, which give the same netlist as the placed ones, and its checks read the placed views. A clean clone of commit 5dd7d19 passed in 1,093 s (18.2 minutes, against 2,007 s before) while other layout runs held about 12 of the machine's 15 cores. |
+| `make ci` | The test command, which `.ci/run` calls. Lint and the function checks of both levels (bench, coverage, mutants) run in order beside the partition's flow through placement, and every other check starts as soon as the stage it reads exists, six jobs at a time. These are the SDC checks, the floorplan check, both levels' early sign-off and the failing cases of the project's own checks. The top is synthesized on the floorplanned partition's views, which give the same netlist as the placed ones, and its checks read the placed views. A clean clone of commit f93328b passed in 713 s (11.9 minutes, against 2,007 s in the sixth pass) while the top's detailed route held 10 of the machine's 15 cores. |
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
