@@ -110,7 +110,7 @@ not yet mapped the markers, so this is a lead for the next pass rather than a fi
 follow its thread count: 21 GB at 8 threads in the first round against 21.4 GB at 12, and about 17 GB is taken as
 soon as the first round starts.
 
-From the sixth round on the route barely converges, and each round runs on about one core. The router's report
+From the sixth round on the route barely converges, and each round keeps only one or two cores busy, since the work is in one place. The router's report
 after its tenth round places 467 of its 468 violations in two 20 um squares at x 160 to 200 um, y 180 to 200 um:
 the west half of the grant region and just west of it. They are end-of-line keep-outs (208), shorts (123), cut
 spacing (47) and metal spacing (44), on M2 (165), M3 (120) and M4 (97). The region holds 2,103 cells in its
