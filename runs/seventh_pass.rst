@@ -100,6 +100,8 @@ Round  violations  time (min)  peak GB
 8      589         7.3         29.8
 9      485         7.7         29.8
 10     468         12.1        29.8
+11     467         --          29.8
+12     447         --          29.8
 =====  ==========  ==========  ========
 
 The first round's violations by layer differ little from the sixth pass's: M6 metal spacing 3,139 (3,232 before), M2
@@ -110,10 +112,11 @@ not yet mapped the markers, so this is a lead for the next pass rather than a fi
 follow its thread count: 21 GB at 8 threads in the first round against 21.4 GB at 12, and about 17 GB is taken as
 soon as the first round starts.
 
-From the sixth round on the route barely converges, and each round keeps only one or two cores busy, since the work is in one place. The router's report
-after its tenth round places 467 of its 468 violations in two 20 um squares at x 160 to 200 um, y 180 to 200 um:
-the west half of the grant region and just west of it. They are end-of-line keep-outs (208), shorts (123), cut
-spacing (47) and metal spacing (44), on M2 (165), M3 (120) and M4 (97). The region holds 2,103 cells in its
-50 x 30 um box, 276 um2 of them (18% by area), but they are the grant loop's small gates with their pins, so the
-local wiring on the lowest layers runs out before the area does. Spreading the loop over a larger box, or padding
-its cells, is the next change; not tried.
+The route stopped after its twelfth round with 447 violations, 4 hours 36 minutes after it started (30.5 GB peak by
+the process's own count). From the sixth round on it barely converges, and each round keeps only one or two cores
+busy, since the work is in one place. The router's report after its tenth round places 467 of its 468 violations in
+two 20 um squares at x 160 to 200 um, y 180 to 200 um: the west half of the grant region and just west of it. They
+are end-of-line keep-outs (208), shorts (123), cut spacing (47) and metal spacing (44), on M2 (165), M3 (120) and M4
+(97). The region holds 2,103 cells in its 50 x 30 um box, 276 um2 of them (18% by area), but they are the grant
+loop's small gates with their pins, so the local wiring on the lowest layers runs out before the area does.
+Spreading the loop over a larger box, or padding its cells, is the next change; not tried.
