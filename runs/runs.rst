@@ -147,6 +147,8 @@ seventh pass                                         stopped in round 2
 top, pads side by side       bfce99f    top          clock tree           -41.9     -557       +1.8            --           --     --
 top, pads side by side       bfce99f    top          global route         -11.7     -20.5      -64.2, no       352 allowed  --     --
                                                                                                repair
+top, pads side by side       bfce99f    top          detailed route, 12   --        --         --              --           447    --
+                                                     rounds
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
