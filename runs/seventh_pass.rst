@@ -120,3 +120,28 @@ are end-of-line keep-outs (208), shorts (123), cut spacing (47) and metal spacin
 (97). The region holds 2,103 cells in its 50 x 30 um box, 276 um2 of them (18% by area), but they are the grant
 loop's small gates with their pins, so the local wiring on the lowest layers runs out before the area does.
 Spreading the loop over a larger box, or padding its cells, is the next change; not tried.
+
+Sign-off of the routed top before its ECO
+-----------------------------------------
+
+No post-route ECO ran in this pass. The routed top (variant ``pads0``, final report and extraction by the flow's
+``do-finish``, no GDS) was judged by ``signoff run signoff/ntr_top.toml -D final=.../pads0 --only
+lock,placement,routing,corners,parasitics,slack,clocks,electrical -j 14``, not recorded. The flow's own final
+report read setup -49.5 ps (TNS -119.8 ps) and hold -83.9 ps.
+
+::
+
+    PASS  lock, placement, parasitics, corners
+    OPEN  slack       setup/func/SS: -0.049511 ns, u_exit/held_key[50] to u_issue/u_link_partition0/merge_select;
+                      7 of 20349 endpoints miss
+                      hold/func/SS -0.067888 ns (360 endpoints), TT -0.062187 (713), FF -0.069781 (1,528),
+                      parser_data into the parser buffer, partition 1's done_data into the deparser's overflow
+                      entries; output_hold/func/FF -0.006076 ns (44 of 1,242 outputs)
+    OPEN  electrical  slew/func/SS: 216 pins over, worst spare_c35_flop_1_0/SI 0.8039 ns (at most 0.32);
+                      capacitance: 4 pins over, worst u_parser/_5721_/Y 50.43 fF (at most 46.08)
+
+Against the third pass's top after its ECO (setup -210.3 ps at SS, 136 endpoints), setup is now 49.5 ps short on
+seven endpoints, before any post-route repair. Hold misses are the port registers' leaves found at global routing,
+now on extracted wires, and the slew misses are long scan-in wires (the chains walked along the tree reach across
+leaves), the copied clock gates' shared enable nets and a few configuration registers, all of which the skipped
+repair after global routing would have buffered.

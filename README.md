@@ -33,8 +33,10 @@ side by side (commit bfce99f): pads set 40 um apart had their clock wires detour
 buffer's leaves came out 122 ps late at FF after global routing. On that tree the top reaches global routing with
 setup -11.7 ps, hold -64.2 ps at FF (port registers whose leaves moved later than at the tree stage) and 352 wires
 of overflow allowed, and its detailed route on 10 threads ended after twelve rounds with 447 violations, nearly all in the grant region (4 hours 36 minutes, 29.8 GB peak, `runs/seventh_pass.rst`).
-It has not been through its post-route ECO or sign-off since the third pass, so the top's sign-off figures below are
-still those of the third pass's top after its ECO (commit d2ad2ec). `make signoff` has not run from a clean checkout
+Judged by sign-off before any post-route ECO (groups slack, electrical and others, not recorded), the routed top
+reads setup -49.5 ps at SS on 7 endpoints, hold -69.8 ps at FF on 1,528 and 216 pins over the slew limit
+(`runs/seventh_pass.rst`). It has had no post-route ECO and no full sign-off since the third pass, so the top's rows
+below are still those of the third pass's top after its ECO (commit d2ad2ec) unless a row says otherwise. `make signoff` has not run from a clean checkout
 to the end.
 
 Revision B of the partition is built by its change script from revision A's routed partition and passes every
@@ -63,6 +65,7 @@ revision A's final top.
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
+| Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
