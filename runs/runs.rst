@@ -189,4 +189,5 @@ the placed top of commit 2c7fcc7 (``LAYOUT_DB`` set to its ``split`` variant's `
 ``partition_routed.png`` the same way from the partition's final database (``PICTURE_STAGE=6_final``), and
 ``top_routed.png`` from the rebuilt top's final database of the third pass, and ``top_eco_routed.png`` the same way
 from the top's final database after its ECO without the port-skew moves (``scripts/layout_boxes.tcl`` with
-``LAYOUT_DB`` set to it).
+``LAYOUT_DB`` set to it), and ``top_routed_bfce99f.png`` the same way from the routed top of commit bfce99f before
+any ECO (``pads0`` variant's ``6_final.odb``).
