@@ -139,6 +139,13 @@ report read setup -49.5 ps (TNS -119.8 ps) and hold -83.9 ps.
                       entries; output_hold/func/FF -0.006076 ns (44 of 1,242 outputs)
     OPEN  electrical  slew/func/SS: 216 pins over, worst spare_c35_flop_1_0/SI 0.8039 ns (at most 0.32);
                       capacitance: 4 pins over, worst u_parser/_5721_/Y 50.43 fF (at most 46.08)
+    FAIL  clocks      16 of 17 items passed, 1557 s
+                      fail pending/*: nothing fails under the pending row ntr_top:clocks: remove the row
+
+Every clock item passes on this top: the port registers' spread from their mean and the clock slew that failed
+in the third pass (136.1 ps against 58.8, and 15 pins over 60 ps) are within their limits, so the pending row
+``ntr_top:clocks`` is removed, as the check asks. The figures themselves are in the run's report, which was not
+copied here. The routing group was still running when this record was written.
 
 Against the third pass's top after its ECO (setup -210.3 ps at SS, 136 endpoints), setup is now 49.5 ps short on
 seven endpoints, before any post-route repair. Hold misses are the port registers' leaves found at global routing,
