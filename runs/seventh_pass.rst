@@ -141,11 +141,23 @@ report read setup -49.5 ps (TNS -119.8 ps) and hold -83.9 ps.
                       capacitance: 4 pins over, worst u_parser/_5721_/Y 50.43 fF (at most 46.08)
     FAIL  clocks      16 of 17 items passed, 1557 s
                       fail pending/*: nothing fails under the pending row ntr_top:clocks: remove the row
+    FAIL  routing     4 of 26 items passed, 2142 s
+    SIGNOFF FAIL ntr_top (not signed off): 4 passed; failed: routing, clocks; open: slack, electrical
 
 Every clock item passes on this top: the port registers' spread from their mean and the clock slew that failed
 in the third pass (136.1 ps against 58.8, and 15 pins over 60 ps) are within their limits, so the pending row
-``ntr_top:clocks`` is removed, as the check asks. The figures themselves are in the run's report, which was not
-copied here. The routing group was still running when this record was written.
+``ntr_top:clocks`` is removed, as the check asks. From the run's report:
+
+::
+
+    port_skew/func/SS/clk  0.054801 ns (at most 0.0588), u_deparser/u_buffer/out_data[344] at 0.5227, mean 0.5775;
+                           0 of 3478 port registers over
+    port_skew/func/TT/clk  0.053466 ns, mean 0.4387     port_skew/func/FF/clk  0.053507 ns, mean 0.3608
+    slew/func/TT           49.813 ps (at most 60), spare_c45_flop_0_1/CLK; 0 of 9035 pins over
+
+The routing group failed on the router's leftovers (4 of 26 items passed), every marker quoted in the grant region
+around x 178 to 181 um, y 187 to 190 um, between cells of ``u_parser/u_judge``: end-of-line keep-outs on M2 to M6
+(216 in all), cut spacing on V3 and V4 (33) and cut shorts on V2 (3), among others.
 
 Against the third pass's top after its ECO (setup -210.3 ps at SS, 136 endpoints), setup is now 49.5 ps short on
 seven endpoints, before any post-route repair. Hold misses are the port registers' leaves found at global routing,

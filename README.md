@@ -65,7 +65,7 @@ revision A's final top.
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
-| Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port-register spread, clock slew) | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
+| Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
 | Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
