@@ -164,3 +164,19 @@ seven endpoints, before any post-route repair. Hold misses are the port register
 now on extracted wires, and the slew misses are long scan-in wires (the chains walked along the tree reach across
 leaves), the copied clock gates' shared enable nets and a few configuration registers, all of which the skipped
 repair after global routing would have buffered.
+
+The project's clock report (``scripts/clock_report.tcl`` on sign-off's layout, with the flow's extraction of the
+routed top as its parasitics, since this partial run kept no SPEF) gives the same top from the tree's side:
+
+::
+
+    CLOCK REPORT PASS ntr_top slow: clk insertion 624.1 ps mean, skew 111.4 ps, ... clk port registers skew 102.9 ps
+    partition u_partition1: 219.0 ps at the pin + 339.2 ps inside = 558.3 ps, top registers 624.1 ps mean, offset -65.8 ps
+    partition u_partition0: offset -14.6 ps, u_partition2 -41.5 ps, u_partition3 -44.6 ps
+    CLOCK REPORT PASS ntr_top fast: clk insertion 387.9 ps mean, skew 105.2 ps, clk port registers skew 89.1 ps
+
+The port-register figure here is the spread from first to last, where sign-off's is the largest distance from the
+mean. The partitions' registers come 15 to 66 ps before the top's at SS once routed, against a balance within 25 ps
+at the tree stage, so data from the partitions reaches the top's registers early. That is the hold miss from
+partition 1 into the deparser's overflow entries, and balancing the partitions' feeds on routed wires is part of the
+next change to the trunk.
