@@ -15,6 +15,18 @@
 
 source $::env(NTR_FLOW)/ntr_util.tcl
 
+# How the members are drawn in (NTR_GRANT_SPREAD). "scale", the default,
+# maps the spread of the global placement linearly onto the box. "rank N"
+# places them evenly by rank in N columns, because the linear map keeps every
+# clump of the global placement: the judge's key compares filled a 10 x 8 um
+# window to 99% after legalization, against 18% for the box as a whole, and
+# the detailed router's violations stayed there.
+set spread [expr {[info exists ::env(NTR_GRANT_SPREAD)] ? $::env(NTR_GRANT_SPREAD) : "scale"}]
+if {!($spread eq "scale" || ([llength $spread] == 2 && [lindex $spread 0] eq "rank" &&
+        [string is integer -strict [lindex $spread 1]] && [lindex $spread 1] > 0))} {
+    error "Grant region: NTR_GRANT_SPREAD must be 'scale' or 'rank N' with N columns, not '$spread'"
+}
+
 set block [ord::get_db_block]
 lassign $::env(NTR_GRANT_REGION) x0 y0 x1 y1
 set left [ntr_dbu $block $x0]
@@ -52,15 +64,73 @@ foreach inst $members {
 
 # Drawn into the box, a 2 um margin inside its edges
 set margin [ntr_dbu $block 2.0]
-set scale_x [expr {double($right - $left - 2 * $margin) / max(1, $high_x - $low_x)}]
-set scale_y [expr {double($top - $bottom - 2 * $margin) / max(1, $high_y - $low_y)}]
-foreach inst $members {
-    lassign [$inst getLocation] x y
-    set new_x [expr {$left + $margin + int(($x - $low_x) * $scale_x)}]
-    set new_y [expr {$bottom + $margin + int(($y - $low_y) * $scale_y)}]
-    $inst setLocation $new_x $new_y
+if {$spread eq "scale"} {
+    set scale_x [expr {double($right - $left - 2 * $margin) / max(1, $high_x - $low_x)}]
+    set scale_y [expr {double($top - $bottom - 2 * $margin) / max(1, $high_y - $low_y)}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set new_x [expr {$left + $margin + int(($x - $low_x) * $scale_x)}]
+        set new_y [expr {$bottom + $margin + int(($y - $low_y) * $scale_y)}]
+        $inst setLocation $new_x $new_y
+    }
+} else {
+    # Centres of items {inst position area} spread from low to high in
+    # order of position, each taking a span in proportion to its area
+    proc ntr_rank_centres {items low high} {
+        set total 0.0
+        foreach item $items {
+            set total [expr {$total + [lindex $item 2]}]
+        }
+        set centres [dict create]
+        set sum 0.0
+        foreach item [lsort -real -index 1 $items] {
+            lassign $item inst position area
+            dict set centres $inst [expr {$low + ($sum + $area / 2.0) / $total * ($high - $low)}]
+            set sum [expr {$sum + $area}]
+        }
+        return $centres
+    }
+
+    # Columns by rank in x, then rows by rank in y inside each column.
+    # Ranking each axis over the whole box evens out only the box's two
+    # marginal densities: the global placement's far east cells also lie
+    # south, and a single column left a window at 74% before legalization.
+    set columns [lindex $spread 1]
+    set across {}
+    set up [dict create]
+    foreach inst $members {
+        set box [$inst getBBox]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        lappend across [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] $area]
+        dict set up $inst [list $inst [expr {([$box yMin] + [$box yMax]) / 2.0}] $area]
+    }
+    set centre_x [ntr_rank_centres $across [expr {$left + $margin}] [expr {$right - $margin}]]
+
+    set total 0.0
+    foreach item $across {
+        set total [expr {$total + [lindex $item 2]}]
+    }
+    set sum 0.0
+    set column_items [dict create]
+    foreach item [lsort -real -index 1 $across] {
+        lassign $item inst position area
+        set column [expr {min($columns - 1, int(($sum + $area / 2.0) / $total * $columns))}]
+        dict lappend column_items $column [dict get $up $inst]
+        set sum [expr {$sum + $area}]
+    }
+    set centre_y [dict create]
+    foreach column [dict keys $column_items] {
+        set centre_y [dict merge $centre_y [ntr_rank_centres [dict get $column_items $column] \
+            [expr {$bottom + $margin}] [expr {$top - $margin}]]]
+    }
+
+    foreach inst $members {
+        set box [$inst getBBox]
+        $inst setLocation [expr {round([dict get $centre_x $inst] - [$box getDX] / 2.0)}] \
+            [expr {round([dict get $centre_y $inst] - [$box getDY] / 2.0)}]
+    }
 }
-puts "Grant region: [llength $members] cells drawn from\
+puts "Grant region: [llength $members] cells drawn ($spread) from\
     [ntr_um $block $low_x] [ntr_um $block $low_y] [ntr_um $block $high_x] [ntr_um $block $high_y] into $x0 $y0 $x1 $y1 um"
 
 # Placement buffers off the loop's nets
