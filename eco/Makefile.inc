@@ -93,6 +93,15 @@ revb-partition-change:
 .PHONY: revb-partition
 revb-partition: revb-partition-synth revb-partition-eco
 
+# B's partition views for B's top (LEF, Liberty at each corner), one corner a
+# session as A's are written (partition-abstract), into B's partition folder
+.PHONY: revb-partition-views
+revb-partition-views:
+	for corner in slow typical fast; do \
+		$(revb_flow) run RUN_SCRIPT=$(NTR_ROOT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+			NTR_CORNER=$$corner NTR_ABSTRACT_STAGE=6_final || exit 1; \
+	done
+
 # Every cell and every untouched net of B as in A
 REVB_TOUCHED = $(REVB_PARTITION)/work/objects/asap7/ntr_partition/revb/revb_touched_nets.txt
 

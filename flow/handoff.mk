@@ -9,13 +9,12 @@ HANDOFF_THREADS ?= 4
 
 # Sources
 # Revision A's final databases are those of the ECO variant that sign-off
-# reads. Revision B's partition is built in a folder of its own by make
-# revb-partition-eco, the one that its sign-off configuration reads, and B's
-# top is left by its change script in eco_revb.
+# reads. Revision B's partition and top are each built in a folder of their
+# own (make revb-partition-eco and revb-top-eco), the ones that their sign-off
+# configurations read.
 # HANDOFF_SOURCE_<revision>_<level> names another folder, and
 # HANDOFF_DB_, HANDOFF_GDS_ and HANDOFF_SDC_<revision>_<level> single files.
 HANDOFF_VARIANT_A ?= $(ECO_VARIANT)
-HANDOFF_VARIANT_B ?= eco_revb
 HANDOFF_SOURCE_B_ntr_partition ?= $(REVB_PARTITION)
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(FLOW_BUILD)/$(2)/results/asap7/$(2)/$(HANDOFF_VARIANT_$(1)))
 handoff_input = $(or $(HANDOFF_$(3)_$(1)_$(2)),$(call handoff_source,$(1),$(2))/$(4))
