@@ -135,6 +135,13 @@ if {"setup" in $repairs} {
     if {[env_var_exists_and_non_empty NTR_ECO_SETUP_ITERATIONS]} {
         set setup_limit [list -max_iterations $::env(NTR_ECO_SETUP_ITERATIONS)]
     }
+    # NTR_ECO_SETUP_ARGS adds repair_timing flags: with incremental global
+    # routing running, -skip_buffering -skip_gate_cloning keeps setup repair
+    # to sizing and pin swaps, since a net that it buffers stopped the top's
+    # incremental routing (GRT-0703).
+    if {[env_var_exists_and_non_empty NTR_ECO_SETUP_ARGS]} {
+        lappend setup_limit {*}$::env(NTR_ECO_SETUP_ARGS)
+    }
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_limit -verbose
 }
 if {"hold" in $repairs} {
@@ -240,7 +247,70 @@ proc inst_moved {inst location} {
     return [expr {[$inst getLocation] ne $location}]
 }
 
-# Only new and resized cells move: the rest are held where they are
+# Cells spread apart (NTR_ECO_SPREAD = x0 y0 x1 y1 and a second box, in um):
+# every cell whose centre lies in the first box is mapped linearly into the
+# second and legalized again below, and its nets are rerouted as a moved
+# cell's are. On the top, every one of the 447 violations that detailed
+# routing left stood in the grant region's north-west corner, where its cells
+# filled 4 um bins to 90-100% over about 20 x 12 um while the rest of the
+# 50 x 30 um region stood empty: more pins than M2 to M4 could reach.
+# Placement padding on those cells crashed the detailed placer in its region
+# pass (checkPadding, signal 11).
+set spread {}
+set spread_names [dict create]
+if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
+    set boxes $::env(NTR_ECO_SPREAD)
+    if {[llength $boxes] != 8} {
+        error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
+    }
+    foreach value $boxes {
+        if {![string is double -strict $value]} {
+            error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $boxes {expr {$value * $dbu}}] x0 y0 x1 y1 to_x0 to_y0 to_x1 to_y1
+    set scale_x [expr {($to_x1 - $to_x0) / ($x1 - $x0)}]
+    set scale_y [expr {($to_y1 - $to_y0) / ($y1 - $y0)}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$inst getPlacementStatus] ne "PLACED"
+            || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        # clock tree cells stay, so that no leaf moves
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {!$drives_clock && $cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            lappend spread $inst [expr {round($to_x0 + ($cx - $x0) * $scale_x - [$box getDX] / 2.0)}] \
+                [expr {round($to_y0 + ($cy - $y0) * $scale_y - [$box getDY] / 2.0)}]
+            dict set spread_names [$inst getName] 1
+        }
+    }
+    if {![llength $spread]} {
+        error "ECO: no cell in NTR_ECO_SPREAD's first box"
+    }
+    # The moved cells leave the grant region's group, whose cells the
+    # placer could not legalize among the held ones (DPL-0017, though the
+    # region is 16% full). The region only guided placement.
+    foreach {inst x y} $spread {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        $inst setLocation $x $y
+    }
+    puts "ECO: [dict size $spread_names] cells spread from [lrange $boxes 0 3] into [lrange $boxes 4 7] um"
+}
+
+# Only new, resized and spread cells move: the rest are held where they are
 set held {}
 set touched {}
 foreach inst [$block getInsts] {
@@ -252,7 +322,7 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] master location
     if {$master ne [[$inst getMaster] getName]} {
         lappend touched $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $spread_names $name]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -292,11 +362,37 @@ foreach inst $touched {
         dict set rerouted [$net getName] $net
     }
 }
+# Nets that the routed variant's detailed routing left in a violation
+# (NTR_ECO_DRC_REPORT, the router's report) are rerouted too.
+if {[env_var_exists_and_non_empty NTR_ECO_DRC_REPORT]} {
+    set handle [open $::env(NTR_ECO_DRC_REPORT)]
+    set drc_text [read $handle]
+    close $handle
+    set drc_nets 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "ECO: net $name of the routing report is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] $net
+            incr drc_nets
+        }
+    }
+    puts "ECO: $drc_nets net names from $::env(NTR_ECO_DRC_REPORT) rerouted"
+}
 # Neighbours in their own row and the rows above and below, in buckets of 5 um
-# along each row: on the top, a pin in the row below a new cell lost its
-# access point (DRT-1231) in the second round of detailed routing. A whole
-# reroute takes every net anyway.
-if {!$reroute_all} {
+# along each row, unless NTR_ECO_NEIGHBOURS = 0: on the top, a pin in the row
+# below a new cell lost its access point (DRT-1231) in the second round of
+# detailed routing. The partition's signed-off ECO ran with them. On the top
+# they doubled the rerouted nets (11,426 against 5,076), and the retry after
+# detailed routing covers a lost access point. A whole reroute takes every
+# net anyway.
+set neighbours [expr {![info exists ::env(NTR_ECO_NEIGHBOURS)] || $::env(NTR_ECO_NEIGHBOURS)}]
+if {!$reroute_all && $neighbours} {
     set bucket [ord::microns_to_dbu 5.0]
     set reach [ord::microns_to_dbu 1.0]
     set buckets [dict create]
@@ -362,7 +458,16 @@ if {$reroute_all} {
 } else {
     ntr_eco_unroute [dict values $rerouted]
     puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"
-    global_route -end_incremental
+    # On the top, which keeps overflow on the clock layers at the partitions'
+    # corners, the incremental global route with its default 50 congestion
+    # rounds ran for two hours on one thread without ending. The rounds are
+    # bounded (NTR_ECO_GRT_ITERATIONS) and the overflow left is the detailed
+    # router's to clear, as in the flow's own global route.
+    set incremental_args {}
+    if {[env_var_exists_and_non_empty NTR_ECO_GRT_ITERATIONS]} {
+        set incremental_args [list -congestion_iterations $::env(NTR_ECO_GRT_ITERATIONS) -allow_congestion]
+    }
+    log_cmd global_route -end_incremental {*}$incremental_args
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
