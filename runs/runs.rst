@@ -149,6 +149,12 @@ top, pads side by side       bfce99f    top          global route         -11.7 
                                                                                                repair
 top, pads side by side       bfce99f    top          detailed route, 12   --        --         --              --           447    --
                                                      rounds
+top, default, 4 threads      079a8aa    top          clock tree           -36.4     -820       +3.1            --           --     --
+top, default, 4 threads      079a8aa    top          global route         -74.7     -284.7     -51.0, no       457 allowed  --     --
+                                                                                               repair
+top, grant cells by rank 5   079a8aa    top          clock tree           -79.4     -554       -0.7            --           --     --
+top, grant cells by rank 5   079a8aa    top          global route         -99.7     -263.9     -39.6, no       479 allowed  --     --
+                                                                                               repair
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -178,6 +184,8 @@ Records of the runs that decided something:
   and the partitions' own clock feeds at the top, and the top's global route with setup met.
 - ``seventh_pass.rst``: the trunk's pads set side by side after their detoured wires were found to delay the issue
   buffer's leaves at global routing, the top's detailed route on that tree, and CI's checks run side by side.
+- ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
+  from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
   port-register skew step, hold patch and global route (the second global route's layer derate did not take
   effect, and the fourth to sixth stopped in the flow's later steps on the overflow that the first call was
