@@ -184,6 +184,9 @@ Records of the runs that decided something:
   and the partitions' own clock feeds at the top, and the top's global route with setup met.
 - ``seventh_pass.rst``: the trunk's pads set side by side after their detoured wires were found to delay the issue
   buffer's leaves at global routing, the top's detailed route on that tree, and CI's checks run side by side.
+- ``eighth_pass.rst``: the grant region's crowded corner found as the place of every router leftover, the top's
+  post-route ECO without the full reroute (its incremental global route did not end), the routed top's setup miss
+  traced to one inverter, and revision B's top change tried on the routed top of bfce99f.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's

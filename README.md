@@ -39,11 +39,22 @@ reads setup -49.5 ps at SS on 7 endpoints, hold -69.8 ps at FF on 1,528 and 216 
 below are still those of the third pass's top after its ECO (commit d2ad2ec) unless a row says otherwise. `make signoff` has not run from a clean checkout
 to the end.
 
+The top's post-route ECO now works on the routed database without the full reroute (commit 88270d1,
+`runs/eighth_pass.rst`). Every one of the 447 router leftovers stood in the grant region's north-west corner, whose
+cells fill 4 um bins to 90-100% while the rest of the region stays empty; the ECO spreads that corner over the
+region's empty part and repairs hold to +5.0 ps at FF on the flow's estimates. Its incremental global route did not
+end: two hours with the neighbour rows' nets and fifty congestion rounds, and still running after 35 minutes with
+five, when this was written. So there is still no top after an ECO and no full sign-off of the top since the third
+pass. The setup miss of the routed top is one weak inverter (`u_exit/_283_`, 219 ps of slew); sized by hand in STA
+it leaves -23.3 ps, not yet in the flow. The grant region's cells are spread evenly at placement by `NTR_GRANT_SPREAD`
+(`runs/grant_spread.rst`), off by default until a top is routed with it.
+
 Revision B of the partition is built by its change script from revision A's routed partition and passes every
 sign-off check but `record` (setup +23.3 ps at SS, hold +7.4 ps at FF), with its GDS equal to A's on every layer
-below M1 (`runs/revb_partition.rst`). Revision B of the top has its patches, bench, synthesis and a spare-reach check
-that passes on the globally routed top; its change script, database, sign-off and XOR, and the release, wait for
-revision A's final top.
+below M1 (`runs/revb_partition.rst`). Revision B's top change script (`eco/top_change.tcl`) wires 26 spares and
+touches 41 nets; tried on the routed top of bfce99f, its held-wiring route left 15 shorts in the same crowded corner
+(`runs/eighth_pass.rst`). B's top database, its sign-off and XOR, the top's hand-off views and release 1.0 wait for
+revision A's final top. `make signoff` now runs revision B, the XOR and the hand-off after A.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,17 +99,17 @@ Debian's `rumur` for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls. Lint and the function checks of both levels (bench, coverage, mutants) run in order beside the partition's flow through placement, and every other check starts as soon as the stage it reads exists, six jobs at a time. These are the SDC checks, the floorplan check, both levels' early sign-off and the failing cases of the project's own checks. The top is synthesized on the floorplanned partition's views, which give the same netlist as the placed ones, and its checks read the placed views. A clean clone of commit f93328b passed in 713 s (11.9 minutes, against 2,007 s in the sixth pass) while the top's detailed route held 10 of the machine's 15 cores. |
-| `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, then the project's own checks below. Every step runs even if one before it fails. |
+| `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, the project's own checks below, then revision B of both levels, their sign-off, the XOR of each level against A and the hand-off views. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-final`, `make top-eco` | The top to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` with `flow/eco_clock.tcl`: slow clock leaves split, then slew, setup and hold repair, spares topped up, every net routed again), whose result sign-off and the own checks read. |
+| `make top-final`, `make top-eco` | The top to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: slew, setup by sizing, hold, the grant region's crowded corner spread, spares topped up, and only the edited and moved cells' nets and the router's leftover nets rerouted). |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
-| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), the top's spare-reach check (`make revb-top-spares`), and the failing cases of those steps. |
+| `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
 | `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
 
 Build results go to `build/`, which may be a link to a cache folder.
