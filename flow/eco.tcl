@@ -111,6 +111,71 @@ if {!$reroute_all} {
 # from placement when the repairs start.
 est::set_parasitics_src placement
 
+# Cells spread apart (NTR_ECO_SPREAD = x0 y0 x1 y1 and a second box, in um):
+# every cell whose centre lies in the first box is mapped linearly into the
+# second and legalized again below, and its nets are rerouted as a moved
+# cell's are. On the top, every one of the 447 violations that detailed
+# routing left stood in the grant region's north-west corner, where its cells
+# filled 4 um bins to 90-100% over about 20 x 12 um while the rest of the
+# 50 x 30 um region stood empty: more pins than M2 to M4 could reach.
+# Placement padding on those cells crashed the detailed placer in its region
+# pass (checkPadding, signal 11). The spread comes ahead of the repairs, which
+# then see the moved cells' nets estimated anew: made after them, it left
+# setup at -45.8 ps and the issue link's select nets at 465 ps of slew.
+set spread {}
+set spread_names [dict create]
+if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
+    set boxes $::env(NTR_ECO_SPREAD)
+    if {[llength $boxes] != 8} {
+        error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
+    }
+    foreach value $boxes {
+        if {![string is double -strict $value]} {
+            error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $boxes {expr {$value * $dbu}}] x0 y0 x1 y1 to_x0 to_y0 to_x1 to_y1
+    set scale_x [expr {($to_x1 - $to_x0) / ($x1 - $x0)}]
+    set scale_y [expr {($to_y1 - $to_y0) / ($y1 - $y0)}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$inst getPlacementStatus] ne "PLACED"
+            || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        # clock tree cells stay, so that no leaf moves
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {!$drives_clock && $cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            lappend spread $inst [expr {round($to_x0 + ($cx - $x0) * $scale_x - [$box getDX] / 2.0)}] \
+                [expr {round($to_y0 + ($cy - $y0) * $scale_y - [$box getDY] / 2.0)}]
+            dict set spread_names [$inst getName] 1
+        }
+    }
+    if {![llength $spread]} {
+        error "ECO: no cell in NTR_ECO_SPREAD's first box"
+    }
+    # The moved cells leave the grant region's group, whose cells the
+    # placer could not legalize among the held ones (DPL-0017, though the
+    # region is 16% full). The region only guided placement.
+    foreach {inst x y} $spread {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        $inst setLocation $x $y
+    }
+    puts "ECO: [dict size $spread_names] cells spread from [lrange $boxes 0 3] into [lrange $boxes 4 7] um"
+}
+
 # Names of nets rerouted beyond those of new, resized and moved cells
 set ::ntr_eco_nets {}
 
@@ -245,69 +310,6 @@ if {[env_var_exists_and_non_empty NTR_ECO_SPARE_SHARE]} {
 
 proc inst_moved {inst location} {
     return [expr {[$inst getLocation] ne $location}]
-}
-
-# Cells spread apart (NTR_ECO_SPREAD = x0 y0 x1 y1 and a second box, in um):
-# every cell whose centre lies in the first box is mapped linearly into the
-# second and legalized again below, and its nets are rerouted as a moved
-# cell's are. On the top, every one of the 447 violations that detailed
-# routing left stood in the grant region's north-west corner, where its cells
-# filled 4 um bins to 90-100% over about 20 x 12 um while the rest of the
-# 50 x 30 um region stood empty: more pins than M2 to M4 could reach.
-# Placement padding on those cells crashed the detailed placer in its region
-# pass (checkPadding, signal 11).
-set spread {}
-set spread_names [dict create]
-if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
-    set boxes $::env(NTR_ECO_SPREAD)
-    if {[llength $boxes] != 8} {
-        error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
-    }
-    foreach value $boxes {
-        if {![string is double -strict $value]} {
-            error "ECO: NTR_ECO_SPREAD is two boxes x0 y0 x1 y1, not '$boxes'"
-        }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [lmap value $boxes {expr {$value * $dbu}}] x0 y0 x1 y1 to_x0 to_y0 to_x1 to_y1
-    set scale_x [expr {($to_x1 - $to_x0) / ($x1 - $x0)}]
-    set scale_y [expr {($to_y1 - $to_y0) / ($y1 - $y0)}]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isCore] || [$inst getPlacementStatus] ne "PLACED"
-            || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-            continue
-        }
-        set box [$inst getBBox]
-        set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        # clock tree cells stay, so that no leaf moves
-        set drives_clock 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set drives_clock 1
-            }
-        }
-        if {!$drives_clock && $cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
-            lappend spread $inst [expr {round($to_x0 + ($cx - $x0) * $scale_x - [$box getDX] / 2.0)}] \
-                [expr {round($to_y0 + ($cy - $y0) * $scale_y - [$box getDY] / 2.0)}]
-            dict set spread_names [$inst getName] 1
-        }
-    }
-    if {![llength $spread]} {
-        error "ECO: no cell in NTR_ECO_SPREAD's first box"
-    }
-    # The moved cells leave the grant region's group, whose cells the
-    # placer could not legalize among the held ones (DPL-0017, though the
-    # region is 16% full). The region only guided placement.
-    foreach {inst x y} $spread {
-        set group [$inst getGroup]
-        if {$group ne "NULL"} {
-            $group removeInst $inst
-        }
-        $inst setLocation $x $y
-    }
-    puts "ECO: [dict size $spread_names] cells spread from [lrange $boxes 0 3] into [lrange $boxes 4 7] um"
 }
 
 # Only new, resized and spread cells move: the rest are held where they are
@@ -455,6 +457,29 @@ if {$reroute_all} {
         lappend global_args -resistance_aware
     }
     log_cmd global_route {*}$global_args
+} elseif {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "held"} {
+    # NTR_ECO_ROUTE = held leaves the routing to revision B's held-wiring
+    # steps (eco/partition_route.tcl and partition_splice.tcl, whose file
+    # names this follows): the edited database and the rerouted nets' names
+    # are written, and the touched nets are routed in a scratch session with
+    # every other net held as special wiring.
+    ntr_eco_unroute [dict values $rerouted]
+    puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets to route with the rest held"
+    if {[env_var_exists_and_non_empty FILL_CELLS]} {
+        filler_placement $::env(FILL_CELLS)
+    }
+    global_connect
+    check_placement -verbose
+    set handle [open $::env(OBJECTS_DIR)/revb_touched_nets.txt w]
+    foreach name [lsort [dict keys $rerouted]] {
+        puts $handle $name
+    }
+    close $handle
+    write_db $::env(OBJECTS_DIR)/revb_edit.odb
+    write_def $::env(OBJECTS_DIR)/revb_edit.def
+    ntr_eco_report "after, before routing"
+    puts "ECO: edited database written for the held-wiring route"
+    exit
 } else {
     ntr_eco_unroute [dict values $rerouted]
     puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"

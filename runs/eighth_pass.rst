@@ -55,10 +55,23 @@ cells taken out of the group, 1,822 cells from 172 182 198 196 were mapped into 
 cells were new, moved or resized, and with the neighbour rows' nets 11,426 nets were to be rerouted. The incremental
 global route then ran for about two hours on one thread, in ``FastRouteCore::mazeRouteMSMD`` under
 ``updateDirtyRoutes`` (read with gdb), without ending, and was stopped. Without the neighbour rows (5,076 nets) and
-with five congestion rounds and congestion allowed, it was still running after 35 minutes when this pass landed. No
-ECO database exists, so the top has no routed result after an ECO, no full sign-off and no flat timing in this
+with five congestion rounds and congestion allowed, it was still running after 80 minutes and was stopped. No ECO
+database exists, so the top has no routed result after an ECO, no full sign-off and no flat timing in this
 pass. The global route's overflow on M6 and M7 at the partitions' corners (352 wires at the top's own global route)
 is the suspect for the slow incremental rounds; it was not confirmed.
+
+A third try routed the ECO's nets the way revision B's change is routed (``NTR_ECO_ROUTE = held``): the ECO writes
+the edited database and its 5,074 touched nets, ``eco/partition_route.tcl`` holds every other net as special wiring
+and routes those in a scratch session, and ``partition_splice.tcl`` puts the wires back. The spread now comes ahead
+of the repairs, so that they see the moved cells' nets estimated anew. Holding 49,760 nets took 48 s, and 8,426 of
+the die's 26,602 bins of 2.16 um were kept, since the hold buffers sit at port registers all along the strip. Round
+0 of detailed routing, on 12 threads, ended after about 15 minutes at 22.5 GB with 39,171 violations, 19,846 of them
+shorts and 11,236 end-of-line keep-outs, most on M2 to M5, against 30,548 after the first round of the whole top's route.
+The held wires leave the new ones too little room at this size. The run was stopped before it ended, so this method
+has no result at the top either.
+
+The ECO's own figures before routing, on estimated wires for the edited nets: setup -55.6 ps (TNS -117.9 ps), hold
++5.0 ps, and the select nets of ``u_issue/u_link_partition1`` still at 465 ps of slew after slew repair.
 
 The setup miss is one weak driver. On sign-off's SS extraction, the path from ``u_exit/held_key[50]`` to
 ``u_issue/u_link_partition0/merge_select`` runs through ``u_exit/_283_`` (INVx2_ASAP7_75t_R), which drives 27.1 fF

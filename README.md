@@ -43,8 +43,9 @@ The top's post-route ECO now works on the routed database without the full rerou
 `runs/eighth_pass.rst`). Every one of the 447 router leftovers stood in the grant region's north-west corner, whose
 cells fill 4 um bins to 90-100% while the rest of the region stays empty; the ECO spreads that corner over the
 region's empty part and repairs hold to +5.0 ps at FF on the flow's estimates. Its incremental global route did not
-end: two hours with the neighbour rows' nets and fifty congestion rounds, and still running after 35 minutes with
-five, when this was written. So there is still no top after an ECO and no full sign-off of the top since the third
+end (two hours with the neighbour rows' nets and fifty congestion rounds, 80 minutes with five), and routing its
+5,074 nets with every other net held, as revision B's change is routed, left 39,171 violations after the first
+round. So there is still no top after an ECO and no full sign-off of the top since the third
 pass. The setup miss of the routed top is one weak inverter (`u_exit/_283_`, 219 ps of slew); sized by hand in STA
 it leaves -23.3 ps, not yet in the flow. The grant region's cells are spread evenly at placement by `NTR_GRANT_SPREAD`
 (`runs/grant_spread.rst`), off by default until a top is routed with it.
