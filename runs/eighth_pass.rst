@@ -1,5 +1,5 @@
 Eighth pass: the grant region's crowded corner, the top's ECO and revision B's top change
-=====================================================================================
+=========================================================================================
 
 This pass started from the routed top of commit bfce99f (variant ``pads0``, the seventh pass) and the sixth pass's
 signed-off partition, both still on this machine. Timing figures are at SS on sign-off's extraction of that routed
@@ -14,7 +14,7 @@ region as a whole (170 166 220 196) holds 2,138 cells and 281.6 um2 of them, 16%
 A map of cell area in 4 um bins shows why it is not:
 
 ================  ===  ===  ===  ===  ===  ===  ===  ===
-y \\ x (um)        168  172  176  180  184  188  192  196
+y (um), x (um)    168  172  176  180  184  188  192  196
 ================  ===  ===  ===  ===  ===  ===  ===  ===
 192               0    54   98   96   86   97   91   11
 188               26   56   92   101  99   102  83   30
@@ -104,7 +104,9 @@ Revision B's partition views for B's top (LEF and Liberty at each corner, one co
 ``make revb-partition-views`` into B's partition folder (1 minute 51 seconds).
 
 ``make signoff`` now lists revision B after A: B's partition, its views and sign-off, B's top and its sign-off, the
-XOR of each level against A below M1 and the hand-off views. None of these ran on a final top in this pass.
+XOR of each level against A below M1 and the hand-off views. None of these ran on a final top in this pass. The
+partition's XOR through its new target (``make check-xor-ntr_partition``) reads B's partition against A's again:
+``XOR CLEAN ntr_partition: no difference on 13 layers`` (20 s).
 
 Not run
 -------

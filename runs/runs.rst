@@ -155,6 +155,16 @@ top, default, 4 threads      079a8aa    top          global route         -74.7 
 top, grant cells by rank 5   079a8aa    top          clock tree           -79.4     -554       -0.7            --           --     --
 top, grant cells by rank 5   079a8aa    top          global route         -99.7     -263.9     -39.6, no       479 allowed  --     --
                                                                                                repair
+top ECO, 50 rounds           079a8aa+   top          ECO global route,    --        --         +5.0 before     --           --     --
+                                                     stopped after 2 h                         routing
+top ECO, 5 rounds            079a8aa+   top          ECO global route,    --        --         +5.0 before     --           --     --
+                                                     stopped after 80                          routing
+                                                     min
+top ECO, nets held           88270d1+   top          ECO detailed route,  -55.6     -117.9     +5.0 before     --           39171  --
+                                                     stopped after 1                           routing
+                                                     round
+top, revision B change       d5b6676+   top          change route, 10     --        --         --              --           15     --
+trial on bfce99f                                     rounds
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
