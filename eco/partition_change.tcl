@@ -16,14 +16,7 @@ foreach {gate function anchors} $sketch {
 }
 
 # Placement before the change
-proc placement_snapshot {block} {
-    set snapshot [dict create]
-    foreach inst [$block getInsts] {
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $snapshot
-}
+source [file dirname [info script]]/held_edit.tcl
 set placement_before [placement_snapshot $block]
 
 # Lookups
@@ -461,14 +454,7 @@ dict for {gate spare} $spare_of {
 
 # Placement must be exactly A's
 set placement_after [placement_snapshot $block]
-set changed 0
-dict for {name state} $placement_before {
-    if {![dict exists $placement_after $name] || [dict get $placement_after $name] ne $state} {
-        puts "REVB ECO: $name was $state, now [expr {[dict exists $placement_after $name] ? [dict get $placement_after $name] : {removed}}]"
-        incr changed
-    }
-}
-incr changed [expr {[dict size $placement_after] - [dict size $placement_before]}]
+set changed [placement_changes $placement_before $placement_after "REVB ECO"]
 if {$changed} {
     error "REVB ECO FAILED: $changed cells added, removed, moved or resized"
 }
@@ -478,18 +464,5 @@ puts "REVB ECO: [dict size $placement_after] cells, each with A's master, locati
 # Every other net keeps A's wiring. The touched ones are routed in a scratch
 # session (partition_route.tcl) and their new wires are put back here by
 # partition_splice.tcl.
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set handle [open $work_dir/revb_touched_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-    puts $handle $name
-}
-close $handle
-
-write_db $work_dir/revb_edit.odb
-write_def $work_dir/revb_edit.def
+write_held_edit $work_dir $touched
 puts "REVB ECO PASS: [dict size $spare_of] spares wired, [dict size $touched] nets touched, placement unchanged"

@@ -16,14 +16,7 @@ set ::env(SPARE_DB) $source_dir/6_final.odb
 source [file dirname [info script]]/top_spare_reach.tcl
 
 # Placement before the change
-proc placement_snapshot {block} {
-    set snapshot [dict create]
-    foreach inst [$block getInsts] {
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $snapshot
-}
+source [file dirname [info script]]/held_edit.tcl
 set placement_before [placement_snapshot $block]
 
 # Outputs of the new gates
@@ -159,14 +152,7 @@ foreach name [dict keys $load_groups] {
 
 # Placement must be exactly A's
 set placement_after [placement_snapshot $block]
-set changed 0
-dict for {name state} $placement_before {
-    if {![dict exists $placement_after $name] || [dict get $placement_after $name] ne $state} {
-        puts "REVB TOP: $name was $state, now [expr {[dict exists $placement_after $name] ? [dict get $placement_after $name] : {removed}}]"
-        incr changed
-    }
-}
-incr changed [expr {[dict size $placement_after] - [dict size $placement_before]}]
+set changed [placement_changes $placement_before $placement_after "REVB TOP"]
 if {$changed} {
     change_failed "$changed cells added, removed, moved or resized"
 }
@@ -175,18 +161,5 @@ puts "REVB TOP: [dict size $placement_after] cells, each with A's master, locati
 # Touched nets lose their wires
 # Every other net keeps A's wiring, and the touched ones are routed again
 # with the rest held.
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set handle [open $work_dir/revb_touched_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-    puts $handle $name
-}
-close $handle
-
-write_db $work_dir/revb_edit.odb
-write_def $work_dir/revb_edit.def
+write_held_edit $work_dir $touched
 puts "REVB TOP PASS: [dict size $spare_of] spares wired, [dict size $touched] nets touched, placement unchanged"

@@ -147,6 +147,9 @@ if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {$cx < $x0 || $cx >= $x1 || $cy < $y0 || $cy >= $y1} {
+            continue
+        }
         # clock tree cells stay, so that no leaf moves
         set drives_clock 0
         foreach iterm [$inst getITerms] {
@@ -154,7 +157,7 @@ if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
                 set drives_clock 1
             }
         }
-        if {!$drives_clock && $cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        if {!$drives_clock} {
             lappend spread $inst [expr {round($to_x0 + ($cx - $x0) * $scale_x - [$box getDX] / 2.0)}] \
                 [expr {round($to_y0 + ($cy - $y0) * $scale_y - [$box getDY] / 2.0)}]
             dict set spread_names [$inst getName] 1
@@ -463,20 +466,14 @@ if {$reroute_all} {
     # names this follows): the edited database and the rerouted nets' names
     # are written, and the touched nets are routed in a scratch session with
     # every other net held as special wiring.
-    ntr_eco_unroute [dict values $rerouted]
     puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets to route with the rest held"
     if {[env_var_exists_and_non_empty FILL_CELLS]} {
         filler_placement $::env(FILL_CELLS)
     }
     global_connect
     check_placement -verbose
-    set handle [open $::env(OBJECTS_DIR)/revb_touched_nets.txt w]
-    foreach name [lsort [dict keys $rerouted]] {
-        puts $handle $name
-    }
-    close $handle
-    write_db $::env(OBJECTS_DIR)/revb_edit.odb
-    write_def $::env(OBJECTS_DIR)/revb_edit.def
+    source $::env(NTR_ROOT)/eco/held_edit.tcl
+    write_held_edit $::env(OBJECTS_DIR) $rerouted
     ntr_eco_report "after, before routing"
     puts "ECO: edited database written for the held-wiring route"
     exit
