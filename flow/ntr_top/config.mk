@@ -36,6 +36,10 @@ export POST_PDN_TCL = $(NTR_FLOW)/top_pins.tcl
 # it (top_regions.tcl, x0 y0 x1 y1 in um)
 export NTR_GRANT_REGION = 170 166 220 196
 export NTR_GRANT_CELLS = ^(u_parser/u_judge/|u_admission/|u_issue/u_grant/)
+# Drawn in evenly by rank, in five columns: the linear map kept global
+# placement's clumps, and every violation that detailed routing left on the
+# routed top of commit bfce99f stood in one of them (runs/grant_spread.rst)
+export NTR_GRANT_SPREAD ?= rank 5
 
 # Scan and placement
 export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
@@ -94,9 +98,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # capacity for global routes (top_grt_pre.tcl).
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(NTR_FLOW)/top_grt_pre.tcl
-# Repair after global routing went through the top's 62,000 nets at about
-# 1,000 a minute in repair_design alone, so it is skipped. So is the hold
-# patch there (grt_post.tcl), which needs incremental routing.
+# The flow's repair after global routing went through the top's 62,000 nets
+# at about 1,000 a minute in repair_design alone, with incremental routing
+# behind each edit, so it is skipped, as is the hold patch there
+# (grt_post.tcl), which needs incremental routing. The top is repaired at
+# global routing by a stage of its own instead (top_grt_repair.tcl, make
+# top-grt), which routes every net again once its repairs are done.
 export SKIP_INCREMENTAL_REPAIR = 1
 export NTR_GRT_HOLD_PATCH = 0
 # Antenna repair reroutes in steps too, and the kit has no antenna rules
