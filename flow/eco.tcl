@@ -100,8 +100,12 @@ foreach inst [$block getInsts] {
 # with incremental routing running stopped on a net it had buffered
 # (GRT-0703, no segment at the pin).
 set reroute_all [expr {[env_var_exists_and_non_empty NTR_ECO_REROUTE_ALL] && $::env(NTR_ECO_REROUTE_ALL)}]
+# NTR_ECO_ROUTE = held routes the touched nets in a scratch session of their
+# own (below), so no incremental global route follows the edits, and setup
+# repair may buffer.
+set held_route [expr {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "held"}]
 remove_fillers
-if {!$reroute_all} {
+if {!$reroute_all && !$held_route} {
     global_route -start_incremental
 }
 # The repairs plan buffered nets from placement estimates. With only the
@@ -460,7 +464,7 @@ if {$reroute_all} {
         lappend global_args -resistance_aware
     }
     log_cmd global_route {*}$global_args
-} elseif {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "held"} {
+} elseif {$held_route} {
     # NTR_ECO_ROUTE = held leaves the routing to revision B's held-wiring
     # steps (eco/partition_route.tcl and partition_splice.tcl, whose file
     # names this follows): the edited database and the rerouted nets' names
