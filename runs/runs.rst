@@ -165,6 +165,13 @@ top ECO, nets held           88270d1+   top          ECO detailed route,  -55.6 
                                                      round
 top, revision B change       d5b6676+   top          change route, 10     --        --         --              --           15     --
 trial on bfce99f                                     rounds
+top, spread, repair pass 1   68fbe8c    top          global route again   -47.0     -176.8     -22.4           416 allowed  --     --
+top, spread, repair pass 2   68fbe8c    top          global route again   -47.2     -120.6     -3.6            502 allowed  --     --
+top ECO held mode on pads0   85c0915+   top          ECO repair, before   -47.8     --         +5.0 before     --           --     --
+                                                     routing                                   routing
+top, spread, repaired        68fbe8c    top          detailed route,      --        --         --              --           28975  --
+                                                     stopped in round 2
+                                                     (machine shut down)
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -197,6 +204,8 @@ Records of the runs that decided something:
 - ``eighth_pass.rst``: the grant region's crowded corner found as the place of every router leftover, the top's
   post-route ECO without the full reroute (its incremental global route did not end), the routed top's setup miss
   traced to one inverter, and revision B's top change tried on the routed top of bfce99f.
+- ``ninth_pass.rst``: where the top's wire goes, the top's repair at global routing in two passes, the ECO's held
+  mode, and the first round of the spread top's detailed route.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's

@@ -48,7 +48,7 @@ end (two hours with the neighbour rows' nets and fifty congestion rounds, 80 min
 round. So there is still no top after an ECO and no full sign-off of the top since the third
 pass. The setup miss of the routed top is one weak inverter (`u_exit/_283_`, 219 ps of slew); sized by hand in STA
 it leaves -23.3 ps, not yet in the flow. The grant region's cells are spread evenly at placement by `NTR_GRANT_SPREAD`
-(`runs/grant_spread.rst`), off by default until a top is routed with it.
+(`runs/grant_spread.rst`), now by default. The top is repaired at global routing in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.rst`): on the spread top that took setup from -99.7 to -47.2 ps and hold from -39.6 to -3.6 ps, with four clock-gate enables left. Its detailed route's first round left 28,975 violations in 40.7 minutes on 11 threads (28.9 GB); the machine was shut down in the second round and the databases went with it.
 
 Revision B of the partition is built by its change script from revision A's routed partition and passes every
 sign-off check but `record` (setup +23.3 ps at SS, hold +7.4 ps at FF), with its GDS equal to A's on every layer
