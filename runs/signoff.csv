@@ -14,6 +14,22 @@ ntr_partition,setup_slack_ns,0.023553
 ntr_partition,synth_cells,24960
 ntr_partition,timed_endpoints,29048
 ntr_partition,wire_length_um,253120
+ntr_partition-revb,bench_cycles,43194
+ntr_partition-revb,bench_done_rate_pct,100
+ntr_partition-revb,bench_output_rate_pct,100
+ntr_partition-revb,bench_recirc_latency_edges,5
+ntr_partition-revb,cell_area_um2,4826.07
+ntr_partition-revb,core_area_um2,13047.1
+ntr_partition-revb,die_area_um2,13097
+ntr_partition-revb,excepted_endpoints,0
+ntr_partition-revb,exceptions,4
+ntr_partition-revb,hold_slack_ns,0.007423
+ntr_partition-revb,period_ns,1.176
+ntr_partition-revb,power_mw,76.4392
+ntr_partition-revb,setup_slack_ns,0.023327
+ntr_partition-revb,synth_cells,24905
+ntr_partition-revb,timed_endpoints,29050
+ntr_partition-revb,wire_length_um,253634
 ntr_top,bench_core_clear_cycles,130
 ntr_top,bench_cycles,14775
 ntr_top,bench_deparser_rate_pct,100
