@@ -172,6 +172,19 @@ top ECO held mode on pads0   85c0915+   top          ECO repair, before   -47.8 
 top, spread, repaired        68fbe8c    top          detailed route,      --        --         --              --           28975  --
                                                      stopped in round 2
                                                      (machine shut down)
+partition rebuilt, new       d8a69d5    partition    ECO and sign-off     +23.6     0          +7.4            --           0      4,826
+machine
+partition revision B         d8a69d5    partition    change and sign-off  +23.3     0          +7.4            --           0      4,826
+top rebuilt, new machine     d8a69d5    top          clock tree           -20.9     --         +0.2            --           --     --
+top rebuilt, repair pass 1   d8a69d5    top          global route again   -0.9      -0.9       -36.1           352 allowed  --     --
+top rebuilt, repair pass 2   d8a69d5    top          global route again   -51.2     -85.4      -6.6            326 allowed  --     --
+top rebuilt                  d8a69d5    top          detailed route, 12   -82.4     -115.8     -18.5           --           0      --
+                                                     rounds
+top ECO, held route          a9ff2b0    top          ECO held route, 10   +6.0      0          +5.1 before     --           19     --
+                                                     rounds                                    routing
+top ECO, held route again    6990235    top          ECO held route,      +2.6      0          +5.0            --           0      --
+                                                     sign-off
+top revision B change        6990235    top          change route         --        --         --              --           0      --
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -206,6 +219,9 @@ Records of the runs that decided something:
   traced to one inverter, and revision B's top change tried on the routed top of bfce99f.
 - ``ninth_pass.rst``: where the top's wire goes, the top's repair at global routing in two passes, the ECO's held
   mode, and the first round of the spread top's detailed route.
+- ``tenth_pass.rst``: both levels rebuilt from an empty folder on a new machine, the partition and its revision B
+  signed off, the top's first clean detailed route, its post-route ECO routed with the rest held, its first sign-off
+  with timing met, and revision B's top with a clean XOR.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's

@@ -18,44 +18,31 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 ## Status
 
 The design is **not signed off** as a whole. The partition is: rebuilt from the committed flow at the outline fixed
-at RTL freeze (123.0 x 106.48 um), with its post-route ECO now repairing hold to 12 ps at FF, it gives SIGNOFF PASS
-with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`). It was built again
-from an empty folder on a new machine at commit d5bcef7 (2 hours 49 minutes) and gave SIGNOFF PASS with the same
-figures (`runs/sixth_pass.rst`).
+at RTL freeze (123.0 x 106.48 um), with its post-route ECO repairing hold to 12 ps at FF, it gives SIGNOFF PASS
+with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`). It has been built
+again from an empty folder on two more machines, at commit d5bcef7 (2 hours 49 minutes, `runs/sixth_pass.rst`) and
+at commit d8a69d5 (64 minutes to its views on a faster machine, `runs/tenth_pass.rst`), each time with SIGNOFF PASS
+and the same figures. Revision B of the partition, built by its change script from that partition, gives SIGNOFF
+PASS (setup +23.3 ps at SS, hold +7.4 ps at FF, figures recorded) with its GDS equal to A's on every layer below M1
+(`runs/tenth_pass.rst`).
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
 flops, and the merge buffers' spare entries are now overflow entries. Every top port behaves as before, cycle for
 cycle; an independent review worked cases through it (the design review's rows G1 to G10). The top builds its own
-clock tree from the data flow: gates copied by their banks, leaf trees, a padded trunk, and a feed of its own from
-the root to each partition's clock pin, with scan chains walked along the tree. The trunk's pads are now BUFx2 cells
-side by side (commit bfce99f): pads set 40 um apart had their clock wires detoured on M6 and M7, and the issue
-buffer's leaves came out 122 ps late at FF after global routing. On that tree the top reaches global routing with
-setup -11.7 ps, hold -64.2 ps at FF (port registers whose leaves moved later than at the tree stage) and 352 wires
-of overflow allowed, and its detailed route on 10 threads ended after twelve rounds with 447 violations, nearly all in the grant region (4 hours 36 minutes, 29.8 GB peak, `runs/seventh_pass.rst`).
-Judged by sign-off before any post-route ECO (groups slack, electrical and others, not recorded), the routed top
-reads setup -49.5 ps at SS on 7 endpoints, hold -69.8 ps at FF on 1,528 and 216 pins over the slew limit
-(`runs/seventh_pass.rst`). It has had no post-route ECO and no full sign-off since the third pass, so the top's rows
-below are still those of the third pass's top after its ECO (commit d2ad2ec) unless a row says otherwise. `make signoff` has not run from a clean checkout
-to the end.
+clock tree from the data flow: gates copied by their banks, leaf trees, a padded trunk of BUFx2 pads side by side,
+and a feed of its own from the root to each partition's clock pin, with scan chains walked along the tree. The grant
+region's cells are spread evenly by rank at placement (`runs/grant_spread.rst`), and the top is repaired at global
+routing in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.rst`).
 
-The top's post-route ECO now works on the routed database without the full reroute (commit 88270d1,
-`runs/eighth_pass.rst`). Every one of the 447 router leftovers stood in the grant region's north-west corner, whose
-cells fill 4 um bins to 90-100% while the rest of the region stays empty; the ECO spreads that corner over the
-region's empty part and repairs hold to +5.0 ps at FF on the flow's estimates. Its incremental global route did not
-end (two hours with the neighbour rows' nets and fifty congestion rounds, 80 minutes with five), and routing its
-5,074 nets with every other net held, as revision B's change is routed, left 39,171 violations after the first
-round. So there is still no top after an ECO and no full sign-off of the top since the third
-pass. The setup miss of the routed top is one weak inverter (`u_exit/_283_`, 219 ps of slew); sized by hand in STA
-it leaves -23.3 ps, not yet in the flow. The grant region's cells are spread evenly at placement by `NTR_GRANT_SPREAD`
-(`runs/grant_spread.rst`), now by default. The top is repaired at global routing in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.rst`): on the spread top that took setup from -99.7 to -47.2 ps and hold from -39.6 to -3.6 ps, with four clock-gate enables left. Its detailed route's first round left 28,975 violations in 40.7 minutes on 11 threads (28.9 GB); the machine was shut down in the second round and the databases went with it.
+Rebuilt from an empty folder at commit d8a69d5 (`runs/tenth_pass.rst`), the top reached global routing with setup
+-51.2 ps on partition 3's `exit_valid`, hold -6.6 ps and 326 wires of overflow, and its detailed route on 11 threads
+ended with **no violation** after eleven rounds in 76.8 minutes (31.2 GB peak): the grant region's tail of the
+seventh pass (447 violations after twelve rounds) is gone. On sign-off's extraction the routed top read setup -82.4
+ps at SS and hold -18.5 ps at FF before its ECO; the ECO in held mode took them to +6.0 and +5.1 ps on its estimates
+with 222 cells touched. Judged by the sign-off command on that result (`signoff run signoff/ntr_top.toml`, not recorded), the top now meets timing in every corner and mode: setup +2.6 ps at SS, +179.6 at TT and +252.4 at FF, hold +13.2, +13.5 and +5.0 ps, shift setup +336.6 ps at SS. It is still **not signed off**: LVS finds one short (VDD to `net30092`, the `exit_data[179]` feed of partitions 0 and 1, a net the ECO did not touch), 26 pins stay over the slew limit at SS (worst 529 ps against 320), four spare flops' clock pins read 76 ps of slew at TT against 60, and the project's floorplan check finds a flop 27.3 um from its nearest spare cluster against 25. The DRC, routing, mutants and record groups of that run had not ended when this was written (`runs/tenth_pass.rst` says which). The layout picture of this top is `runs/top_routed_d8a69d5.png`.
 
-Revision B of the partition is built by its change script from revision A's routed partition and passes every
-sign-off check but `record` (setup +23.3 ps at SS, hold +7.4 ps at FF), with its GDS equal to A's on every layer
-below M1 (`runs/revb_partition.rst`). Revision B's top change script (`eco/top_change.tcl`) wires 26 spares and
-touches 41 nets; tried on the routed top of bfce99f, its held-wiring route left 15 shorts in the same crowded corner
-(`runs/eighth_pass.rst`). B's top database, its sign-off and XOR, the top's hand-off views and release 1.0 wait for
-revision A's final top. `make signoff` now runs revision B, the XOR and the hand-off after A.
+Revision B of the top, built by `make revb-top` on that result (26 spares wired, 40 nets routed with the rest held, every cell and every other net as in A), has its GDS equal to A's on all 13 drawn layers below M1 (`make check-xor-ntr_top`). Its sign-off, the top's hand-off views and release 1.0 follow A's top's. `make signoff` has not yet run from a clean checkout to the end in one go; its steps ran one target at a time in this pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,17 +55,17 @@ revision A's final top. `make signoff` now runs revision B, the XOR and the hand
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.80%; 75.4 mW on the workload, 64.1 mW of it the memories' | same run |
 | Partition utilisation, spares included | 54% +- 3 routed | 53.8% (4,826 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database, commit cd6f614 |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.62%, farthest flop 20.8 um; SLVT 19.2% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | -210.3 ps at SS (136 endpoints), +80.1 at TT, +241.2 at FF; flat across the hierarchy -247.4 ps at SS | `signoff run --record` on the top after its ECO, commit d2ad2ec; `make check-flat` |
-| Top hold, both modes | >= 0 | -69.0 ps at SS, -73.2 at TT, -77.6 at FF (363 endpoints); shift setup +142.8 ps at SS | same run |
-| Top slew and capacitance | Liberty's, and 320 ps in the SDC | 153 pins over at SS (worst 512 ps), 1 over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 136.1 ps at SS, 111.9 at TT, 98.3 at FF; 15 clock pins over 60 ps at TT (worst 90.0 ps); insertion 808.2 ps mean at SS, skew 273.7 ps | same run; `make check-clocks` |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy not yet run on this top (-247.4 ps at SS on the third pass's top, commit d2ad2ec) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst` |
+| Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; shift setup +336.6 ps at SS | same run |
+| Top slew and capacitance | Liberty's, and 320 ps in the SDC | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 4 of 9,035 clock pins over 60 ps at TT (worst 76.0 ps, spare flop `spare_c60_flop_0_0`); every other clock item passes | same run |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
-| Top routing, LVS, grid | clean | 0 router violations, no open or short, LVS clean (wires traced), grid in one piece | sign-off run of commit d2ad2ec |
+| Top routing, LVS, grid | clean | detailed route and the ECO's held route end with no violation; LVS: 1 short, VDD to `net30092`; grid passes | same run; router logs of `make top-final` and `make top-eco-route` |
 | Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,451 um2 of cells (12.9% of the free core); spares 2.60%, farthest flop 21.8 um; SLVT 20.1% | floorplan check on the top's final database, commit d2ad2ec |
