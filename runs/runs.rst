@@ -185,6 +185,11 @@ top ECO, held route          a9ff2b0    top          ECO held route, 10   +6.0  
 top ECO, held route again    6990235    top          ECO held route,      +2.6      0          +5.0            --           0      --
                                                      sign-off
 top revision B change        6990235    top          change route         --        --         --              --           0      --
+top sign-off after ECO       6990235    top          sign-off, FAIL       +2.6      0          +5.0            --           1      7,590
+                                                     (short, slew, clock
+                                                     slew, record)
+top flat timing              6990235    both         check-flat, FAIL     -49.0     -3,810.9   -2.7            --           --     --
+top revision B sign-off      6990235    top          sign-off, FAIL       -217.1    --         --              --           1      --
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

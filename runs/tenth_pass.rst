@@ -132,25 +132,32 @@ shift  +336.6 ps   +491.9 ps   +573.1 ps   +13.2 ps    +13.5 ps    +5.0 ps
 
 The ``slack`` group passed every item but one: the pending row for the top's slack had nothing left under it, and
 was removed. Groups that passed: lock, size, placement, structure, design, crossings, equiv, coverage, grid, bench,
-parasitics, corners, rtl, macros, power, gatesim, constrained, exceptions, sdc and ir. Those that did not:
+parasitics, corners, rtl, macros, power (353.08 mW on the workload, each partition counted at its own 75.38 mW), gatesim,
+constrained, exceptions, sdc, ir, mutants, levels and goals. The run ended SIGNOFF FAIL at 23:21 UTC (49 minutes);
+those that did not pass:
 
-- ``lvs``: one short, VDD to ``net30092``. That net is the ``exit_data[179]`` feed from ``place30093`` (BUFx2) to
-  partitions 0 and 1. The ECO did not touch it, and the router reported no violation on it, so the short is between
-  the top's wire and a shape that the router did not see, most likely the partition's own supply inside the
-  partition's GDS beside the pin. Not yet located.
+- ``routing``, ``lvs`` and ``drc``: one short, VDD to ``net30092`` on M4 at (201.206, 176.568) um, with an
+  end-of-line keep-out marker and two M4.AUX.3 markers (M4 may not bend) at the same place, inside the grant region.
+  That net is the ``exit_data[179]`` feed from ``place30093`` (BUFx2) to partitions 0 and 1. The ECO did not touch
+  it, and the flow's router reported no violation on the base route; the cause is not yet found.
 - ``electrical`` (open under its pending row): 26 pins over the 320 ps slew limit at SS, 11 at TT and FF, worst
   ``wire34836/A`` at 529 ps; nothing over capacitance.
 - ``clocks``: 4 of 9,035 clock pins over 60 ps of slew at TT, worst ``spare_c60_flop_0_0/CLK`` at 76.0 ps; the port
   registers' spread and every other clock item passed.
+- ``record``: ``runs/signoff.csv`` still holds the third pass's failing top, so six main figures differ (setup, hold,
+  cell area 7,590.2 against 8,451 um2, power, synthesis cells, excepted endpoints) and one bench figure has no row.
+  It is to be recorded once the top passes.
 
-The DRC, routing, mutants, levels, goals and record groups had not ended when this record was written; the closing
-figures of those groups are not known here.
+Each of these stands in ``signoff/pending`` with its figure.
 
 Own checks on the final databases: ``make check-scan`` passed (the partition's 4 chains of 1,561 flops; the top's
 21 chains of 195 to 2,208 flops, 34,001 flops), ``make check-reset`` passed at both levels, and ``make
 check-floorplan-final`` passed the partition and failed the top on one item: 87 spare clusters, 2.60% of the cell
-area, but the farthest flop 27.3 um from a cluster against 25. ``make check-flat`` and ``make check-clocks`` follow
-the top's sign-off and had not run when this was written.
+area, but the farthest flop 27.3 um from a cluster against 25. After the sign-off, ``make check-flat`` failed:
+setup -49.0 ps at SS (278 endpoints, all across partitions, TNS -3,810.9 ps), hold -2.2 ps at SS and -2.7 ps at FF
+(14 endpoints across partitions), against -247.4 and -77.6 ps on the third pass's top. ``make check-clocks`` passed
+at both levels: the top's core clock 620.6 ps mean at SS and 385.9 at FF, skew 103.5 and 94.7 ps, port registers
+86.8 ps apart; the partition's 343.7 ps, 77.2 ps and 74.8 ps at SS.
 
 Revision B of the top
 ---------------------
@@ -158,7 +165,11 @@ Revision B of the top
 ``make revb-top`` (22:32 to 22:48 UTC, 4 threads) wired the change onto 26 spares of A's top after its ECO and
 touched 40 nets, whose held route and splice passed; the wiring check read 284,940 cells as in A and 55,739
 untouched nets with A's wiring. ``make check-xor-ntr_top`` found no difference on the 13 drawn layers below M1. Its
-sign-off (``make signoff-top-revb``) was started at 22:53 and had not ended when this was written.
+sign-off (``make signoff-top-revb``, 22:53 to 23:42 UTC) ended SIGNOFF FAIL. Besides A's short, DRC markers, clock
+pins and slew pins, which B keeps, setup fails by -217.1 ps at SS on 73 of 20,353 endpoints, worst from
+``u_exit/u_buffer/head_data[509]`` into ``u_admission/credits[29]``: the counter's extra logic on the grant, which A
+meets by +2.6 ps, does not fit. Revision B's issue asked for that slack to be checked in A before A's final build;
+it was not, and this is where it falls short.
 
 CI
 --

@@ -40,9 +40,9 @@ Rebuilt from an empty folder at commit d8a69d5 (`runs/tenth_pass.rst`), the top 
 ended with **no violation** after eleven rounds in 76.8 minutes (31.2 GB peak): the grant region's tail of the
 seventh pass (447 violations after twelve rounds) is gone. On sign-off's extraction the routed top read setup -82.4
 ps at SS and hold -18.5 ps at FF before its ECO; the ECO in held mode took them to +6.0 and +5.1 ps on its estimates
-with 222 cells touched. Judged by the sign-off command on that result (`signoff run signoff/ntr_top.toml`, not recorded), the top now meets timing in every corner and mode: setup +2.6 ps at SS, +179.6 at TT and +252.4 at FF, hold +13.2, +13.5 and +5.0 ps, shift setup +336.6 ps at SS. It is still **not signed off**: LVS finds one short (VDD to `net30092`, the `exit_data[179]` feed of partitions 0 and 1, a net the ECO did not touch), 26 pins stay over the slew limit at SS (worst 529 ps against 320), four spare flops' clock pins read 76 ps of slew at TT against 60, and the project's floorplan check finds a flop 27.3 um from its nearest spare cluster against 25. The DRC, routing, mutants and record groups of that run had not ended when this was written (`runs/tenth_pass.rst` says which). The layout picture of this top is `runs/top_routed_d8a69d5.png`.
+with 222 cells touched. Judged by the sign-off command on that result (`signoff run signoff/ntr_top.toml`, not recorded), the top now meets timing in every corner and mode: setup +2.6 ps at SS, +179.6 at TT and +252.4 at FF, hold +13.2, +13.5 and +5.0 ps, shift setup +336.6 ps at SS. It is still **not signed off** (SIGNOFF FAIL): one short, VDD to `net30092` on M4 at (201.206, 176.568) um in the grant region, fails routing, LVS and DRC (a net the ECO did not touch, cause not yet found); 26 pins stay over the slew limit at SS (worst 529 ps against 320); four spare flops' clock pins read 76 ps of slew at TT against 60; and `record` still compares with the third pass's top. Flat timing across the hierarchy fails at setup -49.0 ps at SS (278 endpoints, all across partitions) and hold -2.7 ps at FF; the project's floorplan check finds a flop 27.3 um from its nearest spare cluster against 25. Scan shift, the reset simulation and the clock report pass. The layout picture of this top is `runs/top_routed_d8a69d5.png`.
 
-Revision B of the top, built by `make revb-top` on that result (26 spares wired, 40 nets routed with the rest held, every cell and every other net as in A), has its GDS equal to A's on all 13 drawn layers below M1 (`make check-xor-ntr_top`). Its sign-off, the top's hand-off views and release 1.0 follow A's top's. `make signoff` has not yet run from a clean checkout to the end in one go; its steps ran one target at a time in this pass.
+Revision B of the top, built by `make revb-top` on that result (26 spares wired, 40 nets routed with the rest held, every cell and every other net as in A), has its GDS equal to A's on all 13 drawn layers below M1 (`make check-xor-ntr_top`). Its sign-off fails setup by -217.1 ps at SS on the grant path into the admission's credits, where the counter's extra logic does not fit the +2.6 ps that A leaves, besides A's misses. The tops' hand-off views and release 1.0 are not built. `make signoff` has not yet run from a clean checkout to the end in one go; its steps ran one target at a time in this pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,23 +55,23 @@ Revision B of the top, built by `make revb-top` on that result (26 spares wired,
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.80%; 75.4 mW on the workload, 64.1 mW of it the memories' | same run |
 | Partition utilisation, spares included | 54% +- 3 routed | 53.8% (4,826 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database, commit cd6f614 |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.62%, farthest flop 20.8 um; SLVT 19.2% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy not yet run on this top (-247.4 ps at SS on the third pass's top, commit d2ad2ec) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst` |
-| Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; shift setup +336.6 ps at SS | same run |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy -49.0 ps at SS (278 endpoints, all across partitions) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst`; `make check-flat` on its extraction |
+| Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; flat -2.2 ps at SS, -2.7 at FF; shift setup +336.6 ps at SS | same runs |
 | Top slew and capacitance | Liberty's, and 320 ps in the SDC | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 4 of 9,035 clock pins over 60 ps at TT (worst 76.0 ps, spare flop `spare_c60_flop_0_0`); every other clock item passes | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 4 of 9,035 clock pins over 60 ps at TT (worst 76.0 ps, spare flop `spare_c60_flop_0_0`); every other clock item passes; own report: insertion 620.6 ps mean at SS, skew 103.5 ps, port registers 86.8 ps apart | same run; `make check-clocks` |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
-| Top routing, LVS, grid | clean | detailed route and the ECO's held route end with no violation; LVS: 1 short, VDD to `net30092`; grid passes | same run; router logs of `make top-final` and `make top-eco-route` |
-| Top DRC | no class beyond a stock block's | no judged marker; 243,351 markers only in the rules that stock blocks break too | same run |
-| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.25%; 49.9 mW on the workload, partitions not counted | same run |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 8,451 um2 of cells (12.9% of the free core); spares 2.60%, farthest flop 21.8 um; SLVT 20.1% | floorplan check on the top's final database, commit d2ad2ec |
-| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d2ad2ec |
+| Top routing, LVS, grid | clean | 1 short, VDD to `net30092` on M4 at (201.206, 176.568) um, with 1 end-of-line marker; LVS finds the same short; grid passes (the flow's router reported none on its route or the ECO's) | same run |
+| Top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 (M4 may not bend) at the short's place | same run |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | IR passes; 353.08 mW on the workload, each partition counted at 75.38 mW (third pass: 1.25%, 49.9 mW without the partitions, commit d2ad2ec) | same run |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,590.2 um2 of cells; spares 2.60% in 87 clusters, farthest flop 27.3 um (fails); SLVT 27.0% | `make check-floorplan-final` on the top of commit d8a69d5 after its ECO |
+| Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,191 flops, 33,933 flops | `make check-scan` on the final netlists, commit d2ad2ec |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,208 flops, 34,001 flops | `make check-scan` on the final netlists, commit d8a69d5 |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
