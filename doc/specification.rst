@@ -371,52 +371,44 @@ routed database with its extracted wires, repairs slew and capacitance, setup or
 cells, reroutes the nets of those cells and of their neighbours, fills, and hands the result to the flow's final
 report and GDS. The partition's views and sign-off come from that variant.
 
-The stage can mend the clock tree first (``flow/eco_clock.tcl``):
+The stage can mend the clock tree first (``flow/eco_clock.tcl``). A leaf whose registers see more slew than
+``NTR_ECO_CLOCK_SLEW`` at the slow corner is split: a copy of its buffer, on the same input net, takes the half of its
+registers farther from it. A net with a single register load gets the next stronger buffer instead. The top's ECO
+splits leaves over 55 ps at SS (about 50 ps at typical, against sign-off's 60 ps). A port-skew step that moved leaf
+buffers up their clock path was tried on the top's sixth try and taken out: the moved buffer loaded the new net,
+whose driver then slowed for every leaf below it, and sign-off read the port registers 169.5 ps from their mean.
 
-- Port-register skew (``NTR_ECO_PORT_SKEW``). Sign-off holds every register on a port path within 5% of the period
-  (58.8 ps) of their mean arrival. A leaf whose port registers are late has its buffer moved up its clock path,
-  through buffers only, to the net whose arrival comes closest to taking those registers to the mean, when that at
-  least halves the error. Delay cells that the tree's own port-skew step had put in front of such a leaf, and that
-  then drive nothing, are removed. The top's ECO no longer uses it: the move is judged by the new net's arrival
-  alone, but the moved buffer loads that net, whose driver then slows for every leaf below it. On the top's sixth
-  try sign-off read the issue buffer's output registers about 100 ps later than the stage had reckoned, hold into
-  them missed by 110.5 ps, and the port registers spread 169.5 ps from their mean, against 133.5 ps without the ECO.
-- Clock slew (``NTR_ECO_CLOCK_SLEW``). A leaf whose registers see more than 55 ps at the slow corner (about 50 ps at
-  typical, against sign-off's 60 ps) is split: a copy of its buffer, on the same input net, takes the half of its
-  registers farther from it. A net with a single register load gets the next stronger buffer instead.
+After the clock edits the stage repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and
+hold with a 5 ps margin, and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until
+spares are 2.6% of the cell area again. After reading the extraction the stage sets placement as the resizer's source
+of estimates: the nets that no repair touches keep their extracted parasitics, and the repairs can plan buffered nets
+and estimate the nets they or the clock edits change. Without it, the top's setup repair could not buffer any long
+net (``RSZ-0075``).
 
-After the clock edits the stage repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and hold with a 5 ps
-margin, and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until spares are 2.6%
-of the cell area again. After reading the extraction the stage sets placement as the resizer's source of estimates:
-the nets that no repair touches keep their extracted parasitics, and the repairs can plan buffered nets and estimate
-the nets they or the clock edits change. Without it, the top's setup repair could not buffer any long net
-(``RSZ-0075``), and the repairs saw the edited clock nets without wires. A first step that mended and routed the
-clock alone, so that the repairs could read its extraction, stopped in its second round of detailed routing on a
-pin with no access point; it is not part of the flow.
+The two levels route the ECO's nets in different ways:
 
-The placement source of estimates is set at both levels, but the partition's signed-off ECO result was made before
-it was, and the partition's ECO has not been run again from the committed flow since, so a rebuild may not give the
-same partition. Three settings of the stage serve the top alone; the partition's ECO, signed off before them, runs
-without them:
+- The partition reroutes, by incremental global routing and the detailed router, the nets of new, resized and moved
+  cells and those of the cells beside them in their own row and the rows above and below (``NTR_ECO_NEIGHBOURS``): a
+  new cell's pins and wires can leave a neighbour's pin with no access point (``DRT-1231``). Where the router still
+  names such a pin, that cell's nets are rerouted and the route runs again, three times at most.
+- The top (``NTR_ECO_ROUTE = held``) routes them as revision B's change is routed: in a scratch session with every
+  other net held as special wiring (``eco/partition_route.tcl``), spliced into the edited database
+  (``eco/partition_splice.tcl``). An incremental global route through the channel between partitions 1 and 2, which
+  keeps overflow, did not end in two hours. A held net can't give way, so where the held route leaves violations the
+  held nets that its report names are freed and the route runs once more (``eco/held_retry.tcl``). The full reroute
+  of every net that the third pass needed took 1.5 hours and changed the untouched nets' extraction; it is no longer
+  part of the flow.
+
+Other settings, used at both levels unless said:
 
 - ``NTR_ECO_SDC_SOURCE``: the repairs read the level's own SDC rather than the routed variant's copy, against the
   routed tree and its extraction, and read it again after the clock edits, so that the port budgets follow the edited
-  tree as sign-off's do and exceptions added since routing (the configuration paths' two cycles) apply.
+  tree as sign-off's do.
 - ``NTR_ECO_HOLD_DELAY_CELLS``: hold repair may use the HB delay cells, as the tree's stage does. With BUFx2 alone,
   the top's fifth ECO try put 4,614 buffers into hold paths, most into the north strip's scan inputs, and detailed
   routing stalled there.
-- ``NTR_ECO_REROUTE_ALL``: the edits run without incremental global routing, and then every net loses its wires
-  and is routed again, globally (with the flow's own layer adjustments and allowed overflow) and in detail. The
-  partial reroute lost a pin's access point on an untouched cell (``DRT-1231``) in its third round twice, each retry
-  started detailed routing from its first round again, and setup repair that buffers stopped beside incremental
-  global routing (``GRT-0703``). The price is that the untouched nets' routes change too, so their extraction after
-  the ECO differs from the one the repairs read.
-
-The top's ECO (``make top-eco``) splits slow clock leaves, repairs slew, setup and hold, tops the spares up and
-routes every net again; sign-off and the own checks read its result. Rerouting every net leaves new slew and hold
-misses on nets the repairs had read with their old extraction. A settling pass that repairs those on the result's own
-extraction and reroutes only what it touches was tried (``runs/top_eco.rst``) and stopped in detailed routing, so the
-flow has none yet.
+- ``NTR_ECO_SPEF_SLOW`` and ``NTR_ECO_SPEF_FAST`` (the top): its ECO reads sign-off's own extraction of the routed top
+  (``signoff run --only parasitics``), so that it repairs what sign-off will read.
 
 Timing budgets
 --------------
@@ -803,13 +795,13 @@ because the count cannot step while it is set: an eligible starved head is alway
      - AO21 as AND2
      - ``parser_request``, parser_clear
      - the round-robin's loads of ``parser_request``
-   * - parser_first_n
-     - NAND2
-     - ``parser_request``, starved ``QN``
-     - the four recirc_pass
+   * - request_n (four)
+     - INV
+     - ``request[p]``
+     - recirc_pass of the same partition
    * - recirc_pass (four)
-     - AO21 as AND2
-     - ``request[p]``, parser_first_n
+     - AOI22 as AOI21
+     - ``parser_request`` and starved ``QN``, request_n (on ``B1`` and ``B2`` joined)
      - the round-robin's loads of ``request[p]``
    * - reset
      - INV
@@ -856,10 +848,16 @@ because the count cannot step while it is set: an eligible starved head is alway
      - ``D`` from their NAND2s; clock, scan enable and chain as the spares have them
      - from ``QN`` as above
 
-That is 22 gates and four flops, against the limit of 30 gates: ten AO21, five NAND2, three NOR2, three XOR2 and one
-inverter. Eight AO21s work as AND2, with their ``B`` input left on the cluster's tie net, which is low. AO21 is the
-only non-inverting gate among the spares, so an AND2 has no other one-gate stand-in, and one without a free AO21
-costs a NAND2 and an inverter; the change stays under 30 gates with up to seven of those. The other kinds have
+That is 25 gates and four flops, against the limit of 30 gates: six AO21, five inverters, four NAND2, four AOI22,
+three NOR2 and three XOR2. Four AO21s work as AND2, with their ``B`` input left on the cluster's tie net, which is
+low, and each AOI22 gives ``request[p]`` and not (``parser_request`` and starved) with its ``B`` inputs joined on the
+request's inverse. AO21 is the only non-inverting gate among the spares, so an AND2 has no other one-gate stand-in.
+
+A first sketch gated each partition's request with an AND2 (an AO21) of the request and a NAND2 of
+``parser_request`` and starved: 22 gates, but two of them on the parser head's request, the top's slowest path.
+Built on the top of commit d8a69d5, whose grant path met setup by 2.6 ps, it missed setup at SS by 217.1 ps on that
+path into the admission's credits (record "Tenth pass", section "Revision B of the top"). The AOI22 puts one gate
+there on each way into the round-robin, for three gates more off that path. The other kinds have
 stand-ins as in the partition: a NAND2 is an OAI21 with ``A2`` on the tie or an AOI22 with ``B1`` and ``B2`` on it, a
 NOR2 is an AOI22 with its inputs joined in pairs, and an inverter is a NAND2 or NOR2 with its inputs joined.
 
@@ -870,16 +868,16 @@ over the grant, round-robin and count registers both pass. With carry0 in place 
 fail. The copy was made for that check and is not part of the flow.
 
 The change lengthens the grant loop, which has been the top's worst setup path in every build. The parser's request
-passes one AO21 more before the round-robin, and ``parser_request`` reaches the partitions' requests through a NAND2
-and an AO21. The count's ``D`` inputs hang two gates after ``grant_next[0]``, which already ends the loop at the
-grant register and the admission. The change has not been timed.
+passes one AO21 more before the round-robin, and one AOI22 on its way to the partitions' requests. The count's ``D``
+inputs hang two gates after ``grant_next[0]``, which already ends the loop at the grant register and the admission.
 
 Spares for the top change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change needs four spare flops on the core clock's tree and in a chain, ten AO21s, five gates that can be a
-NAND2, three that can be a NOR2, three XOR2s and one inverter, all near the grant region (``x`` 170 to 220 um, ``y``
-166 to 196 um).
+The change needs four spare flops on the core clock's tree and in a chain, six AO21s, four AOI22s, four gates that
+can be a NAND2, three that can be a NOR2, three XOR2s and five that can be an inverter, all near the grant region
+(``x`` 170 to 220 um, ``y`` 166 to 196 um). A cluster of one set has one of each kind, so the clusters whose grid
+point falls inside the grant region hold three sets each (``NTR_GRANT_SPARE_SETS``).
 
 ``make revb-top-spares`` takes for each gate a free spare within 25 um (x plus y) of the region's box. As in the
 partition, it is the one nearest on average to the cells of A that the gate connects to and to the spares already

@@ -71,7 +71,7 @@ revb-top-cases:
 	! $(MAKE) --no-print-directory revb-top-spares REVB=$(BUILD)/revb_cases/top_placed \
 		REVB_TOP_SPARE_DB=$(call flow_results,ntr_top)/3_place.odb > $(BUILD)/revb_cases/top_placed.log 2>&1
 	grep "flop off the clock tree" $(BUILD)/revb_cases/top_placed.log
-	grep "SPARE REACH FAILED: 4 of 26 gates" $(BUILD)/revb_cases/top_placed.log
+	grep "SPARE REACH FAILED: 4 of 29 gates" $(BUILD)/revb_cases/top_placed.log
 	! $(MAKE) --no-print-directory revb-top-change REVB=$(BUILD)/revb_cases/top_applied REVB_TOP_FROM=$(REVB_TOP) \
 		> $(BUILD)/revb_cases/top_applied.log 2>&1
 	grep "SPARE REACH FAILED: 0 loads of head_request in the round-robin" $(BUILD)/revb_cases/top_applied.log

@@ -44,6 +44,7 @@ set spare_pins {
     inv,inv     {A}
     inv,nand2   {{A B}}
     inv,nor2    {{A B}}
+    aoi21,aoi22 {A1 A2 {B1 B2}}
     and2,ao21   {A1 A2}
     ao21,ao21   {A1 A2 B}
     xor2,xor2   {A B}

@@ -188,20 +188,27 @@ foreach name {parser_request request1 request2 request3 request4} {
 
 # Gates of the change: function, inputs in pin order (tapped nets, or other
 # gates by name), and the group of loads that its output takes. An and2 is an
-# AO21 with B left on the tie, and a flop stores the inverse of its bit, so
-# its QN gives the bit.
+# AO21 with B left on the tie, an aoi21 an AOI22 with B1 and B2 joined, and a
+# flop stores the inverse of its bit, so its QN gives the bit.
 #
-# Spares are chosen in this order. The parser head's request is the top's
-# slowest path, and it takes the nearest spares first, on its way to the
-# partitions' requests and then to its own. Of the orders tried on the
-# globally routed top, this one lost the least setup slack.
+# The parser head's request is the top's slowest path, so it passes one gate
+# of the change on each way into the round-robin: its own request through
+# parser_pass, and each partition's through recirc_pass, an AOI21 of the
+# request's inverse and the head's request with starved. (A first sketch used
+# a NAND2 of the head's request and starved ahead of an AND2 for each
+# partition: two gates on that path, and revision B's top missed setup by
+# 217.1 ps at SS there, runs/tenth_pass.rst.) Spares are chosen in this
+# order, so those gates take the nearest first.
 set sketch {
-    parser_first_n  nand2 {parser_request starved}        {}
-    recirc_pass1    and2  {request1 parser_first_n}       request1
-    recirc_pass2    and2  {request2 parser_first_n}       request2
-    recirc_pass3    and2  {request3 parser_first_n}       request3
-    recirc_pass4    and2  {request4 parser_first_n}       request4
+    recirc_pass1    aoi21 {parser_request starved request_n1} request1
+    recirc_pass2    aoi21 {parser_request starved request_n2} request2
+    recirc_pass3    aoi21 {parser_request starved request_n3} request3
+    recirc_pass4    aoi21 {parser_request starved request_n4} request4
     parser_pass     and2  {parser_request parser_clear}   parser_request
+    request_n1      inv   {request1}                      {}
+    request_n2      inv   {request2}                      {}
+    request_n3      inv   {request3}                      {}
+    request_n4      inv   {request4}                      {}
     parser_clear    ao21  {quiet_low quiet_high starved}  {}
     quiet_low       nor2  {request1 request2}             {}
     quiet_high      nor2  {request3 request4}             {}
@@ -232,6 +239,7 @@ set substitutes {
     nor2  {nor2 aoi22}
     nand2 {nand2 oai21 aoi22}
     inv   {inv nand2 nor2}
+    aoi21 {aoi22}
     and2  {ao21}
     ao21  {ao21}
     xor2  {xor2}

@@ -91,21 +91,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# NTR_ECO_REROUTE_ALL = 1 routes every net again, globally and in detail,
-# once the edits are done; otherwise incremental global routing follows the
-# edits and only their nets and their neighbours' are rerouted. On the top,
-# an ECO that rerouted 27,179 nets lost a pin's access point on an untouched
-# cell in its third round of detailed routing twice (DRT-1231), and each
-# retry started detailed routing again from its first round; and setup repair
-# with incremental routing running stopped on a net it had buffered
-# (GRT-0703, no segment at the pin).
-set reroute_all [expr {[env_var_exists_and_non_empty NTR_ECO_REROUTE_ALL] && $::env(NTR_ECO_REROUTE_ALL)}]
 # NTR_ECO_ROUTE = held routes the touched nets in a scratch session of their
 # own (below), so no incremental global route follows the edits, and setup
 # repair may buffer.
 set held_route [expr {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "held"}]
 remove_fillers
-if {!$reroute_all && !$held_route} {
+if {!$held_route} {
     global_route -start_incremental
 }
 # The repairs plan buffered nets from placement estimates. With only the
@@ -300,6 +291,11 @@ proc ntr_eco_spares {share} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             $inst setDoNotTouch 1
+            # a cluster inside the top's grant region stays in its group,
+            # which the detailed placer keeps other cells out of
+            if {[$tie getGroup] ne "NULL"} {
+                [$tie getGroup] addInst $inst
+            }
             set area [expr {[ntr_um $block [$master getWidth]] * [ntr_um $block [$master getHeight]]}]
             set spare_area [expr {$spare_area + $area}]
             set cell_area [expr {$cell_area + $area}]
@@ -398,10 +394,9 @@ if {[env_var_exists_and_non_empty NTR_ECO_DRC_REPORT]} {
 # below a new cell lost its access point (DRT-1231) in the second round of
 # detailed routing. The partition's signed-off ECO ran with them. On the top
 # they doubled the rerouted nets (11,426 against 5,076), and the retry after
-# detailed routing covers a lost access point. A whole reroute takes every
-# net anyway.
+# detailed routing covers a lost access point.
 set neighbours [expr {![info exists ::env(NTR_ECO_NEIGHBOURS)] || $::env(NTR_ECO_NEIGHBOURS)}]
-if {!$reroute_all && $neighbours} {
+if {$neighbours} {
     set bucket [ord::microns_to_dbu 5.0]
     set reach [ord::microns_to_dbu 1.0]
     set buckets [dict create]
@@ -441,30 +436,7 @@ proc ntr_eco_unroute {nets} {
         }
     }
 }
-if {$reroute_all} {
-    # Every signal and clock net loses its wires and is routed again, as in
-    # the flow's own global route (its PRE_GLOBAL_ROUTE_TCL, pin access and
-    # GLOBAL_ROUTE_ARGS), so that the new guides and wires see the edits.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-    ntr_eco_unroute [dict values $rerouted]
-    puts "ECO: [llength $touched] cells new, resized or moved; every net, [dict size $rerouted], rerouted"
-    if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-        source $::env(PRE_GLOBAL_ROUTE_TCL)
-    }
-    log_cmd pin_access
-    set global_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt]
-    if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-        lappend global_args {*}$::env(GLOBAL_ROUTE_ARGS)
-    }
-    if {[env_var_exists_and_non_empty ENABLE_RESISTANCE_AWARE] && $::env(ENABLE_RESISTANCE_AWARE)} {
-        lappend global_args -resistance_aware
-    }
-    log_cmd global_route {*}$global_args
-} elseif {$held_route} {
+if {$held_route} {
     # NTR_ECO_ROUTE = held leaves the routing to revision B's held-wiring
     # steps (eco/partition_route.tcl and partition_splice.tcl, whose file
     # names this follows): the edited database and the rerouted nets' names

@@ -49,6 +49,24 @@ if {![llength $members]} {
     error "Grant region: no cell matches '$::env(NTR_GRANT_CELLS)'"
 }
 
+# Spare clusters whose grid point lies in the box join its group where they
+# stand (they are not drawn in with the loop's cells): the detailed placer
+# keeps every other cell out of the region, and with them left out each such
+# cluster was legalized to the box's edge and loop flops stood 30.8 um from
+# the nearest cluster, against 25.
+set spares_in 0
+foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $group addInst $inst
+        incr spares_in
+    }
+}
+puts "Grant region: $spares_in spare cells kept inside"
+
 # Spread of the members as placed
 set low_x 1e12
 set low_y 1e12

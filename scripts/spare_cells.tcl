@@ -9,12 +9,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# Clusters stand on a grid whose pitch keeps every point within 22 um of one,
-# measured along x plus y. Grid points on macros, their halos or blockages,
-# or with no flop within that distance are dropped, and any flop left beyond
-# it gets a cluster of its own nearby, which leaves 3 um for legalization
-# against the 25 um target.
-set reach 22.0
+# Clusters stand on a grid whose pitch keeps every point within NTR_SPARE_REACH
+# um of one (22 by default), measured along x plus y. Grid points on macros,
+# their halos or blockages, or with no flop within that distance are dropped,
+# and any flop left beyond it gets a cluster of its own nearby, which leaves
+# 3 um for legalization against the 25 um target. At the top, timing repair
+# and the ECO moved flops and clusters further: one flop of the routed top
+# ended 27.3 um from a cluster's centre (runs/tenth_pass.rst), and with 19
+# the placed top already had one 23.5 um away, so the top asks for 17.
+set reach [expr {[info exists ::env(NTR_SPARE_REACH)] ? $::env(NTR_SPARE_REACH) : 22.0}]
 set core_width [ntr_um $block [$core dx]]
 set core_height [ntr_um $block [$core dy]]
 set columns [expr {int(ceil($core_width / $reach))}]
@@ -115,6 +118,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set clock_net [[$block findBTerm clk] getNet]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
 set spare_count 0
+set set_count 0
 set cluster 0
 foreach site $sites {
     lassign $site x y
@@ -128,6 +132,18 @@ foreach site $sites {
     $tie setDoNotTouch 1
 
     set sets [expr {$total_sets / [llength $sites] + ($cluster < $total_sets % [llength $sites])}]
+    # Clusters inside the top's grant region hold NTR_GRANT_SPARE_SETS sets
+    # at least: revision B's change needs four AOI22s and ten AO21s beside
+    # the grant's round-robin, and a cluster of one set has one of each.
+    if {[info exists ::env(NTR_GRANT_REGION)] && [info exists ::env(NTR_GRANT_SPARE_SETS)]} {
+        lassign $::env(NTR_GRANT_REGION) gx0 gy0 gx1 gy1
+        set ux [ntr_um $block $x]
+        set uy [ntr_um $block $y]
+        if {$ux >= $gx0 && $ux <= $gx1 && $uy >= $gy0 && $uy <= $gy1} {
+            set sets [expr {max($sets, $::env(NTR_GRANT_SPARE_SETS))}]
+        }
+    }
+    incr set_count $sets
     for {set copy 0} {$copy < $sets} {incr copy} {
         set index 0
         foreach {kind name} $spare_set {
@@ -159,4 +175,4 @@ foreach site $sites {
     }
     incr cluster
 }
-puts "Spares: $spare_count cells in $total_sets sets over [llength $sites] clusters"
+puts "Spares: $spare_count cells in $set_count sets over [llength $sites] clusters"

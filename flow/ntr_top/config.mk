@@ -42,6 +42,10 @@ export NTR_GRANT_CELLS = ^(u_parser/u_judge/|u_admission/|u_issue/u_grant/)
 export NTR_GRANT_SPREAD ?= rank 5
 
 # Scan and placement
+# Spare clusters within 17 um of every flop at placement (scripts/spare_cells.tcl)
+export NTR_SPARE_REACH = 17
+# and three sets in each cluster inside the grant region, for revision B
+export NTR_GRANT_SPARE_SETS = 3
 export NTR_SCAN_CHAINS = clk 16 17 18 19 ring_clk 20
 # The top's cells fill a tenth of its free area, and at the partitions' usual
 # density they pile up at the bus pins. Routability-driven placement then
