@@ -190,8 +190,17 @@ if {[env_var_exists_and_non_empty NTR_ECO_CLOCK_SLEW]} {
 set slew_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_MARGIN] ? $::env(NTR_ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[env_var_exists_and_non_empty NTR_ECO_SETUP_MARGIN] ? $::env(NTR_ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_MARGIN] ? $::env(NTR_ECO_HOLD_MARGIN) : 0}]
+# repair_design plans with placement estimates, so a net whose routed wire
+# detours can read over the limit at its far loads and be left. With
+# NTR_ECO_SLEW_SPLIT = 1 (the top) those get a buffer on the way to them
+# (slew_split.tcl), and slew is repaired again after the timing repairs.
+source $::env(NTR_FLOW)/slew_split.tcl
+set slew_split [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_SPLIT] && $::env(NTR_ECO_SLEW_SPLIT)}]
 if {"design" in $repairs} {
     log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    if {$slew_split} {
+        ntr_split_slow_nets eco_slew_split BUFx6f_ASAP7_75t_L
+    }
 }
 if {"setup" in $repairs} {
     set setup_limit {}
@@ -222,6 +231,10 @@ if {"hold" in $repairs} {
     if {$delay_cells && [env_var_exists_and_non_empty DONT_USE_CELLS]} {
         set_dont_use $::env(DONT_USE_CELLS)
     }
+}
+if {$slew_split && "design" in $repairs && ("setup" in $repairs || "hold" in $repairs)} {
+    log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    ntr_split_slow_nets eco_slew_split BUFx6f_ASAP7_75t_L
 }
 
 # Spare gates added to the clusters, one set at a time in turn, until the

@@ -51,8 +51,12 @@ set hold_margin [expr {[env_var_exists_and_non_empty NTR_GRT_REPAIR_HOLD_MARGIN]
 set setup_iterations [expr {[env_var_exists_and_non_empty NTR_GRT_REPAIR_SETUP_ITERATIONS] ?
     $::env(NTR_GRT_REPAIR_SETUP_ITERATIONS) : 300}]
 
-# Slew and capacitance, at the flow's margin
+# Slew and capacitance, at the flow's margin, then a buffer at the far loads
+# of each net that still reads over the limit on its global route
+# (slew_split.tcl)
+source $::env(NTR_FLOW)/slew_split.tcl
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
+ntr_split_slow_nets grt_slew_split BUFx6f_ASAP7_75t_L
 # Setup, buffering included: without incremental routing nothing stops on a
 # buffered net (GRT-0703 in the post-route ECO)
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
@@ -62,6 +66,10 @@ log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tn
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+# Slew and capacitance once more, after the timing repairs' buffers and
+# resizes
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -verbose
+ntr_split_slow_nets grt_slew_split BUFx6f_ASAP7_75t_L
 
 log_cmd detailed_placement
 check_placement -verbose
