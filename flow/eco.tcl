@@ -227,7 +227,15 @@ if {"hold" in $repairs} {
     if {$delay_cells} {
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
     }
+    # NTR_ECO_FREE_PORT_BUFFERS = 1 (the top): port buffers are free for
+    # hold repair (ntr_util.tcl), which otherwise stops on a register that
+    # drives one alone
+    set port_buffers {}
+    if {[env_var_exists_and_non_empty NTR_ECO_FREE_PORT_BUFFERS] && $::env(NTR_ECO_FREE_PORT_BUFFERS)} {
+        set port_buffers [ntr_port_buffers_freed]
+    }
     log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+    ntr_port_buffers_held $port_buffers
     if {$delay_cells && [env_var_exists_and_non_empty DONT_USE_CELLS]} {
         set_dont_use $::env(DONT_USE_CELLS)
     }

@@ -397,3 +397,33 @@ proc ntr_view_insertion {path} {
     }
     return [expr {[lindex $paths 1] * $scale}]
 }
+
+# Port buffers that hold repair may put a delay cell in front of. Each port
+# keeps its buffer dont-touch, so a register that drives one alone has no
+# load that hold repair can take, and repair_timing -hold stopped on it
+# (RSZ-3009, "insertBufferBeforeLoads: no loads specified") in the top's
+# second repair pass at global routing, where a spare flop ends the chain of
+# scan_out[16]. Such buffers lose the flag for hold repair, and
+# ntr_port_buffers_held gives it back.
+proc ntr_port_buffers_freed {} {
+    set freed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![llength [[$output getNet] getBTerms]]} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        lappend freed $inst
+    }
+    puts "Port buffers: [llength $freed] free for hold repair"
+    return $freed
+}
+
+proc ntr_port_buffers_held {freed} {
+    foreach inst $freed {
+        $inst setDoNotTouch 1
+    }
+}

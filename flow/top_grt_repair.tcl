@@ -64,7 +64,9 @@ log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tn
 # Hold with the HB delay cells, which the platform's list bars: with BUFx2
 # alone the post-route ECO put 4,614 buffers into the north strip's scan paths
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set port_buffers [ntr_port_buffers_freed]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+ntr_port_buffers_held $port_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 # Slew and capacitance once more, after the timing repairs' buffers and
 # resizes
