@@ -363,6 +363,14 @@ the platform's estimate, clock wires 1.3 and 1.2 times M5's), global routing ass
 repair after the tree is bounded to 300 iterations. The macro grids' halos stop at 1.5 um, inside the rows' 2 um, so
 that the first rail beside a partition keeps its via stacks.
 
+The top is repaired at global routing by a stage of its own (``flow/top_grt_repair.tcl``, ``make top-grt``), in two
+passes that each repair slew, setup and hold on the global route's parasitics and then route every net again, since
+the flow's own repair at that point needs incremental global routing, which the top's overflow stalls. The resizer
+plans on placement estimates there, so a net whose global route detours can read over the slew limit at its far loads
+and still look short to it. Such a net gets a buffer halfway from its driver to its far loads
+(``flow/slew_split.tcl``), and slew is repaired once more after the timing repairs. During hold repair the port
+buffers are free to be buffered in front of, since a spare flop can end a scan chain at a port buffer alone.
+
 Post-route ECO
 --------------
 
@@ -379,7 +387,8 @@ buffers up their clock path was tried on the top's sixth try and taken out: the 
 whose driver then slowed for every leaf below it, and sign-off read the port registers 169.5 ps from their mean.
 
 After the clock edits the stage repairs slew and capacitance, setup (bounded to 300 iterations, as after the tree) and
-hold with a 5 ps margin, and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until
+hold with a 5 ps margin (at the top with the far-load buffers, the second slew repair and the port buffers freed for
+hold, as at global routing: ``NTR_ECO_SLEW_SPLIT``, ``NTR_ECO_FREE_PORT_BUFFERS``), and adds spare gate sets (the cluster's gates, not its flops) to the existing clusters until
 spares are 2.6% of the cell area again. After reading the extraction the stage sets placement as the resizer's source
 of estimates: the nets that no repair touches keep their extracted parasitics, and the repairs can plan buffered nets
 and estimate the nets they or the clock edits change. Without it, the top's setup repair could not buffer any long

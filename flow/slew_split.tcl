@@ -13,7 +13,8 @@
 # net with a violating load pin moves the loads that lie at least 60% as far
 # from the driver as its nearest violating load onto one new buffer, halfway
 # from the driver to their centre, for the caller's detailed placement to
-# legalize. It returns the names of the nets it changed.
+# legalize. A plain buffer whose own output reads over the limit takes the
+# next stronger buffer. It returns the names of the nets it changed.
 
 proc ntr_split_slow_nets {prefix master_name} {
     set block [ord::get_db_block]
@@ -25,6 +26,7 @@ proc ntr_split_slow_nets {prefix master_name} {
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
     set loads_of [dict create]
+    set drivers [dict create]
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
             continue
@@ -34,7 +36,14 @@ proc ntr_split_slow_nets {prefix master_name} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} {
             continue
         }
         set net [$iterm getNet]
@@ -108,6 +117,44 @@ proc ntr_split_slow_nets {prefix master_name} {
             [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         incr index
     }
-    puts "Slew split: [expr {[llength $changed] / 2}] nets buffered at their far loads"
+    # A buffer whose own output reads over the limit on its extracted net
+    # takes the next stronger buffer of its threshold voltage: after the
+    # eleventh pass's top ECO, 25 placement buffers (place*/Y) still read up
+    # to 344.7 ps at SS, since repair_design saw their nets' short estimates.
+    set resized 0
+    dict for {name inst} $drivers {
+        if {[$inst isDoNotTouch] || [llength $changed] && [lsearch -exact $changed [[[$inst findITerm Y] getNet] getName]] >= 0} {
+            continue
+        }
+        set stronger [ntr_stronger_buffer [$inst getMaster]]
+        if {$stronger eq ""} {
+            continue
+        }
+        puts "Slew split: $name from [[$inst getMaster] getName] to [$stronger getName]"
+        $inst swapMaster $stronger
+        lappend changed [[[$inst findITerm Y] getNet] getName]
+        incr resized
+    }
+    puts "Slew split: [expr {([llength $changed] - $resized) / 2}] nets buffered at their far loads, $resized drivers resized"
     return $changed
+}
+
+# The next buffer up in drive of the same threshold voltage, empty for the
+# strongest or for a cell that is not a plain buffer
+proc ntr_stronger_buffer {master} {
+    if {![regexp {^BUF(x\d+f?)_(ASAP7_75t_.*)$} [$master getName] -> size flavour]} {
+        return ""
+    }
+    set sizes {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0} {
+        return ""
+    }
+    foreach next [lrange $sizes [expr {$index + 1}] end] {
+        set stronger [[ord::get_db] findMaster BUF${next}_$flavour]
+        if {$stronger ne "NULL"} {
+            return $stronger
+        }
+    }
+    return ""
 }
