@@ -69,3 +69,48 @@ buffers and resizes left 172 new misses on the first pass of this build).
 The first repair pass of this build stopped at its end with ``STA-0341`` (incomplete command at end of file): the
 repair script had been edited while the pass ran, and the pass's database was not written. Both passes were run
 again with the edited scripts (the commands of ``make top-grt`` after its global route).
+
+Global routing and detailed routing
+-----------------------------------
+
+The flow's global route (19.7 minutes, 3.1 GB) and the first repair pass (``make top-grt``'s commands, 4 threads):
+
+=====================================  ===========  ==========  ===========  ========
+Point                                  Setup (ps)   TNS (ps)    Hold (ps)    Overflow
+=====================================  ===========  ==========  ===========  ========
+global route                           -32.0        -329.0      -30.8        --
+first pass, after its repairs          +5.0         0           +10.0        --
+first pass, routed again               -79.8        -2,057.7    -43.3        406
+=====================================  ===========  ==========  ===========  ========
+
+The first pass's repairs: 471 slew misses (173 buffers on 281 nets, 190 resized), 2 nets split at their far loads
+(the two link select nets), setup on 24 endpoints, 122 hold buffers, then 172 new slew misses repaired. Routed
+again, its worst setup paths are the clock gates' enables, from the ``exit_valid`` input through two gates and
+three buffers to the exit buffer's four head-gate copies (-66.8 ps). The gate copies sit above their leaf trees,
+whose clock arrives some 330 ps before the registers' mean, against which the 470 ps input budget counts.
+
+The second pass stopped in its hold repair (``RSZ-3009``, ``insertBufferBeforeLoads: no loads specified`` on
+``spare_c0_flop_0_0/QN``): that spare flop ends the chain of ``scan_out[16]`` and drives only the port's buffer,
+which is dont-touch. Hold repair now frees the port buffers for its run (``ntr_port_buffers_freed`` in
+``flow/ntr_util.tcl``). The second pass run again with that fix in a scratch variant (``p1test``) inserted 339 hold
+buffers and ended at setup -84.2 ps on the same clock-gate enables and hold +10.0 ps on estimates. The route was not
+held for it: this build's detailed route started from the first pass's database and guides.
+
+``make top-final`` on 11 threads: detailed routing 93.2 minutes, peak 31.7 GB, no violation after its eighth round
+(27,569 after round 0, then 5,134, 3,574, 203, 21, 11, 4, 2 and 0); the flow's final report reads setup -54.7 ps
+(TNS -1,048.2 ps). The routing check of sign-off on this base route (``signoff run signoff/ntr_top.toml -D
+final=.../base --only routing``, 17.5 minutes) found no marker: the tenth pass's short of VDD to ``net30092`` was not
+in its base route either, so it came from the ECO's held route or its splice.
+
+Post-route ECO
+--------------
+
+On sign-off's extraction of the routed top the ECO read setup -26.6 ps and hold -87.8 ps, with 53 pins over the slew
+limit. A first ECO split 5 clock leaves over 55 ps, buffered one net at its far loads, inserted 355 hold buffers and
+ended at +18.2 ps and +5.0 ps on its estimates, but 25 placement buffers still read up to 344.7 ps at their own
+outputs: their extracted nets are long and ``repair_design`` saw their short estimates. It was stopped in its held
+route, and ``flow/slew_split.tcl`` now gives such a buffer the next stronger size. On the same routed top with
+sign-off's extraction, the proc alone resized 37 buffers and buffered 14 nets, leaving three pins on two nets whose drivers are logic gates
+(``u_scoreboard/_1772_`` and ``u_exit/u_buffer/_3061_``). The second ECO (``make top-eco``) split the same 5
+leaves, buffered one net and resized 25 drivers, and ended at +18.2 ps and +5.0 ps with one pin over the limit,
+``u_exit/u_buffer/_3061_/Y`` at 330.6 ps: 902 cells new, resized or moved and 1,779 nets to route with the rest held.

@@ -190,6 +190,17 @@ top sign-off after ECO       6990235    top          sign-off, FAIL       +2.6  
                                                      slew, record)
 top flat timing              6990235    both         check-flat, FAIL     -49.0     -3,810.9   -2.7            --           --     --
 top revision B sign-off      6990235    top          sign-off, FAIL       -217.1    --         --              --           1      --
+partition, fifth machine     f98fbe3    partition    ECO and sign-off     +23.6     0          +7.4            --           0      4,826
+partition revision B         f98fbe3    partition    change and sign-off  +23.3     0          +7.4            --           0      4,826
+top, spares in grant region  f98fbe3    top          placement            --        --         --              --           --     6,572
+top, spares in grant region  f98fbe3    top          clock tree           -27.2     -519.6     +3.1            --           --     --
+top, repair pass 1           84306ea    top          global route again   -79.8     -2,057.7   -43.3           406 allowed  --     --
+top, repair pass 2           f725833    top          repairs, scratch     -84.2     -339.9     +10.0           --           --     --
+                                                     variant
+top, from repair pass 1      84306ea    top          detailed route, 9    -54.7     -1,048.2   --              --           0      --
+                                                     rounds
+top ECO, driver resize       fb18c62    top          ECO repair, before   +18.2     0          +5.0 before     --           --     --
+                                                     routing                                   routing
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -227,6 +238,9 @@ Records of the runs that decided something:
 - ``tenth_pass.rst``: both levels rebuilt from an empty folder on a new machine, the partition and its revision B
   signed off, the top's first clean detailed route, its post-route ECO routed with the rest held, its first sign-off
   with timing met, and revision B's top with a clean XOR.
+- ``eleventh_pass.rst``: both levels rebuilt on a fifth machine, the top's spare clusters kept inside the grant
+  region, the long-wire slew misses that the resizer's placement estimates hide, hold repair freed at the port
+  buffers, and the top's base route found free of the tenth pass's short.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
