@@ -33,6 +33,18 @@ revb-top-spares:
 		> $(REVB)/top_spare_reach.log 2>&1; status=$$?; cat $(REVB)/top_spare_reach.log; \
 		[ $$status -eq 0 ] && grep -q "^SPARE REACH PASS" $(REVB)/top_spare_reach.log
 
+# Revision B's grant path timed on one of A's top databases before A's
+# detailed route (eco/top_slack_preview.tcl): by default the global route
+# after its repair passes, from which the detailed route starts, so that a
+# shortfall can still be mended in A's closure
+REVB_PREVIEW_STAGE ?= 5_1_grt
+REVB_PREVIEW_MARGIN ?= 0
+.PHONY: revb-top-preview
+revb-top-preview:
+	$(call flow_make,ntr_top) run RUN_SCRIPT=$(NTR_ROOT_DIR)/eco/top_slack_preview.tcl \
+		RUN_LOG_NAME_STEM=revb_preview_$(REVB_PREVIEW_STAGE) REVB_PREVIEW_DB=$(REVB_PREVIEW_STAGE).odb \
+		REVB_PREVIEW_SDC=$(REVB_PREVIEW_STAGE).sdc REVB_PREVIEW_MARGIN=$(REVB_PREVIEW_MARGIN)
+
 # The change on A's final top: the spares wired, then the touched nets
 # routed with every other net held and spliced back by the partition's own
 # route and splice steps, then the flow's final report and GDS. The scratch

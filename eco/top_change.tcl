@@ -159,6 +159,11 @@ if {$changed} {
 }
 puts "REVB TOP: [dict size $placement_after] cells, each with A's master, location, orientation and status"
 
+# A preview of the change's timing on A (top_slack_preview.tcl) writes nothing
+if {[info exists ::env(REVB_TOP_PREVIEW)] && $::env(REVB_TOP_PREVIEW)} {
+    return
+}
+
 # Touched nets lose their wires
 # Every other net keeps A's wiring, and the touched ones are routed again
 # with the rest held.

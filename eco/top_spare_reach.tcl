@@ -4,11 +4,14 @@
 # do its function and stands within SPARE_REACH um (x plus y, 25 by default)
 # of the grant region: the one nearest, on average, to the cells of A that the
 # gate connects to and to the spares already taken by the gates it meets.
-# SPARE_DB names the database.
+# SPARE_DB names the database, unless one is loaded already.
 
 source [file dirname [info script]]/../flow/ntr_util.tcl
 
-read_db $::env(SPARE_DB)
+# A caller that has a database loaded already (top_slack_preview.tcl) keeps it
+if {[[ord::get_db] getChip] eq "NULL"} {
+    read_db $::env(SPARE_DB)
+}
 set block [ord::get_db_block]
 set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 25.0}]
 
