@@ -90,20 +90,15 @@ if {![llength $endpoints]} {
 }
 set slack_a [preview_report "A, endpoints behind the loads that B moves" $endpoints]
 
-# B: the change wired in memory, then the same endpoints and the spare flops
-# that take the counter
+# B: the change wired in memory, then the same endpoints, the spare flops
+# that take the counter and every endpoint after a new gate's output
 source $eco_dir/top_change.tcl
 foreach {gate function inputs takes} $sketch {
+    set spare [dict get $spare_of $gate]
     if {$function eq "flop"} {
-        lappend endpoints [preview_pin [[dict get $spare_of $gate] findITerm D]]
-    }
-}
-foreach name [dict keys $nets] {
-    set net [dict get $nets $name]
-    if {[string match revb_* [$net getName]]} {
-        foreach pin [get_fanout -from [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -endpoints_only -flat] {
-            lappend endpoints $pin
-        }
+        lappend endpoints [preview_pin [$spare findITerm D]]
+    } else {
+        lappend endpoints {*}[get_fanout -from [preview_pin [$spare findITerm Y]] -endpoints_only -flat]
     }
 }
 set endpoints [lsort -unique $endpoints]
