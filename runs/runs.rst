@@ -201,6 +201,13 @@ top, from repair pass 1      84306ea    top          detailed route, 9    -54.7 
                                                      rounds
 top ECO, driver resize       fb18c62    top          ECO repair, before   +18.2     0          +5.0 before     --           --     --
                                                      routing                                   routing
+partition, sixth machine     8358e64    partition    ECO, views,          +23.6     0          +7.4            0            0      4,826
+                                                     sign-off
+top, sixth machine           8358e64    top          clock tree           -27.2     -519.6     +3.1            --           --     --
+top, sixth machine, repair   8358e64    top          global route again   -13.9     -29.8      -17.1           385          --     --
+pass 1
+B preview on A's grant       00e128e    top          global route,        -139.0    --         --              --           --     --
+path                                                 change in memory
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

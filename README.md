@@ -44,6 +44,8 @@ with 222 cells touched. Judged by the sign-off command on that result (`signoff 
 
 Revision B of the top, built by `make revb-top` on that result (26 spares wired, 40 nets routed with the rest held, every cell and every other net as in A), has its GDS equal to A's on all 13 drawn layers below M1 (`make check-xor-ntr_top`). Its sign-off fails setup by -217.1 ps at SS on the grant path into the admission's credits, where the counter's extra logic does not fit the +2.6 ps that A leaves, besides A's misses. The tops' hand-off views and release 1.0 are not built. `make signoff` has not yet run from a clean checkout to the end in one go; its steps ran one target at a time in this pass.
 
+On a sixth machine, about twice as slow, the partition and its revision B were rebuilt from an empty folder at commit 8358e64 and gave SIGNOFF PASS again with the same figures; the top reached global routing, where its second repair pass ended at setup -13.9 ps, hold -17.1 ps and 385 wires of overflow (flow figures), and was not routed in detail (`runs/twelfth_pass.rst`). On that top, `make revb-top-preview` wired revision B's change onto A's spares in memory and timed the grant's endpoints on placement estimates: A -14.9 ps, B -139.0 ps at SS, so the change costs 124.1 ps, which A does not yet leave (pending row `revision_b_grant_slack`).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +23.6 ps at SS, +198.8 at TT, +263.7 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt at the frozen outline, after its ECO, commit cd6f614 |
@@ -98,6 +100,7 @@ Debian's `rumur` for the protocol models.
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
+| `make revb-top-preview` | Revision B's grant path timed on one of A's top databases before A is routed (`eco/top_slack_preview.tcl`, `REVB_PREVIEW_STAGE` 5_1_grt by default): the change wired onto A's spares in memory, the endpoints it reaches timed before and after on placement estimates; it fails below `REVB_PREVIEW_MARGIN` ps. |
 | `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
 
 Build results go to `build/`, which may be a link to a cache folder.
