@@ -73,6 +73,20 @@ $(FLAT_RUNS): flat-%:
 		status=$$?; grep "^FLAT TIMING" $(BUILD)/flat/$*.log || echo "FLAT TIMING FAILED $*: see $(BUILD)/flat/$*.log"; \
 		[ $$status -eq 0 ] && grep -q "^FLAT TIMING PASS" $(BUILD)/flat/$*.log
 
+# The partition's port budgets against the delays that the routed top leaves
+# each partition pin (scripts/port_budgets.tcl): at SS for the max budgets
+# and at FF for the min ones, each run giving both, on sign-off's layouts.
+BUDGET_RUNS := budgets-slow budgets-fast
+.PHONY: check-budgets $(BUDGET_RUNS)
+check-budgets:
+	mkdir -p $(BUILD)/budgets
+	$(MAKE) --no-print-directory -k -j 2 $(BUDGET_RUNS)
+
+$(BUDGET_RUNS): budgets-%:
+	BUDGET_CORNER=$* sta -no_splash -threads 1 -exit scripts/port_budgets.tcl > $(BUILD)/budgets/$*.log 2>&1; \
+		status=$$?; grep "^PORT BUDGETS" $(BUILD)/budgets/$*.log || echo "PORT BUDGETS FAILED $*: see $(BUILD)/budgets/$*.log"; \
+		[ $$status -eq 0 ] && grep -q "^PORT BUDGETS PASS" $(BUILD)/budgets/$*.log
+
 check-clocks:
 	mkdir -p $(BUILD)/clocks
 	$(MAKE) --no-print-directory -k -j 4 $(CLOCK_RUNS)

@@ -1,6 +1,7 @@
-# Helpers of the project's own checks (clock_report.tcl, flat_timing.tcl):
-# settings from the environment, failures gathered to one
-# verdict line, and the reading of SPEF headers and annotation.
+# Helpers of the project's own checks (clock_report.tcl, flat_timing.tcl,
+# port_budgets.tcl): settings from the environment, failures gathered to one
+# verdict line, the kit's Liberty at one corner, and the reading of SPEF
+# headers and annotation.
 #
 # A check sets ::check_title (for example "CLOCK REPORT"), ::check_context
 # (what it ran on) and ::figures, and ends with finish, which prints
@@ -77,4 +78,55 @@ proc ntr_bare_loaded_nets {} {
         $others finish
     }
     return $bare
+}
+
+# The kit's standard cells and the SRAM views at one corner (SS, TT or FF), in
+# sta. An ICG held open by case analysis passes no rising edge in OpenSTA: the
+# condition on its falling arc disables the default arc. The sequential views
+# are read without that condition, or shift mode would leave every gated
+# register untimed.
+proc ntr_read_kit_liberty {kit_corner} {
+    suppress_msg 1212
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    foreach vt {L R SL} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$date.lib.gz
+        }
+        set handle [open $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib]
+        set text [read $handle]
+        close $handle
+        set held [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+        if {!$held} {
+            error "the ${vt}VT sequential view has no clock-gate condition to remove"
+        }
+        set handle [file tempfile copy .lib]
+        puts $handle $text
+        close $handle
+        read_liberty $copy
+        file delete $copy
+    }
+    foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256} {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# Reads a SPEF whose header names another hierarchy divider (sign-off
+# writes '|') into a design read from Verilog, in sta. There a flat name that
+# holds '/' is stored escaped, so a copy of the SPEF is written into
+# copy_dir with '/' as its divider and every '/' inside a name escaped.
+proc ntr_read_spef_verilog {spef copy_dir args} {
+    set divider [ntr_spef_divider $spef]
+    if {$divider ne "/"} {
+        set copy $copy_dir/[file tail [file dirname [file dirname $spef]]]_[file tail $spef]
+        file mkdir [file dirname $copy]
+        if {$divider ne "|"} {
+            error "$spef: hierarchy divider '$divider' is not read here"
+        }
+        if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+            exec sed -e {s#/#\\/#g} -e {s#|#/#g} $spef > $copy.[pid]
+            file rename -force $copy.[pid] $copy
+        }
+        set spef $copy
+    }
+    read_spef {*}$args $spef
 }

@@ -39,33 +39,9 @@ if {[llength $failures]} {
 dict with inputs {}
 
 if {[catch {
-    # Libraries
-    # An ICG held open by case analysis passes no rising edge in OpenSTA: the
-    # condition on its falling arc disables the default arc. We read the
-    # sequential views without that condition, or shift mode would leave every
-    # gated register untimed.
-    suppress_msg 1212
-    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    foreach vt {L R SL} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$date.lib.gz
-        }
-        set handle [open $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib]
-        set text [read $handle]
-        close $handle
-        set held [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-        if {!$held} {
-            error "the ${vt}VT sequential view has no clock-gate condition to remove"
-        }
-        set handle [file tempfile copy .lib]
-        puts $handle $text
-        close $handle
-        read_liberty $copy
-        file delete $copy
-    }
-    foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256} {
-        read_liberty $lib_dir/$macro.lib
-    }
+    # Libraries, the sequential views without the clock gate's condition
+    # (check_util.tcl), or shift mode would leave every gated register untimed
+    ntr_read_kit_liberty $kit_corner
 
     # Netlists
     read_verilog $top_netlist
@@ -96,26 +72,8 @@ if {[catch {
     # The SDC sets loads after it has measured the mean clock arrival, and
     # OpenSTA times a load set after read_spef wrongly, so the SPEF is read
     # again once the constraints are in.
-    # Reads a SPEF whose header names another hierarchy divider (sign-off
-    # writes '|'). The netlists here come from Verilog, where a flat name that
-    # holds '/' is stored escaped, so a copy of the SPEF is written with '/' as
-    # its divider and every '/' inside a name escaped.
     proc ntr_read_spef {spef args} {
-        global root
-        set divider [ntr_spef_divider $spef]
-        if {$divider ne "/"} {
-            set copy $root/build/flat/[file tail [file dirname [file dirname $spef]]]_[file tail $spef]
-            file mkdir [file dirname $copy]
-            if {$divider ne "|"} {
-                error "$spef: hierarchy divider '$divider' is not read here"
-            }
-            if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
-                exec sed -e {s#/#\\/#g} -e {s#|#/#g} $spef > $copy.[pid]
-                file rename -force $copy.[pid] $copy
-            }
-            set spef $copy
-        }
-        read_spef {*}$args $spef
+        ntr_read_spef_verilog $spef $::root/build/flat {*}$args
     }
 
     proc read_parasitics {} {

@@ -131,6 +131,22 @@ if wanted timing; then
         echo "SKIP flat_period_halved: no placed top under $build"
     fi
 
+    # The partition's port budget of done_ready cut from 400 to 100 ps, on the
+    # top's estimates after its tree (where that input keeps tens of ps) and
+    # the partition's sign-off outputs, which CI does not make
+    effective=$build/../signoff/ntr_partition/timing/func/SS/effective.sdc
+    if [ -f "$top/4_cts.odb" ] && [ -f "$effective" ]; then
+        flat_inputs "$top/4_cts.odb" budgets_top
+        sed -e 's/^set_input_delay 0\.400000 \(.* -max .*{done_ready}\)/set_input_delay 0.100000 \1/' "$effective" \
+            > "$build/cases/budgets_ready_cut.sdc"
+        expect_failure budgets_ready_cut "done_ready input max .* against 100.0" env BUDGET_CORNER=slow \
+            BUDGET_PARTITION_EFFECTIVE="$build/cases/budgets_ready_cut.sdc" \
+            BUDGET_TOP_NETLIST="$build/cases/budgets_top.v" BUDGET_TOP_SPEF="$build/cases/budgets_top.spef" \
+            sta -no_splash -threads 1 -exit "$root/scripts/port_budgets.tcl"
+    else
+        echo "SKIP budgets_ready_cut: no top after its tree or no sign-off of the partition under $build/.."
+    fi
+
     # Clock report of the placed partition with parasitics for only its first 100 nets
     awk '/^\*D_NET/ {nets++} nets <= 100' "$build/cases/flat_partition.spef" > "$build/cases/clock_spef_partial.spef"
     expect_failure clock_spef_partial "loaded nets without parasitics" env CLOCK_LEVEL=ntr_partition \

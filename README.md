@@ -96,12 +96,13 @@ Debian's `rumur` for the protocol models.
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
+| `make check-budgets` | The partition's port budgets against the delays that the routed top leaves each partition pin, at SS and FF on sign-off's extraction of the top with the partition's views (`scripts/port_budgets.tcl`): an input's arrival and an output's required time, counted from the reference register of the partition's sign-off SDC. |
 | `make check-floorplan` | Utilisation, SLVT share, spares, keep-outs, pin sides, macro orientation, channels, layers and scan chains (`FLOORPLAN_STAGE=6_final` for the final databases). |
 | `make model` | The Murphi models (outside CI). |
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
 | `make revb-top-preview` | Revision B's grant path timed on one of A's top databases before A is routed (`eco/top_slack_preview.tcl`, `REVB_PREVIEW_STAGE` 5_1_grt by default): the change wired onto A's spares in memory, the endpoints it reaches timed before and after on placement estimates; it fails below `REVB_PREVIEW_MARGIN` ps. |
-| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only revision A's partition views have been built this way. |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only the partition's views of both revisions have been built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions of commit ef11e0b's build). |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
