@@ -464,15 +464,15 @@ across the hierarchy is run on the routed levels.
 The budgets are measured on the routed top by ``make check-budgets`` (``scripts/port_budgets.tcl``), at SS for the
 max budgets and at FF for the min ones. The top is timed with the partition's views, and each budget counts from the
 reference register that the partition's sign-off SDC names for that corner, whose clock at the top is the arrival at
-the partition's clock pin plus that register's latency inside the partition. An input's figure is its arrival at
-the pin less that clock; an output's is that clock plus the period, less the setup uncertainty and the required
-time at the pin (for hold: that clock plus the hold uncertainty, less the hold's required time). A max figure must
-stay within its budget and a min figure must reach it. A partition that meets its budgets and a top whose figures
-stay within them then meet flat timing as well, up to the few ps by which the partition's own clock and its
-wires differ when timed flat. On the top's global route of commit ef11e0b's flow, with wires
-estimated from placement (a development run, not a sign-off figure), the recirculation outputs took up to 887.9 ps
-against 750 (``recirc_more`` of partition 3), the done and configuration read outputs up to 770.3 against 600, and
-``exit_data`` 602.0 against 600, while ``recirc_data`` and the scoreboard outputs kept 148 to 286 ps and
+the partition's clock pin plus that register's latency inside the partition. An input's figure is its arrival at the
+pin less that clock; an output's is that clock plus the period, less the setup uncertainty and the required time at
+the pin (for hold: that clock plus the hold uncertainty, less the hold's required time). A max figure must stay
+within its budget and a min figure must reach it. A partition that meets its budgets and a top whose figures stay
+within them then meet flat timing as well, up to the few ps by which the partition's own clock and its wires differ
+when timed flat. On the top's global route of commit ef11e0b's flow, with wires estimated from placement at the
+platform's unscaled RC (a development run, optimistic, not a sign-off figure), the recirculation outputs took up to
+887.9 ps against 750 (``recirc_more`` of partition 3), the done and configuration read outputs up to 770.3 against
+600, and ``exit_data`` 602.0 against 600, while ``recirc_data`` and the scoreboard outputs kept 148 to 286 ps and
 ``recirc_ready`` 113 ps. The budgets above are not yet derived again from those figures.
 
 Test

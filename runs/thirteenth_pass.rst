@@ -1,0 +1,63 @@
+Thirteenth pass: the top's detailed route and post-route ECO, the partition's port budgets measured, hand-off views of both partitions
+======================================================================================================================================
+
+This pass ran on the twelfth pass's machine (15 cores at 2.0 GHz, 47 GB), whose build folder survived, so the top
+started again from its global route after both repair passes (``5_1_grt.odb`` of the twelfth pass). Every step was
+started one target at a time by a driver script that is not committed, with ``-o`` on the stages before it.
+
+Hand-off views of both partitions
+---------------------------------
+
+``make handoff-A-ntr_partition handoff-B-ntr_partition HANDOFF_THREADS=2`` (15:19 to 15:27 UTC, beside the top's
+detailed route) wrote each revision's partition folder and passed ``scripts/check_handoff.tcl`` on both
+(``HANDOFF PASS A_ntr_partition: 11 files of ntr_partition`` and the same for B): GDS, LEF, final netlist, the SDC of
+each mode, and Liberty and SPEF at SS, TT and FF.
+
+The partition's port budgets on the top
+---------------------------------------
+
+The issue's flat-timing item asks that the partition's port budgets be derived again from the routed top.
+``scripts/port_budgets.tcl`` (``make check-budgets``, new) measures them: it times the top with the partition's
+views and, for each partition pin, sets the delay that the top leaves against the budget of the partition's sign-off
+SDC, counted from the reference register that that SDC names (``spare_c10_flop_0_0`` at SS). The register's latency
+inside the partition comes from a first step on the partition alone: 342.0 ps late and 300.5 ps early at SS after the
+clock port. The specification's Timing budgets section gives the definitions.
+
+A first version took the clock pins' worst arrival over both edges, so the falling edge (half a period later) stood
+as the reference: every input came out 638.2 ps early and every output as much late. The clock's figures now come
+from its rising edge alone. On the top's global route with wires estimated from placement at the platform's RC,
+without the top's scaling (``tests/cases/flat_inputs.tcl`` on ``5_1_grt.odb``, a development run whose figures are
+optimistic: the same estimate gives the grant path into ``u_admission/credits[28]`` +121.9 ps, where the preview's
+scaled estimate gives -14.9):
+
+=================  ======  ==============  ========  ===================================
+Port group         Side    Used (ps)       Budget    Worst pin
+=================  ======  ==============  ========  ===================================
+``recirc_more``    out     887.9           750       ``u_partition3/recirc_more``
+``recirc_valid``   out     845.7           750       ``u_partition3/recirc_valid``
+``done_valid``     out     770.3           600       ``u_partition3/done_valid``
+``cfg_rdata``      out     768.5           600       ``u_partition3/cfg_rdata[10]``
+``exit_data``      in      602.0           600       ``u_partition3/exit_data[502]``
+``exit_valid``     in      545.5           600       ``u_partition3/exit_valid``
+``recirc_data``    out     464.2           750       ``u_partition3/recirc_data[19]``
+``sb_valid``       out     601.8           750       ``u_partition0/sb_valid``
+``done_ready``     in      332.8           400       ``u_partition3/done_ready``
+=================  ======  ==============  ========  ===================================
+
+Hand-checked on one pin: ``exit_data[502]`` of partition 3 arrives at 1,187.0 ps, the partition's clock pin at 243.0
+ps, so 1,187.0 - 243.0 - 342.0 = 602.0 ps. Case ``budgets_ready_cut`` gives the check ``done_ready``'s budget cut
+from 400 to 100 ps on the top after its tree (``4_cts``) and fails on ``done_ready input max 332.8 ps against
+100.0``; on the same inputs with the real budget that group keeps 67.2 ps. The case needs the partition's sign-off
+outputs and the top's tree, so CI reports it as SKIP, as it does ``flat_period_halved``.
+
+Revision B's sketch tried again with an AND2 on each partition's request
+------------------------------------------------------------------------
+
+The twelfth pass's preview put B's shortfall on partition 3's request, which passes an inverter and an AOI22 of the
+change (the sketch of the specification). A copy of the spare check with the tenth pass's first sketch (each
+partition's request through one AO21 as AND2, with one NAND2 of ``parser_request`` and starved for all four), run by
+``eco/top_slack_preview.tcl`` on the same ``5_1_grt.odb`` outside the repository, costs 168.7 ps (A -14.9, B -183.6
+ps), against 124.1 ps for the committed sketch. Its worst path is the parser head's: from the exit buffer's overflow
+entry through the parser judge and the NAND2 into the credits. That path in A carries a hold buffer of 112.4 ps
+(``u_exit/u_buffer/hold39105``, HB4xp67) right after the overflow register. The committed sketch stays; the
+shortfall is A's to mend, as the twelfth pass found.
