@@ -3,8 +3,65 @@
 # wires and joins the touched nets, so that the next route may move it too.
 # A held net can't give way to a touched one, and on the top's post-route
 # ECO the first held route left 19 shorts, each between a touched net and a
-# held one beside it.
+# held one beside it. A marker between a touched net and a fixed shape (a
+# partition's obstruction or a supply strap) names no held net, though the
+# held wires beside it may be what leaves the touched net no legal way: the
+# thirteenth pass's base route of the top ended with six such markers, three
+# nets on M6 inside partition 2's north-west corner at the mouth of the
+# channel between partitions 1 and 2. For those markers the held signal nets
+# with a wire within HELD_RETRY_MARGIN um (2 by default) of the marker are
+# freed as well.
 source [file dirname [info script]]/held_edit.tcl
+
+# Held signal nets with a wire shape within margin of a box (database
+# units). Nets are sought by their global-route guides first, then by their
+# wires' shapes.
+proc held_nets_near {block box margin touched} {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $touched [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set near 0
+        foreach guide [$net getGuides] {
+            set g [$guide getBox]
+            if {[$g xMin] <= $x2 && [$g xMax] >= $x1 && [$g yMin] <= $y2 && [$g yMax] >= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set s [odb::dbWirePathShape_shape_get $shape]
+                if {[$s xMin] <= $x2 && [$s xMax] >= $x1 && [$s yMin] <= $y2 && [$s yMax] >= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
 
 set work_dir $::env(OBJECTS_DIR)
 read_db $work_dir/revb_edit.odb
@@ -20,6 +77,8 @@ foreach name [split [string trim [read $handle]] \n] {
     dict set touched $name $net
 }
 close $handle
+
+set touched_before $touched
 
 set handle [open $work_dir/revb_route_drc.rpt]
 set report [read $handle]
@@ -44,8 +103,38 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     dict set touched $name $net
     incr added
 }
+# Markers that name no held signal net: the held nets around them
+set margin [ord::microns_to_dbu [expr {[info exists ::env(HELD_RETRY_MARGIN)] ? $::env(HELD_RETRY_MARGIN) : 2.0}]]
+set markers 0
+set near_added 0
+foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\)} $report] {
+    set held_named 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && ![dict exists $touched_before [$net getName]]} {
+            set held_named 1
+        }
+    }
+    if {$held_named} {
+        continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> bx1 by1 bx2 by2]} {
+        error "HELD RETRY FAILED: marker without a box: $marker"
+    }
+    incr markers
+    set box [lmap value [list $bx1 $by1 $bx2 $by2] {ord::microns_to_dbu $value}]
+    foreach net [held_nets_near $block $box $margin $touched] {
+        dict set touched [$net getName] $net
+        incr added
+        incr near_added
+    }
+}
+if {$markers} {
+    puts "HELD RETRY: $markers markers name no held signal net; $near_added held nets within [expr {$margin / double([$block getDbUnitsPerMicron])}] um of them join the touched nets"
+}
 if {$added == 0} {
-    error "HELD RETRY FAILED: the route's report names no held signal net"
+    error "HELD RETRY FAILED: the route's report names no held signal net, and none lies near its markers"
 }
 puts "HELD RETRY: $added held nets from the route's report join the touched nets, now [dict size $touched]"
 write_held_edit $work_dir $touched
