@@ -108,15 +108,23 @@ set margin [ord::microns_to_dbu [expr {[info exists ::env(HELD_RETRY_MARGIN)] ? 
 set markers 0
 set near_added 0
 foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\)} $report] {
+    # Only a marker against a fixed shape: a supply net or a cell's
+    # obstruction, and no held signal net. Between touched nets alone the
+    # next route may move both.
     set held_named 0
+    set fixed [regexp {inst:} $marker]
     foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
         set net [$block findNet [string map {\\ {}} $name]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-            && ![dict exists $touched_before [$net getName]]} {
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            set fixed 1
+        } elseif {![dict exists $touched_before [$net getName]]} {
             set held_named 1
         }
     }
-    if {$held_named} {
+    if {$held_named || !$fixed} {
         continue
     }
     if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> bx1 by1 bx2 by2]} {

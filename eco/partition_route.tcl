@@ -304,7 +304,7 @@ set violations [detailed_route_num_drvs]
 puts "REVB ROUTE: detailed route took [expr {[clock seconds] - $start}] s and left $violations violations"
 
 # New wires
-# One line a code: net, path, junction, point, via, rect. Points and vias
+# One line a code: net, path, junction, rule, point, via, rect. Points and vias
 # carry their index in this wire, which a later junction names.
 set handle [open $work_dir/revb_wires.txt w]
 set unrouted {}
@@ -367,7 +367,27 @@ foreach name [lsort [dict keys $touched]] {
             puts $handle [list rect $data [$wire getData [expr {$index + 1}]] [$wire getData [expr {$index + 2}]] \
                 [$wire getData [expr {$index + 3}]]]
             incr index 3
-        } elseif {$kind in [list $code_short $code_vwire $code_rule]
+        } elseif {$kind == $code_rule} {
+            # A non-default rule (a clock net's) on the path just begun, by
+            # the rule's and layer's names, since this session's ids come
+            # from the DEF
+            # (the code's data is the layer rule's id, found among the net's
+            # own rule's layers)
+            set rule NULL
+            set net_rule [$net getNonDefaultRule]
+            if {$net_rule ne "NULL"} {
+                foreach layer [$tech getLayers] {
+                    set layer_rule [$net_rule getLayerRule $layer]
+                    if {$layer_rule ne "NULL" && [$layer_rule getId] == $data} {
+                        set rule $layer_rule
+                    }
+                }
+            }
+            if {$rule eq "NULL"} {
+                error "REVB ROUTE FAILED: $name has a wire rule ($data) outside its own non-default rule"
+            }
+            puts $handle [list rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+        } elseif {$kind in [list $code_short $code_vwire]
                   || ($kind in [list $code_color $code_via_color] && $data != 0)} {
             error "REVB ROUTE FAILED: $name has a wire code ($kind) that the splice does not copy"
         }

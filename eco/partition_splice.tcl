@@ -11,9 +11,42 @@ set tech [ord::get_db_tech]
 set encoder [odb::new_dbWireEncoder]
 set net NULL
 set nets 0
+# A rule line follows the path or junction that it belongs to, so each of
+# those is begun once the next line is known.
+proc layer_rule {fields} {
+    lassign $fields rule_name layer_name
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$rule eq "NULL"} {
+        set rule [[ord::get_db_tech] findNonDefaultRule $rule_name]
+    }
+    if {$rule eq "NULL"} {
+        error "REVB SPLICE FAILED: no non-default rule $rule_name in the edited database"
+    }
+    set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
+    if {$layer_rule eq "NULL"} {
+        error "REVB SPLICE FAILED: rule $rule_name has nothing for $layer_name"
+    }
+    return $layer_rule
+}
+
 set handle [open $work_dir/revb_wires.txt]
-while {[gets $handle line] >= 0} {
+set lines [split [read $handle] \n]
+close $handle
+set rules 0
+for {set line_index 0} {$line_index < [llength $lines]} {incr line_index} {
+    set line [lindex $lines $line_index]
+    if {$line eq ""} {
+        continue
+    }
     set fields [lassign $line kind]
+    set next_fields [lassign [lindex $lines [expr {$line_index + 1}]] next_kind]
+    set rule {}
+    if {$kind in {path junction} && $next_kind eq "rule"} {
+        set rule [layer_rule $next_fields]
+        incr line_index
+        incr rules
+    }
     switch $kind {
         net {
             if {$net ne "NULL"} {
@@ -31,10 +64,13 @@ while {[gets $handle line] >= 0} {
             incr nets
         }
         path {
-            $encoder newPath [$tech findLayer [lindex $fields 0]] ROUTED
+            $encoder newPath [$tech findLayer [lindex $fields 0]] ROUTED {*}$rule
         }
         junction {
-            $encoder newPath [dict get $points [lindex $fields 0]] ROUTED
+            $encoder newPath [dict get $points [lindex $fields 0]] ROUTED {*}$rule
+        }
+        rule {
+            error "REVB SPLICE FAILED: a rule line after neither a path nor a junction: '$line'"
         }
         point {
             lassign $fields index x y extension
@@ -72,7 +108,6 @@ while {[gets $handle line] >= 0} {
 if {$net ne "NULL"} {
     $encoder end
 }
-close $handle
 
 # Every touched net with two pins or more has its wire
 set handle [open $work_dir/revb_touched_nets.txt]
@@ -93,4 +128,4 @@ if {[llength $unrouted]} {
 write_db $results_dir/6_1_fill.odb
 file copy -force $::env(REVB_ECO_FROM)/6_final.sdc $results_dir/6_1_fill.sdc
 file copy -force $::env(REVB_ECO_FROM)/6_final.sdc $results_dir/6_final.sdc
-puts "REVB SPLICE PASS: $nets nets given their new wires, [llength $touched] touched"
+puts "REVB SPLICE PASS: $nets nets given their new wires ($rules paths with a non-default rule), [llength $touched] touched"

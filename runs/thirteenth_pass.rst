@@ -61,3 +61,16 @@ ps), against 124.1 ps for the committed sketch. Its worst path is the parser hea
 entry through the parser judge and the NAND2 into the credits. That path in A carries a hold buffer of 112.4 ps
 (``u_exit/u_buffer/hold39105``, HB4xp67) right after the overflow register. The committed sketch stays; the
 shortfall is A's to mend, as the twelfth pass found.
+
+The top's detailed route
+------------------------
+
+``make top-final`` on 11 threads ran from 15:15 to 18:10 UTC. Detailed routing took 157.3 minutes (2 h 41 min with
+its start-up) with a peak of 31.4 GB, against 93.2 minutes on the eleventh pass's faster machine. Violations after
+each round: 28,342, 4,862, 3,581, 161, 16, 9, 6, 6, 6 and 6, where the router stopped. The six markers are three
+shorts, each reported twice: nets ``net30921`` (``cfg_wdata[16]`` to partitions 1 to 3), ``net30518`` and
+``net30189`` (``exit_data[388]`` and ``exit_data[224]`` to partitions 2 and 3) run 2.3 to 2.5 um on M6 into
+partition 2's north-west corner (x 346.03 to 348.52 um, y 133.38 to 133.79 um), across its M6 obstruction and its
+VSS and VDD straps there. That corner is the mouth of the channel between partitions 1 and 2, where the top's global
+route has kept its overflow in every pass. The eleventh and tenth passes' routes had ended with none. The flow's
+final report on the routed top reads setup -15.1 ps (TNS -26.6 ps); its design area is 60,869 um2.
