@@ -250,6 +250,9 @@ Records of the runs that decided something:
   buffers, and the top's base route found free of the tenth pass's short.
 - ``twelfth_pass.rst``: both partitions signed off again on a sixth, slower machine, the top to global routing with
   both repair passes, and revision B's grant path timed on A before A's route (``make revb-top-preview``).
+- ``thirteenth_pass.rst``: the top's detailed route and post-route ECO on the slower machine, the held route's
+  splice taught the clock tree's non-default rule, the partition's port budgets measured on the top, and the hand-off
+  views of both partitions.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's

@@ -74,3 +74,28 @@ partition 2's north-west corner (x 346.03 to 348.52 um, y 133.38 to 133.79 um), 
 VSS and VDD straps there. That corner is the mouth of the channel between partitions 1 and 2, where the top's global
 route has kept its overflow in every pass. The eleventh and tenth passes' routes had ended with none. The flow's
 final report on the routed top reads setup -15.1 ps (TNS -26.6 ps); its design area is 60,869 um2.
+
+Post-route ECO
+--------------
+
+Sign-off's extraction of the routed top (``signoff run --only parasitics``, 18:10 to 18:12 UTC) gave the ECO setup
+-15.1 ps and hold -43.2 ps, with 41 pins over the slew limit (worst ``wire34852/A`` at 422.3 ps against 320). The ECO
+(``flow/eco.tcl`` as ``make top-eco`` calls it) split 8 clock leaves over 55 ps, repaired slew (22 buffers on 83
+nets, 7 resized), setup on its 2 endpoints (``u_partition3/recirc_ready`` first; one buffer, 5 cells resized) and
+hold (486 buffers, 1,199 endpoints), and left the spares at 2.70% with none added. It ended at setup +0.4 ps and hold
++5.0 ps on its estimates, with 857 cells new, resized or moved and 1,696 nets to route with the rest held, the six
+nets of the base route's markers among them.
+
+The first held route (11 threads, 10 rounds, 37.9 minutes) left 110 violations (71 shorts, 29 metal spacing, 8 LEF
+and 2 cut), 23 of them on ``clknet_0_clknet_tap_clk_6``, a clock net that the leaf split touched and that carries the
+tree's non-default rule, and 9 on a parser clock-gate net. Its wire writer then stopped: the clock net's wire holds a
+rule code (3), which the splice did not copy. The splice had never met one before, since the tenth pass's ECO left
+the tree alone and the eleventh pass's stopped in its held route. The held retry that followed freed 4,243 held nets
+round 74 markers, most of them between two touched nets, and its second route was stopped.
+
+Two changes followed: the writer puts a ``rule`` line after a path or junction that has one,
+naming the net's non-default rule and the layer (the code's data is the layer rule's id, matched among the net's own
+rule's layers, as a check on the base route showed: ``CTS_NDR_20`` on M5), and the splice begins that path with the
+rule, as odb's encoder writes it (path code 0x60, then rule code 0x83). The held retry frees neighbours only round a
+marker against a supply net or a cell's obstruction that names no held net; round one of the base route's markers
+2 um holds 71 held nets. ``make top-eco`` was then run again from the routed top.
