@@ -99,3 +99,8 @@ rule's layers, as a check on the base route showed: ``CTS_NDR_20`` on M5), and t
 rule, as odb's encoder writes it (path code 0x60, then rule code 0x83). The held retry frees neighbours only round a
 marker against a supply net or a cell's obstruction that names no held net; round one of the base route's markers
 2 um holds 71 held nets. ``make top-eco`` was then run again from the routed top.
+
+The rerun repeated the first held route exactly (37.9 minutes over ten rounds, 4,047 violations after the first and
+110 after the last), and the writer now passed the clock net's rule. The held retry found 8 markers against a
+supply or an obstruction that name no held net and freed 1,293 held nets within 2 um of them, with 75 more named by
+the report: 3,064 nets to route in the second held route, which started at 20:25 UTC.
