@@ -104,3 +104,20 @@ The rerun repeated the first held route exactly (37.9 minutes over ten rounds, 4
 110 after the last), and the writer now passed the clock net's rule. The held retry found 8 markers against a
 supply or an obstruction that name no held net and freed 1,293 held nets within 2 um of them, with 75 more named by
 the report: 3,064 nets to route in the second held route, which started at 20:25 UTC.
+
+That second held route did not converge and was stopped at 21:05 UTC, in its second round: 58,114 violations after
+its first round (37 minutes), against 4,047 after the first held route's first round, and 56,687 at 20% of its
+second. Freeing every held net within 2 um of the markers against fixed shapes took in 1,293 nets, mostly round the
+split clock leaves' markers against VDD, and the route got much harder rather than easier; the cause was not
+looked into further this session. The 2 um margin is too wide there. The next try should free fewer nets:
+those named by the report, and round the markers against fixed shapes only within the markers' own tracks. It
+should also look at why the split leaves' clock nets, routed with the tree's double-spacing rule among held wires,
+leave 23 markers in the first route. The ECO'd top was therefore not written. The top's sign-off, revision B's top
+and the top's own checks were not run on this pass's top, and every top row of the pending list keeps the tenth
+pass's figures.
+
+CI
+--
+
+Clean clones passed ``.ci/run`` with an empty home at commits db6d11e (857 s, niced beside the top's detailed route),
+e456418 (727 s) and 1682d64 (864 s, beside the ECO's held route).

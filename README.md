@@ -46,7 +46,7 @@ Revision B of the top, built by `make revb-top` on that result (26 spares wired,
 
 On a sixth machine, about twice as slow, the partition and its revision B were rebuilt from an empty folder at commit 8358e64 and gave SIGNOFF PASS again with the same figures; the top reached global routing, where its second repair pass ended at setup -13.9 ps, hold -17.1 ps and 385 wires of overflow (flow figures), and was not routed in detail (`runs/twelfth_pass.rst`). On that top, `make revb-top-preview` wired revision B's change onto A's spares in memory and timed the grant's endpoints on placement estimates: A -14.9 ps, B -139.0 ps at SS, so the change costs 124.1 ps, which A does not yet leave (pending row `revision_b_grant_slack`).
 
-On the same slower machine, the top of that build was routed in detail (`runs/thirteenth_pass.rst`): 157.3 minutes on 11 threads, 31.4 GB peak, ending with six markers where three nets run on M6 into partition 2's north-west corner at the mouth of the channel between partitions 1 and 2; the flow's final report reads setup -15.1 ps. On sign-off's extraction the ECO started from setup -15.1 ps and hold -43.2 ps and ended at +0.4 and +5.0 ps on its estimates, but its first held route stopped on a clock net's non-default rule, which the splice did not copy; the route and splice now carry it, and the ECO was run again. The partition's port budgets are now measured on the top (`make check-budgets`); on the global route's estimates `recirc_more` takes 887.9 ps against its 750. The hand-off views of both partitions are built.
+On the same slower machine, the top of that build was routed in detail (`runs/thirteenth_pass.rst`): 157.3 minutes on 11 threads, 31.4 GB peak, ending with six markers where three nets run on M6 into partition 2's north-west corner at the mouth of the channel between partitions 1 and 2; the flow's final report reads setup -15.1 ps. On sign-off's extraction the ECO started from setup -15.1 ps and hold -43.2 ps and ended at +0.4 and +5.0 ps on its estimates, but its first held route stopped on a clock net's non-default rule, which the splice did not copy; the route and splice now carry it. Run again, that held route left 110 violations, and the retry's second route, with 3,064 nets freed, did not converge (58,114 violations after its first round) and was stopped, so this pass's top has no ECO'd database and was not judged by sign-off. The partition's port budgets are now measured on the top (`make check-budgets`); on the global route's estimates `recirc_more` takes 887.9 ps against its 750. The hand-off views of both partitions are built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
