@@ -63,6 +63,19 @@ proc held_nets_near {block box margin touched} {
     return $found
 }
 
+# The database net that the route's report names. The report escapes a bus
+# bit's brackets, as the database may too.
+proc report_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "HELD RETRY FAILED: net $name of the route's report is not in the edited database"
+    }
+    return $net
+}
+
 set work_dir $::env(OBJECTS_DIR)
 read_db $work_dir/revb_edit.odb
 set block [ord::get_db_block]
@@ -85,14 +98,7 @@ set report [read $handle]
 close $handle
 set added 0
 foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    # The report escapes a bus bit's brackets, as the database may too
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-        error "HELD RETRY FAILED: net $name of the route's report is not in the edited database"
-    }
+    set net [report_net $block $name]
     set name [$net getName]
     if {[dict exists $touched $name]} {
         continue
@@ -114,10 +120,7 @@ foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\
     set held_named 0
     set fixed [regexp {inst:} $marker]
     foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-        set net [$block findNet [string map {\\ {}} $name]]
-        if {$net eq "NULL"} {
-            continue
-        }
+        set net [report_net $block $name]
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             set fixed 1
         } elseif {![dict exists $touched_before [$net getName]]} {

@@ -368,11 +368,10 @@ foreach name [lsort [dict keys $touched]] {
                 [$wire getData [expr {$index + 3}]]]
             incr index 3
         } elseif {$kind == $code_rule} {
-            # A non-default rule (a clock net's) on the path just begun, by
-            # the rule's and layer's names, since this session's ids come
-            # from the DEF
-            # (the code's data is the layer rule's id, found among the net's
-            # own rule's layers)
+            # A non-default rule (a clock net's) on the path just begun,
+            # written by the rule's and layer's names, since this session's
+            # ids come from the DEF. The code's data is the layer rule's id,
+            # found among the net's own rule's layers.
             set rule NULL
             set net_rule [$net getNonDefaultRule]
             if {$net_rule ne "NULL"} {
