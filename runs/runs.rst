@@ -208,6 +208,14 @@ top, sixth machine, repair   8358e64    top          global route again   -13.9 
 pass 1
 B preview on A's grant       00e128e    top          global route,        -139.0    --         --              --           --     --
 path                                                 change in memory
+B preview, AND2 sketch       5dae4ff+   top          global route,        -183.6    --         --              --           --     --
+                                                     change in memory
+top, sixth machine, route    ef11e0b    top          detailed route, 9    -15.1     -26.6      --              --           6      --
+                                                     rounds, GDS
+top ECO, held route 1        5dae4ff    top          ECO repair, then     +0.4      0          +5.0 before     --           110    --
+                                                     held route, failed                        routing
+top ECO, held retry route    8bf66a3    top          held route 2,        --        --         --              --           58114  --
+                                                     stopped in round 2
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
