@@ -75,6 +75,10 @@ VSS and VDD straps there. That corner is the mouth of the channel between partit
 route has kept its overflow in every pass. The eleventh and tenth passes' routes had ended with none. The flow's
 final report on the routed top reads setup -15.1 ps (TNS -26.6 ps); its design area is 60,869 um2.
 
+``top_routed_ef11e0b.png`` is that routed top before its ECO (``scripts/layout_boxes.tcl`` on the base variant's
+``6_final.odb``, then ``scripts/layout_picture.py`` at 1,200 pixels): partitions and SRAMs yellow, flops red, spare
+clusters green, filler blue. The six markers sit at the top-left corner of the third partition from the west.
+
 Post-route ECO
 --------------
 
