@@ -64,7 +64,8 @@ ring_clk    ``ring_clk``  10 ns (100 MHz)          ring node, asynchronous to ``
 
 In the scan shift mode both clocks run at 10 ns. The block builds its own trees. The chip delivers each clock to its
 port and must balance its launching and capturing registers against the block's mean insertion delay to its port
-registers, because every port budget counts from that mean (see Port budgets).
+registers, because every port budget counts from that mean (see Port budgets). ``ring_clk`` may stop while both
+resets are high, because packet traffic does not depend on it.
 
 ==============================  ========================  ==========  ============  ================================
 Clock port, level               Insertion at SS           Skew        Port          Run
@@ -99,7 +100,8 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both active low. Each passes through a plain
 two-flop synchroniser in its own domain, without an asynchronous clear, so both assertion and release take effect on
 clock edges. The chip must keep both clocks running while a reset is low: every packet is discarded and every core
-port goes quiet within three ``clk`` edges of ``rst_n`` falling. The reset pins are timed as asynchronous inputs,
+port goes quiet within three ``clk`` edges of ``rst_n`` falling. A pulse on ``rst_n`` must last longer than two ``clk``
+cycles and one on ``ring_rst_n`` longer than one ``ring_clk`` cycle. The reset pins are timed as asynchronous inputs,
 bounded to one core period from the pin to the first synchroniser stage, with no hold check.
 
 A core reset alone starts a clear of the scoreboard that lasts 128 ``clk`` cycles after release. During the clear
@@ -177,24 +179,33 @@ Configuration ring
 
 The ring carries one 64-bit frame per ``ring_clk`` cycle in which ``ring_in_valid`` is high: kind in bits 63:62 (0
 write, 1 read, 2 answer, 3 reserved), hop in 61:59, error in 58, reserved 57:48, address 47:32 and data 31:0. The node
-takes a write or read whose hop is 0, decrements the hop of any other, and passes answers unchanged, two ``ring_clk``
-edges after the input slot. It serves one access at a time. A frame for it while it is busy, or while the core is in
-reset or clearing, goes back in its own slot as an answer with the error bit set, and the master repeats it. Every
-register access can be repeated safely. An answer takes 4 ``ring_clk`` cycles for a top register and 4 or 5 for a
-partition, from the slot that the access leaves empty, when empty slots are available.
+takes a write or read whose hop is 0, decrements the hop of any other, and passes answers unchanged. A frame sampled
+at one ``ring_clk`` edge leaves at the next, two edges after the upstream node launched it. The node serves one access
+at a time. A frame for it while it is busy, or while the core is in reset or clearing, goes back in its own slot as an
+answer with the error bit set, and the master repeats it. An answer takes 4 ``ring_clk`` cycles for a top register and
+4 or 5 for a partition, from the slot that the access leaves empty, when empty slots are available. An access taken in
+the slot right after the previous answer's waits one cycle more for the previous handshake to end, 5 cycles for a top
+register and 5 or 6 for a partition.
+
+A read, and a write of descriptor words 0 to 6, can be repeated safely. A word-7 write can be repeated while no other
+staging write of that partition has come between, and a repeated status clear also clears a bit that was set between
+the two writes.
 
 Address bits 15:12 select the target: 0 to 3 partition 0 to 3, 4 the top, 5 to 15 none (answered with the error bit).
 
 ==========  ============  =====  ===================================================================================
 Target      Address       Kind   Meaning
 ==========  ============  =====  ===================================================================================
-Partition   0x000-0x1FF   RW     Descriptor words: table ``address[8:3]``, word ``address[2:0]``. Words 0 to 6 are
-                                 staged, and a write of word 7 commits the whole entry in one cycle.
+Partition   0x000-0x1FF   RW     Descriptor words: table ``address[8:3]``, word ``address[2:0]``. Words 0 to 6 go to
+                                 the partition's one staging register, and a write of word 7 commits them with the
+                                 new word in one cycle. The eight words of a descriptor are written in order, word 7
+                                 last, by one master that waits for each answer.
 Partition   0x200         RW     Status: bit 0 sticky error (out-of-range next table), bit 1 reserved in A and the
                                  sticky drop in B, both cleared by writing 1.
 Partition   0x201         RO     Free slots, bits 7:0.
 Top         0x000         RO     ``SLOTS`` (96), the credits of each partition after reset.
-Top         0x001         RO     Exit records dropped during the clear since the last core reset, saturating.
+Top         0x001         RO     Exit records dropped during the clear since the last core reset, bits 31:0,
+                                 saturating.
 Top         0x002         RO     Packets in the unit, bits 8:0.
 Top         0x003         RO     Credits of partitions 0 to 3, a byte each, partition 0 in bits 7:0.
 ==========  ============  =====  ===================================================================================

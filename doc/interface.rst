@@ -132,16 +132,23 @@ scan_in[20:0]          in                Chains ``4p+c`` are chain ``c`` of part
 scan_out[20:0]         out
 =====================  =====  =========  =========================================================
 
-In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan outputs carry no meaning.
+In functional mode ``scan_en`` and ``test_mode`` are 0 and the scan outputs carry no meaning. ``ring_clk`` may stop
+while both resets are high, and packet traffic does not depend on it.
 
 Exit interface
 --------------
 
 ``exit_ready`` is registered. The exit buffer holds two packets, so a packet offered while ``exit_ready`` is high is
-always taken. The buffer drains one packet per cycle except in a cycle in which the broadcast is held for a
-configuration access. After a held cycle with exits arriving, the buffer holds two packets and keeps holding two
-while exits come every cycle, so any later held cycle lowers ``exit_ready`` for one cycle; it is also low during a core
-reset. A held cycle delays every packet still in the exit buffer by one cycle. Every accepted exit record is broadcast to the partition of its port group in order of arrival.
+always taken. The buffer drains one packet per cycle except in a held cycle, in which the broadcast is held for a
+configuration access. Every access that the top passes to a partition holds the broadcast for one cycle. Top register
+accesses hold nothing. A held cycle delays every packet still in the exit buffer by one cycle. Every accepted exit
+record is broadcast to the partition of its port group in order of arrival.
+
+``exit_ready`` is low in a held cycle that starts with two packets in the exit buffer. For this count, the edge that
+starts the held cycle brings a packet whenever ``exit_ready`` was high in the cycle before it, whether or not a record
+was offered. Outside a core reset, ``exit_ready`` is high in every other cycle. For example, with an exit offered in
+every cycle, the first held cycle leaves two packets in the buffer, and every later held cycle of that stream has
+``exit_ready`` low.
 
 Issue interface
 ---------------
@@ -153,10 +160,10 @@ without a gap. ``issue_ready`` may change in any cycle, and ``issue_data`` holds
 
 The issue buffer is filled by the merge grant. Five requesters meet there: the eligible parser head and the four
 partitions' recirculation outputs. Revision A grants them round-robin: after a grant to requester ``r`` the search
-starts at ``r + 1`` in the order parser, partition 0, 1, 2, 3. The grant is computed in one cycle and registered. The
-packet it names is written into the issue buffer at the next edge, and leaves at the earliest one edge later. A grant
-is only made while the buffer's occupancy plus the load already granted is at most two, so with ``issue_ready`` always
-high the unit issues one packet per cycle.
+starts at ``r + 1`` in the order parser, partition 0, 1, 2, 3. After a core reset the search starts at the parser. The
+grant is computed in one cycle and registered. The packet it names is written into the issue buffer at the next edge,
+and leaves at the earliest one edge later. A grant is only made while the buffer's occupancy plus the load already
+granted is at most two, so with ``issue_ready`` always high the unit issues one packet per cycle.
 
 With no contention, a recirculating packet is issued 9 edges after its exit transfer (exit transfer at edge 0, issue
 transfer at edge 9). The limit is 10. A packet released as done at its exit reaches the deparser the same way: with no
@@ -165,8 +172,14 @@ contention and ``deparser_ready`` high, its deparser transfer is at edge 9.
 Parser interface and admission
 ------------------------------
 
-``parser_ready`` is registered. Behind it stand a two-packet input buffer and a four-packet queue. New packets are
-issued in the order in which the parser delivered them.
+``parser_ready`` is registered. Behind it stand a two-packet input buffer and a four-packet queue. ``parser_ready`` is
+low in a cycle that starts with two packets in the input buffer, and during a core reset and the clear. For this
+count, the edge that starts the cycle brings a packet whenever ``parser_ready`` was high in the cycle before it,
+whether or not one was offered. In every other cycle ``parser_ready`` is high.
+
+New packets are issued in the order in which the parser delivered them. With the queue empty, no other requester and
+``issue_ready`` high, a new packet that transfers from the parser at edge 0 and meets every condition below is issued
+at edge 4, or at edge 5 with key valid, because its scoreboard count arrives one edge after it enters the queue.
 
 A new packet at the queue head is eligible when all of these hold:
 
@@ -198,9 +211,11 @@ Deparser interface
 ------------------
 
 ``deparser_valid`` and ``deparser_data`` come from the head of a three-packet buffer, popped by ``deparser_ready`` in the
-same cycle as on the issue side. The four partitions' done outputs are merged round-robin by a registered grant. Done
-packets of one port group leave in the order in which their final exit records arrived. Packets of different groups
-may interleave in any order.
+same cycle as on the issue side. The four partitions' done outputs are merged round-robin by a registered grant:
+after a grant to partition ``p`` the search starts at ``p + 1`` in the order 0, 1, 2, 3, and after a core reset it
+starts at partition 0. A partition requests with ``done_valid`` in every cycle, also in the cycle after its own grant,
+and a grant that then meets ``done_valid`` low moves nothing. Done packets of one port group leave in the order in
+which their final exit records arrived. Packets of different groups may interleave in any order.
 
 Ring interface
 --------------
@@ -219,7 +234,8 @@ address     47:32
 data        31:0    Write data, or read data in an answer.
 ==========  ======  ====================================================
 
-The node registers each input slot and sends it on two ``ring_clk`` edges later.
+The node registers each input slot. A frame sampled at one ``ring_clk`` edge leaves at the next, two edges after the
+upstream node launched it.
 
 * An answer or a reserved frame passes unchanged.
 * A write or read with a non-zero hop passes with the hop decremented.
@@ -233,14 +249,21 @@ The node registers each input slot and sends it on two ``ring_clk`` edges later.
 The node serves one access at a time. An access to a partition takes 3 ``clk`` cycles in the partition plus the
 crossing, two synchronisers each way. From the slot that the access leaves empty to the slot that carries its answer,
 a top register takes 4 ``ring_clk`` cycles and a partition 4 or 5, depending on the phase of the clocks, when empty
-slots are available. Frames for the node in the slots between are answered busy. A master that sends the next access
-to the same node only after the answer never sees a busy answer.
+slots are available. An access taken in the slot right after the previous answer's waits one cycle more for the
+previous handshake to end, 5 cycles for a top register and 5 or 6 for a partition. Frames for the node in the slots
+between are answered busy. A master that sends the next access to the same node only after the answer never sees a
+busy answer.
 
 An error answer means the access may not have been done. An access cut off by a core reset can have been done once
-and still answer with the error bit, so a master simply repeats it. Every register access can be repeated safely.
+and still answer with the error bit, so a master simply repeats it. A read, and a write of descriptor words 0 to 6,
+can be repeated safely, and so can a word-7 write under the condition given in the register map. A repeated status
+clear also clears a bit that was set between the two writes.
 
-After ``ring_rst_n`` rises, input frames are ignored for two ``ring_clk`` edges. After a core reset, the node takes
-accesses again two or three ``ring_clk`` edges after the scoreboard clear ends.
+After ``ring_rst_n`` rises, input frames are ignored for two ``ring_clk`` edges. The node learns of a core reset
+through the core reset's synchroniser, one core register and a two-flop synchroniser of its own, so it can still take
+an access whose frame it samples at the first or second ``ring_clk`` edge after ``rst_n`` falls. Such an access counts
+as cut off by the reset. After a core reset, the node takes accesses again two or three ``ring_clk`` edges after the
+scoreboard clear ends.
 
 Register map
 ------------
@@ -252,7 +275,8 @@ Bits 15:12    Target
 ============  ==========================================================
 0 to 3        Partition 0 to 3, register ``address[11:0]``.
 4             Top registers, ``address[11:0]``.
-5 to 15       None. The access is answered with the error bit set.
+5 to 15       None. Taken like a top register access and answered with the error bit set and its own
+              address and data.
 ============  ==========================================================
 
 Partition registers (word addresses, 32-bit data):
@@ -261,13 +285,15 @@ Partition registers (word addresses, 32-bit data):
 Address         Kind   Meaning
 ==============  =====  ============================================================================
 0x000-0x1FF     RW     Descriptor words. Table ``address[8:3]``, word ``address[2:0]`` holds descriptor
-                       bits ``32w+31:32w``. Words 0 to 6 are written into a staging register. A write of
-                       word 7 writes the staged words 0 to 6 and the new word 7 into the descriptor
-                       store in one cycle. A read returns the stored word, never the staging register.
+                       bits ``32w+31:32w``. Words 0 to 6 of every table are written into the partition's
+                       one staging register. A write of word 7 writes the staged words 0 to 6 and the new
+                       word 7 into the descriptor store in one cycle. A read returns the stored word,
+                       never the staging register.
 0x200           RW     Status. Bit 0 is the sticky error bit, set by an out-of-range next table (see
                        below) and cleared by writing 1. Bit 1 is reserved for revision B and reads 0.
                        Other bits read 0.
-0x201           RO     Free slots, in bits 7:0.
+0x201           RO     Free slots, in bits 7:0. A read whose ``cfg_valid`` is sampled at edge ``E``
+                       returns them as they stand after edge ``E+1``.
 other           --     Read 0, writes ignored.
 ==============  =====  ============================================================================
 
@@ -277,16 +303,21 @@ Top registers:
 Address         Kind   Meaning
 ==============  =====  ============================================================================
 0x000           RO     ``SLOTS``, the credits of each partition after reset.
-0x001           RO     Exit records dropped during the clear since the last core reset, saturating.
+0x001           RO     Exit records dropped during the clear since the last core reset, in bits 31:0,
+                       saturating.
 0x002           RO     Packets in the unit, in bits 8:0.
 0x003           RO     Credits of partitions 0 to 3, a byte each, partition 0 in bits 7:0.
 other           --     Read 0, writes ignored.
 ==============  =====  ============================================================================
 
 The sticky error bit is set at edge ``a+4`` for a packet whose ``p0`` was loaded at edge ``a`` and whose outcome
-has the error bit because of an out-of-range next table (cases 2 and 3 of the resolution). An exit record that arrives
-with the error bit already set does not set it. A write of 1 whose ``cfg_valid`` is sampled at edge ``E`` clears the
+has the error bit because of an out-of-range next table (cases 2 and 3 of the resolution). An error bit that the exit
+record already carries does not set it by itself. A write of 1 whose ``cfg_valid`` is sampled at edge ``E`` clears the
 bit at edge ``E+1``. When a set and a clear fall on one edge, the bit stays set.
+
+A word-7 write commits whatever is staged, whichever table the staged words were written for. The eight words of a
+descriptor are written in order, word 7 last, by one master that waits for each answer. A word-7 write can be repeated
+safely while no other staging write of that partition has come between.
 
 A descriptor write that commits while packets read the store is ordered by the top: it holds the exit broadcast for
 the cycle of the access, so every packet reads either the whole old or the whole new descriptor. Packets broadcast
@@ -299,13 +330,18 @@ Each reset passes through a plain two-flop synchroniser in its own domain, so bo
 reach the logic on clock edges. In ``test_mode`` the synchronisers are bypassed and the reset pins drive the logic
 directly. The partitions take the synchronised core reset through one more register stage in the top.
 
+A pulse on ``rst_n`` must last longer than two ``clk`` cycles, so that its synchroniser samples it low at two edges at
+least. The partitions are reset one edge after the rest of the core, and the two resets must overlap by one edge. A
+pulse on ``ring_rst_n`` must last longer than one ``ring_clk`` cycle.
+
 Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
 * Within three ``clk`` edges of ``rst_n`` falling, every packet in the unit is discarded and every port of the core
   domain stops: ``exit_ready``, ``parser_ready``, ``issue_valid`` and ``deparser_valid`` are low while the reset lasts.
 * After release the scoreboard is cleared, one word per cycle for 128 cycles. During the clear ``parser_ready``,
   ``issue_valid`` and ``deparser_valid`` are low, and ``exit_ready`` is high. Every exit record offered then is taken
-  and dropped without a slot, credit or update, and counted in top register 0x001.
+  and dropped without a slot, credit or update, and counted in top register 0x001. ``exit_ready`` is high from the
+  third ``clk`` edge after ``rst_n`` rises and ``parser_ready`` from the 130th, when the clear has ended.
 * The array must be reset with the unit, or drain within the clear, because a packet that exits after the clear
   would hold a slot without a credit.
 * The ring node keeps working. Every access that reaches the core while it is in reset or clearing is answered with
@@ -527,6 +563,7 @@ count 15, ``R`` = 63               done with count 16, drop unchanged
 count 15, ``R`` = 50               done with the error bit and count 16, status bit 0 set
 count 20, ``N`` = 63               done (case 1) with count 21, drop unchanged
 count 3, drop 1, ``R`` = 12        recirculates with count 4 and drop 1, status unchanged
+count 15, drop 1, ``R`` = 12       dropped with count 16, status bit 1 set
 =================================  ===========================================================
 
 Status register
@@ -542,13 +579,13 @@ Bit     Meaning
 31:2    Read 0.
 ======  ======================================================================================
 
-Bit 1 is set at edge ``a+4`` for a dropped packet whose ``p0`` was loaded at edge ``a``, the edge at which bit 0
-would be set for an out-of-range outcome. An exit record that arrives with drop already set does not set it. Both
-bits are cleared by writing 1. A write whose ``cfg_valid`` is sampled at edge ``E`` clears, at edge ``E+1``, each
-bit that is 1 in its write data, and leaves the bits written 0 unchanged. When a set and a clear of one bit fall on
-one edge, that bit stays set. A read whose ``cfg_valid`` is sampled at edge ``E`` returns both bits as they stand
-after edge ``E+1``. On the ring the register is read and cleared like any other partition register, at address
-``{p, 0x200}`` for partition ``p``, with the same service time.
+Bit 1 is set at edge ``a+4`` for a dropped packet whose ``p0`` was loaded at edge ``a``, the edge at which bit 0 would
+be set for an out-of-range outcome. A drop bit that the exit record already carries does not set it by itself. Both bits
+are cleared by writing 1. A write whose ``cfg_valid`` is sampled at edge ``E`` clears, at edge ``E+1``, each bit that is
+1 in its write data, and leaves the bits written 0 unchanged. When a set and a clear of one bit fall on one edge, that
+bit stays set. A read whose ``cfg_valid`` is sampled at edge ``E`` returns both bits as they stand after edge ``E+1``.
+On the ring the register is read and cleared like any other partition register, at address ``{p, 0x200}`` for partition
+``p``, with the same service time.
 
 Example. A dropped packet loads ``p0`` at edge 100, so bit 1 is set at edge 104. A clear of bit 1 sampled at edge 103
 falls on edge 104 and loses, and the bit stays set. A clear sampled at edge 104 clears it at edge 105. A read sampled

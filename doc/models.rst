@@ -112,7 +112,6 @@ RTL should follow them.
   lanes of the word keep the update just written.
 * At most one entry enters the parser queue per edge. Snooping and the count-valid step act on every entry before a
   grant shifts the queue, so counts move with their entries, and a new entry is written behind the remaining ones.
-* ``exit_ready`` is high in a cycle when fewer than two records were left in the exit buffer at the edge before.
 
 The models also allow more than the design can do, which makes the ownership, data and order checks stronger. The
 merge grant, the read port and the deparser merge choose freely among their requesters, which covers round-robin and
@@ -196,4 +195,7 @@ What the models leave out
   same offset from its broadcast and at most one arrives per cycle.
 * The parser queue's input buffer and the third and fourth queue entries. Each entry snoops the same way, so two are
   enough for the head and the entry judged after a grant.
+* The design's ``exit_ready`` rule, given in the interface document's Exit interface section. The pipeline model
+  raises ``exit_ready`` only after an edge that leaves fewer than two records in the exit buffer, so it never takes an
+  exit in a cycle that starts with two records, which the design can do in any cycle that is not held.
 * Counts above 3. The counters are two bits wide in both models.

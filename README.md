@@ -61,7 +61,7 @@ On the same slower machine, the top of that build was routed in detail (`runs/th
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.62%, farthest flop 20.8 um; SLVT 19.2% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy -49.0 ps at SS (278 endpoints, all across partitions) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst`; `make check-flat` on its extraction |
 | Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; flat -2.2 ps at SS, -2.7 at FF; shift setup +336.6 ps at SS | same runs |
-| Top slew and capacitance | Liberty's, and 320 ps in the SDC | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
+| Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
 | Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 4 of 9,035 clock pins over 60 ps at TT (worst 76.0 ps, spare flop `spare_c60_flop_0_0`); every other clock item passes; own report: insertion 620.6 ps mean at SS, skew 103.5 ps, port registers 86.8 ps apart | same run; `make check-clocks` |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
