@@ -2214,6 +2214,105 @@ module ntr_top_tb;
     check_idle_registers("after the arbitration run");
   endtask
 
+  // chain loads
+
+  localparam int CHAIN_LAST_TABLE = 6;
+  localparam int CHAIN_WARMUP = 3000;
+  localparam int CHAIN_WINDOW = 6000;
+
+  // Gateways off and every table enabled, so a packet always takes the default pointer
+  function automatic descriptor_t chain_descriptor(logic [5:0] pointer);
+    descriptor_fields_t fields;
+    fields = fixed_descriptor(pointer);
+    for (int g = 0; g < 4; g++) fields.gateway[g].enable = 1'b0;
+    fields.enable_mask = '1;
+    return descriptor_encode(fields);
+  endfunction
+
+  function automatic packet_t chain_packet(int group, int passes);
+    packet_t packet;
+    pass_record_t pass;
+    packet = build_packet(group, 1'b0, 10'h0, 6'(CHAIN_LAST_TABLE + 1 - passes));
+    pass = pass_record(packet);
+    pass.pass_count = 5'd0;
+    return with_pass_record(packet, pass);
+  endfunction
+
+  task automatic keep_parser_busy(int group, int passes);
+    while (parser_pending.size() < 2) send_packet(chain_packet(group, passes));
+  endtask
+
+  // The parser offers a new packet of one group in every cycle from the end of a clear. Issue transfers are
+  // counted over CHAIN_WINDOW cycles after the first CHAIN_WARMUP.
+  task automatic chain_load(int group, int passes, output real rate);
+    int exits;
+    int released;
+    exits = board.exits;
+    released = board.done_packets;
+
+    // start from a clear
+    core_reset_pulse(8);
+    keep_parser_busy(group, passes);
+    wait_core_ready();
+    if (!parser_waiting_at_clear_end || last_parser_edge != clear_end_edge) begin
+      fail($sformatf("chains: group %0d did not take a new packet in the first cycle after the clear", group));
+    end
+
+    // warm-up and window
+    measure_cycles = 0;
+    measure_issues = 0;
+    measure_new = 0;
+    for (int n = 0; n < CHAIN_WARMUP + CHAIN_WINDOW; n++) begin
+      measure_enable = (n >= CHAIN_WARMUP);
+      keep_parser_busy(group, passes);
+      @(posedge clk);
+    end
+    measure_enable = 1'b0;
+    rate = percent(measure_issues, measure_cycles);
+    $display("chains: group %0d, %0d passes, %0d issues in %0d cycles, %0d of them new", group, passes,
+             measure_issues, measure_cycles, measure_new);
+
+    drain(2000, "chain load");
+    if (board.done_packets == released || board.exits - exits != passes * (board.done_packets - released)) begin
+      fail($sformatf("chains: group %0d made %0d exits for %0d packets, expected %0d passes each", group,
+                     board.exits - exits, board.done_packets - released, passes));
+    end
+  endtask
+
+  task automatic run_chains();
+    int  pass_counts [3] = '{3, 4, 6};
+    real lowest [3];
+    real worst;
+    board.strict_hazard = 1'b1;
+
+    // the twelve loads alone outlast the usual watchdog limit
+    cycle_limit += 12 * (CHAIN_WARMUP + CHAIN_WINDOW);
+
+    // chain 1 to 6 in every partition
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 1; t < CHAIN_LAST_TABLE; t++) program_descriptor(p, t, chain_descriptor(6'(t + 1)));
+      program_descriptor(p, CHAIN_LAST_TABLE, chain_descriptor(END_OF_CHAIN));
+    end
+
+    worst = 100.0;
+    foreach (pass_counts[k]) begin
+      lowest[k] = 100.0;
+      for (int group = 0; group < 4; group++) begin
+        real rate;
+        chain_load(group, pass_counts[k], rate);
+        if (rate < lowest[k]) lowest[k] = rate;
+      end
+      $display("FIGURE chain%0d_issue_rate_pct %0.2f", pass_counts[k], lowest[k]);
+      if (lowest[k] < worst) worst = lowest[k];
+      if (lowest[k] < 99.5) begin
+        fail($sformatf("new packets on chains of %0d passes issue at %0.2f%% in the slowest group, below 99.5%%",
+                       pass_counts[k], lowest[k]));
+      end
+    end
+    $display("FIGURE chain_worst_issue_rate_pct %0.2f", worst);
+    check_idle_registers("after the chain loads");
+  endtask
+
   // watchdog
   initial begin
     while (cycle < cycle_limit) @(posedge clk);
@@ -2258,7 +2357,12 @@ module ntr_top_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "errors": run_errors();
-      "onegroup": run_onegroup();
+      // sign-off takes twelve runs of a bench at most, so the chain loads run inside this one
+      "onegroup": begin
+        run_onegroup();
+        run_chains();
+      end
+      "chains": run_chains();
       "backtoback": run_backtoback();
       "laststall": run_laststall();
       "arbitration": run_arbitration();
