@@ -441,11 +441,17 @@ a+5     out     Output buffer loaded: context from the memories, pass record fro
                 ninth memory (queued path).
 ======  ======  ================================================================================================
 
-The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port,
-round-robin when both have a packet waiting and room in their buffer: after a read for one queue the other goes first,
-so neither queue waits more than one read while the other is served. Each output buffer holds three packets, and a
-read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place as free in the
-cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
+The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port.
+A queue asks for a read when it has a packet waiting and room in its buffer. When both ask, the recirculation read goes
+first, unless the done queue has already been passed over in three cycles since its last read, and then the done read
+goes first. The count of cycles passed over holds while the done queue does not ask, and clears at each done read and
+at reset. A done packet therefore waits for at most three recirculation reads. Each output buffer holds three
+packets, and a read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place
+as free in the cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
+
+Recirculation goes first because, with one port group loaded, the read port has no cycle to spare: every exit needs
+one read. A cycle in which the top issues a new packet leaves the recirculation buffer full, and the done packets
+that wait behind recirculation reads fill that cycle's read, which would otherwise go unused.
 
 Scoreboard pipeline
 -------------------

@@ -98,6 +98,14 @@ The partition's output buffers hold three packets for the same reason. A context
 buffer at ``t+1``, and the top's grant for the head arrives a cycle after the head becomes valid. A read is only issued
 while occupancy plus reads in flight is at most two, so one port group alone can recirculate at one packet per cycle.
 
+With one port group loaded, every exit needs one read of that partition's context port, so at one packet per cycle
+the port reads in every cycle and has none to spare. When the top issues a new packet, the recirculation buffer does
+not drain in that cycle and has no room for a read. A done packet must then be waiting, or the read is lost and a later
+issue slot goes empty. The read port therefore serves recirculation first and lets a done packet wait behind at most
+three recirculation reads, so done packets are usually queued when such a cycle comes. With the parser offering new
+packets of one group in every cycle on chains of three, four and six passes, the top bench's ``onegroup`` run measures
+an issue in 100.00% of cycles on each.
+
 In the cycle after the top grants a partition, ``recirc_valid`` still shows the packet that is about to leave. The
 partition's registered ``recirc_more`` says whether another packet will follow it, and the grant uses it for that
 partition in that cycle. Without it, an isolated recirculation would be granted twice and the second slot would go

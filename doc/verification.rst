@@ -69,9 +69,9 @@ inverted (partition 21, top 24)             defines no port behaviour. The inver
                                             ``p2`` only takes ``p1`` when it holds a packet. The scan shift simulation
                                             of the netlist is the test for the test pins.
 Descriptor memory enable stuck at 1         Extra reads whose data no stage uses: descriptor data is used only in the
-(partition 103)                             cycle after its own read.
+(partition 104)                             cycle after its own read.
 Sequencer answer loaded while waiting       The answer register reloads until the ring node captures it, so the
-(top 101)                                   answer is stable in simulation at every sampling point the interface
+(top 102)                                   answer is stable in simulation at every sampling point the interface
                                             gives. On silicon it would break the crossing's rule that the answer is
                                             stable while sampled, which sign-off's crossings check and a review of the
                                             sequencer cover, not the bench.

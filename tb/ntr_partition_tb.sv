@@ -44,6 +44,7 @@ module ntr_partition_tb;
   localparam int UPDATE_CYCLES = 4;
   localparam int ANSWER_CYCLES = 3;
   localparam int SETTLE_CYCLES = 12;
+  localparam int PASSED_OVER_LIMIT = 3;
 
   // clock
   real period_ns = 1.176;
@@ -166,7 +167,7 @@ module ntr_partition_tb;
   int   buffer_held [2] = '{0, 0};
   int   read_flight [2] = '{0, 0};
   int   unread [2] = '{0, 0};
-  int   last_read = 0;
+  int   done_passed_over = 0;
   logic read_model_on = 1'b1;
   int   read_port_checks = 0;
   int   read_port_contests = 0;
@@ -424,6 +425,7 @@ module ntr_partition_tb;
     buffer_held = '{0, 0};
     read_flight = '{0, 0};
     unread = '{0, 0};
+    done_passed_over = 0;
     read_model_on = 1'b1;
     credits = SLOTS;
     sticky = STICKY_CLEAR;
@@ -476,7 +478,8 @@ module ntr_partition_tb;
 
   // A side asks for the read at the next edge when its oldest unread packet has reached p3
   // and its buffer plus the read in flight, less a packet leaving now, holds at most two.
-  // When both ask, the side that did not have the last read wins.
+  // When both ask, recirculation wins unless the done side has already been passed over
+  // three times since its last read. The count holds while the done side does not ask.
   task automatic step_read_port(logic recirc_taken, logic done_taken);
     logic taken [2];
     logic request [2];
@@ -492,21 +495,27 @@ module ntr_partition_tb;
                       buffer_held[side] + read_flight[side] - int'(taken[side]) <= 2;
     end
     grant = -1;
-    if (request[0] && request[1]) begin
-      grant = (last_read == 0) ? 1 : 0;
-      read_port_contests++;
+    if (request[1] && (!request[0] || done_passed_over == PASSED_OVER_LIMIT)) begin
+      grant = 1;
     end else if (request[0]) begin
       grant = 0;
-    end else if (request[1]) begin
-      grant = 1;
     end
+    if (request[0] && request[1]) begin
+      read_port_contests++;
+    end
+
+    if (grant == 1) begin
+      done_passed_over = 0;
+    end else if (request[1]) begin
+      done_passed_over++;
+    end
+
     for (int side = 0; side < 2; side++) begin
       buffer_held[side] += read_flight[side] - int'(taken[side]);
       read_flight[side] = int'(grant == side);
     end
     if (grant >= 0) begin
       unread[grant]--;
-      last_read = grant;
     end
   endtask
 
@@ -1326,8 +1335,7 @@ module ntr_partition_tb;
     drain(20000);
     check_free_slots_quiet();
 
-    // Both queues backed up behind their buffers: the shared read port must
-    // serve them in turn once both outputs are ready
+    // both queues backed up behind full buffers
     program_descriptor(0, make_descriptor(0, "recirculate"));
     set_ready(READY_NEVER, 0, READY_NEVER, 0);
     exit_percent = 0;
@@ -1336,16 +1344,30 @@ module ntr_partition_tb;
     end
     wait_script(500);
     check_free_slots_quiet();
+
+    // With both outputs ready, both sides ask at every edge, so the reads run three
+    // recirculations and then one done. A read reaches its output two edges later, so the
+    // reads of the first 28 edges leave in a 30-cycle window. That gives 21 recirculations
+    // and 7 done on top of the three packets already in each buffer.
     begin
+      int window;
+      int reads;
+      int done_least;
+      int recirc_least;
       int recirc_before;
       int done_before;
+      window = 30;
+      reads = window - 2;
+      done_least = 3 + reads / (PASSED_OVER_LIMIT + 1);
+      recirc_least = 3 + reads - reads / (PASSED_OVER_LIMIT + 1);
       recirc_before = recirc_transfers;
       done_before = done_transfers;
       set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
-      wait_cycles(30);
-      if (recirc_transfers - recirc_before < 12 || done_transfers - done_before < 12) begin
-        fail($sformatf("read port not shared in turn: %0d recirculations and %0d done in 30 cycles",
-                       recirc_transfers - recirc_before, done_transfers - done_before));
+      wait_cycles(window);
+      if (recirc_transfers - recirc_before < recirc_least || done_transfers - done_before < done_least) begin
+        fail($sformatf("read port not shared three to one: %0d recirculations and %0d done in %0d cycles, %s",
+                       recirc_transfers - recirc_before, done_transfers - done_before, window,
+                       $sformatf("expected at least %0d and %0d", recirc_least, done_least)));
       end
     end
     drain(5000);

@@ -475,16 +475,16 @@ package ntr_top_scoreboard_pkg;
       packets.delete(id);
     endfunction
 
-    // The done read waits for at most one recirculation read, so with the deparser free a done packet
-    // leaves by edge 10 after its exit, or two edges after the one before it in its group.
+    // A done read waits for at most three recirculation reads, so with the deparser free a done packet
+    // leaves by edge 12 after its exit (9 uncontended plus 3), or four edges after the one before it in its group.
     function void check_done_bound(longint edge_number, expect_t entry);
       longint bound;
       if (!done_bound_enable || entry.group != done_bound_group) return;
-      bound = entry.exit_edge + 10;
-      if (done_bound_last + 2 > bound) bound = done_bound_last + 2;
+      bound = entry.exit_edge + 12;
+      if (done_bound_last + 4 > bound) bound = done_bound_last + 4;
       if (edge_number - entry.exit_edge > done_bound_worst) done_bound_worst = edge_number - entry.exit_edge;
       if (edge_number > bound) begin
-        fail($sformatf("done packet %0d of group %0d left %0d edges after its exit, %0d edges past the round-robin bound",
+        fail($sformatf("done packet %0d of group %0d left %0d edges after its exit, %0d edges past the read-port bound",
                        entry.packet_id, entry.group, edge_number - entry.exit_edge, edge_number - bound));
       end
       done_bound_last = edge_number;

@@ -1,7 +1,8 @@
 // Context read port arbiter for the recirculation and done buffers.
 // A buffer asks for a read when its queue holds a slot, or its queue is empty and p3 holds a packet for it
 // (the fast path), and it has room: occupancy plus the read in flight, less a packet leaving in this cycle,
-// is at most two. Round robin decides when both ask. The read returns one edge later into the buffer.
+// is at most two. When both ask, the recirculation read goes first until a done packet has been passed over
+// three times. The read returns one edge later into the buffer.
 module ntr_read_arbiter #(
   parameter  int SLOTS     = ntr_pkg::SLOTS,
   localparam int SLOT_BITS = $clog2(SLOTS)
@@ -57,19 +58,25 @@ module ntr_read_arbiter #(
   assign recirculate_request = recirculate_room & (recirculate_waiting | (resolved_valid & resolved_recirculate));
   assign done_request = done_room & (done_waiting | (resolved_valid & ~resolved_recirculate));
 
-  // round robin
-  logic favour_done;
-  logic recirculate_grant;
-  logic done_grant;
+  // Recirculation first, so that done packets wait in their queue and fill the read cycles in which the top
+  // issues a new packet and the recirculation buffer stays full. With one port group loaded the port has no
+  // read to spare.
+  logic [1:0] done_passed;
+  logic       favour_done;
+  logic       recirculate_grant;
+  logic       done_grant;
 
+  assign favour_done = done_passed == 2'd3;
   assign done_grant = done_request & (~recirculate_request | favour_done);
   assign recirculate_grant = recirculate_request & ~done_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      favour_done <= 1'b0;
-    end else if (read_valid) begin
-      favour_done <= recirculate_grant;
+      done_passed <= '0;
+    end else if (done_grant) begin
+      done_passed <= '0;
+    end else if (done_request) begin
+      done_passed <= done_passed + 2'd1;
     end
   end
 
