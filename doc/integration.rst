@@ -23,10 +23,16 @@ below. Clock insertion and skew pass through no memory.
 Outline and pins
 ----------------
 
-The top is an L-shaped block of 611 x 202 um, drawn as a rectangular die whose south-west corner (x 0 to 70 um, y 0
-to 60 um) is the notch where the ingress parser meets the stage array. The notch lies outside the block: it holds no
-cell, no supply shape and no pin, and the hand-off LEF leaves it free on every layer. The width holds the four
-partitions of 123.0 x 106.48 um, frozen with the RTL, in one row from x = 80 um with 10 um channels.
+The top is an L-shaped block of 611 x 202 um whose south-west corner (x 0 to 70 um, y 0 to 60 um) is the notch
+where the ingress parser meets the stage array. The notch lies outside the block: it holds no cell, no supply shape
+and no pin. The width holds the four partitions of 123.0 x 106.48 um, frozen with the RTL, in one row from x = 80 um
+with 10 um channels.
+
+Inside the block's own flow the die is the 611 x 202 um rectangle with the notch as a full placement and routing
+blockage. The hand-off views carry the L. The LEF's ``SIZE`` is the bounding box, and its footprint is the two
+rectangles of the L on an ``OVERLAP`` layer, written last in ``OBS``, with no obstruction or pin in the notch. The
+chip's technology LEF must define a layer of ``TYPE OVERLAP``. Without one, OpenROAD warns (ODB-0176), drops the
+footprint and sees the rectangle. The GDS outline on the die-area layer (235/0) is the L polygon.
 
 Note that the specification's Floorplan section still gives 605 um, the width of the third pass, whose partitions
 were 121.5 um wide. The hand-off LEF is the reference for the outline and for every pin position.
@@ -327,8 +333,10 @@ built first. ``make check-handoff`` checks every folder again.
 File                       Content
 =========================  ================================================================================
 ``LEVEL.gds``              The final GDS of the source folder, the one sign-off reads. The top's holds the
-                           partition's. The SRAMs are the kit's models and have no layout.
-``LEVEL.lef``              Abstract, every occupied layer blocked over the outline, the top's notch left free.
+                           partition's, its die outline (235/0) is redrawn as the L and the notch's
+                           blockage box is left out. The SRAMs are the kit's models and have no layout.
+``LEVEL.lef``              Abstract, every occupied layer blocked over the outline. The top's notch is
+                           left free, and its footprint is the L on ``OVERLAP``.
 ``LEVEL_slow.lib``,        Timing view of each corner (SS, TT, FF), written in a session with that corner
 ``_typical.lib``,          alone, from the level's extracted wires. SRAM paths are estimates.
 ``_fast.lib``
@@ -348,4 +356,6 @@ views were written from its final build (``make handoff-B-ntr_partition``) and p
 The SDC files source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival at the
 port registers, so a chip flow that reads them needs that file or must set the reference itself. The views are
 checked by ``scripts/check_handoff.tcl``: every file present, non-empty and naming its level (case
-``handoff_incomplete`` of ``make check-cases``).
+``handoff_incomplete`` of ``make check-cases``), and for the top an ``OVERLAP`` footprint and a GDS outline that
+together with the notch make up the ``SIZE`` box, with no footprint, obstruction, pin or boundary in the notch (cases
+``handoff_rectangular``, which fails, and ``handoff_l_shaped``).

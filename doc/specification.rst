@@ -267,7 +267,8 @@ Floorplan
 ---------
 
 The top is L-shaped, 611 um by 202 um, with a notch of 70 um by 60 um at its south-west corner where the ingress
-parser meets the stage array. The notch is a full placement and routing blockage of a rectangular die.
+parser meets the stage array. The notch is a full placement and routing blockage of a rectangular die in the block's
+own flow, and the hand-off views carry the L as the block's outline (integration notes, Outline and pins).
 
 ===========================================================  ==============  ==============
 Region                                                       x (um)          y (um)

@@ -40,6 +40,7 @@ handoff_session = $(MAKE) --no-print-directory -C $(HANDOFF_DIR)/work/$(1)_$(2) 
 	run RUN_SCRIPT=$(NTR_ROOT_DIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
 	NTR_CORNER=$(3) \
 	NTR_HANDOFF_DB=$(abspath $(call handoff_db,$(1),$(2))) \
+	NTR_HANDOFF_GDS=$(abspath $(call handoff_gds,$(1),$(2))) \
 	NTR_HANDOFF_SDC=$(abspath $(call handoff_sdc,$(1),$(2))) \
 	NTR_HANDOFF_OUT=$(HANDOFF_DIR)/$(1)_$(2)
 
@@ -72,7 +73,6 @@ $(HANDOFF_TARGETS):
 		$(call handoff_session,$(revision),$(level),$$corner) > $$log 2>&1 \
 			|| { echo "HANDOFF FAILED $(revision)_$(level): the $$corner session stopped, see $$log"; exit 1; }; \
 	done
-	cp $(call handoff_gds,$(revision),$(level)) $(HANDOFF_DIR)/$(revision)_$(level)/$(level).gds
 	cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF_DIR)/$(revision)_$(level)/
 	$(call handoff_check,$(revision),$(level))
 

@@ -220,7 +220,8 @@ if wanted xor; then
 fi
 
 # Hand-off folder with a view missing, one empty and one of the other level,
-# then the whole folder; and a hand-off whose database does not exist
+# then the whole folder; the top with a rectangular abstract and outline, then
+# with the L around its notch; and a hand-off whose database does not exist
 if wanted handoff; then
     handoff_case=$build/cases/handoff
     mkdir -p "$handoff_case"
@@ -236,6 +237,21 @@ if wanted handoff; then
         fi
     else
         echo "FAIL handoff_incomplete: could not build the case"
+        failed=1
+    fi
+    if tclsh "$cases/handoff_footprint.tcl" "$handoff_case/top_l_shaped" "$handoff_case/top_rectangular"; then
+        expect_failure handoff_rectangular \
+            "HANDOFF FAILED top_rectangular: ntr_top.lef has no OVERLAP footprint, .*OBS.*pins.*outline.*boundaries" \
+            tclsh "$root/scripts/check_handoff.tcl" "$handoff_case/top_rectangular" ntr_top
+        if tclsh "$root/scripts/check_handoff.tcl" "$handoff_case/top_l_shaped" ntr_top \
+            > "$build/cases/handoff_l_shaped.log" 2>&1; then
+            echo "PASS handoff_l_shaped: $(grep -m1 '^HANDOFF PASS' "$build/cases/handoff_l_shaped.log")"
+        else
+            echo "FAIL handoff_l_shaped: the L-shaped top failed, see $build/cases/handoff_l_shaped.log"
+            failed=1
+        fi
+    else
+        echo "FAIL handoff_rectangular: could not build the case"
         failed=1
     fi
     expect_failure handoff_no_database "HANDOFF FAILED A_ntr_partition: no .*no_such.odb" \
