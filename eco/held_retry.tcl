@@ -9,8 +9,9 @@
 # thirteenth pass's base route of the top ended with six such markers, three
 # nets on M6 inside partition 2's north-west corner at the mouth of the
 # channel between partitions 1 and 2. For those markers the held signal nets
-# with a wire within HELD_RETRY_MARGIN um (2 by default) of the marker are
-# freed as well.
+# with a wire within HELD_RETRY_MARGIN um (0.3 by default, a few tracks on
+# M4 to M6) of the marker are freed as well. A margin of 2 um freed 1,293
+# nets round 8 such markers, and that route did not converge.
 source [file dirname [info script]]/held_edit.tcl
 
 # Held signal nets with a wire shape within margin of a box (database
@@ -110,7 +111,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     incr added
 }
 # Markers that name no held signal net: the held nets around them
-set margin [ord::microns_to_dbu [expr {[info exists ::env(HELD_RETRY_MARGIN)] ? $::env(HELD_RETRY_MARGIN) : 2.0}]]
+set margin [ord::microns_to_dbu [expr {[info exists ::env(HELD_RETRY_MARGIN)] ? $::env(HELD_RETRY_MARGIN) : 0.3}]]
 set markers 0
 set near_added 0
 foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\)} $report] {

@@ -74,6 +74,7 @@ On the same slower machine, the top of that build was routed in detail (`runs/th
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | IR passes; 353.08 mW on the workload, each partition counted at 75.38 mW (third pass: 1.25%, 49.9 mW without the partitions, commit d2ad2ec) | same run |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,590.2 um2 of cells; spares 2.60% in 87 clusters, farthest flop 27.3 um (fails); SLVT 27.0% | `make check-floorplan-final` on the top of commit d8a69d5 after its ECO |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
+| Issue rate, one port group taking a new packet every cycle on chains of 3, 4 and 6 passes | >= 99.5% | 100.00% on each, in every group | top bench `onegroup` (its chain loads), `make signoff-function` on the RTL of commit e1c816d; 98.83%, 96.77% and 97.92% on the read port of commit 27019b4 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,208 flops, 34,001 flops | `make check-scan` on the final netlists, commit d8a69d5 |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
