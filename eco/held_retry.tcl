@@ -98,9 +98,19 @@ set handle [open $work_dir/revb_route_drc.rpt]
 set report [read $handle]
 close $handle
 set added 0
+set rules_dropped 0
 foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     set net [report_net $block $name]
     set name [$net getName]
+
+    # A touched clock net routed with the tree's double spacing among held
+    # wires has no room to keep it: the thirteenth pass's first held route
+    # left 23 markers on one such net. It is routed at the default spacing.
+    if {[dict exists $touched_before $name] && [$net getNonDefaultRule] ne "NULL"} {
+        puts "HELD RETRY: $name is routed without its rule [[$net getNonDefaultRule] getName]"
+        $net setNonDefaultRule NULL
+        incr rules_dropped
+    }
     if {[dict exists $touched $name]} {
         continue
     }
@@ -145,8 +155,8 @@ foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\
 if {$markers} {
     puts "HELD RETRY: $markers markers name no held signal net; $near_added held nets within [expr {$margin / double([$block getDbUnitsPerMicron])}] um of them join the touched nets"
 }
-if {$added == 0} {
-    error "HELD RETRY FAILED: the route's report names no held signal net, and none lies near its markers"
+if {$added == 0 && $rules_dropped == 0} {
+    error "HELD RETRY FAILED: the route's report names no held signal net, none lies near its markers, and no touched net named has a rule to drop"
 }
 puts "HELD RETRY: $added held nets from the route's report join the touched nets, now [dict size $touched]"
 write_held_edit $work_dir $touched

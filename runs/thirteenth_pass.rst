@@ -16,7 +16,7 @@ each mode, and Liberty and SPEF at SS, TT and FF.
 The partition's port budgets on the top
 ---------------------------------------
 
-The issue's flat-timing item asks that the partition's port budgets be derived again from the routed top.
+The partition's port budgets are to be derived again from the routed top.
 ``scripts/port_budgets.tcl`` (``make check-budgets``, new) measures them: it times the top with the partition's
 views and, for each partition pin, sets the delay that the top leaves against the budget of the partition's sign-off
 SDC, counted from the reference register that that SDC names (``spare_c10_flop_0_0`` at SS). The register's latency
