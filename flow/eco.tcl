@@ -449,6 +449,19 @@ if {$neighbours} {
         }
     }
 }
+# NTR_ECO_ROUTE = all routes every signal and clock net again on the edited
+# placement. The partition of commit e1c816d, after 34 new buffers, left 301
+# violations in its incremental route that ten more rounds did not move, with
+# a pin left without an access point; a route of every net from new guides
+# starts from the same placement the flow's own route had.
+if {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+    puts "ECO: every signal and clock net is rerouted"
+}
 proc ntr_eco_unroute {nets} {
     foreach net $nets {
         set wire [$net getWire]
