@@ -216,6 +216,11 @@ top ECO, held route 1        5dae4ff    top          ECO repair, then     +0.4  
                                                      held route, failed                        routing
 top ECO, held retry route    8bf66a3    top          held route 2,        --        --         --              --           58114  --
                                                      stopped in round 2
+partition, seventh machine   e1c816d    partition    detailed route, GDS  +23.4     0          no misses       0            0      --
+partition ECO, incremental   e1c816d    partition    ECO, route stopped   --        --         --              --           301    --
+route                                                on 301 (10 rounds)
+partition ECO, every net     0369109    partition    ECO, route of every  +17.0     0          +9.4 (SS)       0            0      4,868
+rerouted                                             net, sign-off
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -261,6 +266,8 @@ Records of the runs that decided something:
 - ``thirteenth_pass.rst``: the top's detailed route and post-route ECO on the slower machine, the held route's
   splice taught the clock tree's non-default rule, the partition's port budgets measured on the top, and the hand-off
   views of both partitions.
+- ``fourteenth_pass.rst``: the read port's order for one loaded port group, the top's L in its hand-off views, both
+  partitions rebuilt and signed off on a new machine with the ECO routing every net again, and the top rebuilt.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's

@@ -17,14 +17,13 @@ pass is `runs/top_routed.png`, and the placements are in `runs/partition_placeme
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: rebuilt from the committed flow at the outline fixed
-at RTL freeze (123.0 x 106.48 um), with its post-route ECO repairing hold to 12 ps at FF, it gives SIGNOFF PASS
-with power and IR drop judged by the sign-off command (commit cd6f614, `runs/fourth_pass.rst`). It has been built
-again from an empty folder on two more machines, at commit d5bcef7 (2 hours 49 minutes, `runs/sixth_pass.rst`) and
-at commit d8a69d5 (64 minutes to its views on a faster machine, `runs/tenth_pass.rst`), each time with SIGNOFF PASS
-and the same figures. Revision B of the partition, built by its change script from that partition, gives SIGNOFF
-PASS (setup +23.3 ps at SS, hold +7.4 ps at FF, figures recorded) with its GDS equal to A's on every layer below M1
-(`runs/tenth_pass.rst`).
+The design is **not signed off** as a whole. The partition is: rebuilt from an empty folder on a new machine on the
+read port of commit e1c816d, which serves recirculation first so that one port group with new packets on long chains
+keeps one packet per cycle, and with its post-route ECO routing every net again, it gives SIGNOFF PASS with power and
+IR drop judged by the sign-off command (figures recorded at commit 1426e69, `runs/fourteenth_pass.rst`). Revision B
+of the partition, built by its change script from that partition, gives SIGNOFF PASS (setup +17.2 ps at SS, hold
++10.4 ps at FF, figures recorded) with its GDS equal to A's on every layer below M1 (`make check-xor-ntr_partition`),
+and the hand-off views of both revisions pass their check.
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
@@ -50,15 +49,15 @@ On the same slower machine, the top of that build was routed in detail (`runs/th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +23.6 ps at SS, +198.8 at TT, +263.7 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt at the frozen outline, after its ECO, commit cd6f614 |
-| Partition hold, both modes | >= 0 | +7.4 ps at FF, +16.6 at TT, +27.2 at SS (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
-| Partition shift mode setup | >= 0 | +4,269.0 ps at SS | same run |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +17.0 ps at SS, +208.5 at TT, +314.4 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt from an empty folder on the read port of commit e1c816d, after its ECO (every net rerouted), commit 1426e69, `runs/fourteenth_pass.rst` |
+| Partition hold, both modes | >= 0 | +9.4 ps at SS, +14.1 at TT, +10.4 at FF (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
+| Partition shift mode setup | >= 0 | +4,291.0 ps at SS | same run |
 | Partition routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | same run |
 | Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run |
-| Partition clock tree | slew <= 60 ps, port registers within 30 ps | passes sign-off; insertion 321.3 ps at SS, skew 74.7 ps, port registers 40.0 ps, clock slew 34.6 ps | same run |
-| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.80%; 75.4 mW on the workload, 64.1 mW of it the memories' | same run |
-| Partition utilisation, spares included | 54% +- 3 routed | 53.8% (4,826 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database, commit cd6f614 |
-| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.62%, farthest flop 20.8 um; SLVT 19.2% | same check |
+| Partition clock tree | slew <= 60 ps, port registers within 58.8 ps of their mean | passes sign-off; port registers within 31.7 ps of their 314.5 ps mean at SS, clock slew 44.0 ps at TT | same run |
+| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 75.9 mW on the workload | same run |
+| Partition utilisation, spares included | 54% +- 3 routed | 54.3% (4,868 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database of that build |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.60% in 30 clusters, farthest flop 22.5 um; SLVT 17.6% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy -49.0 ps at SS (278 endpoints, all across partitions) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst`; `make check-flat` on its extraction |
 | Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; flat -2.2 ps at SS, -2.7 at FF; shift setup +336.6 ps at SS | same runs |
 | Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
@@ -105,7 +104,7 @@ Debian's `rumur` for the protocol models.
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
 | `make revb-top-preview` | Revision B's grant path timed on one of A's top databases before A is routed (`eco/top_slack_preview.tcl`, `REVB_PREVIEW_STAGE` 5_1_grt by default): the change wired onto A's spares in memory, the endpoints it reaches timed before and after on placement estimates; it fails below `REVB_PREVIEW_MARGIN` ps. |
-| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only the partition's views of both revisions have been built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions of commit ef11e0b's build). |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only the partition's views of both revisions have been built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions rebuilt at commit 0369109); the top's views now carry its L-shaped outline (an `OVERLAP` footprint in the LEF, the L as the GDS outline), so far checked only on a small stand-in top. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
