@@ -11,9 +11,10 @@ The top level `ntr_top` holds four copies of one hardened partition `ntr_partiti
 
 ![Partition routed](runs/partition_routed.png)
 
-The routed partition of the second full pass (121.5 x 106.48 um, filler cells drawn blue): descriptor macro top right
-below the north strip, the context row in mirrored pairs, flops red, spare clusters green. The routed top of the third
-pass is `runs/top_routed.png`, and the placements are in `runs/partition_placement.png` and `runs/top_placement.png`.
+The routed partition of this build (123.0 x 106.48 um, commit 0369109, after its ECO; filler cells drawn blue): the
+descriptor macro top right, the context memories in mirrored pairs along the south, flops red, spare clusters green.
+The routed top of the third pass is `runs/top_routed.png`, and the placements are in `runs/partition_placement.png`
+and `runs/top_placement.png`.
 
 ## Status
 
