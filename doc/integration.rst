@@ -9,7 +9,7 @@ test and program the block. Port behaviour is specified in the Avellanedo-NTR in
 here.
 
 Revision A of the top is not routed in this revision of the repository. The partition is signed off (SIGNOFF PASS,
-commit cd6f614, record "Fourth pass", section "Partition at 123.0 x 106.48 um"). The top's figures below come from
+commit 1426e69, record "Fourteenth pass", section "The partition rebuilt"). The top's figures below come from
 the last top that was routed and signed off in part, the top after its post-route ECO (commit d2ad2ec, record "Top
 post-route ECO"). That top was 605 um wide on partitions of 121.5 um and had the stock clock tree, so its figures
 describe an earlier layout than the one that will be handed off. Where a figure of the current top does not exist
@@ -77,8 +77,9 @@ resets are high, because packet traffic does not depend on it.
 Clock port, level               Insertion at SS           Skew        Port          Run
                                                                       registers
 ==============================  ========================  ==========  ============  ================================
-``clk``, partition              321.3 ps                  74.7 ps     40.0 ps       sign-off of commit cd6f614
-                                                                                    (record "Fourth pass")
+``clk``, partition              336.4 ps                  79.2 ps     56.5 ps       clock report on the sign-off of
+                                                                                    commit 1426e69 (record
+                                                                                    "Fourteenth pass")
 ``clk``, top after its ECO      808.2 ps mean             273.7 ps    136.1 ps      sign-off and clock report of
 (605 um top, stock tree)                                              from their    commit d2ad2ec (record "Top
                                                                       mean          post-route ECO")
@@ -146,7 +147,7 @@ port register leaves its data 470 ps to reach the ``exit_data`` pin at SS, inclu
 
 The budgets were measured by sign-off's timing check on each level's extracted layout: propagated clocks, the SDC of
 each mode, 5% OCV, 35 ps setup and 8 ps hold uncertainty, setup and hold at SS, TT and FF. The partition passes with
-every port (commit cd6f614). The top after its ECO (commit d2ad2ec) reported setup at -210.3 ps and hold at -69.0 ps
+every port (commit 1426e69). The top after its ECO (commit d2ad2ec) reported setup at -210.3 ps and hold at -69.0 ps
 at SS (estimates), with its worst paths inside the block, and its port registers outside the 58.8 ps limit as above.
 The run records give no slack for the top's port paths alone. The current top has no such figure.
 
@@ -170,15 +171,14 @@ the top. The chip's own drop down to the top's M7 pins is not in either share.
 =====================================  =================  ===========================  ===============================
 Figure                                 Partition          Top                          Run
 =====================================  =================  ===========================  ===============================
-IR drop, worst rail (estimate)         0.80% (limit 1%)   1.25% (limit 2%)             sign-off of commits cd6f614 and
+IR drop, worst rail (estimate)         0.80% (limit 1%)   1.25% (limit 2%)             sign-off of commits 1426e69 and
                                                                                        d2ad2ec
-Power on the workload (estimate)       75.4 mW at TT,     49.9 mW, the partitions not  same runs
-                                       64.1 mW of it the  counted
-                                       memories
+Power on the workload (estimate)       75.9 mW at TT      49.9 mW, the partitions not  same runs
+                                                          counted
 Current top                            --                 not routed, no figure        none
 =====================================  =================  ===========================  ===============================
 
-From these, one unit draws about 350 mW on the workload (49.9 mW plus four partitions of 75.4 mW, an estimate).
+From these, one unit draws about 350 mW on the workload (49.9 mW plus four partitions of 75.9 mW, an estimate).
 
 Configuration ring
 ------------------
@@ -271,21 +271,21 @@ change uses 17 spare gates and one spare flop and reroutes 44 nets. Its sticky d
 already has on a clock leaf and in a scan chain, and the change keeps the flop's chain connections, so the partition
 keeps A's four chains of 1,561 flops. The scan shift simulation has not been run on B's netlist.
 
-B's partition is built and passes sign-off in every check but ``record``, because no run of it has been recorded
-yet. Against A's partition:
+B's partition, built by its change script on A's partition, passes sign-off with its figures recorded. Against A's
+partition:
 
 =====================================  =================  =================  =====================================
 Partition figure                       A                  B                  Run
 =====================================  =================  =================  =====================================
-Setup WNS at SS (func)                 +23.6 ps           +23.3 ps           sign-off of commits cd6f614 (A) and
-                                                                             a1482b9 (B, record "Revision B
-                                                                             partition", section "Sign-off")
-Hold WNS at FF                         +7.4 ps            +7.4 ps            same runs
+Setup WNS at SS (func)                 +17.0 ps           +17.2 ps           sign-off of commit 1426e69 (record
+                                                                             "Fourteenth pass", section "The
+                                                                             partition rebuilt")
+Hold WNS at FF                         +10.4 ps           +10.4 ps           same runs
 Pins over the slew limit               0                  0                  same runs
 IR drop, worst rail (estimate)         0.80%              0.80%              same runs
-Power on the workload (estimate)       75.4 mW            76.4 mW            same runs
-Cell area                              4,826 um2          4,826 um2          same runs
-Wire length                            253,120 um         253,630 um         same runs
+Power on the workload (estimate)       75.9 mW            76.5 mW            same runs
+Cell area                              4,868 um2          4,868 um2          same runs
+Wire length                            263,076 um         263,577 um         same runs
 =====================================  =================  =================  =====================================
 
 B's top has a gate-level sketch, checked against B's grant RTL with Yosys, and a spare check that finds a spare for
