@@ -69,8 +69,8 @@ every net (``NTR_ECO_ROUTE``    34,388   11,648, 1,462, 1,071, 27, 1, 1 and 0 in
 = all)                                   +18.1 ps
 ==============================  =======  =========================================================================
 
-The 301 markers of the first were spacing and shorts against VDD and VSS on M1 to M3, 125 of them on gated clock
-nets and the scan-enable buffers' nets, and the same count held from the third round on: the router did not work
+The 301 markers of the first were spacing and shorts against VDD and VSS on M1 to M3, 125 of them naming a clock
+net and many others the scan-enable buffers' nets, and the same count held from the third round on: the router did not work
 on them. After the retry the second route in the same session started as a route of every net, but did not converge
 as the flow's own route does. Which of its inputs held the markers was not found. The route of every net keeps the
 placement and the global route's guides of the nets whose pins did not change, and is now the partition's ECO route
@@ -101,3 +101,55 @@ all 13 layers below M1, and ``make handoff-A-ntr_partition handoff-B-ntr_partiti
 The top rebuilt
 ---------------
 
+The top's RTL did not change. ``make top-place`` (4 threads) ran beside the partition from 05:07 to 05:17 UTC on
+the placed partition's views; the tree, global route and both repair passes followed once the routed partition's
+views existed (07:22 to 08:10), and ``make top-final`` on 11 threads.
+
+========================================  ==========  ==========  ===========
+Stage (flow figures, SS setup, FF hold)   Setup (ps)  Hold (ps)   Overflow
+========================================  ==========  ==========  ===========
+global route                              -3.6        -74.1       285
+after repair pass 0                       -12.5       -5.0        267
+after repair pass 1                       -26.6       -14.1       304
+detailed route, final report              -15.4       588 misses  --
+========================================  ==========  ==========  ===========
+
+Detailed routing took 62.8 minutes on 11 threads with a peak of 30.1 GB. Violations after each round: 27,857,
+4,736, 3,481, 225, 73, 25, 14, 14, 9, 9, 9 and 9. The nine markers sit where the thirteenth pass's six did: nets
+(``recirc_data[1163]``, ``recirc_data[1169]`` and three feeds) run about 2.3 um on M6 into partition 2's north-west
+corner (x 346.03 to 348.46 um, y 131.5 to 134.6 um), across its obstruction and its VDD and VSS straps, at the mouth
+of the channel between partitions 1 and 2. Two builds on different machines and partitions now end there, so the
+corner, not chance, holds them; the cause (pin access at the partition's north edge next to its corner, or the
+channel's track supply on M6) was not found on this pass. The post-route ECO reroutes the nets of those markers.
+
+``top_routed_0369109.png`` is that routed top before its ECO (``scripts/layout_boxes.tcl`` on the base variant's
+``6_final.odb``, then ``scripts/layout_picture.py`` at 1,200 pixels): partitions and SRAMs yellow, flops red, spare
+clusters green, filler blue.
+
+Revision B's grant path was timed again on this top's global route after both repair passes (``make
+revb-top-preview``): the change costs 117.1 ps on its 71 endpoints, A +11.5 ps and B -105.7 ps at SS, worst at
+``u_admission/unit_count[4]``. A still does not leave B the slack it needs.
+
+What was not done on this pass
+------------------------------
+
+The post-route ECO (``make top-eco``) started at 09:23 UTC. On sign-off's extraction of the routed top it read
+setup -18.0 ps and hold -16.1 ps; it split 5 clock leaves over 55 ps, repaired slew, setup and hold, and ended at
++7.4 ps and +5.0 ps on its estimates with 395 cells new, resized or moved and 779 nets to route with the rest held,
+the nets of the nine markers among them. The first held route left 156 violations after ten rounds (2,929, 778, 513,
+250, 214, 194, 180, 175, 169, 165 and 156 along the way; 107 shorts, 77 of them on M2). The held retry then routed
+``clknet_0_clknet_tap_clk_6``, the split leaves' feed that had held 23 of the thirteenth pass's markers, without the
+tree's double spacing, freed 86 held nets within 0.3 um of 14 markers against fixed shapes and 190 named by the
+report: 969 nets in the second held route. That route was still running when this record was written, so the top
+has no ECO'd database on this pass.
+
+Not run on this pass's top: its sign-off, flat timing, the port budgets, the clock report, the scan check, the
+floorplan check, revision B's top, the XOR of the top and the top's hand-off views, which would be the first real
+run of the L-shaped abstract. Every top row of the pending list keeps its earlier figures, except the two rows
+updated from this pass (``revision_b``, ``revision_b_grant_slack``).
+
+CI
+--
+
+A clean clone passed ``.ci/run`` with an empty home at commits 6f5cfdd (494 s) and 85908c4 (628 s, niced beside the
+top's detailed route).

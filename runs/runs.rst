@@ -221,6 +221,12 @@ partition ECO, incremental   e1c816d    partition    ECO, route stopped   --    
 route                                                on 301 (10 rounds)
 partition ECO, every net     0369109    partition    ECO, route of every  +17.0     0          +9.4 (SS)       0            0      4,868
 rerouted                                             net, sign-off
+top, seventh machine, grt    0369109    top          global route, two    -26.6     -37.9      -14.1           304          --     --
+                                                     repair passes
+B preview on this build      0369109    top          global route,        -105.7    --         --              --           --     --
+                                                     change in memory
+top, seventh machine, route  0369109    top          detailed route, 12   -15.4     -15.4      588 misses      --           9      --
+                                                     rounds, GDS
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

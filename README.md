@@ -48,6 +48,8 @@ On a sixth machine, about twice as slow, the partition and its revision B were r
 
 On the same slower machine, the top of that build was routed in detail (`runs/thirteenth_pass.rst`): 157.3 minutes on 11 threads, 31.4 GB peak, ending with six markers where three nets run on M6 into partition 2's north-west corner at the mouth of the channel between partitions 1 and 2; the flow's final report reads setup -15.1 ps. On sign-off's extraction the ECO started from setup -15.1 ps and hold -43.2 ps and ended at +0.4 and +5.0 ps on its estimates, but its first held route stopped on a clock net's non-default rule, which the splice did not copy; the route and splice now carry it. Run again, that held route left 110 violations, and the retry's second route, with 3,064 nets freed, did not converge (58,114 violations after its first round) and was stopped, so this pass's top has no ECO'd database and was not judged by sign-off. The partition's port budgets are now measured on the top (`make check-budgets`); on the global route's estimates `recirc_more` takes 887.9 ps against its 750. The hand-off views of both partitions are built.
 
+On a seventh machine with an empty build folder (`runs/fourteenth_pass.rst`), the top was built again on this pass's signed-off partition: after both repair passes at global routing setup -26.6 ps, hold -14.1 ps and 304 wires of overflow (flow figures); detailed routing on 11 threads took 62.8 minutes (30.1 GB peak) and ended with 9 markers where three to five nets run on M6 into partition 2's north-west corner, the place of the thirteenth pass's six; the flow's final report reads setup -15.4 ps. On sign-off's extraction its ECO started from setup -18.0 ps and hold -16.1 ps and ended at +7.4 and +5.0 ps on its estimates (5 clock leaves split, 395 cells new, resized or moved, 779 nets to route with the rest held). Its first held route left 156 violations after ten rounds (107 shorts); the held retry then routed the split leaves' feed `clknet_0_clknet_tap_clk_6` without the tree's double spacing and freed 276 held nets, and the second held route was still running when this revision was written, so this pass's top has no ECO'd database and was not judged by sign-off. The layout picture of the routed top before its ECO is `runs/top_routed_0369109.png`. On its global route revision B's change costs 117.1 ps on the grant's endpoints (A +11.5 ps, B -105.7 ps at SS).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +17.0 ps at SS, +208.5 at TT, +314.4 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt from an empty folder on the read port of commit e1c816d, after its ECO (every net rerouted), commit 1426e69, `runs/fourteenth_pass.rst` |
