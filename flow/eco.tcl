@@ -94,7 +94,8 @@ foreach inst [$block getInsts] {
 # NTR_ECO_ROUTE = held routes the touched nets in a scratch session of their
 # own (below), so no incremental global route follows the edits, and setup
 # repair may buffer.
-set held_route [expr {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "held"}]
+set route_mode [expr {[env_var_exists_and_non_empty NTR_ECO_ROUTE] ? $::env(NTR_ECO_ROUTE) : ""}]
+set held_route [expr {$route_mode eq "held"}]
 remove_fillers
 if {!$held_route} {
     global_route -start_incremental
@@ -413,10 +414,10 @@ if {[env_var_exists_and_non_empty NTR_ECO_DRC_REPORT]} {
 # Neighbours in their own row and the rows above and below, in buckets of 5 um
 # along each row, unless NTR_ECO_NEIGHBOURS = 0: on the top, a pin in the row
 # below a new cell lost its access point (DRT-1231) in the second round of
-# detailed routing. The partition's signed-off ECO ran with them. On the top
+# detailed routing. The partition's ECO routes every net and needs none. On the top
 # they doubled the rerouted nets (11,426 against 5,076), and the retry after
 # detailed routing covers a lost access point.
-set neighbours [expr {![info exists ::env(NTR_ECO_NEIGHBOURS)] || $::env(NTR_ECO_NEIGHBOURS)}]
+set neighbours [expr {$route_mode ne "all" && (![info exists ::env(NTR_ECO_NEIGHBOURS)] || $::env(NTR_ECO_NEIGHBOURS))}]
 if {$neighbours} {
     set bucket [ord::microns_to_dbu 5.0]
     set reach [ord::microns_to_dbu 1.0]
@@ -450,11 +451,9 @@ if {$neighbours} {
     }
 }
 # NTR_ECO_ROUTE = all routes every signal and clock net again on the edited
-# placement. The partition of commit e1c816d, after 34 new buffers, left 301
-# violations in its incremental route that ten more rounds did not move, with
-# a pin left without an access point; a route of every net from new guides
-# starts from the same placement the flow's own route had.
-if {[env_var_exists_and_non_empty NTR_ECO_ROUTE] && $::env(NTR_ECO_ROUTE) eq "all"} {
+# placement, so the neighbours above are not sought. Only the nets whose pins
+# changed get new global routes; the others keep their guides.
+if {$route_mode eq "all"} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
             dict set rerouted [$net getName] $net

@@ -219,7 +219,9 @@ top ECO, held retry route    8bf66a3    top          held route 2,        --    
 partition, seventh machine   e1c816d    partition    detailed route, GDS  +23.4     0          no misses       0            0      --
 partition ECO, incremental   e1c816d    partition    ECO, route stopped   --        --         --              --           301    --
 route                                                on 301 (10 rounds)
-partition ECO, every net     0369109    partition    ECO, route of every  +17.0     0          +9.4 (SS)       0            0      4,868
+partition ECO, no            e1c816d    partition    ECO, route stopped   --        --         --              --           1688   --
+neighbours                                           by hand in round 1
+partition ECO, every net     0369109    partition    ECO, route of every  +17.0     0          +10.4           0            0      4,868
 rerouted                                             net, sign-off
 top, seventh machine, grt    0369109    top          global route, two    -26.6     -37.9      -14.1           304          --     --
                                                      repair passes
@@ -227,6 +229,8 @@ B preview on this build      0369109    top          global route,        -105.7
                                                      change in memory
 top, seventh machine, route  0369109    top          detailed route, 12   -15.4     -15.4      588 misses      --           9      --
                                                      rounds, GDS
+top ECO, held route 1,       27e8d8c    top          ECO repair, then     +7.4      0          +5.0 before     --           156    --
+seventh machine                                      held route                                routing
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
