@@ -118,6 +118,24 @@ proc ntr_macros {block} {
     return $macros
 }
 
+# Mouths of the channels between neighbouring partitions, west to east, as
+# boxes {x0 y0 x1 y1} in database units: each channel's north end, depth um
+# deep, below the partitions' shared top edge
+proc ntr_channel_mouths {block depth} {
+    set partitions [lsort -command {apply {{a b} {
+        expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+    }}} [ntr_insts_of $block ntr_partition]]
+    set boxes {}
+    foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+        set w [$west getBBox]
+        set e [$east getBBox]
+        set top [expr {min([$w yMax], [$e yMax])}]
+        set bottom [expr {max([$w yMin], [$e yMin], $top - [ntr_dbu $block $depth])}]
+        lappend boxes [list [$w xMax] $bottom [$e xMin] $top]
+    }
+    return $boxes
+}
+
 proc ntr_insts_of {block pattern} {
     set found {}
     foreach inst [$block getInsts] {

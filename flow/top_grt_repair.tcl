@@ -1,12 +1,10 @@
 # Repair at global routing for the top, and its global route made again
 #
-# The top's global route keeps a few hundred wires of overflow at the mouth of
-# the channel between partitions 1 and 2, where the north strip's buses pass
-# (every overflowing gcell of the spread top lies in x 320-360 um, y 120-160
-# um). With that overflow allowed, the flow's incremental global routes stop
-# or run for hours (top_grt_pre.tcl, and the top's post-route ECO), so the
-# flow's repair after global routing is skipped and the routed top started
-# with setup, hold and slew misses that only a post-route ECO could mend.
+# The top's global routes are allowed overflow, and with it allowed the flow's
+# incremental global routes stop or run for hours (top_grt_pre.tcl, and the
+# top's post-route ECO), so the flow's repair after global routing is skipped
+# and the routed top would start with setup, hold and slew misses that only a
+# post-route ECO could mend.
 #
 # This stage mends them without incremental routing. It reads a copy of a
 # global route's database (NTR_GRT_REPAIR_INPUT, copied by make), takes every net's

@@ -50,6 +50,22 @@ foreach partition $partitions {
     set x [expr {$origin + $width + 10.0}]
 }
 
+# Channel mouths
+# The channels between partitions hold the cells that serve the partitions'
+# west-edge pins (configuration, clock, reset and scan), and the north
+# strip's buses turn down through their mouths to the partitions' north-edge
+# pins. On the top routed at commit c041d00, placement repair had put 164
+# buffers of those buses into the top 26 um of the channel between partitions
+# 1 and 2, and 190 of the 639 nets through the gcells that overflowed at that
+# channel's mouth had a pin on a cell in the channel. The top NTR_CHANNEL_MOUTH
+# um of each channel is blocked for global placement and placement repair
+# here, and opened again before legalization (top_mouths.tcl).
+set mouths [ntr_channel_mouths $block $::env(NTR_CHANNEL_MOUTH)]
+foreach box $mouths {
+    odb::dbBlockage_create $block {*}$box
+}
+puts "Macros: [llength $mouths] channel mouths blocked for placement"
+
 # Scoreboard
 # Both copies stand upright at the west end of the north strip, one above the
 # other, with their pins to the east where the parser queue and the update

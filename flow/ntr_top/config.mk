@@ -32,6 +32,10 @@ export MACRO_PLACEMENT_TCL = $(NTR_FLOW)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(NTR_FLOW)/macro_check.tcl
 export PDN_TCL = $(NTR_FLOW)/top_pdn.tcl
 export POST_PDN_TCL = $(NTR_FLOW)/top_pins.tcl
+# Depth of each channel's mouth kept free of cells by placement (top_macros.tcl
+# and top_mouths.tcl)
+export NTR_CHANNEL_MOUTH = 30
+export PRE_DETAIL_PLACE_TCL = $(NTR_FLOW)/top_mouths.tcl
 # The grant loop's cells in a box beside the issue buffer's west end, north of
 # it (top_regions.tcl, x0 y0 x1 y1 in um)
 export NTR_GRANT_REGION = 170 166 220 196
@@ -92,10 +96,9 @@ export NTR_TRUNK_PADS = BUFx2_ASAP7_75t_L 25 0
 export NTR_CTS_SETUP_ITERATIONS = 300
 
 # Global routing
-# Global routing keeps three to eleven wires of overflow in four gcells at
-# partition 2's north-west corner, whose edges cut the gcells there, from the
-# 15th extra iteration to the 30th (GRT-0116). Every call is allowed that
-# overflow (top_grt_pre.tcl) and the detailed router is left to clear it.
+# Every call is allowed overflow (top_grt_pre.tcl), which the detailed router
+# is left to clear. With the channel mouths kept free at placement there was
+# none after the global route or its repair passes (runs/fifteenth_pass.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 # Long nets were routed on M2 (140 of 200 um on the worst path's widest net):
 # layers are assigned by resistance, and M2 and M3 keep less of their
