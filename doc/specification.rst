@@ -288,7 +288,10 @@ register beside it, and the grant region stands beside the issue buffer.
 North strip width. A cut through the strip carries about 1,150 bus wires (the broadcast and the merge, 576 bits
 each) plus about 260 configuration, scan and reset wires. The 65.5 um strip above the partitions gives 2,390 tracks
 on M4 and M6 together at their pitches, about 1,790 after the router's 0.25 derate, so the cut is about 79% full.
-The partitions stand 10 um apart, inside the 12 um limit on channels. The scoreboard macros stand
+The partitions stand 10 um apart, inside the 12 um limit on channels. The channels hold the cells that serve the
+partitions' west-edge pins, but the top 30 um of each, its mouth, where the north strip's buses turn down to the
+partitions' north-edge pins, is kept free of cells by global placement and placement repair
+(``flow/top_macros.tcl``, ``flow/top_mouths.tcl``). The scoreboard macros stand
 upright (never rotated by 90 degrees, because ASAP7's fins and gates run one way across the die) at the strip's west
 end, where the exit broadcast does not run.
 
@@ -391,7 +394,8 @@ report and GDS. The partition's views and sign-off come from that variant.
 The stage can mend the clock tree first (``flow/eco_clock.tcl``). A leaf whose registers see more slew than
 ``NTR_ECO_CLOCK_SLEW`` at the slow corner is split: a copy of its buffer, on the same input net, takes the half of its
 registers farther from it. A net with a single register load gets the next stronger buffer instead. The top's ECO
-splits leaves over 55 ps at SS (about 50 ps at typical, against sign-off's 60 ps). A port-skew step that moved leaf
+splits leaves over ``TOP_ECO_CLOCK_SLEW`` ps at SS when it is given (55 ps, about 50 ps at typical against
+sign-off's 60, on the tops that needed it); by default it splits none. A port-skew step that moved leaf
 buffers up their clock path was tried on the top's sixth try and taken out: the moved buffer loaded the new net,
 whose driver then slowed for every leaf below it, and sign-off read the port registers 169.5 ps from their mean.
 
@@ -405,17 +409,16 @@ net (``RSZ-0075``).
 
 The two levels route the ECO's nets in different ways:
 
-- The partition reroutes, by incremental global routing and the detailed router, the nets of new, resized and moved
-  cells and those of the cells beside them in their own row and the rows above and below (``NTR_ECO_NEIGHBOURS``): a
-  new cell's pins and wires can leave a neighbour's pin with no access point (``DRT-1231``). Where the router still
-  names such a pin, that cell's nets are rerouted and the route runs again, three times at most.
-- The top (``NTR_ECO_ROUTE = held``) routes them as revision B's change is routed: in a scratch session with every
-  other net held as special wiring (``eco/partition_route.tcl``), spliced into the edited database
-  (``eco/partition_splice.tcl``). An incremental global route through the channel between partitions 1 and 2, which
-  keeps overflow, did not end in two hours. A held net can't give way, so where the held route leaves violations the
-  held nets that its report names are freed and the route runs once more (``eco/held_retry.tcl``). The full reroute
-  of every net that the third pass needed took 1.5 hours and changed the untouched nets' extraction; it is no longer
-  part of the flow.
+- The partition routes every signal and clock net again on the edited placement (``NTR_ECO_ROUTE = all``): only
+  the nets whose pins changed get new global routes, and the others keep their guides. Where the router names a pin
+  with no access point (``DRT-1231``), that cell's nets are rerouted and the route runs again, three times at most.
+- The top (``NTR_ECO_ROUTE = held``, unless ``TOP_ECO_ROUTE = all`` asks for the partition's way) routes them as
+  revision B's change is routed: in a scratch session with every other net held as special wiring
+  (``eco/partition_route.tcl``), spliced into the edited database (``eco/partition_splice.tcl``). A held net can't
+  give way, so where the held route leaves violations the held nets that its report names are freed and the route
+  runs once more (``eco/held_retry.tcl``). The top splits clock leaves only when ``TOP_ECO_CLOCK_SLEW`` is given,
+  since a split leaf's feed, a long clock net with the tree's double spacing, is rerouted whole. After the held route
+  the cells named by ``TOP_ECO_VT_SWAP`` take their SLVT twins (``flow/vt_swap.tcl``), which needs no new wire.
 
 Other settings, used at both levels unless said:
 
