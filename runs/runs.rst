@@ -231,6 +231,20 @@ top, seventh machine, route  0369109    top          detailed route, 12   -15.4 
                                                      rounds, GDS
 top ECO, held route 1,       27e8d8c    top          ECO repair, then     +7.4      0          +5.0 before     --           156    --
 seventh machine                                      held route                                routing
+top, channel mouths free,    b5de34a    top          global route, two    +20.8     0          -3.4            0            --     --
+grt                                                  repair passes
+B preview on this build      b5de34a    top          global route,        -130.6    --         --              --           --     --
+                                                     change in memory
+top, channel mouths free,    b5de34a    top          detailed route, 9    -7.7      -12.5      210 misses      --           0      --
+route                                                rounds, GDS
+top ECO, held route 1,       b5de34a    top          ECO repair with      +9.8      0          +5.0 before     --           38     --
+leaves split                                         leaves split, then                        routing
+                                                     held route
+top ECO, held retry route    b5de34a    top          held route 2,        --        --         --              --           9371   --
+                                                     stopped in round 1
+top ECO, no leaf split,      b5de34a+   top          ECO repair, then     +9.8      0          +5.0 before     --           45     --
+held route                                           held route, in                            routing
+                                                     round 7
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -278,6 +292,8 @@ Records of the runs that decided something:
   views of both partitions.
 - ``fourteenth_pass.rst``: the read port's order for one loaded port group, the top's L in its hand-off views, both
   partitions rebuilt and signed off on a new machine with the ECO routing every net again, and the top rebuilt.
+- ``fifteenth_pass.rst``: the channel mouths kept free of cells at placement, which took the top's global route to
+  no overflow and its detailed route to no violation, and the top's post-route ECO without split clock leaves.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
   from 99% to 40% at placement, judged to global routing beside the default flow on the same global placement.
 - ``second_full_pass.rst``: the partition's edge pins, hold margin and slew limit over three routed runs, the top's
@@ -292,4 +308,5 @@ the placed top of commit 2c7fcc7 (``LAYOUT_DB`` set to its ``split`` variant's `
 ``top_routed.png`` from the rebuilt top's final database of the third pass, and ``top_eco_routed.png`` the same way
 from the top's final database after its ECO without the port-skew moves (``scripts/layout_boxes.tcl`` with
 ``LAYOUT_DB`` set to it), and ``top_routed_bfce99f.png`` the same way from the routed top of commit bfce99f before
-any ECO (``pads0`` variant's ``6_final.odb``).
+any ECO (``pads0`` variant's ``6_final.odb``), and ``top_routed_b5de34a.png`` the same way from the routed top of
+commit b5de34a before its ECO (the ``base`` variant's ``6_final.odb``, 1,200 pixels, fifteenth pass).

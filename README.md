@@ -50,6 +50,8 @@ On the same slower machine, the top of that build was routed in detail (`runs/th
 
 On a seventh machine with an empty build folder (`runs/fourteenth_pass.rst`), the top was built again on this pass's signed-off partition: after both repair passes at global routing setup -26.6 ps, hold -14.1 ps and 304 wires of overflow (flow figures); detailed routing on 11 threads took 62.8 minutes (30.1 GB peak) and ended with 9 markers where three to five nets run on M6 into partition 2's north-west corner, the place of the thirteenth pass's six; the flow's final report reads setup -15.4 ps. On sign-off's extraction its ECO started from setup -18.0 ps and hold -16.1 ps and ended at +7.4 and +5.0 ps on its estimates (5 clock leaves split, 395 cells new, resized or moved, 779 nets to route with the rest held). Its first held route left 156 violations after ten rounds (107 shorts); the held retry then routed the split leaves' feed `clknet_0_clknet_tap_clk_6` without the tree's double spacing and freed 276 held nets, and the second held route was still running when this revision was written, so this pass's top has no ECO'd database and was not judged by sign-off. The layout picture of the routed top before its ECO is `runs/top_routed_0369109.png`. On its global route revision B's change costs 117.1 ps on the grant's endpoints (A +11.5 ps, B -105.7 ps at SS).
 
+On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were traced to the mouth of the channel between partitions 1 and 2, where placement repair had put 164 bus buffers and every overflowing gcell lay. The top 30 um of each channel is now kept free of cells by global placement and placement repair (`flow/top_macros.tcl`, `flow/top_mouths.tcl`). Rebuilt so, the top's global route and both repair passes end with no overflow (setup +20.8 ps, hold -3.4 ps, flow figures), and detailed routing on 11 threads ends with no violation after nine rounds (83.0 minutes, 31.9 GB); the flow's final report reads setup -7.7 ps. Judged by the sign-off command before its ECO (not recorded), routing, LVS, the grid, every clock item, IR drop and power pass, the corner markers are gone, and what fails is timing (setup -7.7 ps at SS on 5 endpoints, hold -29.9 ps at SS and -26.4 ps at FF on 255) and slew (22 pins over at SS, worst 457.7 ps); the deck's DRC was stopped unfinished to free cores. The project's floorplan check passes on it (spares 2.94%, farthest flop 24.5 um, SLVT 27.7%), and the top's hand-off views, the first real build of its L-shaped abstract, give HANDOFF PASS. The post-route ECO repairs to +9.8 ps and +5.0 ps on its estimates, but its held route did not end clean on this pass: with clock leaves split, the split leaves' feed held 23 of the first route's 38 violations, as in the two passes before; since the routed top passes every clock item, leaves are no longer split by default, and that held route was still in its rounds when this revision was written. So this pass's top has no ECO'd database and no sign-off. On its global route revision B's change costs 109.4 ps on the grant's endpoints (A -21.2 ps, B -130.6 ps at SS, placement estimates). The layout picture of the routed top before its ECO is `runs/top_routed_b5de34a.png`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +17.0 ps at SS, +208.5 at TT, +314.4 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt from an empty folder on the read port of commit e1c816d, after its ECO (every net rerouted), commit 1426e69, `runs/fourteenth_pass.rst` |
@@ -64,17 +66,18 @@ On a seventh machine with an empty build folder (`runs/fourteenth_pass.rst`), th
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy -49.0 ps at SS (278 endpoints, all across partitions) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst`; `make check-flat` on its extraction |
 | Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; flat -2.2 ps at SS, -2.7 at FF; shift setup +336.6 ps at SS | same runs |
 | Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | 4 of 9,035 clock pins over 60 ps at TT (worst 76.0 ps, spare flop `spare_c60_flop_0_0`); every other clock item passes; own report: insertion 620.6 ps mean at SS, skew 103.5 ps, port registers 86.8 ps apart | same run; `make check-clocks` |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | every clock item passes on the top of commit b5de34a before its ECO; own report: insertion 586.3 ps mean at SS and 356.5 at FF, skew 66.5 and 64.0 ps, port registers 60.3 and 62.6 ps apart (the tenth pass's ECO'd top had 4 spare flops' clock pins over 60 ps at TT) | same run; `make check-clocks` on its extraction |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
 | Top with its own partition clock feeds and the grant loop's placement buffers taken off (flow figures, not sign-off) | as above | after the tree: setup -31.0 ps, hold +2.9 ps with 3,152 hold buffers, clock target 602.4 ps at SS (701.6 before); at global routing: setup +7.4 ps, hold -87.7 ps, 538 wires of overflow | flow run of commit 2c7fcc7, `runs/sixth_pass.rst` |
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
-| Top routing, LVS, grid | clean | 1 short, VDD to `net30092` on M4 at (201.206, 176.568) um, with 1 end-of-line marker; LVS finds the same short; grid passes (the flow's router reported none on its route or the ECO's) | same run |
-| Top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 (M4 may not bend) at the short's place | same run |
+| Top of commit b5de34a routed, before its ECO (sign-off, not recorded) | as above | setup -7.7 ps at SS (5 endpoints); hold -29.9 ps at SS, -19.2 at TT, -26.4 at FF (255 endpoints); 22 pins over slew at SS, 7 at TT, 21 at FF (worst 457.7 ps); flat across the hierarchy setup -33.0 ps at SS (66 endpoints across partitions), hold -39.1 ps at SS and -34.0 at FF | `signoff run signoff/ntr_top.toml -D final=.../base`, `make check-flat` on its extraction, `runs/fifteenth_pass.rst` |
+| Top routing, LVS, grid | clean | clean on the top of commit b5de34a before its ECO: routing, LVS and grid pass, and the flow's router left no violation (the tenth pass's ECO'd top had 1 short, VDD to `net30092`) | `signoff run signoff/ntr_top.toml -D final=.../base` on that top, not recorded, `runs/fifteenth_pass.rst` |
+| Top DRC | no class beyond a stock block's | not judged on the top of commit b5de34a: the deck's run was stopped unfinished to free cores; on the fourteenth pass's routed top it found nothing on 261 of 1,302 sampled windows | same run; `runs/fifteenth_pass.rst` |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | IR passes; 353.08 mW on the workload, each partition counted at 75.38 mW (third pass: 1.25%, 49.9 mW without the partitions, commit d2ad2ec) | same run |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,590.2 um2 of cells; spares 2.60% in 87 clusters, farthest flop 27.3 um (fails); SLVT 27.0% | `make check-floorplan-final` on the top of commit d8a69d5 after its ECO |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,363 um2 of cells (11.1% of the core less macros); spares 2.94% in 135 clusters, farthest flop 24.5 um; SLVT 27.7% | the project's floorplan check on the top of commit b5de34a before its ECO |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
 | Issue rate, one port group taking a new packet every cycle on chains of 3, 4 and 6 passes | >= 99.5% | 100.00% on each, in every group | top bench `onegroup` (its chain loads), `make signoff-function` on the RTL of commit e1c816d; 98.83%, 96.77% and 97.92% on the read port of commit 27019b4 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
@@ -97,7 +100,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, the project's own checks below, then revision B of both levels, their sign-off, the XOR of each level against A and the hand-off views. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves over 55 ps split, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and the touched nets routed with every other net held, `make top-eco-route`). |
+| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and the touched nets routed with every other net held, `make top-eco-route`, which then gives the cells named by `TOP_ECO_VT_SWAP` their SLVT twins, `flow/vt_swap.tcl`; `TOP_ECO_ROUTE=all` routes every net again instead). |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
@@ -107,7 +110,7 @@ Debian's `rumur` for the protocol models.
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
 | `make revb-top-preview` | Revision B's grant path timed on one of A's top databases before A is routed (`eco/top_slack_preview.tcl`, `REVB_PREVIEW_STAGE` 5_1_grt by default): the change wired onto A's spares in memory, the endpoints it reaches timed before and after on placement estimates; it fails below `REVB_PREVIEW_MARGIN` ps. |
-| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. So far only the partition's views of both revisions have been built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions rebuilt at commit 0369109); the top's views now carry its L-shaped outline (an `OVERLAP` footprint in the LEF, the L as the GDS outline), so far checked only on a small stand-in top. |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. The partition's views of both revisions were built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions rebuilt at commit 0369109). The top's views carry its L-shaped outline (an `OVERLAP` footprint in the LEF, the L as the GDS outline); built from the routed top of commit b5de34a before its ECO (`make handoff-A-ntr_top HANDOFF_VARIANT_A=base`), they give HANDOFF PASS. Revision B's top views are not built. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
