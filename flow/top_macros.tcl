@@ -55,8 +55,9 @@ foreach partition $partitions {
 # west-edge pins (configuration, clock, reset and scan), and the north
 # strip's buses turn down through their mouths to the partitions' north-edge
 # pins. On the top routed at commit c041d00, placement repair had put 164
-# buffers of those buses into the top 26 um of the channel between partitions
-# 1 and 2, and 190 of the 639 nets through the gcells that overflowed at that
+# buffers into the top 26 um of the channel between partitions 1 and 2, 156
+# of them on nets to the partitions' exit_data pins, and 190 of the 639 nets
+# through the gcells that overflowed at that
 # channel's mouth had a pin on a cell in the channel. The top NTR_CHANNEL_MOUTH
 # um of each channel is blocked for global placement and placement repair
 # here, and opened again before legalization (top_mouths.tcl).

@@ -21,7 +21,8 @@ seventh round. Its routed top (commit c041d00) was read again before anything wa
   gcells inside the corners of partitions 1 and 2 with no capacity at all. The global router had already routed the
   three nets through the corner.
 - Global placement had put 1,631 cells into the three channels (958, 499 and 174 from west to east), among them 164
-  of placement repair's buffers in the top 26 um of the channel between partitions 1 and 2. Of the 1,050 net names
+  of placement repair's buffers in the top 26 um of the channel between partitions 1 and 2, 156 of them on nets
+  that reach the partitions' ``exit_data`` pins. Of the 1,050 net names
   in the congestion report, 639 were still in the routed database, and 190 of those had a pin on a cell in that
   channel.
 - The first held ECO route's 156 violations lay mostly in x 320 to 360 um, y 120 to 160 um, the same place, and 19 at
@@ -80,7 +81,7 @@ fourteenth pass: -15.4 ps and 588).
 The post-route ECO
 ------------------
 
-``make top-eco`` started at 13:47 UTC. On sign-off's extraction of the routed top it read setup -7.7 ps and hold
+``make top-eco`` started at 13:49 UTC. On sign-off's extraction of the routed top it read setup -7.7 ps and hold
 -26.0 ps, with slew up to 457.7 ps against 320 (``u_sequencer/wire34152/A``). It split 5 clock leaves over 55 ps,
 found the spares at 2.93% already, and ended at setup +9.8 ps and hold +5.0 ps on its estimates, with one pin still
 at 336.2 ps of slew (``u_exit/u_buffer/_3071_/Y``), 350 cells new, resized or moved and 700 nets to route with the
@@ -100,8 +101,11 @@ The routed top passes every clock item of sign-off before its ECO (below), so th
 ``make top-eco`` now splits leaves only when ``TOP_ECO_CLOCK_SLEW`` gives a slew. The ECO without splits, run by hand
 in a variant of its own (``eco_nosplit``, the same settings otherwise, the held route on 7 threads), from 14:47 UTC,
 ended at the same estimates (+9.8 ps, +5.0 ps, the same slew pin) with 344 cells new, resized or moved and 685 nets to
-route. Its held route went 2,003, 481, 343, 94, 92 and 92 violations over its first six rounds and stood at 45 in its seventh when
-this record was written. A route of every net, as in the partition's ECO (``TOP_ECO_ROUTE=all``),
+route. Its held route went 2,003, 481, 343, 94, 92, 92, 15, 15, 15 and 15 violations and ended with 15: ten M2 shorts
+between touched and held nets, six of them in the south strip's deparser logic, spacing to VDD and VSS on M3, and one
+wire on M4 against partition 1's edge. The held retry then freed 113 held nets within 0.3 um of the five markers
+against fixed shapes and 123 that the report named (808 nets in all); its route went 5,235, 1,611, 1,003, 369, 252, 150, 86, 86, 18, 18 and
+18 over 11 rounds and ended with 18, so the ECO'd top was neither spliced nor judged. A route of every net, as in the partition's ECO (``TOP_ECO_ROUTE=all``),
 needs the top's full detailed route again, about 85 minutes, and did not fit this pass beside the sign-off runs.
 
 The one slew pin that the ECO's repair leaves, ``u_exit/u_buffer/_3071_/Y`` (INVx6, RVT), drives
@@ -153,13 +157,19 @@ A ``make check-scan`` started on that top's netlist was stopped: its prerequisit
 began to rebuild the partition's abstract views, the top's floorplan and placement and the partition's ECO, and
 was killed in the partition's ECO before it wrote a result. The rewritten files (the placed partition's views,
 the partition's base GDS and the top's floorplan and placement) come from the same inputs at the same thread
-counts; the routed databases and the partition's ECO variant were not touched. The scan check was not run on this
-pass's top.
+counts; the routed databases and the partition's ECO variant were not touched. The scan shift was then run on its
+own (``scripts/scan_shift.py`` on the routed top's netlist with the partition's final one, 3 threads): SCAN SHIFT
+PASS, 21 chains of 195 to 2,214 flops, 34,031 flops, in 146 s.
 
 What was not done on this pass
 ------------------------------
 
-No ECO'd top exists, so the top has no sign-off on this pass, and the scan check, revision B's top, the XOR of the
-tops and revision B's top hand-off views were not run. ``make signoff`` did not run in one go. Revision B's grant
+No ECO'd top was judged, so the top has no sign-off on this pass, and revision B's top, the XOR of the tops and
+revision B's top hand-off views were not run. ``make signoff`` did not run in one go. Revision B's grant
 cost was timed on this top's global route (``make revb-top-preview``): 109.4 ps on its 71 endpoints, A -21.2 ps and
 B -130.6 ps at SS on placement estimates (the fourteenth pass's top: 117.1 ps).
+
+CI
+--
+
+A clean clone passed ``.ci/run`` with an empty home at commit 52382c7 (396 s, beside the ECO's held route).

@@ -242,9 +242,11 @@ leaves split                                         leaves split, then         
                                                      held route
 top ECO, held retry route    b5de34a    top          held route 2,        --        --         --              --           9371   --
                                                      stopped in round 1
-top ECO, no leaf split,      b5de34a+   top          ECO repair, then     +9.8      0          +5.0 before     --           45     --
-held route                                           held route, in                            routing
-                                                     round 7
+top ECO, no leaf split,      b5de34a+   top          ECO repair, then     +9.8      0          +5.0 before     --           15     --
+held route                                           held route, 10                            routing
+                                                     rounds, failed
+top ECO, no leaf split,      ddbabcf    top          held route 2, 11     --        --         --              --           18     --
+held retry route                                     rounds, failed
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:

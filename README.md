@@ -50,7 +50,7 @@ On the same slower machine, the top of that build was routed in detail (`runs/th
 
 On a seventh machine with an empty build folder (`runs/fourteenth_pass.rst`), the top was built again on this pass's signed-off partition: after both repair passes at global routing setup -26.6 ps, hold -14.1 ps and 304 wires of overflow (flow figures); detailed routing on 11 threads took 62.8 minutes (30.1 GB peak) and ended with 9 markers where three to five nets run on M6 into partition 2's north-west corner, the place of the thirteenth pass's six; the flow's final report reads setup -15.4 ps. On sign-off's extraction its ECO started from setup -18.0 ps and hold -16.1 ps and ended at +7.4 and +5.0 ps on its estimates (5 clock leaves split, 395 cells new, resized or moved, 779 nets to route with the rest held). Its first held route left 156 violations after ten rounds (107 shorts); the held retry then routed the split leaves' feed `clknet_0_clknet_tap_clk_6` without the tree's double spacing and freed 276 held nets, and the second held route was still running when this revision was written, so this pass's top has no ECO'd database and was not judged by sign-off. The layout picture of the routed top before its ECO is `runs/top_routed_0369109.png`. On its global route revision B's change costs 117.1 ps on the grant's endpoints (A +11.5 ps, B -105.7 ps at SS).
 
-On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were traced to the mouth of the channel between partitions 1 and 2, where placement repair had put 164 bus buffers and every overflowing gcell lay. The top 30 um of each channel is now kept free of cells by global placement and placement repair (`flow/top_macros.tcl`, `flow/top_mouths.tcl`). Rebuilt so, the top's global route and both repair passes end with no overflow (setup +20.8 ps, hold -3.4 ps, flow figures), and detailed routing on 11 threads ends with no violation after nine rounds (83.0 minutes, 31.9 GB); the flow's final report reads setup -7.7 ps. Judged by the sign-off command before its ECO (not recorded), routing, LVS, the grid, every clock item, IR drop and power pass, the corner markers are gone, and what fails is timing (setup -7.7 ps at SS on 5 endpoints, hold -29.9 ps at SS and -26.4 ps at FF on 255) and slew (22 pins over at SS, worst 457.7 ps); the deck's DRC was stopped unfinished to free cores. The project's floorplan check passes on it (spares 2.94%, farthest flop 24.5 um, SLVT 27.7%), and the top's hand-off views, the first real build of its L-shaped abstract, give HANDOFF PASS. The post-route ECO repairs to +9.8 ps and +5.0 ps on its estimates, but its held route did not end clean on this pass: with clock leaves split, the split leaves' feed held 23 of the first route's 38 violations, as in the two passes before; since the routed top passes every clock item, leaves are no longer split by default, and that held route was still in its rounds when this revision was written. So this pass's top has no ECO'd database and no sign-off. On its global route revision B's change costs 109.4 ps on the grant's endpoints (A -21.2 ps, B -130.6 ps at SS, placement estimates). The layout picture of the routed top before its ECO is `runs/top_routed_b5de34a.png`.
+On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were traced to the mouth of the channel between partitions 1 and 2, where placement repair had put 164 of its buffers and every overflowing gcell lay. The top 30 um of each channel is now kept free of cells by global placement and placement repair (`flow/top_macros.tcl`, `flow/top_mouths.tcl`). Rebuilt so, the top's global route and both repair passes end with no overflow (setup +20.8 ps, hold -3.4 ps, flow figures), and detailed routing on 11 threads ends with no violation after nine rounds (83.0 minutes, 31.9 GB); the flow's final report reads setup -7.7 ps. Judged by the sign-off command before its ECO (not recorded), routing, LVS, the grid, every clock item, IR drop and power pass, the corner markers are gone, and what fails is timing (setup -7.7 ps at SS on 5 endpoints, hold -29.9 ps at SS and -26.4 ps at FF on 255) and slew (22 pins over at SS, worst 457.7 ps); the deck's DRC was stopped unfinished to free cores. The project's floorplan check passes on it (spares 2.94%, farthest flop 24.5 um, SLVT 27.7%), so does the scan shift through its 21 chains, and the top's hand-off views, the first real build of its L-shaped abstract, give HANDOFF PASS. The post-route ECO repairs to +9.8 ps and +5.0 ps on its estimates, but its held route did not end clean on this pass: with clock leaves split, the split leaves' feed held 23 of the first route's 38 violations, as in the two passes before; since the routed top passes every clock item, leaves are no longer split by default, and without splits the held route ended with 15 violations (short M2 conflicts between touched and held nets); its retry, with 808 nets, ended with 18 after 11 rounds. A route of every net (`TOP_ECO_ROUTE=all`, about 85 minutes) is the next step. So this pass's top has no ECO'd database and no sign-off. On its global route revision B's change costs 109.4 ps on the grant's endpoints (A -21.2 ps, B -130.6 ps at SS, placement estimates). The layout picture of the routed top before its ECO is `runs/top_routed_b5de34a.png`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,7 +81,7 @@ On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
 | Issue rate, one port group taking a new packet every cycle on chains of 3, 4 and 6 passes | >= 99.5% | 100.00% on each, in every group | top bench `onegroup` (its chain loads), `make signoff-function` on the RTL of commit e1c816d; 98.83%, 96.77% and 97.92% on the read port of commit 27019b4 |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top after its ECO: 21 chains of 195 to 2,208 flops, 34,001 flops | `make check-scan` on the final netlists, commit d8a69d5 |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top: 21 chains of 195 to 2,214 flops, 34,031 flops | `make check-scan` on the final netlists, commit d8a69d5 (partition); `scripts/scan_shift.py` on the routed top of commit b5de34a before its ECO (`runs/fifteenth_pass.rst`) |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
