@@ -417,7 +417,7 @@ The two levels route the ECO's nets in different ways:
   (``eco/partition_route.tcl``), spliced into the edited database (``eco/partition_splice.tcl``). A held net can't
   give way, so where the held route leaves violations the held nets that its report names are freed and the route
   runs once more (``eco/held_retry.tcl``). The top splits clock leaves only when ``TOP_ECO_CLOCK_SLEW`` is given,
-  since a split leaf's feed, a long clock net with the tree's double spacing, is rerouted whole. After the held route
+  since a split leaf's feed, a long clock net with the tree's double spacing, is rerouted whole. After either route
   the cells named by ``TOP_ECO_VT_SWAP`` take their SLVT twins (``flow/vt_swap.tcl``), which needs no new wire.
 
 Other settings, used at both levels unless said:

@@ -57,10 +57,10 @@ foreach partition $partitions {
 # pins. On the top routed at commit c041d00, placement repair had put 164
 # buffers into the top 26 um of the channel between partitions 1 and 2, 156
 # of them on nets to the partitions' exit_data pins, and 190 of the 639 nets
-# through the gcells that overflowed at that
-# channel's mouth had a pin on a cell in the channel. The top NTR_CHANNEL_MOUTH
-# um of each channel is blocked for global placement and placement repair
-# here, and opened again before legalization (top_mouths.tcl).
+# through the gcells that overflowed at that channel's mouth had a pin on a
+# cell in the channel. The top NTR_CHANNEL_MOUTH um of each channel is
+# blocked for global placement and placement repair here, and opened again
+# before legalization (top_mouths.tcl).
 set mouths [ntr_channel_mouths $block $::env(NTR_CHANNEL_MOUTH)]
 foreach box $mouths {
     odb::dbBlockage_create $block {*}$box

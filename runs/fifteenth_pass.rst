@@ -109,8 +109,8 @@ against fixed shapes and 123 that the report named (808 nets in all); its route 
 needs the top's full detailed route again, about 85 minutes, and did not fit this pass beside the sign-off runs.
 
 The one slew pin that the ECO's repair leaves, ``u_exit/u_buffer/_3071_/Y`` (INVx6, RVT), drives
-``broadcast_data[540]`` to all four partitions directly, a net that the ECO does not touch. ``make top-eco-route``
-now gives it its SLVT twin after the held route (``flow/vt_swap.tcl``, ``TOP_ECO_VT_SWAP``), which needs no new
+``broadcast_data[540]`` to all four partitions directly, a net that the ECO does not touch. ``make top-eco`` now
+gives it its SLVT twin after either route (``flow/vt_swap.tcl``, ``TOP_ECO_VT_SWAP``), which needs no new
 wire. Tried on a copy of the routed top's ``6_1_fill.odb``, it swapped INVx6_ASAP7_75t_R for INVx6_ASAP7_75t_SL;
 run again on that copy it stopped on the cell, which had no RVT or LVT master left to swap. It has not run inside
 an ECO yet.
