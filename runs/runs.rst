@@ -231,6 +231,10 @@ top, seventh machine, route  0369109    top          detailed route, 12   -15.4 
                                                      rounds, GDS
 top ECO, held route 1,       27e8d8c    top          ECO repair, then     +7.4      0          +5.0 before     --           156    --
 seventh machine                                      held route                                routing
+top, whole channels blocked  b5de34a+   top          global placement,    --        --         --              --           --     --
+                                                     failed (spares)
+top, mouths blocked through  b5de34a+   top          detailed placement,  --        --         --              --           --     --
+legalization                                         failed (DPL-0033)
 top, channel mouths free,    b5de34a    top          global route, two    +20.8     0          -3.4            0            --     --
 grt                                                  repair passes
 B preview on this build      b5de34a    top          global route,        -130.6    --         --              --           --     --
