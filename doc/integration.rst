@@ -34,8 +34,7 @@ rectangles of the L on an ``OVERLAP`` layer, written last in ``OBS``, with no ob
 chip's technology LEF must define a layer of ``TYPE OVERLAP``. Without one, OpenROAD warns (ODB-0176), drops the
 footprint and sees the rectangle. The GDS outline on the die-area layer (235/0) is the L polygon.
 
-Note that the specification's Floorplan section still gives 605 um, the width of the third pass, whose partitions
-were 121.5 um wide. The hand-off LEF is the reference for the outline and for every pin position.
+The hand-off LEF is the reference for the outline and for every pin position.
 
 ==============================  ======  ===============================================================================
 Edge                            Layer   Pins
@@ -189,9 +188,9 @@ takes a write or read whose hop is 0, decrements the hop of any other, and passe
 at one ``ring_clk`` edge leaves at the next, two edges after the upstream node launched it. The node serves one access
 at a time. A frame for it while it is busy, or while the core is in reset or clearing, goes back in its own slot as an
 answer with the error bit set, and the master repeats it. An answer takes 4 ``ring_clk`` cycles for a top register and
-4 or 5 for a partition, from the slot that the access leaves empty, when empty slots are available. An access taken in
-the slot right after the previous answer's waits one cycle more for the previous handshake to end, 5 cycles for a top
-register and 5 or 6 for a partition.
+4 or 5 for a partition, from the slot that the access leaves empty, when empty slots are available. The interface
+document's Ring interface section gives the extra cycle that an access taken right after the previous answer can
+wait, and when it does.
 
 A read, and a write of descriptor words 0 to 6, can be repeated safely. A word-7 write can be repeated while no other
 staging write of that partition has come between, and a repeated status clear also clears a bit that was set between

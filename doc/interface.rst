@@ -250,9 +250,9 @@ The node serves one access at a time. An access to a partition takes 3 ``clk`` c
 crossing, two synchronisers each way. From the slot that the access leaves empty to the slot that carries its answer,
 a top register takes 4 ``ring_clk`` cycles and a partition 4 or 5, depending on the phase of the clocks, when empty
 slots are available. An access taken in the slot right after the previous answer's waits one cycle more for the
-previous handshake to end, 5 cycles for a top register and 5 or 6 for a partition. Frames for the node in the slots
-between are answered busy. A master that sends the next access to the same node only after the answer never sees a
-busy answer.
+previous handshake to end, 5 cycles for a top register and 5 or 6 for a partition, unless that answer had itself
+waited for an empty slot. Frames for the node in the slots between are answered busy. A master that sends the next
+access to the same node only after the answer never sees a busy answer.
 
 An error answer means the access may not have been done. An access cut off by a core reset can have been done once
 and still answer with the error bit, so a master simply repeats it. A read, and a write of descriptor words 0 to 6,
