@@ -442,16 +442,28 @@ a+5     out     Output buffer loaded: context from the memories, pass record fro
 ======  ======  ================================================================================================
 
 The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port.
-A queue asks for a read when it has a packet waiting and room in its buffer. When both ask, the recirculation read goes
-first, unless the done queue has already been passed over in three cycles since its last read, and then the done read
-goes first. The count of cycles passed over holds while the done queue does not ask, and clears at each done read and
-at reset. A done packet therefore waits for at most three recirculation reads. Each output buffer holds three
-packets, and a read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place
-as free in the cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
+A queue asks for a read when it has a packet waiting and room in its buffer. Each output buffer holds three packets,
+and a read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place as free in
+the cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
 
-Recirculation goes first because, with one port group loaded, the read port has no cycle to spare: every exit needs
-one read. A cycle in which the top issues a new packet leaves the recirculation buffer full, and the done packets
-that wait behind recirculation reads fill that cycle's read, which would otherwise go unused.
+When both queues ask, the recirculation read goes first unless one of these holds, and then the done read goes first:
+
+* the recirculation buffer's occupancy plus its read in flight is three,
+* the done queue has been passed over in three cycles or more since its last read, and the recirculation head does not
+  leave in this cycle,
+* the done queue has been passed over in fifteen cycles since its last read.
+
+The count of cycles passed over holds while the done queue does not ask, and clears at each done read and at reset. A
+done packet therefore waits for at most fifteen recirculation reads.
+
+With one port group loaded, the read port has no cycle to spare, since every exit needs one read. We call the
+recirculation buffer's occupancy plus its read in flight its level. A cycle in which the top issues a new packet
+leaves the head in place, so a recirculation read then raises the level by one, and at three it has no room and the
+read is lost. A done read in a cycle in which the head leaves lowers the level by one, and from two that leaves only
+the read in flight. ``recirc_valid`` is then low for a cycle, and the top's registered grant passes the partition by,
+so an issue slot goes empty unless the parser head can take it. Done reads are therefore kept for the cycles in which
+they leave the level as it is: a full buffer, or a cycle in which the head stays. The fifteen-cycle limit only serves
+a done packet that no such cycle reaches, for example while the parser has nothing to send.
 
 Scoreboard pipeline
 -------------------

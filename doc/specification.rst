@@ -99,12 +99,14 @@ buffer at ``t+1``, and the top's grant for the head arrives a cycle after the he
 while occupancy plus reads in flight is at most two, so one port group alone can recirculate at one packet per cycle.
 
 With one port group loaded, every exit needs one read of that partition's context port, so at one packet per cycle
-the port reads in every cycle and has none to spare. When the top issues a new packet, the recirculation buffer does
-not drain in that cycle and has no room for a read. A done packet must then be waiting, or the read is lost and a later
-issue slot goes empty. The read port therefore serves recirculation first and lets a done packet wait behind at most
-three recirculation reads, so done packets are usually queued when such a cycle comes. With the parser offering new
-packets of one group in every cycle on chains of three, four and six passes, the top bench's ``onegroup`` run measures
-an issue in 100.00% of cycles on each.
+the port reads in every cycle and has none to spare. The recirculation buffer's level (occupancy plus read in flight)
+rises when the top issues a new packet and the port reads a recirculating one, and falls when the head leaves and the
+port reads a done packet. At three the read has no room and is lost. A done read from two leaves only the read in
+flight, and the top's registered grant cannot take that packet, so an issue slot goes empty unless the parser head
+fills it. The read port therefore keeps done reads for a full buffer and for cycles in which the head stays, and
+serves a done packet in a draining cycle only after fifteen passed-over cycles (interface document, Partition
+pipeline). With the parser offering new packets of one group in every cycle on chains of 3 to 20 passes, the top
+bench's ``onegroup`` run measures the issue rates given in the README.
 
 In the cycle after the top grants a partition, ``recirc_valid`` still shows the packet that is about to leave. The
 partition's registered ``recirc_more`` says whether another packet will follow it, and the grant uses it for that

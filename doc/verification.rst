@@ -29,17 +29,19 @@ ring_reset        Ring reset alone in mid-access, the first frames after release
 errors            Next table 63 and 48 to 62 at exit and as resolved pointers in every partition, the sticky bit.
 onegroup          One port group recirculating at one packet per cycle (goal 99.5%). Then the chain loads, which
                   ``+test=chains`` also runs alone. Each port group in turn, with the others idle, takes a new packet
-                  in every cycle from the end of a clear (key valid 0, pass count 0), on chains of three, four and
-                  six passes whose tables have every gateway disabled. The array returns each packet 12 cycles after
+                  in every cycle from the end of a clear (key valid 0, pass count 0). Tables 1 to 24 form one chain
+                  with every gateway disabled and every table enabled, and a packet of an n-pass load enters at
+                  table 25 - n, for 3, 4, 6, 12, 16 and 20 passes. The array returns each packet 12 cycles after
                   its issue. Issue transfers are counted over 6,000 cycles after the first 3,000. Prints ``FIGURE
-                  chain3_issue_rate_pct``, ``chain4`` and ``chain6`` (the slowest group at each length) and
-                  ``chain_worst_issue_rate_pct`` (goal 99.5 each). Sign-off allows a bench twelve runs, so the chain
-                  loads share this run.
+                  chainN_issue_rate_pct`` for each length N (the slowest group) and ``chain_worst_issue_rate_pct``
+                  (goal 99.5 each). Sign-off allows a bench twelve runs, so the chain loads share this run.
 backtoback        Back-to-back new packets with same-key and last-credit cases (review O1).
 laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4); exact issue edges
                   when a return meets the charge at the last credit and at the cap (review G3, G4).
 arbitration       The round-robin order with all five requesters busy, then with partition 1 idle so that the search
-                  after partition 0 passes over an empty requester, and done packets not starved.
+                  after partition 0 passes over an empty requester. Done packets sent in pairs into a saturated
+                  group must leave within the read port's bound (24 edges after the exit, or 16 after the group's
+                  previous done packet), which the second of each pair meets exactly.
 ================  ===================================================================================================
 
 Common checks in every run: each issued packet and each deparser packet against the model, per-group order, new

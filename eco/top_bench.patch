@@ -1103,6 +1103,15 @@ Revision B, top bench: strict priority with the loss count, the pass limit and s
      check_idle_registers("after the arbitration run");
    endtask
  
+@@ -2241,7 +2684,7 @@
+ 
+   // Exits that each packet of an n-pass chain load makes
+   function automatic int chain_exits(int passes);
+-    return passes;
++    return (passes < PASS_LIMIT) ? passes : PASS_LIMIT;
+   endfunction
+ 
+   task automatic keep_parser_busy(int group, int passes);
 @@ -2269,6 +2712,10 @@
      $display("FIGURE cycles %0d", cycle);
      $display("run %s: %0d new packets, %0d recirculations, %0d done, %0d ring accesses", test_name,

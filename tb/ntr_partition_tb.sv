@@ -44,7 +44,8 @@ module ntr_partition_tb;
   localparam int UPDATE_CYCLES = 4;
   localparam int ANSWER_CYCLES = 3;
   localparam int SETTLE_CYCLES = 12;
-  localparam int PASSED_OVER_LIMIT = 3;
+  localparam int PASSED_OVER_STALLED = 3;
+  localparam int PASSED_OVER_LIMIT = 15;
 
   // clock
   real period_ns = 1.176;
@@ -171,6 +172,9 @@ module ntr_partition_tb;
   logic read_model_on = 1'b1;
   int   read_port_checks = 0;
   int   read_port_contests = 0;
+  int   done_first_full = 0;
+  int   done_first_stalled = 0;
+  int   done_first_limit = 0;
 
   // slot occupancy history for the free-slot register
   int occupancy = 0;
@@ -478,11 +482,12 @@ module ntr_partition_tb;
 
   // A side asks for the read at the next edge when its oldest unread packet has reached p3
   // and its buffer plus the read in flight, less a packet leaving now, holds at most two.
-  // When both ask, recirculation wins unless the done side has already been passed over
-  // three times since its last read. The count holds while the done side does not ask.
   task automatic step_read_port(logic recirc_taken, logic done_taken);
     logic taken [2];
     logic request [2];
+    logic full;
+    logic stalled;
+    logic limit;
     int   grant;
     if (!read_model_on || unread[0] > recirc_expected.size() || unread[1] > done_expected.size()) begin
       read_model_on = 1'b0;
@@ -494,14 +499,24 @@ module ntr_partition_tb;
       request[side] = unread[side] > 0 && oldest_unread_available(side) <= cycle &&
                       buffer_held[side] + read_flight[side] - int'(taken[side]) <= 2;
     end
+
+    // done first at a full recirculation buffer, a stalled head or the limit
+    full = buffer_held[0] + read_flight[0] == 3;
+    stalled = done_passed_over >= PASSED_OVER_STALLED && !recirc_taken;
+    limit = done_passed_over == PASSED_OVER_LIMIT;
     grant = -1;
-    if (request[1] && (!request[0] || done_passed_over == PASSED_OVER_LIMIT)) begin
+    if (request[1] && (!request[0] || full || stalled || limit)) begin
       grant = 1;
     end else if (request[0]) begin
       grant = 0;
     end
     if (request[0] && request[1]) begin
       read_port_contests++;
+      if (grant == 1) begin
+        done_first_full += int'(full);
+        done_first_stalled += int'(!full && stalled);
+        done_first_limit += int'(!full && !stalled);
+      end
     end
 
     if (grant == 1) begin
@@ -1345,29 +1360,31 @@ module ntr_partition_tb;
     wait_script(500);
     check_free_slots_quiet();
 
-    // With both outputs ready, both sides ask at every edge, so the reads run three
-    // recirculations and then one done. A read reaches its output two edges later, so the
-    // reads of the first 28 edges leave in a 30-cycle window. That gives 21 recirculations
-    // and 7 done on top of the three packets already in each buffer.
+    // With both outputs ready both sides ask at every edge. The first edge finds the
+    // recirculation buffer full and reads a done packet. The next done read comes after
+    // fifteen recirculation reads, and its packet leaves two cycles later. So the first 18
+    // cycles carry 18 recirculations and 4 done packets, and the fifth leaves in the 19th.
     begin
-      int window;
-      int reads;
-      int done_least;
-      int recirc_least;
       int recirc_before;
       int done_before;
-      window = 30;
-      reads = window - 2;
-      done_least = 3 + reads / (PASSED_OVER_LIMIT + 1);
-      recirc_least = 3 + reads - reads / (PASSED_OVER_LIMIT + 1);
+      int recirc_seen;
+      int done_seen;
+      int stretch;
+      stretch = PASSED_OVER_LIMIT + 3;
       recirc_before = recirc_transfers;
       done_before = done_transfers;
       set_ready(READY_ALWAYS, 100, READY_ALWAYS, 100);
-      wait_cycles(window);
-      if (recirc_transfers - recirc_before < recirc_least || done_transfers - done_before < done_least) begin
-        fail($sformatf("read port not shared three to one: %0d recirculations and %0d done in %0d cycles, %s",
-                       recirc_transfers - recirc_before, done_transfers - done_before, window,
-                       $sformatf("expected at least %0d and %0d", recirc_least, done_least)));
+      wait_cycles(stretch);
+      recirc_seen = recirc_transfers - recirc_before;
+      done_seen = done_transfers - done_before;
+      if (recirc_seen != stretch || done_seen != 4) begin
+        fail($sformatf("read port order: %0d recirculations and %0d done in the first %0d cycles, expected %0d and 4",
+                       recirc_seen, done_seen, stretch, stretch));
+      end
+      wait_cycles(1);
+      if (done_transfers - done_before != done_seen + 1) begin
+        fail($sformatf("read port order: no done packet in cycle %0d, after %0d recirculation reads",
+                       stretch + 1, PASSED_OVER_LIMIT));
       end
     end
     drain(5000);
@@ -1758,6 +1775,8 @@ module ntr_partition_tb;
     $display("checks: fast path %0d, recirc_more %0d (%0d followed), free-slot reads %0d, reset cycles %0d",
              fast_path_checks, more_checks, more_followed, free_slot_reads, reset_cycles);
     $display("read port: %0d cycles modelled, %0d with both sides asking", read_port_checks, read_port_contests);
+    $display("done read first: %0d at a full recirculation buffer, %0d with its head stalled, %0d at the limit",
+             done_first_full, done_first_stalled, done_first_limit);
     $display("cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

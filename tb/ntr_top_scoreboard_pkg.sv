@@ -475,13 +475,13 @@ package ntr_top_scoreboard_pkg;
       packets.delete(id);
     endfunction
 
-    // A done read waits for at most three recirculation reads, so with the deparser free a done packet
-    // leaves by edge 12 after its exit (9 uncontended plus 3), or four edges after the one before it in its group.
+    // A done read waits for at most fifteen recirculation reads, so with the deparser free a done packet
+    // leaves by edge 24 after its exit (9 uncontended plus 15), or 16 edges after the one before it in its group.
     function void check_done_bound(longint edge_number, expect_t entry);
       longint bound;
       if (!done_bound_enable || entry.group != done_bound_group) return;
-      bound = entry.exit_edge + 12;
-      if (done_bound_last + 4 > bound) bound = done_bound_last + 4;
+      bound = entry.exit_edge + 24;
+      if (done_bound_last + 16 > bound) bound = done_bound_last + 16;
       if (edge_number - entry.exit_edge > done_bound_worst) done_bound_worst = edge_number - entry.exit_edge;
       if (edge_number > bound) begin
         fail($sformatf("done packet %0d of group %0d left %0d edges after its exit, %0d edges past the read-port bound",

@@ -2179,7 +2179,9 @@ module ntr_top_tb;
     for (int p = 0; p < 4; p++) end_chains(p);
     drain(4000, "partition 1 idle");
 
-    // done packets against a sustained recirculation stream, one group at a time
+    // Done packets against a sustained recirculation stream, one group at a time. They come in pairs. The
+    // parser's grants leave the recirculation buffer full, so the first is read at once, and the second waits
+    // for the limit of fifteen recirculation reads and meets the bound exactly.
     key_valid_percent = 50;
     group_mode = GROUPS_RANDOM;
     for (int g = 0; g < 4; g++) begin
@@ -2199,7 +2201,7 @@ module ntr_top_tb;
       board.done_bound_enable = 1'b1;
       for (int n = 0; n < 12; n++) begin
         send_packet(build_packet(g, 1'b0, 10'h0, END_OF_CHAIN));
-        wait_cycles(23 + n % 5);
+        if (n % 2 == 1) wait_cycles(40 + n % 5);
       end
       wait_cycles(60);
       board.done_bound_enable = 1'b0;
@@ -2216,7 +2218,8 @@ module ntr_top_tb;
 
   // chain loads
 
-  localparam int CHAIN_LAST_TABLE = 6;
+  // Tables 1 to 24 form one chain, so a new packet entering at table 25 - n makes n passes
+  localparam int CHAIN_LAST_TABLE = 24;
   localparam int CHAIN_WARMUP = 3000;
   localparam int CHAIN_WINDOW = 6000;
 
@@ -2236,6 +2239,11 @@ module ntr_top_tb;
     pass = pass_record(packet);
     pass.pass_count = 5'd0;
     return with_pass_record(packet, pass);
+  endfunction
+
+  // Exits that each packet of an n-pass chain load makes
+  function automatic int chain_exits(int passes);
+    return passes;
   endfunction
 
   task automatic keep_parser_busy(int group, int passes);
@@ -2273,22 +2281,23 @@ module ntr_top_tb;
              measure_issues, measure_cycles, measure_new);
 
     drain(2000, "chain load");
-    if (board.done_packets == released || board.exits - exits != passes * (board.done_packets - released)) begin
-      fail($sformatf("chains: group %0d made %0d exits for %0d packets, expected %0d passes each", group,
-                     board.exits - exits, board.done_packets - released, passes));
+    if (board.done_packets == released
+        || board.exits - exits != chain_exits(passes) * (board.done_packets - released)) begin
+      fail($sformatf("chains: group %0d made %0d exits for %0d packets, expected %0d each", group,
+                     board.exits - exits, board.done_packets - released, chain_exits(passes)));
     end
   endtask
 
   task automatic run_chains();
-    int  pass_counts [3] = '{3, 4, 6};
-    real lowest [3];
+    int  pass_counts [6] = '{3, 4, 6, 12, 16, 20};
+    real lowest [6];
     real worst;
     board.strict_hazard = 1'b1;
 
-    // the twelve loads alone outlast the usual watchdog limit
-    cycle_limit += 12 * (CHAIN_WARMUP + CHAIN_WINDOW);
+    // the 24 loads alone outlast the usual watchdog limit
+    cycle_limit += 24 * (CHAIN_WARMUP + CHAIN_WINDOW + 2000);
 
-    // chain 1 to 6 in every partition
+    // chain 1 to 24 in every partition
     for (int p = 0; p < 4; p++) begin
       for (int t = 1; t < CHAIN_LAST_TABLE; t++) program_descriptor(p, t, chain_descriptor(6'(t + 1)));
       program_descriptor(p, CHAIN_LAST_TABLE, chain_descriptor(END_OF_CHAIN));

@@ -1,8 +1,8 @@
 // Context read port arbiter for the recirculation and done buffers.
 // A buffer asks for a read when its queue holds a slot, or its queue is empty and p3 holds a packet for it
 // (the fast path), and it has room: occupancy plus the read in flight, less a packet leaving in this cycle,
-// is at most two. When both ask, the recirculation read goes first until a done packet has been passed over
-// three times. The read returns one edge later into the buffer.
+// is at most two. When both ask, the recirculation read goes first unless its buffer is full or a done packet
+// has waited too long. The read returns one edge later into the buffer.
 module ntr_read_arbiter #(
   parameter  int SLOTS     = ntr_pkg::SLOTS,
   localparam int SLOT_BITS = $clog2(SLOTS)
@@ -58,16 +58,20 @@ module ntr_read_arbiter #(
   assign recirculate_request = recirculate_room & (recirculate_waiting | (resolved_valid & resolved_recirculate));
   assign done_request = done_room & (done_waiting | (resolved_valid & ~resolved_recirculate));
 
-  // Recirculation first, so that done packets wait in their queue and fill the read cycles in which the top
-  // issues a new packet and the recirculation buffer stays full. With one port group loaded the port has no
-  // read to spare.
-  logic [1:0] done_passed;
+  // With one port group loaded the port must read in every cycle. The top's new packet leaves the
+  // recirculation buffer undrained, and a recirculation read then raises its level, so a done read is kept for
+  // such cycles and for a full buffer, where it costs the buffer nothing. A done read in a draining cycle
+  // lowers the level instead, and at two the buffer would show empty for a cycle, so it waits for one of
+  // those cycles once passed over three times, and goes first after fifteen.
+  logic [3:0] done_passed;
+  logic       recirculate_full;
   logic       favour_done;
   logic       recirculate_grant;
   logic       done_grant;
 
-  assign favour_done = done_passed == 2'd3;
-  assign done_grant = done_request & (~recirculate_request | favour_done);
+  assign recirculate_full = recirculate_held == 3'd3;
+  assign favour_done = ((done_passed >= 4'd3) & ~recirculate_taken) | (done_passed == 4'd15);
+  assign done_grant = done_request & (~recirculate_request | recirculate_full | favour_done);
   assign recirculate_grant = recirculate_request & ~done_grant;
 
   always_ff @(posedge clk) begin
@@ -76,7 +80,7 @@ module ntr_read_arbiter #(
     end else if (done_grant) begin
       done_passed <= '0;
     end else if (done_request) begin
-      done_passed <= done_passed + 2'd1;
+      done_passed <= done_passed + 4'd1;
     end
   end
 
