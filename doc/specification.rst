@@ -414,7 +414,8 @@ The two levels route the ECO's nets in different ways:
 - The partition routes every signal and clock net again on the edited placement (``NTR_ECO_ROUTE = all``): only
   the nets whose pins changed get new global routes, and the others keep their guides. Where the router names a pin
   with no access point (``DRT-1231``), that cell's nets are rerouted and the route runs again, three times at most.
-- The top (``NTR_ECO_ROUTE = held``, unless ``TOP_ECO_ROUTE = all`` asks for the partition's way) routes them as
+- The top routes every net again in the same way. Its held route (``TOP_ECO_ROUTE = held``) did not end clean on
+  the top of commit b5de34a, where the route of every net did. The held route routes the ECO's nets as
   revision B's change is routed: in a scratch session with every other net held as special wiring
   (``eco/partition_route.tcl``), spliced into the edited database (``eco/partition_splice.tcl``). A held net can't
   give way, so where the held route leaves violations the held nets that its report names are freed and the route

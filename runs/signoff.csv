@@ -1,35 +1,35 @@
 name,figure,value
-ntr_partition,bench_cycles,43145
+ntr_partition,bench_cycles,43244
 ntr_partition,bench_done_rate_pct,100
 ntr_partition,bench_recirc_rate_pct,100
-ntr_partition,cell_area_um2,4868.04
+ntr_partition,cell_area_um2,4844.07
 ntr_partition,core_area_um2,13047.1
 ntr_partition,die_area_um2,13097
 ntr_partition,excepted_endpoints,0
 ntr_partition,exceptions,4
-ntr_partition,hold_slack_ns,0.009434
+ntr_partition,hold_slack_ns,0.009174
 ntr_partition,period_ns,1.176
-ntr_partition,power_mw,75.8646
-ntr_partition,setup_slack_ns,0.017015
-ntr_partition,synth_cells,24914
-ntr_partition,timed_endpoints,29052
-ntr_partition,wire_length_um,263076
-ntr_partition-revb,bench_cycles,43152
+ntr_partition,power_mw,75.3056
+ntr_partition,setup_slack_ns,0.003293
+ntr_partition,synth_cells,24921
+ntr_partition,timed_endpoints,29060
+ntr_partition,wire_length_um,255454
+ntr_partition-revb,bench_cycles,43167
 ntr_partition-revb,bench_done_rate_pct,100
 ntr_partition-revb,bench_output_rate_pct,100
 ntr_partition-revb,bench_recirc_latency_edges,5
-ntr_partition-revb,cell_area_um2,4868.04
+ntr_partition-revb,cell_area_um2,4844.07
 ntr_partition-revb,core_area_um2,13047.1
 ntr_partition-revb,die_area_um2,13097
 ntr_partition-revb,excepted_endpoints,0
 ntr_partition-revb,exceptions,4
-ntr_partition-revb,hold_slack_ns,0.010432
+ntr_partition-revb,hold_slack_ns,0.008791
 ntr_partition-revb,period_ns,1.176
-ntr_partition-revb,power_mw,76.5139
-ntr_partition-revb,setup_slack_ns,0.017163
-ntr_partition-revb,synth_cells,24913
-ntr_partition-revb,timed_endpoints,29054
-ntr_partition-revb,wire_length_um,263577
+ntr_partition-revb,power_mw,76.0132
+ntr_partition-revb,setup_slack_ns,0.003542
+ntr_partition-revb,synth_cells,24920
+ntr_partition-revb,timed_endpoints,29062
+ntr_partition-revb,wire_length_um,255974
 ntr_top,bench_core_clear_cycles,130
 ntr_top,bench_cycles,14775
 ntr_top,bench_deparser_rate_pct,100

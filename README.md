@@ -11,20 +11,19 @@ The top level `ntr_top` holds four copies of one hardened partition `ntr_partiti
 
 ![Partition routed](runs/partition_routed.png)
 
-The routed partition of this build (123.0 x 106.48 um, commit 0369109, after its ECO; filler cells drawn blue): the
+The routed partition of this build (123.0 x 106.48 um, commit c9a9db2, after its ECO; filler cells drawn blue): the
 descriptor macro top right, the context memories in mirrored pairs along the south, flops red, spare clusters green.
 The routed top of the third pass is `runs/top_routed.png`, and the placements are in `runs/partition_placement.png`
 and `runs/top_placement.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: rebuilt from an empty folder on a new machine on the
-read port of commit e1c816d, which serves recirculation first so that one port group with new packets on long chains
-keeps one packet per cycle, and with its post-route ECO routing every net again, it gives SIGNOFF PASS with power and
-IR drop judged by the sign-off command (figures recorded at commit 1426e69, `runs/fourteenth_pass.rst`). Revision B
-of the partition, built by its change script from that partition, gives SIGNOFF PASS (setup +17.2 ps at SS, hold
-+10.4 ps at FF, figures recorded) with its GDS equal to A's on every layer below M1 (`make check-xor-ntr_partition`),
-and the hand-off views of both revisions pass their check.
+The design is **not signed off** as a whole. The partition is: rebuilt on the read port of commit c9a9db2, whose
+done reads keep the recirculation buffer's level so that one port group with new packets on long chains keeps one
+packet per cycle in both revisions, and with its post-route ECO routing every net again, it gives SIGNOFF PASS with
+power and IR drop judged by the sign-off command (figures recorded, `runs/sixteenth_pass.rst`). Revision B of the
+partition is built by its change script from that partition (its status below), and the hand-off views of both
+revisions were last built on the partition of commit 1426e69.
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
@@ -52,17 +51,19 @@ On a seventh machine with an empty build folder (`runs/fourteenth_pass.rst`), th
 
 On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were traced to the mouth of the channel between partitions 1 and 2, where placement repair had put 164 of its buffers and every overflowing gcell lay. The top 30 um of each channel is now kept free of cells by global placement and placement repair (`flow/top_macros.tcl`, `flow/top_mouths.tcl`). Rebuilt so, the top's global route and both repair passes end with no overflow (setup +20.8 ps, hold -3.4 ps, flow figures), and detailed routing on 11 threads ends with no violation after nine rounds (83.0 minutes, 31.9 GB); the flow's final report reads setup -7.7 ps. Judged by the sign-off command before its ECO (not recorded), routing, LVS, the grid, every clock item, IR drop and power pass, the corner markers are gone, and what fails is timing (setup -7.7 ps at SS on 5 endpoints, hold -29.9 ps at SS and -26.4 ps at FF on 255) and slew (22 pins over at SS, worst 457.7 ps); the deck's DRC was stopped unfinished to free cores. The project's floorplan check passes on it (spares 2.94%, farthest flop 24.5 um, SLVT 27.7%), so does the scan shift through its 21 chains, and the top's hand-off views, the first real build of its L-shaped abstract, give HANDOFF PASS. The post-route ECO repairs to +9.8 ps and +5.0 ps on its estimates, but its held route did not end clean on this pass: with clock leaves split, the split leaves' feed held 23 of the first route's 38 violations, as in the two passes before; since the routed top passes every clock item, leaves are no longer split by default, and without splits the held route ended with 15 violations (short M2 conflicts between touched and held nets); its retry, with 808 nets, ended with 18 after 11 rounds. A route of every net (`TOP_ECO_ROUTE=all`, about 85 minutes) is the next step. So this pass's top has no ECO'd database and no sign-off. On its global route revision B's change costs 109.4 ps on the grant's endpoints (A -21.2 ps, B -130.6 ps at SS, placement estimates). The layout picture of the routed top before its ECO is `runs/top_routed_b5de34a.png`.
 
+On the same machine (`runs/sixteenth_pass.rst`), the read port was changed so that one port group on chains of up to 20 passes keeps one packet per cycle in revision B too, and both partitions were rebuilt on it and signed off (rows below). The fifteenth pass's top, on the partition before that change, was given its ECO with every net routed again: the route ended clean in 75.0 minutes (33.2 GB), and sign-off without DRC (not recorded) passes routing, LVS, every clock item, IR and power, with setup +14.8 ps at SS, hold -28.9 ps at FF on one input path (`parser_valid` into the parser buffer's write pointer, 6 endpoints) and 6 pins over slew (worst 532.3 ps). The ECO now routes every net by default. The top is being rebuilt on the new partition and has not yet been routed or judged.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +17.0 ps at SS, +208.5 at TT, +314.4 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt from an empty folder on the read port of commit e1c816d, after its ECO (every net rerouted), commit 1426e69, `runs/fourteenth_pass.rst` |
-| Partition hold, both modes | >= 0 | +9.4 ps at SS, +14.1 at TT, +10.4 at FF (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
-| Partition shift mode setup | >= 0 | +4,291.0 ps at SS | same run |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +3.3 ps at SS (`recirc_ready` to the slot queues' links), +196.1 at TT, +267.6 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt on the read port of commit c9a9db2, after its ECO (every net rerouted), `runs/sixteenth_pass.rst` |
+| Partition hold, both modes | >= 0 | +13.3 ps at SS, +16.0 at TT, +9.2 at FF (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
+| Partition shift mode setup | >= 0 | +4,269.7 ps at SS | same run |
 | Partition routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | same run |
-| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over | same run |
-| Partition clock tree | slew <= 60 ps, port registers within 58.8 ps of their mean | passes sign-off; port registers within 31.7 ps of their 314.5 ps mean at SS, clock slew 44.0 ps at TT | same run |
-| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 75.9 mW on the workload | same run |
-| Partition utilisation, spares included | 54% +- 3 routed | 54.3% (4,868 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database of that build |
-| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.60% in 30 clusters, farthest flop 22.5 um; SLVT 17.6% | same check |
+| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over (worst 250.8 ps at SS) | same run |
+| Partition clock tree | slew <= 60 ps, port registers within 58.8 ps of their mean | passes sign-off; port registers within 40.9 ps of their 302.7 ps mean at SS, clock slew 28.4 ps at TT | same run |
+| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 75.3 mW on the workload | same run |
+| Partition utilisation, spares included | 54% +- 3 routed | 54.0% (4,844 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database of that build |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61% in 29 clusters, farthest flop 22.3 um; SLVT 17.7% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | +2.6 ps at SS, +179.6 at TT, +252.4 at FF; flat across the hierarchy -49.0 ps at SS (278 endpoints, all across partitions) | `signoff run signoff/ntr_top.toml` on the top of commit d8a69d5 after its post-route ECO (held mode), not recorded, `runs/tenth_pass.rst`; `make check-flat` on its extraction |
 | Top hold, both modes | >= 0 | +13.2 ps at SS, +13.5 at TT, +5.0 at FF; flat -2.2 ps at SS, -2.7 at FF; shift setup +336.6 ps at SS | same runs |
 | Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 26 pins over at SS, 11 at TT and FF (worst 529 ps); none over capacitance | same run |
@@ -79,7 +80,7 @@ On the same machine (`runs/fifteenth_pass.rst`), the top's routing failures were
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | IR passes; 353.08 mW on the workload, each partition counted at 75.38 mW (third pass: 1.25%, 49.9 mW without the partitions, commit d2ad2ec) | same run |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,363 um2 of cells (11.1% of the core less macros); spares 2.94% in 135 clusters, farthest flop 24.5 um; SLVT 27.7% | the project's floorplan check on the top of commit b5de34a before its ECO |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
-| Issue rate, one port group taking a new packet every cycle on chains of 3, 4 and 6 passes | >= 99.5% | 100.00% on each, in every group | top bench `onegroup` (its chain loads), `make signoff-function` on the RTL of commit e1c816d; 98.83%, 96.77% and 97.92% on the read port of commit 27019b4 |
+| Issue rate, one port group taking a new packet every cycle on chains of 3, 4, 6, 12, 16 and 20 passes | >= 99.5% | revision A 100.00%, 99.93%, 100.00%, 100.00%, 100.00% and 100.00%; revision B 100.00%, 100.00%, 100.00%, 99.98%, 100.00% and 100.00% (B drops the 20-pass packets after 16), the slowest group at each length | top bench `onegroup` (its chain loads): `make signoff-function` (A) and `make revb-bench-top` (B) on the read port of commit c9a9db2; on the read port of commit e1c816d B gave 99.48% at 12 passes (`runs/sixteenth_pass.rst`) |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top: 21 chains of 195 to 2,214 flops, 34,031 flops | `make check-scan` on the final netlists, commit d8a69d5 (partition); `scripts/scan_shift.py` on the routed top of commit b5de34a before its ECO (`runs/fifteenth_pass.rst`) |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
@@ -100,7 +101,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, the project's own checks below, then revision B of both levels, their sign-off, the XOR of each level against A and the hand-off views. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and the touched nets routed with every other net held, `make top-eco-route`; `TOP_ECO_ROUTE=all` routes every net again instead; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). |
+| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and every net routed again; `TOP_ECO_ROUTE=held` routes the touched nets with every other net held instead, `make top-eco-route`; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
