@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it step by
-step. A second reading of the plan added six cases (S1 to S6), and the review of the later grant-region change ten
-more (G1 to G10). Each row gives the failing case, its severity, the fix now in the specification or the reason for
-none, and the test or run that covers it. Top bench runs are named ``top:NAME`` and partition bench runs
-``partition:NAME``.
+step. A second reading of the plan added six cases (S1 to S6), the review of the later grant-region change ten more
+(G1 to G10), and the review of the read-port change thirteen more (R1 to R13). Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the test or run that covers it. Top bench runs
+are named ``top:NAME`` and partition bench runs ``partition:NAME``.
 
 Ordinary operation
 ------------------
@@ -288,3 +288,160 @@ not checked, and no placement or route of this RTL was run.
        both low.
      - review simulation only, not in the repository. The scan shift simulation was not run on a netlist of this
        RTL.
+
+Read-port change
+----------------
+
+The read port's rule of the partition pipeline, as changed for one loaded port group (commit c9a9db2, with the
+interface document's section Partition pipeline and the specification's section Buffers and throughput), was reviewed
+apart from its writing. Each case was worked from the requirements and the interface document through
+``ntr_read_arbiter`` and then simulated. The runs were both benches of revision A and of revision B on that RTL, with a
+monitor bound to the arbiter for this review only (not in the repository) that counted each case. Copies of the
+arbiter with one term of the rule changed were run on the partition bench and on the top bench's ``onegroup``,
+``arbitration`` and ``core_reset`` runs, and two of them also on revision B's chain loads. The partition bench predicts the read port in every cycle and failed on every
+changed copy but one (R6). The top bench judges the rule only through the chain loads' issue rates and the done bound,
+and passed every changed copy. Counts are per partition and for revision A unless B is named. The sign-off command was
+not run for this review.
+
+In the cases below the level is the recirculation buffer's occupancy plus its read in flight, as in the interface
+document, and the count is the done queue's passed-over count. The count rises only in a cycle that grants a
+recirculation read, and above zero it never holds (R4). A count of k therefore means that each of the k cycles before
+read a recirculating packet, and from two on one of them is in the buffer and one in flight. With the head staying and
+the recirculation side asking, a count of three or more meets a level of exactly two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A full recirculation buffer with a done packet waiting. With the head staying the recirculation side has no room,
+       so the done read is taken under any order. With the head leaving the done read goes first, and the level falls
+       from three to two (two packets and a read in flight in cycle n, two packets at edge n+1). Two is still enough
+       for the top's next grant. No fault.
+     - none
+     - No change.
+     - ``top:onegroup`` (about 5,470 done reads at a full buffer with the head leaving, 2,100 in B),
+       ``top:arbitration`` (the first of each pair), ``partition:done_backpressure``. A copy without this term gives
+       99.90% on A's 3-pass load and fails seven partition runs.
+   * - R2
+     - A full recirculation buffer with no done packet waiting. With the head staying neither side can read and the
+       read is lost, as the specification says. This happens mostly in the warm-up of each chain load. The issue slots
+       that the loads still lose in their windows (4 on A's 4-pass load, 1 on B's 12-pass load, each traced in group 0)
+       have another cause. The recirculation queue was empty and ``p3`` held a done packet, so the only read was a done
+       read at a level of two with the head leaving, and the rule had no choice.
+     - none
+     - No change.
+     - ``top:onegroup`` (the issue rates in the README), ``partition:done_backpressure``
+   * - R3
+     - The passed-over count at three. With the head leaving the recirculation read goes first and the count reaches
+       four. With the head staying the done read goes first and keeps the level at two. No fault.
+     - none
+     - No change.
+     - ``top:onegroup`` (about 2,370 such cycles with the head leaving and 388 with it staying, 3,170 and 75 in B),
+       ``partition:workload``, ``partition:backtoback``, ``partition:reset``, ``partition:done_rate``. Copies that
+       ignore the head or wait for a count of four fail those partition runs. On B the copy that ignores the head gives
+       99.55% on the 12-pass load, so the top bench alone would pass it.
+   * - R4
+     - The count while the done queue does not ask, for example with ``done_ready`` low. A done queue that is passed
+       over was asking, so its buffer holds at most two after that edge, and neither the buffer can fill nor the queue
+       empty without a done read. It asks in every cycle until its read, and the count rises in each. The count holds
+       only at zero, with the done queue empty or with its buffer full before any pass-over. So a done packet once
+       passed over is read within fifteen cycles, whatever ``done_ready`` does. No fault.
+     - none
+     - No change.
+     - ``partition:workload``, ``partition:backtoback``, ``partition:descriptor_update``, ``partition:reset`` and
+       ``partition:done_rate`` fail on a copy whose count also rises while the done queue does not ask. No run holds a
+       count above zero, since none can.
+   * - R5
+     - The limit of fifteen and the done bound. A done packet in ``p3`` at edge 4 with its queue empty is passed over
+       in cycles 4 to 18 at most and read at edge 20, so with the deparser free it leaves at edge 24. While its buffer
+       has room, the next done packet of the group is read at most 16 cycles after the one before it. At fifteen an
+       asking done queue is granted, so the four-bit count never wraps. No fault.
+     - none
+     - No change.
+     - ``top:arbitration`` (worst 24 edges in A and B, the second of each pair at the bound),
+       ``partition:done_backpressure`` (18 recirculations and 4 done in 18 cycles). The top's check is an upper bound
+       and passes a limit of fourteen, which four partition runs fail.
+   * - R6
+     - A core reset with the count above zero. The RTL clears the count with the rest of the read port's state, as the
+       interface document says. Three of the ten resets in ``partition:reset`` met a count between one and ten, but
+       after each release the first done read came with no recirculation read asking, which clears the count before
+       any contest. A copy that keeps the count through reset passed every partition run and ``top:core_reset``, whose
+       resets all met a count of zero.
+     - low
+     - No RTL change. A reset with the count at three or more, followed by a contest with the head staying, is open in
+       ``partition:reset``.
+     - none
+   * - R7
+     - Several port groups loaded, so the top takes a partition's head once in several cycles. The buffer fills and
+       stays full while the head waits, and every done read falls in those cycles. When the head leaves, a waiting done
+       packet goes first and the buffer refills in the next cycle, whose count is zero. No fault.
+     - none
+     - No change.
+     - ``partition:workload`` (random ``recirc_ready``, heads held up to 15 cycles, 7,697 contests),
+       ``top:arbitration`` (348 done reads into a full buffer in partition 0, heads held up to 88 cycles in B).
+       ``top:workload`` has almost no contests, so at the top only the arbitration run loads several groups against
+       the rule.
+   * - R8
+     - The fast path, with the packet's queue empty and the packet in ``p3``. A done read can only go first against an
+       asking recirculation side at a full buffer or with a count of three or more, and either means a packet in the
+       buffer. A recirculating packet that meets an empty buffer therefore always wins the port, and the uncontended
+       re-issue stays at 9 edges. A packet that loses the port joins its queue and is read from it later, with its
+       pass record from the ninth memory, written at the edge before. No fault.
+     - none
+     - No change.
+     - ``top:latency`` (9 edges), ``top:onegroup`` (57 recirculating and 1,774 done packets lost the fast path),
+       ``partition:workload`` and ``partition:backtoback`` (each packet against the model)
+   * - R9
+     - Revision B. A packet dropped at its sixteenth pass is resolved as done in ``p3`` and takes the done queue like
+       any other. B's eight-loss count lets the parser win at least every ninth cycle while it has an eligible packet,
+       so with one group loaded a count of three meets a cycle with the head staying by twelve. In B's 12-pass window
+       the count peaked at exactly twelve. The limit of fifteen fired only outside the measured windows (89 times in
+       B, 54 in A). No fault, with a margin of three.
+     - none
+     - No change.
+     - ``top:onegroup`` with B's patches, ``partition:pass_limit`` (B). On B the arbiter of commit e1c816d gives
+       99.48% on the 12-pass load, as recorded for the change.
+   * - R10
+     - Starvation of either side. The done side is read within fifteen cycles of its first pass-over (R4). The
+       recirculation side loses the port while it asks only at a full buffer, after which the level is two, or at a
+       count of three or more, which needs three recirculation reads first. It therefore gets at least one read in two
+       while it asks. Neither side starves.
+     - none
+     - No change.
+     - ``top:arbitration`` (done bound), ``partition:done_backpressure``, per-group order and exactly-once checks in
+       every run
+   * - R11
+     - The interface document says that done reads are kept for the cycles that leave the level as it is, a full buffer
+       or a cycle in which the head stays. The full-buffer rule only decides when the head leaves, and then the level
+       falls from three to two (R1). Both documents also say that a done read from two leaves only the read in flight.
+       After that edge the buffer holds one packet and no read, and it is empty one cycle later, once that packet has
+       left and the next read is in flight. The specification says that a done packet is served in a draining cycle
+       only after fifteen passed-over cycles, which is untrue at a full buffer and when the recirculation side has
+       nothing to read (R2).
+     - low
+     - The interface document's Partition pipeline section and the specification's Buffers and throughput section
+       now give these reasons. The rule itself was stated correctly.
+     - ``top:onegroup`` (R1), monitor traces of this review
+   * - R12
+     - The interface document says that a done packet waits for at most fifteen recirculation reads. While its buffer
+       is full the count stays at zero and the recirculation side reads in every cycle in which the top drains it, for
+       as long as the deparser waits. A packet behind others in the done queue also waits for their reads. What holds
+       is R4 and R5.
+     - low
+     - The interface document now bounds the reads from the done queue's first pass-over and says which packets
+       wait longer.
+     - ``top:arbitration``, ``partition:done_backpressure``
+   * - R13
+     - The interface document's pipeline table says that at edge a+4, with the packet's queue empty and its buffer able
+       to take it, the context read is issued. The other queue can win the port, for example when a done packet in
+       ``p3`` meets an asking recirculation side with no done rule holding (1,774 times in ``top:onegroup``). The packet
+       then joins its queue. The text is older than this change.
+     - low
+     - The row now says that the read is issued when the other queue does not win the port.
+     - ``top:onegroup``, ``partition:workload`` (R8)

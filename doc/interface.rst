@@ -435,8 +435,8 @@ a+2     p2      The four gateway lanes selected from the context.
 a+3     p3      Gateways compared, outcome decided, new pass record formed. The scoreboard update is loaded
                 into the output register (``sb_valid`` high in the following cycle).
 a+4     p4      Pass record written to the ninth memory and copied into ``p4``. The slot joins the
-                recirculation or done queue. With that queue empty and its buffer able to take it, the context
-                read is issued at this edge.
+                recirculation or done queue. With that queue empty, its buffer able to take it and the other
+                queue not winning the port, the context read is issued at this edge.
 a+5     out     Output buffer loaded: context from the memories, pass record from ``p4`` (fast path) or from the
                 ninth memory (queued path).
 ======  ======  ================================================================================================
@@ -453,17 +453,19 @@ When both queues ask, the recirculation read goes first unless one of these hold
   leave in this cycle,
 * the done queue has been passed over in fifteen cycles since its last read.
 
-The count of cycles passed over holds while the done queue does not ask, and clears at each done read and at reset. A
-done packet therefore waits for at most fifteen recirculation reads.
+The count of cycles passed over clears at each done read and at reset. A done queue that has been passed over keeps
+asking until it is read, so its head waits for at most fifteen recirculation reads from then on. A done packet behind
+others in its queue, or one held while its own buffer is full, waits longer.
 
 With one port group loaded, the read port has no cycle to spare, since every exit needs one read. We call the
 recirculation buffer's occupancy plus its read in flight its level. A cycle in which the top issues a new packet
 leaves the head in place, so a recirculation read then raises the level by one, and at three it has no room and the
-read is lost. A done read in a cycle in which the head leaves lowers the level by one, and from two that leaves only
-the read in flight. ``recirc_valid`` is then low for a cycle, and the top's registered grant passes the partition by,
-so an issue slot goes empty unless the parser head can take it. Done reads are therefore kept for the cycles in which
-they leave the level as it is: a full buffer, or a cycle in which the head stays. The fifteen-cycle limit only serves
-a done packet that no such cycle reaches, for example while the parser has nothing to send.
+read is lost. A done read in a cycle in which the head leaves lowers the level by one. From two that leaves one packet
+and no read in flight, so ``recirc_valid`` is low a cycle later, and the top's registered grant passes the partition
+by. An issue slot then goes empty unless the parser head can take it. Done reads are therefore kept for a cycle in
+which the head stays, which leaves the level as it is, and for a full buffer, where the level falls from three to
+two and the head still has a packet behind it. The fifteen-cycle limit serves a done packet that no such cycle
+reaches, for example while the parser has nothing to send.
 
 Scoreboard pipeline
 -------------------

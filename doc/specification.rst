@@ -101,11 +101,11 @@ while occupancy plus reads in flight is at most two, so one port group alone can
 With one port group loaded, every exit needs one read of that partition's context port, so at one packet per cycle
 the port reads in every cycle and has none to spare. The recirculation buffer's level (occupancy plus read in flight)
 rises when the top issues a new packet and the port reads a recirculating one, and falls when the head leaves and the
-port reads a done packet. At three the read has no room and is lost. A done read from two leaves only the read in
-flight, and the top's registered grant cannot take that packet, so an issue slot goes empty unless the parser head
-fills it. The read port therefore keeps done reads for a full buffer and for cycles in which the head stays, and
-serves a done packet in a draining cycle only after fifteen passed-over cycles (interface document, Partition
-pipeline). With the parser offering new packets of one group in every cycle on chains of 3 to 20 passes, the top
+port reads a done packet. At three the read has no room and is lost. A done read from two leaves one packet and no
+read in flight, so the buffer shows empty a cycle later and an issue slot goes empty unless the parser head fills it.
+The read port therefore keeps done reads for a full buffer and for cycles in which the head stays. In a cycle in
+which the head leaves below a full buffer, it reads a done packet first only after fifteen passed-over cycles, or when
+the recirculation side has nothing to read (interface document, Partition pipeline). With the parser offering new packets of one group in every cycle on chains of 3 to 20 passes, the top
 bench's ``onegroup`` run measures the issue rates given in the README.
 
 In the cycle after the top grants a partition, ``recirc_valid`` still shows the packet that is about to leave. The

@@ -117,7 +117,35 @@ electrical              6 pins over slew at SS and TT (worst ``wire34505/A`` 532
 IR, power               1.12% on VDD, 1.07% on VSS; 353.3 mW
 ======================  ============================================================================================
 
-So the route of every net converges on the top as it does on the partition, and what it leaves is small: one input
-path's hold, which the repair had met on its estimates before the reroute moved that net, and six long nets whose
-extracted slew the repair's estimates did not show. Both belong to a second, scripted ECO round on the routed
+So the route of every net converges on the top as it does on the partition, and what it leaves is small. The hold
+misses are input paths whose budget is set against a register near the tree's mean arrival: at FF the data reaches
+``write_pointer`` at 363.1 ps and its clock at 378.4 ps. That path read -26.4 ps before the ECO and -28.9 ps after,
+and the final database has no new cell on it (``parser_valid``, ``wire27131``, then the parser buffer's gates). The
+ECO's hold repair began at this very endpoint (-26.0 ps in its own view) and ended at +5.0 ps overall, so its edit
+for it was either made elsewhere or undone later in the stage; which was not found. The six slew pins are long nets
+whose extracted slew the repair's estimates did not show. Both belong to a second, scripted ECO round on the routed
 database. This top was built on the old partition and was not taken further.
+
+The top rebuilt on the new partition
+------------------------------------
+
+``make top-place``, ``make top-grt`` and ``make top-final`` in the same build folder, the top on 4 threads and its
+detailed route on 11. The partition's new views ask more of the top at its pins: at SS the setup time that the
+slow view gives ``exit_valid`` rose from 80.5 to 133.7 ps, ``recirc_ready``'s from 303.3 to 333.6 ps and
+``exit_data[501]``'s from -158.8 to -141.9 ps, while the hold times fell by 15 to 25 ps, since the partition's clock
+reaches its port registers 12 ps earlier (302.7 ps mean against 314.5). After the tree the top read setup -80.0 ps
+on partition 3's ``exit_data[501]`` (-45.6 ps on the fifteenth pass). Both repair passes at global routing met it:
+
+==========================  ==========  ==========  ========
+Stage (flow figures)        Setup (ps)  Hold (ps)   Overflow
+==========================  ==========  ==========  ========
+clock tree, after repair    -80.0       +0.4        --
+global route                +61.4       -39.2       0
+repair pass 0               +20.3       +10.0       0
+repair pass 1               +10.6       +10.0       0
+==========================  ==========  ==========  ========
+
+The project's floorplan check passes on the global route's database (spares 2.94% in 135 clusters, farthest flop
+24.2 um, SLVT 27.3%, 21 chains). ``make revb-top-preview`` on it: revision B's change costs 122.2 ps on the grant's
+75 endpoints (A -0.5 ps, B -122.7 ps at SS, worst ``u_admission/unit_count[5]``), against 109.4 ps on the fifteenth
+pass's top.
