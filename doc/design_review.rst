@@ -298,9 +298,10 @@ apart from its writing. Each case was worked from the requirements and the inter
 ``ntr_read_arbiter`` and then simulated. The runs were both benches of revision A and of revision B on that RTL, with a
 monitor bound to the arbiter for this review only (not in the repository) that counted each case. Copies of the
 arbiter with one term of the rule changed were run on the partition bench and on the top bench's ``onegroup``,
-``arbitration`` and ``core_reset`` runs, and two of them also on revision B's chain loads. The partition bench predicts the read port in every cycle and failed on every
-changed copy but one (R6). The top bench judges the rule only through the chain loads' issue rates and the done bound,
-and passed every changed copy. Counts are per partition and for revision A unless B is named. The sign-off command was
+``arbitration`` and ``core_reset`` runs, and two of them also on revision B's chain loads. The partition bench
+predicts the read port in every cycle and failed on every changed copy but one (R6), which no port traffic can show.
+The top bench judges the rule only through the chain loads' issue rates and the done bound, and passed every changed
+copy. Counts are per partition and for revision A unless B is named. The sign-off command was
 not run for this review.
 
 In the cases below the level is the recirculation buffer's occupancy plus its read in flight, as in the interface
@@ -369,14 +370,17 @@ the recirculation side asking, a count of three or more meets a level of exactly
        and passes a limit of fourteen, which four partition runs fail.
    * - R6
      - A core reset with the count above zero. The RTL clears the count with the rest of the read port's state, as the
-       interface document says. Three of the ten resets in ``partition:reset`` met a count between one and ten, but
-       after each release the first done read came with no recirculation read asking, which clears the count before
-       any contest. A copy that keeps the count through reset passed every partition run and ``top:core_reset``, whose
-       resets all met a count of zero.
-     - low
-     - No RTL change. A reset with the count at three or more, followed by a contest with the head staying, is open in
-       ``partition:reset``.
+       interface document says. A count kept through the reset cannot be seen at the ports either. After a release
+       the first cycle in which the done queue asks finds its buffer empty. A recirculation packet that asks in that
+       cycle was already waiting in the cycle before, when it had the port to itself, so it asks only because its head
+       leaves a full buffer. The done read therefore goes first, alone or at a full buffer, and clears the count before
+       any contest. The bench's reset also holds ``recirc_ready`` low in the cycle before its first edge, so a kept
+       count can be three at most. A search of every input sequence from reset under the bench's read-port rule found
+       no contest before the first done read, and 300 directed resets that met a count of three at the reset edge gave
+       the same port traffic on the RTL and on a copy that keeps the count, which passed every partition run.
      - none
+     - No change. The reset clause is read in the RTL, since no bench run can tell a copy without it apart.
+     - none possible at the ports
    * - R7
      - Several port groups loaded, so the top takes a partition's head once in several cycles. The buffer fills and
        stays full while the head waits, and every done read falls in those cycles. When the head leaves, a waiting done

@@ -260,6 +260,13 @@ partition ECO, every net     c9a9db2    partition    ECO, route of every  +3.3  
 rerouted                                             net, sign-off
 partition B on it            c9a9db2    partition    change script,       +3.5      0          +8.8            --           0      4,844
                                                      sign-off
+top on partition c9a9db2,    c9a9db2    top          global route, two    +10.6     0          +10.0           0            --     --
+grt                                                  repair passes
+B preview on this build      c9a9db2    top          global route,        -122.7    --         --              --           --     --
+                                                     change in memory
+top on partition c9a9db2,    c9a9db2    top          detailed route, 12   -0.006    -0.006     -32.7 (94       --           4      --
+route                                                rounds, GDS,                              endpoints)
+                                                     sign-off but DRC
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -327,4 +334,6 @@ the placed top of commit 2c7fcc7 (``LAYOUT_DB`` set to its ``split`` variant's `
 from the top's final database after its ECO without the port-skew moves (``scripts/layout_boxes.tcl`` with
 ``LAYOUT_DB`` set to it), and ``top_routed_bfce99f.png`` the same way from the routed top of commit bfce99f before
 any ECO (``pads0`` variant's ``6_final.odb``), and ``top_routed_b5de34a.png`` the same way from the routed top of
-commit b5de34a before its ECO (the ``base`` variant's ``6_final.odb``, 1,200 pixels, fifteenth pass).
+commit b5de34a before its ECO (the ``base`` variant's ``6_final.odb``, 1,200 pixels, fifteenth pass), and
+``top_routed_c9a9db2.png`` the same way from the top routed on the partition of commit c9a9db2 before its ECO (the
+``base`` variant's ``6_final.odb``, 1,200 pixels, sixteenth pass).

@@ -149,3 +149,39 @@ The project's floorplan check passes on the global route's database (spares 2.94
 24.2 um, SLVT 27.3%, 21 chains). ``make revb-top-preview`` on it: revision B's change costs 122.2 ps on the grant's
 75 endpoints (A -0.5 ps, B -122.7 ps at SS, worst ``u_admission/unit_count[5]``), against 109.4 ps on the fifteenth
 pass's top.
+
+Its detailed route on 11 threads took 67.5 minutes at 30.9 GB peak and ended after twelve rounds with 4 markers
+(34,682, 9,217, 6,672, 424, 30, 19, 12, then 4 in five rounds):
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net34814
+        bbox = (6.5160, 97.9790) - (6.5340, 97.9930) on Layer M3
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:parser_data[484]
+        bbox = (70.0000, 52.0800) - (70.0370, 52.1040) on Layer M4
+
+The other two are the same VSS spacing on M3 at ``net34814`` and ``net34841``, port nets by the west edge. The
+``parser_data[484]`` marker lies on the notch's east edge, where a pin wire meets the notch's routing obstruction.
+The flow's final report reads setup -0.01 ps. Judged by the sign-off command before its ECO (``--only
+layout,timing,lvs``, not recorded), against the fifteenth pass's top at the same stage:
+
+==================================  ==========================================  ==========================================
+Item                                This pass (partition of c9a9db2)            Fifteenth pass (partition of 1426e69)
+==================================  ==========================================  ==========================================
+setup at SS                         -0.006 ps (1 endpoint, into                 -7.7 ps (5 endpoints)
+                                    ``u_admission/unit_count[5]``)
+hold at TT, FF                      -17.9 ps (21), -32.7 ps (94), partition     -19.2 ps, -26.4 ps (255)
+                                    2's ``done_data`` into the deparser
+                                    buffer
+slew over 320 ps at SS              14 pins, worst ``place33582/A`` 437.0 ps    22 pins, worst 457.7 ps
+routing                             4 markers, as above                         clean
+LVS, grid, clocks, IR, power        pass (IR 1.15% and 1.72%, 351.1 mW)         pass
+==================================  ==========================================  ==========================================
+
+The floorplan check passes on the final database (spares 2.92%, farthest flop 24.2 um, SLVT 27.3%). Its layout
+picture is ``top_routed_c9a9db2.png``. The post-route ECO, which now routes every net again, was not run on it in
+this pass, so neither level above the partition is signed off and revision B's top was not rebuilt. The next steps
+are that ECO, a second ECO round on the routed database for what it leaves, sign-off with DRC and ``--record``,
+revision B's top on it and the tops' hand-off views.

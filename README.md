@@ -39,10 +39,16 @@ in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.
 every net again (`runs/sixteenth_pass.rst`).
 
 The top rebuilt on the partition of commit c9a9db2 (`runs/sixteenth_pass.rst`) reached global routing with no
-overflow after both repair passes, at setup +10.6 ps and hold +10.0 ps (flow figures), with the floorplan check
-passing (spares 2.94% in 135 clusters, farthest flop 24.2 um, SLVT 27.3%). Its detailed route was not finished when
-this revision was written, so it has had no ECO and no sign-off. On its global route revision B's change costs 122.2
-ps on the grant's endpoints (A -0.5 ps, B -122.7 ps at SS, placement estimates).
+overflow after both repair passes, at setup +10.6 ps and hold +10.0 ps (flow figures), and its detailed route on 11
+threads took 67.5 minutes at 30.9 GB and ended with 4 markers: spacing to VSS on M3 at two port nets by the west edge
+and one pin wire of `parser_data[484]` against the notch's obstruction on M4. Its flow's final report reads setup
+-0.01 ps. Judged by the sign-off command before its ECO (`--only layout,timing,lvs`, not recorded): LVS, the grid,
+every clock item, IR drop (1.15% on VDD, 1.72% on VSS) and power (351.1 mW) pass; setup misses by 0.006 ps at SS on one
+endpoint, hold by 17.9 ps at TT and 32.7 ps at FF (94 endpoints, partition 2's `done_data` into the deparser buffer),
+14 pins are over slew at SS (worst 437.0 ps), and routing fails on the router's 4 markers. The floorplan check passes
+on it (spares 2.92% in 135 clusters, farthest flop 24.2 um, SLVT 27.3%). Its post-route ECO, which routes every net
+again, has not been run on it. On its global route revision B's change costs 122.2 ps on the grant's endpoints (A
+-0.5 ps, B -122.7 ps at SS, placement estimates). Its layout picture is `runs/top_routed_c9a9db2.png`.
 
 The last top that had its ECO is the fifteenth pass's (commit b5de34a), built on the partition before the read
 port's change. Its ECO's route of every net ended clean in 75.0 minutes at 33.2 GB, and the sign-off command without
@@ -57,8 +63,7 @@ Revision B of the top was last built by `make revb-top` on A's top of commit d8a
 global route of commit b5de34a, B's change costs 109.4 ps there, which A does not leave (pending row
 `revision_b_grant_slack`). The top's hand-off views were last built on the fifteenth pass's routed top before its ECO
 (HANDOFF PASS, with the L-shaped footprint). Release 1.0 is not built, and `make signoff` has not run from a clean
-checkout to the end in one go. The layout pictures of routed tops are `runs/top_routed_b5de34a.png` and those of
-earlier passes beside it.
+checkout to the end in one go. The layout pictures of earlier routed tops are beside it in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,6 +87,7 @@ earlier passes beside it.
 | Top with the trunk's pads side by side (flow figures, not sign-off) | as above | after the tree: setup -41.9 ps, hold +1.8 ps with 2,681 hold buffers; at global routing: setup -11.7 ps, hold -64.2 ps, 352 wires of overflow; detailed routing 30,548 violations after its first round and 447 after its twelfth and last, 467 of the 468 before that in the grant region, 4 h 36 min, peak 29.8 GB | flow run of commit bfce99f, `runs/seventh_pass.rst` |
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
 | Top of commit b5de34a routed, before its ECO (sign-off, not recorded) | as above | setup -7.7 ps at SS (5 endpoints); hold -29.9 ps at SS, -19.2 at TT, -26.4 at FF (255 endpoints); 22 pins over slew at SS, 7 at TT, 21 at FF (worst 457.7 ps); flat across the hierarchy setup -33.0 ps at SS (66 endpoints across partitions), hold -39.1 ps at SS and -34.0 at FF | `signoff run signoff/ntr_top.toml -D final=.../base`, `make check-flat` on its extraction, `runs/fifteenth_pass.rst` |
+| Top on the partition of commit c9a9db2 routed, before its ECO (sign-off groups, not recorded) | as above | setup -0.006 ps at SS (1 endpoint); hold +6.6 ps at SS, -17.9 at TT, -32.7 at FF (94 endpoints, partition 2's `done_data` into the deparser buffer); 14 pins over slew at SS, 4 at TT and FF (worst 437.0 ps); 4 router markers; LVS, grid, every clock item, IR (1.15%, 1.72%) and power (351.1 mW) pass | `signoff run signoff/ntr_top.toml -D final=.../base --only layout,timing,lvs`, `runs/sixteenth_pass.rst` |
 | Top routing, LVS, grid | clean | clean: routing, LVS and grid pass, and the ECO's route of every net ended with no violation | same run |
 | Top DRC | no class beyond a stock block's | not judged on an ECO'd top; on the fourteenth pass's routed top the deck found nothing on 261 of 1,302 sampled windows | `runs/fifteenth_pass.rst` |
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.12% on VDD, 1.07% on VSS; 353.3 mW on the workload | the ECO'd top's run above |
