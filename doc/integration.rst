@@ -29,7 +29,9 @@ and no pin. The width holds the four partitions of 123.0 x 106.48 um, frozen wit
 with 10 um channels.
 
 Inside the block's own flow the die is the 611 x 202 um rectangle with the notch as a full placement and routing
-blockage. The hand-off views carry the L. The LEF's ``SIZE`` is the bounding box, and its footprint is the two
+blockage. The routing obstructions stand back from the notch's two inner edges by each layer's spacing to a wide
+shape (0.072 um on M4 to M7), the spacing that the router keeps from them, so that a wire can end on the edge and
+none lies in the notch. The hand-off views carry the L. The LEF's ``SIZE`` is the bounding box, and its footprint is the two
 rectangles of the L on an ``OVERLAP`` layer, written last in ``OBS``, with no obstruction or pin in the notch. The
 chip's technology LEF must define a layer of ``TYPE OVERLAP``. Without one, OpenROAD warns (ODB-0176), drops the
 footprint and sees the rectangle. The GDS outline on the die-area layer (235/0) is the L polygon.

@@ -19,6 +19,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(NTR_FLOW)/eco_route.tcl
 
 set from $::env(NTR_ECO_FROM)
 set repairs $::env(NTR_ECO_REPAIR)
@@ -33,6 +34,13 @@ if {![llength $repairs]} {
 
 read_db $from/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
+# The top's notch rule of today's floorplan (ntr_notch_obstructions), where
+# NTR_ECO_NOTCH gives its right and top in um, so that the route keeps it
+if {[env_var_exists_and_non_empty NTR_ECO_NOTCH]} {
+    lassign $::env(NTR_ECO_NOTCH) notch_right notch_top
+    ntr_notch_obstructions [ord::get_db_block] [ntr_dbu [ord::get_db_block] $notch_right] \
+        [ntr_dbu [ord::get_db_block] $notch_top]
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -367,16 +375,6 @@ foreach inst [$block getInsts] {
 # Wires of every signal net on a new, resized or moved cell are rerouted, and
 # those of the cells beside them: a new cell's pins and wires can leave a
 # neighbour's pin with no access point (DRT-1231).
-proc ntr_eco_signal_nets {inst {skip {POWER GROUND}}} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni $skip} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 set rerouted [dict create]
 foreach name $::ntr_eco_nets {
     set net [$block findNet $name]
@@ -461,14 +459,6 @@ if {$route_mode eq "all"} {
     }
     puts "ECO: every signal and clock net is rerouted"
 }
-proc ntr_eco_unroute {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
 if {$held_route} {
     # NTR_ECO_ROUTE = held leaves the routing to revision B's held-wiring
     # steps (eco/partition_route.tcl and partition_splice.tcl, whose file
@@ -489,63 +479,22 @@ if {$held_route} {
 } else {
     ntr_eco_unroute [dict values $rerouted]
     puts "ECO: [llength $touched] cells new, resized or moved; [dict size $rerouted] nets rerouted"
-    # On the top, which keeps overflow on the clock layers at the partitions'
-    # corners, the incremental global route with its default 50 congestion
-    # rounds ran for two hours on one thread without ending. The rounds are
-    # bounded (NTR_ECO_GRT_ITERATIONS) and the overflow left is the detailed
-    # router's to clear, as in the flow's own global route.
-    set incremental_args {}
-    if {[env_var_exists_and_non_empty NTR_ECO_GRT_ITERATIONS]} {
-        set incremental_args [list -congestion_iterations $::env(NTR_ECO_GRT_ITERATIONS) -allow_congestion]
-    }
-    log_cmd global_route -end_incremental {*}$incremental_args
+    # congestion rounds bounded by NTR_ECO_GRT_ITERATIONS (eco_route.tcl)
+    log_cmd global_route -end_incremental {*}[ntr_eco_incremental_args]
 }
 
+# The router's report is this run's alone: the routing repair stage
+# (flow/eco_drc.tcl) reads it after a route that left violations.
+file delete $::env(REPORTS_DIR)/5_route_drc.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# A pin that is still left with no access point has its net rerouted too, and
-# the route is tried again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(OBJECTS_DIR)/eco_route_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
-        break
-    }
-    set handle [open $route_log]
-    set printed [read $handle]
-    close $handle
-    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $printed]
-    if {$attempt >= 3 || ![llength $pin_names]} {
-        error "ECO: detailed route stopped: $message"
-    }
-    # Every pin that the router named loses its cell's wires. The database
-    # keeps the netlist's escapes (input_frame\[11\]), which the log may or
-    # may not print.
-    set nets {}
-    foreach {line pin_name} $pin_names {
-        set split [string last / $pin_name]
-        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {} [ {\[} ] {\]}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "ECO: detailed route stopped at $pin_name, whose cell is not found: $message"
-        }
-        lappend nets {*}[ntr_eco_signal_nets $inst]
-        puts "ECO: $pin_name had no access point; the nets of its cell are rerouted"
-    }
-    global_route -start_incremental
-    ntr_eco_unroute $nets
-    global_route -end_incremental
-}
+# A pin that is still left with no access point has its cell's nets rerouted
+# too, and the route is tried again, three times at most (eco_route.tcl).
+ntr_eco_detailed_route $route_args eco_route
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed route ended with $violations violations"
-
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
 }

@@ -445,3 +445,31 @@ proc ntr_port_buffers_held {freed} {
         $inst setDoNotTouch 1
     }
 }
+
+# Routing obstructions of the top's notch, the box from the die's origin to
+# (right, top) in database units, one on each routing layer. The die edges of
+# the notch keep the obstruction flush. Its inner edges, where the parser's
+# pins sit, stand back by the layer's spacing to a wide shape, which the
+# router keeps from an obstruction of the notch's size: flush, a wire ending
+# 0.037 um east of the edge still broke M4's 0.072 um (parser_data[484], on
+# both of the sixteenth pass's top routes). A wire can then end at the edge,
+# and none can lie in the notch, since any shape in the gap is nearer the
+# obstruction than that spacing. Obstructions on the notch made by an earlier
+# call are replaced, so a routed database can take the rule as an ECO.
+proc ntr_notch_obstructions {block right top} {
+    set tech [[$block getDataBase] getTech]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] <= $right && [$box yMax] <= $top} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set wide [expr {max($right, $top)}]
+        set back [$layer getSpacing $wide $wide]
+        odb::dbObstruction_create $block $layer 0 0 [expr {$right - $back}] [expr {$top - $back}]
+    }
+}

@@ -7,15 +7,12 @@ set tech [[$block getDataBase] getTech]
 
 # Notch
 # The outline is a rectangle with its south-west corner blocked for placement
-# and for routing on every layer, and the rows there are cut back.
+# and for routing on every layer (ntr_notch_obstructions), and the rows there
+# are cut back.
 set notch_right [ntr_dbu $block 70.0]
 set notch_top [ntr_dbu $block 60.0]
 set blockage [odb::dbBlockage_create $block 0 0 $notch_right $notch_top]
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer 0 0 $notch_right $notch_top
-    }
-}
+ntr_notch_obstructions $block $notch_right $notch_top
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $notch_top || [$box xMin] >= $notch_right} {

@@ -2294,8 +2294,9 @@ module ntr_top_tb;
     real worst;
     board.strict_hazard = 1'b1;
 
-    // the 24 loads alone outlast the usual watchdog limit
-    cycle_limit += 24 * (CHAIN_WARMUP + CHAIN_WINDOW + 2000);
+    // the loads, one for each pass count in each of the four groups, outlast
+    // the usual watchdog limit
+    cycle_limit += $size(pass_counts) * 4 * (CHAIN_WARMUP + CHAIN_WINDOW + 2000);
 
     // chain 1 to 24 in every partition
     for (int p = 0; p < 4; p++) begin
