@@ -183,6 +183,37 @@ if {[env_var_exists_and_non_empty NTR_ECO_SPREAD]} {
     puts "ECO: [dict size $spread_names] cells spread from [lrange $boxes 0 3] into [lrange $boxes 4 7] um"
 }
 
+# Cells moved by hand (NTR_ECO_MOVE = name dx dy ..., offsets in um), then
+# legalized with the spread ones. On the top rebuilt on the partition of
+# commit c9a9db2, three routes in a row (the flow's, the ECO's, its second
+# round's) ended with a marker at the scan enable pin of
+# u_parser/u_buffer/g_entry[0].entry[7], whose access the router took under
+# the via stack of the VSS stripe at x = 6.26 to 6.54 um: the via's M3 end
+# stood 0.014 um from the stack's M3 pad, against 0.018.
+if {[env_var_exists_and_non_empty NTR_ECO_MOVE]} {
+    set moves $::env(NTR_ECO_MOVE)
+    if {[llength $moves] % 3} {
+        error "ECO: NTR_ECO_MOVE is cell name, dx and dy in um, not '$moves'"
+    }
+    foreach {name dx dy} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            # the database keeps the netlist's escapes
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: NTR_ECO_MOVE names $name, which is not in the database"
+        }
+        if {![string is double -strict $dx] || ![string is double -strict $dy]} {
+            error "ECO: NTR_ECO_MOVE gives $name the offset '$dx $dy', not two numbers in um"
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [ntr_dbu $block $dx]}] [expr {$y + [ntr_dbu $block $dy]}]
+        dict set spread_names $name 1
+        puts "ECO: $name moved by ($dx, $dy) um"
+    }
+}
+
 # Names of nets rerouted beyond those of new, resized and moved cells
 set ::ntr_eco_nets {}
 

@@ -267,6 +267,17 @@ B preview on this build      c9a9db2    top          global route,        -122.7
 top on partition c9a9db2,    c9a9db2    top          detailed route, 12   -0.006    -0.006     -32.7 (94       --           4      --
 route                                                rounds, GDS,                              endpoints)
                                                      sign-off but DRC
+top ECO, every net           c9a9db2    top          ECO repair, route    +19.2     0          -16.4 (9        --           3      --
+rerouted                                             of every net,                             endpoints)
+                                                     sign-off timing
+routing repair of it, 3      c9a9db2+   top          incremental route,   --        --         --              --           --     --
+tries                                                stopped (DRT-1231)
+top ECO round 2, FF alone    c9a9db2+   top          route of every net   --        --         +5.0 before     --           1      --
+                                                                                               routing
+routing repair of it         c9a9db2+   top          incremental route,   --        --         --              --           --     --
+                                                     stopped (DRT-1231)
+top ECO round 2, one scan    c9a9db2+   top          route of every net,  +13.8     0          -0.285 (1       --           0      7,420
+flop moved                                           GDS, sign-off                             endpoint)
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -317,6 +328,8 @@ Records of the runs that decided something:
 - ``sixteenth_pass.rst``: the read port's done reads placed by the recirculation buffer's level, both partitions
   rebuilt on it and signed off, the fifteenth pass's top with its ECO routing every net, and the top rebuilt on the
   new partition.
+- ``seventeenth_pass.rst``: the top's post-route ECO on the partition of commit c9a9db2, the notch's obstructions
+  set back from its inner edges, the routing repair stage, and a second ECO round with hold repaired at FF alone.
 - ``fifteenth_pass.rst``: the channel mouths kept free of cells at placement, which took the top's global route to
   no overflow and its detailed route to no violation, and the top's post-route ECO without split clock leaves.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
@@ -336,4 +349,5 @@ from the top's final database after its ECO without the port-skew moves (``scrip
 any ECO (``pads0`` variant's ``6_final.odb``), and ``top_routed_b5de34a.png`` the same way from the routed top of
 commit b5de34a before its ECO (the ``base`` variant's ``6_final.odb``, 1,200 pixels, fifteenth pass), and
 ``top_routed_c9a9db2.png`` the same way from the top routed on the partition of commit c9a9db2 before its ECO (the
-``base`` variant's ``6_final.odb``, 1,200 pixels, sixteenth pass).
+``base`` variant's ``6_final.odb``, 1,200 pixels, sixteenth pass), and ``top_routed_c9a9db2_eco.png`` the same way
+from that top after its second ECO round (the ``eco`` variant's ``6_final.odb``, 1,200 pixels, seventeenth pass).

@@ -38,25 +38,32 @@ partitions is kept free of cells through placement (`runs/fifteenth_pass.rst`), 
 in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.rst`), and its post-route ECO routes
 every net again (`runs/sixteenth_pass.rst`).
 
-The top rebuilt on the partition of commit c9a9db2 (`runs/sixteenth_pass.rst`) reached global routing with no
-overflow after both repair passes, at setup +10.6 ps and hold +10.0 ps (flow figures), and its detailed route on 11
-threads took 67.5 minutes at 30.9 GB and ended with 4 markers: spacing to VSS on M3 at two port nets by the west edge
-and one pin wire of `parser_data[484]` against the notch's obstruction on M4. Its flow's final report reads setup
--0.01 ps. Judged by the sign-off command before its ECO (`--only layout,timing,lvs`, not recorded): LVS, the grid,
-every clock item, IR drop (1.15% on VDD, 1.72% on VSS) and power (351.1 mW) pass; setup misses by 0.006 ps at SS on one
-endpoint, hold by 17.9 ps at TT and 32.7 ps at FF (94 endpoints, partition 2's `done_data` into the deparser buffer),
-14 pins are over slew at SS (worst 437.0 ps), and routing fails on the router's 4 markers. The floorplan check passes
-on it (spares 2.92% in 135 clusters, farthest flop 24.2 um, SLVT 27.3%). Its post-route ECO, which routes every net
-again, has not been run on it. On its global route revision B's change costs 122.2 ps on the grant's endpoints (A
--0.5 ps, B -122.7 ps at SS, placement estimates). Its layout picture is `runs/top_routed_c9a9db2.png`.
+The top is rebuilt on the partition of commit c9a9db2 and has had two post-route ECO rounds, each routing every net
+again (`runs/seventeenth_pass.rst`). The second round repairs slew and hold with the fast corner alone (`make
+top-eco-round`), since with both corners loaded an input's budget at FF counts from its reference register's SS
+arrival and hold repair read the parser's input paths as met. Its route ended with no violation once one scan flop
+beside a VSS stripe was moved by four sites, and the notch's routing obstructions now stand back from its inner
+edges by each layer's wide spacing, which ended the marker at a parser pin on the notch's edge.
 
-The last top that had its ECO is the fifteenth pass's (commit b5de34a), built on the partition before the read
-port's change. Its ECO's route of every net ended clean in 75.0 minutes at 33.2 GB, and the sign-off command without
-DRC (not recorded) passes routing, LVS, the grid, every clock item, IR drop and power on it. It fails timing only on
-input paths into the parser buffer (hold -28.9 ps at FF, 6 endpoints; setup +14.8 ps at SS) and slew on 6 long nets
-(worst 532.3 ps against 320): the rows below give its figures, and a second ECO round on the routed database is the
-next step. Flat timing and the port budgets were last measured on that top before its ECO (pending rows
-`flat_timing`, `clock_skew_insertion`).
+Judged by the sign-off command in full and recorded, that top gives SIGNOFF FAIL. 25 groups pass. Routing (no router
+violation), DRC (no judged marker on 261 sampled windows) and the record failed only because their pending rows
+no longer failed, and those rows are removed. What remains open:
+
+- hold: -0.285 ps at FF on one endpoint (`u_issue/u_buffer/out_data[405]`); setup +13.8 ps at SS, hold +14.7 ps at
+  SS and +12.0 ps at TT;
+- slew: 6 pins over the limit at SS (worst 590.2 ps against 320), each on a net of 209 to 292 um that crosses a
+  partition (five partition 0, one partition 2), where no buffer can stand: parser data pins on the notch to the
+  parser buffer, scan ports to and from the partitions, a sequencer address bit, and one buffered net across
+  partition 2 (325.1 ps). These nets need a route through the channels or on the upper layers, which is the next
+  step (pending rows `ntr_top:slack`, `ntr_top:electrical`);
+- flat timing across the hierarchy (`make check-flat`): setup fails by 74.9 ps at SS on 93 paths across partitions
+  and hold by 6.5 ps at FF, and the partition's port budgets are not met on this top (`make check-budgets`); both
+  are pending rows.
+
+LVS, the grid, every clock item, IR drop (1.71%) and power (351.1 mW) pass. The floorplan check passes on it (spares
+2.92% in 135 clusters, farthest flop 24.2 um, SLVT 27.2%), and every one of its 21 scan chains shifts. Its layout
+picture is `runs/top_routed_c9a9db2_eco.png`. On its global route revision B's change costs 122.2 ps on the grant's
+endpoints (A -0.5 ps, B -122.7 ps at SS, placement estimates).
 
 Revision B of the top was last built by `make revb-top` on A's top of commit d8a69d5, with its GDS equal to A's on all
 13 drawn layers below M1, and failed setup by 217.1 ps on the grant path into the admission's credits. Timed on A's
@@ -76,10 +83,10 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 75.3 mW on the workload | same run |
 | Partition utilisation, spares included | 54% +- 3 routed | 54.0% (4,844 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database of that build |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61% in 29 clusters, farthest flop 22.3 um; SLVT 17.7% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +14.8 ps at SS, +212.3 at TT, +293.9 at FF; flat across the hierarchy last measured before the ECO (-33.0 ps at SS, pending row `flat_timing`) | `signoff run signoff/ntr_top.toml --only layout,timing,lvs,equiv` on the top of commit b5de34a after its post-route ECO with every net routed again, on the partition of commit 1426e69, not recorded, `runs/sixteenth_pass.rst` |
-| Top hold, both modes | >= 0 | -3.3 ps at SS, -19.7 at TT, -28.9 at FF, on 2 to 6 endpoints, every one an input path from `parser_valid` into the parser buffer; shift setup +316.9 ps at SS | same run |
-| Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 6 pins over at SS, TT and FF (worst `wire34505/A` 532.3 ps); none over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | every clock item passes: port registers within 28.8 ps of their mean at SS, clock slew 58.1 ps at TT; own report on the top before its ECO: insertion 586.3 ps mean at SS and 356.5 at FF, skew 66.5 and 64.0 ps | same run; `make check-clocks` on the fifteenth pass's extraction before the ECO |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +13.8 ps at SS, +172.7 at TT, +250.8 at FF; flat across the hierarchy -74.9 ps at SS on 93 endpoints across partitions (`make check-flat` on the same extraction, pending row `flat_timing`) | `signoff run --record` on the top on the partition of commit c9a9db2 after its second ECO round, `runs/seventeenth_pass.rst` |
+| Top hold, both modes | >= 0 | +14.7 ps at SS, +12.0 at TT, -0.285 ps at FF on one endpoint (`u_issue/u_buffer/out_data[405]`); shift setup +277.0 ps at SS | same run |
+| Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 6 pins over at SS, 5 at TT and FF (worst `wire34533/A` 590.2 ps), each on a net that crosses a partition; none over capacitance | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | every clock item passes: port registers within 48.3 ps of their mean, clock slew 43.9 ps; core clock's mean arrival 525.8 ps at SS and 318.1 at FF, skew 89.1 ps | same run |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
@@ -88,14 +95,14 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
 | Top of commit b5de34a routed, before its ECO (sign-off, not recorded) | as above | setup -7.7 ps at SS (5 endpoints); hold -29.9 ps at SS, -19.2 at TT, -26.4 at FF (255 endpoints); 22 pins over slew at SS, 7 at TT, 21 at FF (worst 457.7 ps); flat across the hierarchy setup -33.0 ps at SS (66 endpoints across partitions), hold -39.1 ps at SS and -34.0 at FF | `signoff run signoff/ntr_top.toml -D final=.../base`, `make check-flat` on its extraction, `runs/fifteenth_pass.rst` |
 | Top on the partition of commit c9a9db2 routed, before its ECO (sign-off groups, not recorded) | as above | setup -0.006 ps at SS (1 endpoint); hold +6.6 ps at SS, -17.9 at TT, -32.7 at FF (94 endpoints, partition 2's `done_data` into the deparser buffer); 14 pins over slew at SS, 4 at TT and FF (worst 437.0 ps); 4 router markers; LVS, grid, every clock item, IR (1.15%, 1.72%) and power (351.1 mW) pass | `signoff run signoff/ntr_top.toml -D final=.../base --only layout,timing,lvs`, `runs/sixteenth_pass.rst` |
-| Top routing, LVS, grid | clean | clean: routing, LVS and grid pass, and the ECO's route of every net ended with no violation | same run |
-| Top DRC | no class beyond a stock block's | not judged on an ECO'd top; on the fourteenth pass's routed top the deck found nothing on 261 of 1,302 sampled windows | `runs/fifteenth_pass.rst` |
-| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.12% on VDD, 1.07% on VSS; 353.3 mW on the workload | the ECO'd top's run above |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,363 um2 of cells (11.1% of the core less macros); spares 2.94% in 135 clusters, farthest flop 24.5 um; SLVT 27.7% | the project's floorplan check on the top of commit b5de34a before its ECO |
+| Top routing, LVS, grid | clean | clean: 0 router violations, LVS and grid pass | the recorded run above |
+| Top DRC | no class beyond a stock block's | no judged marker on 261 of the die's 1,302 windows (263,741 markers in the 16 rules that stock blocks break too) | same run |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.71%; 351.1 mW on the workload | same run |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,419.6 um2 of cells; spares 2.92% in 135 clusters, farthest flop 24.2 um; SLVT 27.2% | the project's floorplan check on that top's final database |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
 | Issue rate, one port group taking a new packet every cycle on chains of 3, 4, 6, 12, 16 and 20 passes | >= 99.5% | revision A 100.00%, 99.93%, 100.00%, 100.00%, 100.00% and 100.00%; revision B 100.00%, 100.00%, 100.00%, 99.98%, 100.00% and 100.00% (B drops the 20-pass packets after 16), the slowest group at each length | top bench `onegroup` (its chain loads): `make signoff-function` (A) and `make revb-bench-top` (B) on the read port of commit c9a9db2; on the read port of commit e1c816d B gave 99.48% at 12 passes (`runs/sixteenth_pass.rst`) |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 flops; top: 21 chains of 195 to 2,214 flops, 34,031 flops | `make check-scan` on the final netlists, commit d8a69d5 (partition); `scripts/scan_shift.py` on the routed top of commit b5de34a before its ECO (`runs/fifteenth_pass.rst`) |
+| Scan chains | every chain shifts | partition: 4 chains of 1,561 to 1,562 flops, 6,247 flops; top: 21 chains of 195 to 2,214 flops, 34,039 flops | `make check-scan` on the final netlists of the partition of commit c9a9db2 and of the top after its second ECO round (`runs/seventeenth_pass.rst`) |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
@@ -114,7 +121,7 @@ Debian's `rumur` for the protocol models.
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, the project's own checks below, then revision B of both levels, their sign-off, the XOR of each level against A and the hand-off views. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
 | `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and every net routed again; `TOP_ECO_ROUTE=held` routes the touched nets with every other net held instead, `make top-eco-route`; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). |
+| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and every net routed again; `TOP_ECO_ROUTE=held` routes the touched nets with every other net held instead, `make top-eco-route`; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). Where the route of every net leaves violations, `make top-eco-drc` (`flow/eco_drc.tcl`) routes the nets at each marker again in a session of its own from the saved database. `make top-eco-round` is a second ECO round on the ECO's own result and sign-off's extraction of it, repairing slew and hold at FF alone and routing every net again (`TOP_ROUND_MOVE` moves named cells first). |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
