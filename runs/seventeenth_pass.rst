@@ -140,6 +140,9 @@ The floorplan check passes on the final database (spares 2.92% in 135 clusters, 
 21 chains), and ``make check-scan`` shifts every chain of both final netlists (the partition's 4 chains of 6,247
 flops, the top's 21 chains of 34,039). The layout picture is ``top_routed_c9a9db2_eco.png``.
 
+``make handoff-A-ntr_top`` on this top, which rebuilds the partition's views first, gives HANDOFF PASS at both
+levels (11 files of the top, its footprint and outline clear of the notch).
+
 Not run in this pass: revision B's top on this top (its grant path still needs the 122.2 ps that A does not leave,
 pending row ``revision_b_grant_slack``), the XOR of the top against B, and ``make signoff`` in one go.
 

@@ -68,8 +68,9 @@ endpoints (A -0.5 ps, B -122.7 ps at SS, placement estimates).
 Revision B of the top was last built by `make revb-top` on A's top of commit d8a69d5, with its GDS equal to A's on all
 13 drawn layers below M1, and failed setup by 217.1 ps on the grant path into the admission's credits. Timed on A's
 global route of commit b5de34a, B's change costs 109.4 ps there, which A does not leave (pending row
-`revision_b_grant_slack`). The top's hand-off views were last built on the fifteenth pass's routed top before its ECO
-(HANDOFF PASS, with the L-shaped footprint). Release 1.0 is not built, and `make signoff` has not run from a clean
+`revision_b_grant_slack`). The top's hand-off views are built on the seventeenth pass's top after its second ECO round (`make
+handoff-A-ntr_top`, HANDOFF PASS, with the L-shaped footprint clear of the notch), on the partition's views rebuilt
+from the partition of commit c9a9db2 in the same run (HANDOFF PASS). Release 1.0 is not built, and `make signoff` has not run from a clean
 checkout to the end in one go. The layout pictures of earlier routed tops are beside it in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -131,7 +132,7 @@ Debian's `rumur` for the protocol models.
 | `make check-xor XOR_A=... XOR_B=... XOR_TOP=... XOR_REPORT=...` | Revision B's GDS against revision A's on every layer below M1, by KLayout (`scripts/xor_below_m1.py`); clean is zero differences on each layer. |
 | `make revb-sources`, `make revb-bench-partition`, `make revb-bench-top`, `make revb-spares`, `make revb-partition-eco`, `make revb-partition-views`, `make revb-top-eco`, `make revb-cases` | Revision B: the frozen sources copied with the patches in `eco/` applied, each level's revision B bench on that copy, the free spares near the partition change's registers, the partition change wired from those spares on A's routed partition, with only its own nets routed and every other net and cell checked against A's (`make revb-partition`, `runs/revb_partition.rst`), B's partition views for B's top, the top's spare-reach check (`make revb-top-spares`), the top change on A's final top routed the same way (`make revb-top-eco`), and the failing cases of those steps. |
 | `make revb-top-preview` | Revision B's grant path timed on one of A's top databases before A is routed (`eco/top_slack_preview.tcl`, `REVB_PREVIEW_STAGE` 5_1_grt by default): the change wired onto A's spares in memory, the endpoints it reaches timed before and after on placement estimates; it fails below `REVB_PREVIEW_MARGIN` ps. |
-| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. The partition's views of both revisions were built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions rebuilt at commit 0369109). The top's views carry its L-shaped outline (an `OVERLAP` footprint in the LEF, the L as the GDS outline); built from the routed top of commit b5de34a before its ECO (`make handoff-A-ntr_top HANDOFF_VARIANT_A=base`), they give HANDOFF PASS. Revision B's top views are not built. |
+| `make handoff` | Hand-off views of each level and revision into `build/handoff/REVISION_LEVEL`: GDS, LEF, final netlist, SDC of each mode, and Liberty and SPEF at SS, TT and FF (`flow/handoff.mk`, `flow/handoff.tcl`), checked by `scripts/check_handoff.tcl`; `doc/integration.rst` gives the integration notes. The partition's views of both revisions were built this way (`make handoff-A-ntr_partition handoff-B-ntr_partition`, both HANDOFF PASS on the partitions rebuilt at commit 0369109). The top's views carry its L-shaped outline (an `OVERLAP` footprint in the LEF, the L as the GDS outline); built from the top on the partition of commit c9a9db2 after its second ECO round (`make handoff-A-ntr_top`), they give HANDOFF PASS (`runs/seventeenth_pass.rst`). Revision B's top views are not built. |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
