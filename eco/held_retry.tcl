@@ -13,6 +13,8 @@
 # M4 to M6) of the marker are freed as well. A margin of 2 um freed 1,293
 # nets round 8 such markers, and that route did not converge.
 source [file dirname [info script]]/held_edit.tcl
+# ntr_eco_report_net: the database net that the route's report names
+source $::env(NTR_FLOW)/eco_route.tcl
 
 # Held signal nets with a wire shape within margin of a box (database
 # units). Nets are sought by their global-route guides first, then by their
@@ -64,19 +66,6 @@ proc held_nets_near {block box margin touched} {
     return $found
 }
 
-# The database net that the route's report names. The report escapes a bus
-# bit's brackets, as the database may too.
-proc report_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-        error "HELD RETRY FAILED: net $name of the route's report is not in the edited database"
-    }
-    return $net
-}
-
 set work_dir $::env(OBJECTS_DIR)
 read_db $work_dir/revb_edit.odb
 set block [ord::get_db_block]
@@ -100,7 +89,7 @@ close $handle
 set added 0
 set rules_dropped 0
 foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [report_net $block $name]
+    set net [ntr_eco_report_net $block $name]
     set name [$net getName]
 
     # A touched clock net routed with the tree's double spacing among held
@@ -131,7 +120,7 @@ foreach marker [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\
     set held_named 0
     set fixed [regexp {inst:} $marker]
     foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
-        set net [report_net $block $name]
+        set net [ntr_eco_report_net $block $name]
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             set fixed 1
         } elseif {![dict exists $touched_before [$net getName]]} {

@@ -426,13 +426,7 @@ if {[env_var_exists_and_non_empty NTR_ECO_DRC_REPORT]} {
     close $handle
     set drc_nets 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "ECO: net $name of the routing report is not in the database"
-        }
+        set net [ntr_eco_report_net $block $name]
         if {[$net getSigType] ni {POWER GROUND}} {
             dict set rerouted [$net getName] $net
             incr drc_nets

@@ -51,6 +51,19 @@ proc ntr_eco_pin_cell {block pin_name} {
     error "ECO: the router named $pin_name, whose cell is not found"
 }
 
+# The net of a name in the router's report, which may or may not keep the
+# netlist's escapes
+proc ntr_eco_report_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "ECO: net $name of the routing report is not in the database"
+    }
+    return $net
+}
+
 # Pins that a route's log names as left with no access point (DRT-1231)
 proc ntr_eco_pins_without_access {route_log} {
     set handle [open $route_log]
@@ -148,13 +161,7 @@ proc ntr_eco_route_markers {report reach notch drc_out {pins_file ""}} {
 
     set rerouted [dict create]
     foreach name $named {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "ECO routing repair: net $name of the report is not in the database"
-        }
+        set net [ntr_eco_report_net $block $name]
         if {[$net getSigType] ni {POWER GROUND}} {
             dict set rerouted [$net getName] $net
         }
