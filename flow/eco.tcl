@@ -196,11 +196,7 @@ if {[env_var_exists_and_non_empty NTR_ECO_MOVE]} {
         error "ECO: NTR_ECO_MOVE is cell name, dx and dy in um, not '$moves'"
     }
     foreach {name dx dy} $moves {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            # the database keeps the netlist's escapes
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        }
+        set inst [ntr_eco_find_inst $block $name]
         if {$inst eq "NULL"} {
             error "ECO: NTR_ECO_MOVE names $name, which is not in the database"
         }

@@ -36,11 +36,10 @@ proc ntr_eco_unroute {nets} {
     }
 }
 
-# The cell of a pin as the router prints it. The database keeps the
-# netlist's escapes (input_frame\[11\]), which the log may or may not print.
-proc ntr_eco_pin_cell {block pin_name} {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+# A cell by its name as a log or a user writes it, or NULL. The database keeps
+# the netlist's escapes (input_frame\[11\]), which the name may or may not
+# carry.
+proc ntr_eco_find_inst {block inst_name} {
     foreach name [list $inst_name [string map {\\ {}} $inst_name] \
                       [string map {\\ {} [ {\[} ] {\]}} $inst_name]] {
         set inst [$block findInst $name]
@@ -48,7 +47,17 @@ proc ntr_eco_pin_cell {block pin_name} {
             return $inst
         }
     }
-    error "ECO: the router named $pin_name, whose cell is not found"
+    return NULL
+}
+
+# The cell of a pin as the router prints it
+proc ntr_eco_pin_cell {block pin_name} {
+    set split [string last / $pin_name]
+    set inst [ntr_eco_find_inst $block [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO: the router named $pin_name, whose cell is not found"
+    }
+    return $inst
 }
 
 # The net of a name in the router's report, which may or may not keep the
