@@ -151,8 +151,10 @@ Second reading
    * - S2
      - Two-packet partition output buffers let one port group recirculate only two packets in three cycles.
      - high
-     - Three places, reads in flight counted, a place freed in the cycle its ready is high.
-     - ``partition:onegroup_rate``, ``partition:done_rate``, ``top:onegroup``
+     - Three places on the done side and five on the recirculation side, which also cover the credit loop
+       (specification, Buffers and throughput); reads in flight counted, a place freed in the cycle its ready is
+       high.
+     - ``partition:onegroup_rate``, ``partition:done_rate``, ``top:onegroup`` (its chain loads)
    * - S3
      - ``recirc_valid`` stays high for the packet just granted, so an isolated recirculation is granted twice; under
        revision B's strict priority that costs an issue slot.

@@ -442,13 +442,14 @@ a+5     out     Output buffer loaded: context from the memories, pass record fro
 ======  ======  ================================================================================================
 
 The recirculation and done queues hold slot numbers in arrival order. Both share the context memories' one read port.
-A queue asks for a read when it has a packet waiting and room in its buffer. Each output buffer holds three packets,
-and a read is only issued while the buffer's occupancy plus reads in flight is at most two, counting a place as free in
-the cycle its ``ready`` is high. The slot returns to the free list at the edge that issues its context read.
+A queue asks for a read when it has a packet waiting and room in its buffer. The recirculation buffer holds five
+packets and the done buffer three (specification, Buffers and throughput). A read is only issued while the buffer's
+occupancy plus reads in flight leaves a place free, counting a place as free in the cycle its ``ready`` is high. The
+slot returns to the free list at the edge that issues its context read.
 
 When both queues ask, the recirculation read goes first unless one of these holds, and then the done read goes first:
 
-* the recirculation buffer's occupancy plus its read in flight is three,
+* the recirculation buffer's occupancy plus its read in flight is five,
 * the done queue has been passed over in three cycles or more since its last read, and the recirculation head does not
   leave in this cycle,
 * the done queue has been passed over in fifteen cycles since its last read.
@@ -457,15 +458,14 @@ The count of cycles passed over clears at each done read and at reset. A done qu
 asking until it is read, so its head waits for at most fifteen recirculation reads from then on. A done packet behind
 others in its queue, or one held while its own buffer is full, waits longer.
 
-With one port group loaded, the read port has no cycle to spare, since every exit needs one read. We call the
-recirculation buffer's occupancy plus its read in flight its level. A cycle in which the top issues a new packet
-leaves the head in place, so a recirculation read then raises the level by one, and at three it has no room and the
-read is lost. A done read in a cycle in which the head leaves lowers the level by one. From two that leaves one packet
-and no read in flight, so ``recirc_valid`` is low a cycle later, and the top's registered grant passes the partition
-by. An issue slot then goes empty unless the parser head can take it. Done reads are therefore kept for a cycle in
-which the head stays, which leaves the level as it is, and for a full buffer, where the level falls from three to
-two and the head still has a packet behind it. The fifteen-cycle limit serves a done packet that no such cycle
-reaches, for example while the parser has nothing to send.
+With one port group loaded, the read port has no cycle to spare, since every exit needs one read. A cycle in which the
+top issues a new packet leaves the recirculation head in place, so the read then goes to a done packet or to a free
+recirculation place. A done read in a cycle in which the head stays leaves the buffer's level (occupancy plus read in
+flight) as it is. A done read in a cycle in which the head leaves lowers it, and from two that leaves one packet and
+no read in flight, so ``recirc_valid`` is low a cycle later and the top's registered grant passes the partition by.
+An issue slot then goes empty unless the parser head can take it. Done reads are therefore kept for cycles in which
+the head stays and for a full buffer. The fifteen-cycle limit serves a done packet that no such cycle reaches, for
+example while the parser has nothing to send.
 
 Scoreboard pipeline
 -------------------

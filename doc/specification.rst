@@ -41,8 +41,8 @@ SLOTS  All cells       Without buffers and ties    Flops
 ``SLOTS`` is therefore 96, nearest the estimate. The context memories are then ``fakeregfile_128x64``, of which 96
 words are used.
 
-Most of a partition's flops sit in its packet registers. Each output buffer holds three 576-bit packets, the input and
-context stages hold one each, and the descriptor staging register holds 224 bits.
+Most of a partition's flops sit in its packet registers. The recirculation buffer holds five 576-bit packets and the
+done buffer three, the input and context stages hold one each, and the descriptor staging register holds 224 bits.
 
 The top's own estimate was low. Its first synthesis gave about 30,900 cells with 8,707 flops, because the plan gives it
 fourteen 576-bit packet registers: two in the exit buffer, two in the parser input buffer, four in the parser queue and
@@ -94,19 +94,30 @@ loads the buffer at ``g+1`` and cannot know ``issue_ready`` of those two cycles.
 occupancy plus the load already granted is at most two. With two places a grant could only be made in two cycles of
 three.
 
-The partition's output buffers hold three packets for the same reason. A context read issued at edge ``t`` loads the
+The partition's done buffer holds three packets for the same reason. A context read issued at edge ``t`` loads the
 buffer at ``t+1``, and the top's grant for the head arrives a cycle after the head becomes valid. A read is only issued
-while occupancy plus reads in flight is at most two, so one port group alone can recirculate at one packet per cycle.
+while occupancy plus reads in flight leaves a place free, so one port group alone can send a done packet in every
+cycle. The recirculation buffer follows the same rule with five places.
 
-With one port group loaded, every exit needs one read of that partition's context port, so at one packet per cycle
-the port reads in every cycle and has none to spare. The recirculation buffer's level (occupancy plus read in flight)
-rises when the top issues a new packet and the port reads a recirculating one, and falls when the head leaves and the
-port reads a done packet. At three the read has no room and is lost. A done read from two leaves one packet and no
-read in flight, so the buffer shows empty a cycle later and an issue slot goes empty unless the parser head fills it.
-The read port therefore keeps done reads for a full buffer and for cycles in which the head stays. In a cycle in
-which the head leaves below a full buffer, it reads a done packet first only after fifteen passed-over cycles, or when
-the recirculation side has nothing to read (interface document, Partition pipeline). With the parser offering new packets of one group in every cycle on chains of 3 to 20 passes, the top
-bench's ``onegroup`` run measures the issue rates given in the README.
+The two extra places come from the credit loop. With one port group loaded, every exit needs one read of that
+partition's context port, so at one packet per cycle the port reads in every cycle and has none to spare. A cycle in
+which the top issues a new packet leaves the recirculation head in place, and the port must then read a done packet
+or read a recirculating packet into a free place. New packets come on credits, and a credit comes back five cycles
+after its done packet's read at the earliest (read, done buffer, deparser grant, transfer, parser grant). Consider a
+group whose packets were all done for a while, for example when a batch of new packets with equal chains finishes
+together: the recirculation buffer is empty and each cycle's read is a done packet, whose credit brings a new packet
+five cycles later. When the batch that follows comes back to recirculate, up to five of those new packets are still
+to issue. If the done queue is empty by then, each of them needs a free place, so the buffer must hold five. A
+lost read is an issue slot lost for good in a saturated loop.
+
+The recirculation buffer's level is its occupancy plus its read in flight. A recirculation read raises it in a cycle
+in which the head stays, and a done read lowers it in a cycle in which the head leaves. A done read from two leaves
+one packet and no read in flight, so the buffer shows empty a cycle later and an issue slot goes empty unless the
+parser head fills it. The read port therefore takes recirculating packets first and reads a done packet first at a
+full buffer, in a cycle in which the head stays once the done queue has been passed over three times, and after
+fifteen passed-over cycles (interface document, Partition pipeline). With the parser offering new packets of one group
+in every cycle, the top bench's ``onegroup`` run measures the issue rate on chains of 3 to 20 passes at the array
+latency of 12 cycles, and on 3 passes and on a mix of 2 to 4 at 50, 60 and 70 cycles. The README gives the figures.
 
 In the cycle after the top grants a partition, ``recirc_valid`` still shows the packet that is about to leave. The
 partition's registered ``recirc_more`` says whether another packet will follow it, and the grant uses it for that
@@ -314,8 +325,12 @@ included, on a 120 x 106.48 um outline (54.8%), so the core less macros must be 
 gives 8,808 um2. The outline frozen with the RTL is 123.0 x 106.48 um (13,097 um2), which 54% gives for the partition
 as it stood at the freeze, and with it the top is 611 um wide, with 9 um between the last partition and the east edge.
 The clock tree, hold buffers and timing repair add about 15% to the cell area after placement (4,108 um2 placed in
-that pass), so the placed partition stands near 47%, and CI holds it there. The first cut of 120 x 100 um routed with
+that pass), so the partition frozen with the outline placed near 47%. The first cut of 120 x 100 um routed with
 overflow in the north-east corner, where the descriptor stood flush with the north edge.
+
+The recirculation buffer's fourth and fifth places (Buffers and throughput) came after the freeze, with 1,154 flops
+and their shift logic. They add about 600 um2 placed, so the placed partition stands near 54% in the same outline, and
+CI holds it there. Routed, the partition is then above the 54% for which the outline was set (README).
 
 Power
 -----

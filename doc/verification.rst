@@ -31,10 +31,14 @@ onegroup          One port group recirculating at one packet per cycle (goal 99.
                   ``+test=chains`` also runs alone. Each port group in turn, with the others idle, takes a new packet
                   in every cycle from the end of a clear (key valid 0, pass count 0). Tables 1 to 24 form one chain
                   with every gateway disabled and every table enabled, and a packet of an n-pass load enters at
-                  table 25 - n, for 3, 4, 6, 12, 16 and 20 passes. The array returns each packet 12 cycles after
-                  its issue. Issue transfers are counted over 6,000 cycles after the first 3,000. Prints ``FIGURE
-                  chainN_issue_rate_pct`` for each length N (the slowest group) and ``chain_worst_issue_rate_pct``
-                  (goal 99.5 each). Sign-off allows a bench twelve runs, so the chain loads share this run.
+                  table 25 - n, for 3, 4, 6, 12, 16 and 20 passes with the array returning each packet 12 cycles
+                  after its issue. Then 3 passes, and a mix of 2 to 4 passes at random (entry at table 21, 22 or
+                  23), with the array taking 50, 60 and 70 cycles, below the latency of about 85 cycles at which a
+                  group's 96 credits limit the packets in flight. Issue transfers are counted over 6,000 cycles
+                  after the first 3,000. Prints ``FIGURE chainN_issue_rate_pct`` for each length N,
+                  ``chainN_latencyL_issue_rate_pct`` and ``chain2to4_latencyL_issue_rate_pct`` for the longer
+                  latencies (the slowest group each) and ``chain_worst_issue_rate_pct`` (goal 99.5 each). Sign-off
+                  allows a bench twelve runs, so the chain loads share this run.
 backtoback        Back-to-back new packets with same-key and last-credit cases (review O1).
 laststall         One credit left with the deparser stalled, and the unit cap of 255 (review L4); exact issue edges
                   when a return meets the charge at the last credit and at the cap (review G3, G4).

@@ -46,6 +46,7 @@ module ntr_partition_tb;
   localparam int SETTLE_CYCLES = 12;
   localparam int PASSED_OVER_STALLED = 3;
   localparam int PASSED_OVER_LIMIT = 15;
+  localparam int BUFFER_PLACES [2] = '{RECIRCULATE_PLACES, DONE_PLACES};
 
   // clock
   real period_ns = 1.176;
@@ -306,8 +307,8 @@ module ntr_partition_tb;
     return ntr_ref_pkg::descriptor_encode(ntr_ref_pkg::random_descriptor(choices, chance(50)));
   endfunction
 
-  function automatic int slots_held(int queued);
-    return (queued > 3) ? queued - 3 : 0;
+  function automatic int slots_held(int queued, int places);
+    return (queued > places) ? queued - places : 0;
   endfunction
 
   // Stimulus engine. Outputs are judged and inputs driven at falling edges, so
@@ -481,7 +482,7 @@ module ntr_partition_tb;
   endfunction
 
   // A side asks for the read at the next edge when its oldest unread packet has reached p3
-  // and its buffer plus the read in flight, less a packet leaving now, holds at most two.
+  // and its buffer plus the read in flight, less a packet leaving now, leaves a place free.
   task automatic step_read_port(logic recirc_taken, logic done_taken);
     logic taken [2];
     logic request [2];
@@ -497,11 +498,11 @@ module ntr_partition_tb;
     taken[1] = done_taken;
     for (int side = 0; side < 2; side++) begin
       request[side] = unread[side] > 0 && oldest_unread_available(side) <= cycle &&
-                      buffer_held[side] + read_flight[side] - int'(taken[side]) <= 2;
+                      buffer_held[side] + read_flight[side] - int'(taken[side]) < BUFFER_PLACES[side];
     end
 
     // done first at a full recirculation buffer, a stalled head or the limit
-    full = buffer_held[0] + read_flight[0] == 3;
+    full = buffer_held[0] + read_flight[0] == RECIRCULATE_PLACES;
     stalled = done_passed_over >= PASSED_OVER_STALLED && !recirc_taken;
     limit = done_passed_over == PASSED_OVER_LIMIT;
     grant = -1;
@@ -1038,7 +1039,7 @@ module ntr_partition_tb;
   endtask
 
   // Stop new exits and wait until nothing moves, then read the free-slot register.
-  // Each output buffer holds three packets; the rest of a queue holds its slots.
+  // Each output buffer fills its places, and the rest of its queue holds slots.
   task automatic check_free_slots_quiet();
     logic [31:0] value;
     int          expected;
@@ -1050,7 +1051,8 @@ module ntr_partition_tb;
         done_mode != READY_ALWAYS) begin
       fail("bench error: quiet free-slot check with moving outputs");
     end
-    expected = SLOTS - slots_held(recirc_expected.size()) - slots_held(done_expected.size());
+    expected = SLOTS - slots_held(recirc_expected.size(), RECIRCULATE_PLACES) -
+               slots_held(done_expected.size(), DONE_PLACES);
     read_register(REG_FREE_SLOTS, value);
     if (int'(value) != expected) begin
       fail($sformatf("free slots read %0d with %0d recirculating and %0d done inside, expected %0d", value,
@@ -1360,10 +1362,24 @@ module ntr_partition_tb;
     wait_script(500);
     check_free_slots_quiet();
 
+    // The quiet check takes its places from ntr_pkg, so the figures are fixed here as well.
+    // Each side has 24 packets, five and three of them in the buffers, so 19 and 21 hold slots.
+    begin
+      logic [31:0] value;
+      read_register(REG_FREE_SLOTS, value);
+      if (int'(value) != SLOTS - 40) begin
+        fail($sformatf("free slots read %0d behind full buffers, expected %0d for five and three places", value,
+                       SLOTS - 40));
+      end
+    end
+
     // With both outputs ready both sides ask at every edge. The first edge finds the
-    // recirculation buffer full and reads a done packet. The next done read comes after
-    // fifteen recirculation reads, and its packet leaves two cycles later. So the first 18
-    // cycles carry 18 recirculations and 4 done packets, and the fifth leaves in the 19th.
+    // recirculation buffer at five and reads a done packet. From the second edge the head
+    // leaves in every cycle and a recirculation read keeps the level at four, so the buffer is
+    // never full and the head never stalls, and the next done read waits for the limit after
+    // fifteen recirculation reads. Its packet leaves two cycles later. So the first 18 cycles
+    // carry 18 recirculations and 4 done packets (three buffered and the first read), and the
+    // fifth leaves in the 19th.
     begin
       int recirc_before;
       int done_before;

@@ -2223,6 +2223,11 @@ module ntr_top_tb;
   localparam int CHAIN_WARMUP = 3000;
   localparam int CHAIN_WINDOW = 6000;
 
+  // A pass count of 0 names the mixed load, whose new packets make 2 to 4 passes at random
+  localparam int CHAIN_MIX_LOW = 2;
+  localparam int CHAIN_MIX_HIGH = 4;
+  longint chain_expected_exits = 0;
+
   // Gateways off and every table enabled, so a packet always takes the default pointer
   function automatic descriptor_t chain_descriptor(logic [5:0] pointer);
     descriptor_fields_t fields;
@@ -2247,16 +2252,25 @@ module ntr_top_tb;
   endfunction
 
   task automatic keep_parser_busy(int group, int passes);
-    while (parser_pending.size() < 2) send_packet(chain_packet(group, passes));
+    while (parser_pending.size() < 2) begin
+      int n;
+      n = (passes > 0) ? passes : int'($urandom_range(CHAIN_MIX_LOW, CHAIN_MIX_HIGH));
+      chain_expected_exits += chain_exits(n);
+      send_packet(chain_packet(group, n));
+    end
   endtask
 
   // The parser offers a new packet of one group in every cycle from the end of a clear. Issue transfers are
   // counted over CHAIN_WINDOW cycles after the first CHAIN_WARMUP.
-  task automatic chain_load(int group, int passes, output real rate);
+  task automatic chain_load(int group, int passes, int latency, output real rate);
     int exits;
     int released;
+    int latency_before;
     exits = board.exits;
     released = board.done_packets;
+    chain_expected_exits = 0;
+    latency_before = array_latency;
+    array_latency = latency;
 
     // start from a clear
     core_reset_pulse(8);
@@ -2277,26 +2291,33 @@ module ntr_top_tb;
     end
     measure_enable = 1'b0;
     rate = percent(measure_issues, measure_cycles);
-    $display("chains: group %0d, %0d passes, %0d issues in %0d cycles, %0d of them new", group, passes,
-             measure_issues, measure_cycles, measure_new);
+    $display("chains: group %0d, %s, array latency %0d, %0d issues in %0d cycles, %0d of them new", group,
+             chain_name(passes), latency, measure_issues, measure_cycles, measure_new);
 
     drain(2000, "chain load");
-    if (board.done_packets == released
-        || board.exits - exits != chain_exits(passes) * (board.done_packets - released)) begin
-      fail($sformatf("chains: group %0d made %0d exits for %0d packets, expected %0d each", group,
-                     board.exits - exits, board.done_packets - released, chain_exits(passes)));
+    array_latency = latency_before;
+    if (board.done_packets == released || board.exits - exits != chain_expected_exits) begin
+      fail($sformatf("chains: group %0d made %0d exits for %0d packets of %s, expected %0d", group,
+                     board.exits - exits, board.done_packets - released, chain_name(passes), chain_expected_exits));
     end
   endtask
 
+  function automatic string chain_name(int passes);
+    return (passes > 0) ? $sformatf("%0d passes", passes) : $sformatf("%0d to %0d passes", CHAIN_MIX_LOW, CHAIN_MIX_HIGH);
+  endfunction
+
   task automatic run_chains();
-    int  pass_counts [6] = '{3, 4, 6, 12, 16, 20};
-    real lowest [6];
+    // pass counts at the array latency of the other runs, then at longer latencies below the one at which a
+    // group's credits limit the packets in flight (about 85 cycles); pass count 0 is the 2 to 4 mix
+    int  pass_counts [12] = '{3, 4, 6, 12, 16, 20, 3, 0, 3, 0, 3, 0};
+    int  latencies [12] = '{12, 12, 12, 12, 12, 12, 50, 50, 60, 60, 70, 70};
+    real lowest [12];
     real worst;
     board.strict_hazard = 1'b1;
 
     // the loads, one for each pass count in each of the four groups, outlast
     // the usual watchdog limit
-    cycle_limit += $size(pass_counts) * 4 * (CHAIN_WARMUP + CHAIN_WINDOW + 2000);
+    cycle_limit += $size(pass_counts) * 4 * (CHAIN_WARMUP + CHAIN_WINDOW + 2000 + 2 * latencies[$size(latencies) - 1]);
 
     // chain 1 to 24 in every partition
     for (int p = 0; p < 4; p++) begin
@@ -2306,17 +2327,21 @@ module ntr_top_tb;
 
     worst = 100.0;
     foreach (pass_counts[k]) begin
+      string figure;
       lowest[k] = 100.0;
       for (int group = 0; group < 4; group++) begin
         real rate;
-        chain_load(group, pass_counts[k], rate);
+        chain_load(group, pass_counts[k], latencies[k], rate);
         if (rate < lowest[k]) lowest[k] = rate;
       end
-      $display("FIGURE chain%0d_issue_rate_pct %0.2f", pass_counts[k], lowest[k]);
+      figure = (pass_counts[k] > 0) ? $sformatf("chain%0d", pass_counts[k])
+                                     : $sformatf("chain%0dto%0d", CHAIN_MIX_LOW, CHAIN_MIX_HIGH);
+      if (latencies[k] != 12) figure = $sformatf("%s_latency%0d", figure, latencies[k]);
+      $display("FIGURE %s_issue_rate_pct %0.2f", figure, lowest[k]);
       if (lowest[k] < worst) worst = lowest[k];
       if (lowest[k] < 99.5) begin
-        fail($sformatf("new packets on chains of %0d passes issue at %0.2f%% in the slowest group, below 99.5%%",
-                       pass_counts[k], lowest[k]));
+        fail($sformatf("new packets on chains of %s at an array latency of %0d issue at %0.2f%% in the slowest group, below 99.5%%",
+                       chain_name(pass_counts[k]), latencies[k], lowest[k]));
       end
     end
     $display("FIGURE chain_worst_issue_rate_pct %0.2f", worst);

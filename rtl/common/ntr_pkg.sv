@@ -71,6 +71,10 @@ package ntr_pkg;
   localparam int SLOTS = 96;
   localparam int SLOT_WIDTH = $clog2(SLOTS);
 
+  // output buffer places; a recirculation place for each edge of the credit loop
+  localparam int RECIRCULATE_PLACES = 5;
+  localparam int DONE_PLACES = 3;
+
   localparam int UNIT_CAP = 255;
   localparam int SWEEP_CYCLES = 128;
 

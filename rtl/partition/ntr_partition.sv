@@ -178,13 +178,13 @@ module ntr_partition #(
   );
 
   // read port arbiter
-  logic [1:0] recirculate_count;
-  logic       recirculate_taken;
-  logic [1:0] done_count;
-  logic       done_taken;
-  logic       recirculate_load;
-  logic       done_load;
-  logic       load_fast;
+  logic [$clog2(ntr_pkg::RECIRCULATE_PLACES + 1)-1:0] recirculate_count;
+  logic                                               recirculate_taken;
+  logic [$clog2(ntr_pkg::DONE_PLACES + 1)-1:0]        done_count;
+  logic                                               done_taken;
+  logic                                               recirculate_load;
+  logic                                               done_load;
+  logic                                               load_fast;
 
   ntr_read_arbiter #(
     .SLOTS (SLOTS)
@@ -241,7 +241,9 @@ module ntr_partition #(
   assign returned_packet = {load_fast ? held_record : record_read_data, context_read_data};
 
   // output buffers
-  ntr_output_buffer u_recirculate_buffer (
+  ntr_output_buffer #(
+    .PLACES (ntr_pkg::RECIRCULATE_PLACES)
+  ) u_recirculate_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -255,7 +257,9 @@ module ntr_partition #(
     .taken     (recirculate_taken)
   );
 
-  ntr_output_buffer u_done_buffer (
+  ntr_output_buffer #(
+    .PLACES (ntr_pkg::DONE_PLACES)
+  ) u_done_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
