@@ -16,6 +16,52 @@
 # legalize. A plain buffer whose own output reads over the limit takes the
 # next stronger buffer. It returns the names of the nets it changed.
 
+# A net from one strip to the other cannot cross a partition, whose layers
+# the top leaves alone, so its route runs through a channel on the lower
+# layers. On the seventeenth pass's top such a net took 292 um, 222 of them on
+# M2 and M3, while its halfway buffer, placed over the partition, was
+# legalized to the partition's edge. A point inside a block moves to the
+# channel or end of the row nearest to it, at the same height, or for a block
+# that the driver faces from the west or east, to the strip above or below.
+
+proc ntr_split_outside_blocks {block x y dx dy} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach box $boxes {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set gap [ord::microns_to_dbu 3.0]
+        if {$dy <= [$box yMin] || $dy >= [$box yMax]} {
+            # driver in a strip: to the nearer side, then into the channel
+            set left [$box xMin]
+            set right [$box xMax]
+            foreach other $boxes {
+                if {$other eq $box || [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} {
+                    continue
+                }
+                if {[$other xMax] <= $left && $left - [$other xMax] < 4 * $gap} {
+                    set left_channel [expr {([$other xMax] + $left) / 2}]
+                }
+                if {[$other xMin] >= $right && [$other xMin] - $right < 4 * $gap} {
+                    set right_channel [expr {([$other xMin] + $right) / 2}]
+                }
+            }
+            set west [expr {[info exists left_channel] ? $left_channel : $left - $gap}]
+            set east [expr {[info exists right_channel] ? $right_channel : $right + $gap}]
+            set x [expr {$x - $left <= $right - $x ? $west : $east}]
+        } else {
+            set y [expr {$y - [$box yMin] <= [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        }
+        break
+    }
+    return [list $x $y]
+}
+
 proc ntr_split_slow_nets {prefix master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -110,6 +156,7 @@ proc ntr_split_slow_nets {prefix master_name} {
         # wire grows with the square of its length
         set x [expr {($dx + $sum_x / [llength $moved]) / 2}]
         set y [expr {($dy + $sum_y / [llength $moved]) / 2}]
+        lassign [ntr_split_outside_blocks $block $x $y $dx $dy] x y
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         lappend changed $name [$buffered getName]
