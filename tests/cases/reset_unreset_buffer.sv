@@ -1,5 +1,8 @@
 // Test-only ntr_output_buffer whose valid bits have lost their reset, for the reset simulation
-module ntr_output_buffer (
+module ntr_output_buffer #(
+  parameter  int PLACES     = 3,
+  localparam int COUNT_BITS = $clog2(PLACES + 1)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,36 +12,40 @@ module ntr_output_buffer (
   input  logic         ready,
   output logic         valid,
   output logic [575:0] data,
-  output logic [1:0]   count,
+  output logic [COUNT_BITS-1:0] count,
   output logic         taken
 );
 
-  localparam int DEPTH = 3;
+  logic [PLACES-1:0]     filled;
+  logic [COUNT_BITS-1:0] remaining;
+  logic [COUNT_BITS:0]   count_next;
+  logic [PLACES-1:0]     shift;
+  logic [PLACES-1:0]     fill;
+  logic [PLACES-1:0]     entry_enable;
 
-  logic [DEPTH-1:0] filled;
-  logic [1:0]       remaining;
-  logic [2:0]       count_next;
-  logic [DEPTH-1:0] shift;
-  logic [DEPTH-1:0] fill;
-  logic [DEPTH-1:0] entry_enable;
+  always_comb begin
+    count = '0;
+    for (int place = 0; place < PLACES; place++) begin
+      count = count + COUNT_BITS'(filled[place]);
+    end
+  end
 
-  assign count = 2'(filled[0]) + 2'(filled[1]) + 2'(filled[2]);
   assign taken = ready & filled[0];
-  assign remaining = count - 2'(taken);
-  assign count_next = {1'b0, remaining} + 3'(load);
+  assign remaining = count - COUNT_BITS'(taken);
+  assign count_next = {1'b0, remaining} + (COUNT_BITS + 1)'(load);
 
   // shift towards the head, then load behind the last packet
-  for (genvar place = 0; place < DEPTH; place++) begin : g_entry
+  for (genvar place = 0; place < PLACES; place++) begin : g_entry
     logic         entry_clk;
     logic [575:0] entry;
 
-    if (place < DEPTH - 1) begin : g_shift
+    if (place < PLACES - 1) begin : g_shift
       assign shift[place] = taken & filled[place + 1];
     end else begin : g_last
       assign shift[place] = 1'b0;
     end
 
-    assign fill[place] = load & (remaining == 2'(place));
+    assign fill[place] = load & (remaining == COUNT_BITS'(place));
     assign entry_enable[place] = shift[place] | fill[place];
 
     ntr_clock_gate u_gate (
@@ -49,7 +56,7 @@ module ntr_output_buffer (
       .gated_clk (entry_clk)
     );
 
-    if (place < DEPTH - 1) begin : g_shift_data
+    if (place < PLACES - 1) begin : g_shift_data
       always_ff @(posedge entry_clk) begin
         entry <= shift[place] ? g_entry[place + 1].entry : load_data;
       end
@@ -60,7 +67,7 @@ module ntr_output_buffer (
     end
 
     always_ff @(posedge clk) begin
-      filled[place] <= count_next > 3'(place);
+      filled[place] <= count_next > (COUNT_BITS + 1)'(place);
     end
   end
 
@@ -70,7 +77,7 @@ module ntr_output_buffer (
   // no overflow, and the head holds until it leaves
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      occupancy_limit : assert (count_next <= 3'(DEPTH));
+      occupancy_limit : assert (count_next <= (COUNT_BITS + 1)'(PLACES));
       head_held : assert (!(entry_enable[0] && filled[0] && !taken));
     end
   end
