@@ -325,12 +325,13 @@ included, on a 120 x 106.48 um outline (54.8%), so the core less macros must be 
 gives 8,808 um2. The outline frozen with the RTL is 123.0 x 106.48 um (13,097 um2), which 54% gives for the partition
 as it stood at the freeze, and with it the top is 611 um wide, with 9 um between the last partition and the east edge.
 The clock tree, hold buffers and timing repair add about 15% to the cell area after placement (4,108 um2 placed in
-that pass), so the partition frozen with the outline placed near 47%. The first cut of 120 x 100 um routed with
+that pass), so the placed partition stands near 47%, and CI holds it there. The first cut of 120 x 100 um routed with
 overflow in the north-east corner, where the descriptor stood flush with the north edge.
 
 The recirculation buffer's fourth and fifth places (Buffers and throughput) came after the freeze, with 1,154 flops
-and their shift logic. They add about 600 um2 placed, so the placed partition stands near 54% in the same outline, and
-CI holds it there. Routed, the partition is then above the 54% for which the outline was set (README).
+and their shift logic. They add about 600 um2 placed, so the partition places near 54% in the locked outline and
+routes above the 54% for which the outline was set. The floorplan check reports this as pending, against its
+unchanged targets, while the pending list carries the row (README).
 
 Power
 -----

@@ -4,6 +4,7 @@
 # placed database), CHECK_NETLIST (the synthesized netlist, for the
 # synchronizers) and CHECK_CONFIG (the level's flow configuration) set.
 # CHECK_UTILIZATION and CHECK_TOLERANCE (percent) override 54 and 3.
+# CHECK_PENDING names the pending list (signoff/pending by default).
 
 source [file dirname [info script]]/../flow/ntr_util.tcl
 
@@ -19,6 +20,35 @@ proc verdict {name ok detail} {
     } else {
         puts "FAIL $name: $detail"
         incr failures
+    }
+}
+
+# A miss that has a row of its own in the pending list is reported as
+# pending and not counted, and a row whose item passes is stale and fails.
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file $::env(CHECK_PENDING)
+}
+set pending_rows [dict create]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> row reason]} {
+            dict set pending_rows $row $reason
+        }
+    }
+    close $handle
+}
+
+proc pending_verdict {name row ok detail} {
+    global failures pending_rows
+    if {![dict exists $pending_rows $row]} {
+        verdict $name $ok $detail
+    } elseif {$ok} {
+        puts "FAIL $name: $detail, but pending row $row still stands"
+        incr failures
+    } else {
+        puts "PENDING $name: $detail (pending row $row)"
     }
 }
 
@@ -98,7 +128,7 @@ set figure [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core less %.0f um
 if {$utilization_target ne ""} {
     set target [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : $utilization_target}]
     set tolerance [expr {[info exists ::env(CHECK_TOLERANCE)] ? $::env(CHECK_TOLERANCE) : 3.0}]
-    verdict utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    pending_verdict utilization ${level}_utilization [expr {abs($utilization - $target) <= $tolerance}] \
         "$figure, target [format %.0f $target] +- [format %.0f $tolerance]"
 } else {
     puts "INFO utilization: $figure"

@@ -83,11 +83,17 @@ if wanted floorplan; then
         CASE_DB="$partition/3_place.odb" CASE_OUT="$build/cases/floorplan_faults.odb" \
         > "$build/cases/floorplan_faults_make.log" 2>&1 \
         || { echo "FAIL floorplan_faults: could not build the case"; exit 1; }
-    expect_failure floorplan_faults "FLOORPLAN CHECK FAILED" env CHECK_LEVEL=ntr_partition CHECK_UTILIZATION=70 \
+    expect_failure floorplan_faults "FLOORPLAN CHECK FAILED" env CHECK_LEVEL=ntr_partition CHECK_UTILIZATION=70 CHECK_PENDING=/dev/null \
         CHECK_DB="$build/cases/floorplan_faults.odb" CHECK_NETLIST="$partition/1_2_yosys.v" \
         CHECK_CONFIG="$cases/floorplan_faults.mk" \
         openroad -exit -no_init "$root/scripts/check_floorplan.tcl"
     grep "^FAIL" "$build/cases/floorplan_faults.log" | sed 's/^/    /'
+    # a pending row for an item that passes is stale
+    expect_failure floorplan_stale_pending "but pending row ntr_partition_utilization still stands" env \
+        CHECK_LEVEL=ntr_partition CHECK_TOLERANCE=100 CHECK_PENDING="$cases/pending_utilization" \
+        CHECK_DB="$partition/3_place.odb" CHECK_NETLIST="$partition/1_2_yosys.v" \
+        CHECK_CONFIG="$root/flow/ntr_partition/config.mk" \
+        openroad -exit -no_init "$root/scripts/check_floorplan.tcl"
 fi
 
 # Scan shift, with two links of chain 1 swapped and one flop of chain 2 out of shift
