@@ -62,7 +62,8 @@ broadcasts it to all four partitions with a valid for one of them. The partition
 context into eight context memories and reads the descriptor of the saved next table. In the next two cycles it
 selects the four 16-bit gateway lanes from the context and compares them. The outcome, the new pass record and a
 scoreboard update are registered at the end of the fourth cycle. The slot number then joins the recirculation or the
-done queue. Each queue reads its packets back from the context memories into a three-packet output buffer.
+done queue. Each queue reads its packets back from the context memories into its output buffer, which holds five
+packets on the recirculation side and three on the done side.
 
 The top merges the four recirculation outputs and the parser queue onto the issue bus with a one-cycle grant, and the
 four done outputs onto the deparser bus with a second one. New packets are admitted only with a credit of their
