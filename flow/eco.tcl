@@ -229,10 +229,17 @@ set hold_margin [expr {[env_var_exists_and_non_empty NTR_ECO_HOLD_MARGIN] ? $::e
 # repair_design plans with placement estimates, so a net whose routed wire
 # detours can read over the limit at its far loads and be left. With
 # NTR_ECO_SLEW_SPLIT = 1 (the top) those get a buffer on the way to them
-# (slew_split.tcl), and slew is repaired again after the timing repairs.
+# (slew_split.tcl), before repair_design as well as after it: on the
+# seventeenth pass's top, repair_design took the six nets that crossed a
+# partition first, on their short estimates, and its buffers stood at the
+# partition's edge, so the split after it found nothing. Slew is repaired
+# again after the timing repairs.
 source $::env(NTR_FLOW)/slew_split.tcl
 set slew_split [expr {[env_var_exists_and_non_empty NTR_ECO_SLEW_SPLIT] && $::env(NTR_ECO_SLEW_SPLIT)}]
 if {"design" in $repairs} {
+    if {$slew_split} {
+        ntr_split_slow_nets eco_slew_split BUFx6f_ASAP7_75t_L
+    }
     log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     if {$slew_split} {
         ntr_split_slow_nets eco_slew_split BUFx6f_ASAP7_75t_L
