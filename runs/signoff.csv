@@ -1,19 +1,19 @@
 name,figure,value
-ntr_partition,bench_cycles,43244
+ntr_partition,bench_cycles,43196
 ntr_partition,bench_done_rate_pct,100
 ntr_partition,bench_recirc_rate_pct,100
-ntr_partition,cell_area_um2,4844.07
+ntr_partition,cell_area_um2,5707.62
 ntr_partition,core_area_um2,13047.1
 ntr_partition,die_area_um2,13097
 ntr_partition,excepted_endpoints,0
 ntr_partition,exceptions,4
-ntr_partition,hold_slack_ns,0.009174
+ntr_partition,hold_slack_ns,0.011086
 ntr_partition,period_ns,1.176
-ntr_partition,power_mw,75.3056
-ntr_partition,setup_slack_ns,0.003293
-ntr_partition,synth_cells,24921
-ntr_partition,timed_endpoints,29060
-ntr_partition,wire_length_um,255454
+ntr_partition,power_mw,77.4964
+ntr_partition,setup_slack_ns,0.008388
+ntr_partition,synth_cells,28664
+ntr_partition,timed_endpoints,33736
+ntr_partition,wire_length_um,288524
 ntr_partition-revb,bench_cycles,43167
 ntr_partition-revb,bench_done_rate_pct,100
 ntr_partition-revb,bench_output_rate_pct,100

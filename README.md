@@ -11,7 +11,7 @@ The top level `ntr_top` holds four copies of one hardened partition `ntr_partiti
 
 ![Partition routed](runs/partition_routed.png)
 
-The routed partition of this build (123.0 x 106.48 um, commit c9a9db2, after its ECO; filler cells drawn blue): the
+The routed partition of this build (123.0 x 106.48 um, commit 3870800 with five recirculation places, after its ECO; filler cells drawn blue): the
 descriptor macro top right, the context memories in mirrored pairs along the south, flops red, spare clusters green.
 The routed top of the third pass is `runs/top_routed.png`, and the placements are in `runs/partition_placement.png`
 and `runs/top_placement.png`.
@@ -20,12 +20,13 @@ and `runs/top_placement.png`.
 
 The design is **not signed off** as a whole.
 
-The partition is built on the read port of commit c9a9db2, whose done reads keep the recirculation buffer's level so
-that one port group with new packets on chains of up to 20 passes keeps one packet per cycle in both revisions. With
-its post-route ECO routing every net again it gives SIGNOFF PASS, with power and IR drop judged by the sign-off
-command and its figures recorded (`runs/sixteenth_pass.rst`). Revision B of the partition, built by its change script
-from it, gives SIGNOFF PASS with its GDS equal to A's on all 13 drawn layers below M1 (`make check-xor-ntr_partition`),
-and the hand-off views of both revisions pass their check.
+The partition's recirculation buffer holds five packets (commit 3870800), one for each cycle of the credit loop by
+which a done read brings a new packet, so that one port group taking a new packet in every cycle keeps one packet per
+cycle at array latencies up to the credit limit in both revisions (specification, Buffers and throughput). Rebuilt
+on it and given its post-route ECO routing every net again, the partition gives SIGNOFF PASS, with its figures
+recorded (`runs/eighteenth_pass.rst`). The two places came after the outline was locked, so the partition now routes
+at 63.7% of its core less macros, above the 54% for which the outline was set. That is a listed miss (pending row
+`ntr_partition_utilization`), and the floorplan check reports it as pending against its unchanged targets.
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
@@ -75,15 +76,15 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +3.3 ps at SS (`recirc_ready` to the slot queues' links), +196.1 at TT, +267.6 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition rebuilt on the read port of commit c9a9db2, after its ECO (every net rerouted), `runs/sixteenth_pass.rst` |
-| Partition hold, both modes | >= 0 | +13.3 ps at SS, +16.0 at TT, +9.2 at FF (the ECO repairs to 12 ps at FF, for the 4 to 6 ps that flat timing reads worse) | same run |
-| Partition shift mode setup | >= 0 | +4,269.7 ps at SS | same run |
+| Core clock at SS, 5% OCV, 35 ps uncertainty (partition) | 1.176 ns, WNS >= 0 | +8.4 ps at SS (`recirc_ready` to the slot queues' links), +184.9 at TT, +279.1 at FF, routed and extracted; SIGNOFF PASS | `signoff run --record` on the partition with five recirculation places (commit 3870800), after its ECO (every net rerouted), `runs/eighteenth_pass.rst` |
+| Partition hold, both modes | >= 0 | +21.5 ps at SS, +18.1 at TT, +11.1 at FF | same run |
+| Partition shift mode setup | >= 0 | +4,282.4 ps at SS | same run |
 | Partition routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers, LVS clean | same run |
-| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over (worst 250.8 ps at SS) | same run |
-| Partition clock tree | slew <= 60 ps, port registers within 58.8 ps of their mean | passes sign-off; port registers within 40.9 ps of their 302.7 ps mean at SS, clock slew 28.4 ps at TT | same run |
-| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 75.3 mW on the workload | same run |
-| Partition utilisation, spares included | 54% +- 3 routed | 54.0% (4,844 um2 of cells) at 123.0 x 106.48 um | floorplan check on the partition's final database of that build |
-| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.61% in 29 clusters, farthest flop 22.3 um; SLVT 17.7% | same check |
+| Partition slew and capacitance | Liberty's, and 280 ps in the SDC | no pin over (worst 245.5 ps at SS) | same run |
+| Partition clock tree | slew <= 60 ps, port registers within 58.8 ps of their mean | passes sign-off; port registers within 31.3 ps of their 305.2 ps mean at SS, clock slew 29.6 ps at TT | same run |
+| Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 77.5 mW on the workload | same run |
+| Partition utilisation, spares included | 54% +- 3 routed | **missed**: 63.7% (5,708 um2 of cells) at 123.0 x 106.48 um, with the five recirculation places added after the outline was locked; placed 53.6% against CI's 47% +- 3 (pending row `ntr_partition_utilization`) | floorplan check on the partition's final and placed databases of that build |
+| Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.58% in 30 clusters, farthest flop 22.0 um; SLVT 20.5% | same check |
 | Core clock at SS (top) | 1.176 ns, WNS >= 0 | +13.8 ps at SS, +172.7 at TT, +250.8 at FF; flat across the hierarchy -74.9 ps at SS on 93 endpoints across partitions (`make check-flat` on the same extraction, pending row `flat_timing`) | `signoff run --record` on the top on the partition of commit c9a9db2 after its second ECO round, `runs/seventeenth_pass.rst` |
 | Top hold, both modes | >= 0 | +14.7 ps at SS, +12.0 at TT, -0.285 ps at FF on one endpoint (`u_issue/u_buffer/out_data[405]`); shift setup +277.0 ps at SS | same run |
 | Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 6 pins over at SS, 5 at TT and FF (worst `wire34533/A` 590.2 ps), each on a net that crosses a partition; none over capacitance | same run |
@@ -101,7 +102,7 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 | Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.71%; 351.1 mW on the workload | same run |
 | Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,419.6 um2 of cells; spares 2.92% in 135 clusters, farthest flop 24.2 um; SLVT 27.2% | the project's floorplan check on that top's final database |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
-| Issue rate, one port group taking a new packet every cycle on chains of 3, 4, 6, 12, 16 and 20 passes | >= 99.5% | revision A 100.00%, 99.93%, 100.00%, 100.00%, 100.00% and 100.00%; revision B 100.00%, 100.00%, 100.00%, 99.98%, 100.00% and 100.00% (B drops the 20-pass packets after 16), the slowest group at each length | top bench `onegroup` (its chain loads): `make signoff-function` (A) and `make revb-bench-top` (B) on the read port of commit c9a9db2; on the read port of commit e1c816d B gave 99.48% at 12 passes (`runs/sixteenth_pass.rst`) |
+| Issue rate, one port group taking a new packet every cycle (chain loads) | >= 99.5% | array at 12 cycles, chains of 3, 4, 6, 12, 16 and 20 passes: revision A 100.00% at every length, revision B 100.00% at every length (B drops the 20-pass packets after 16); array at 50, 60 and 70 cycles, 3 passes and a 2 to 4 pass mix: A and B 100.00% on all six; the slowest group each | top bench `onegroup` (its chain loads): `make signoff-function` (A) and `make revb-bench-top` (B) with five recirculation places (commit 3870800). With three (commit c9a9db2) A gave 99.47, 99.43 and 99.40% on 3 passes and 99.53, 99.47 and 99.48% on the mix at 50, 60 and 70 cycles, and 99.93% on 4 passes at 12 (`runs/eighteenth_pass.rst`) |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
 | Scan chains | every chain shifts | partition: 4 chains of 1,561 to 1,562 flops, 6,247 flops; top: 21 chains of 195 to 2,214 flops, 34,039 flops | `make check-scan` on the final netlists of the partition of commit c9a9db2 and of the top after its second ECO round (`runs/seventeenth_pass.rst`) |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
