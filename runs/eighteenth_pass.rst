@@ -73,9 +73,9 @@ The partition rebuilt
 at 06:13 sent the flow back to synthesis (the stages follow their inputs' content), so the run that counts started
 then and took 84 minutes to its views: synthesis 1.3 minutes, placement at 53.6% of the core less macros (47% before),
 the tree at setup +5.3 ps and hold +11.8 ps, global route with no overflow (M3 at 60%) and setup +1.3 ps after its
-repairs, detailed route clean after eight rounds (13,077, 1,923, 1,394, 40, 6, 6, 2, 0), final report -0.65 ps. The
-ECO (slew, hold to 12 ps at FF, every net rerouted) added 18 cells, its route went 13,123, 1,846, ..., 48, 5, 5, 0,
-and its final report reads +6.5 ps. A second ECO variant with setup repair to 5 ps was started beside it and stopped
+repairs, detailed route clean after eight rounds (13,077, 1,923, 1,394, 40, 6, 6, 2 and 0), final report -0.65 ps. The
+ECO (slew, hold to 12 ps at FF, every net rerouted) added 18 cells, its route went 13,123, 1,846, 1,236, 48, 5, 5 and
+0, and its final report reads +6.5 ps. A second ECO variant with setup repair to 5 ps was started beside it and stopped
 unfinished once that figure was known. The partition's LEF is the same as the one before, byte for byte, since its
 pins and outline are placed by script.
 
