@@ -3,9 +3,10 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it, working concrete cases through it step by
 step. A second reading of the plan added six cases (S1 to S6), the review of the later grant-region change ten more
-(G1 to G10), and the review of the read-port change thirteen more (R1 to R13). Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the test or run that covers it. Top bench runs
-are named ``top:NAME`` and partition bench runs ``partition:NAME``.
+(G1 to G10), the review of the read-port change thirteen more (R1 to R13), and the review of the recirculation places
+three more (C1 to C3). Each row gives the failing case, its severity, the fix now in the specification or the reason
+for none, and the test or run that covers it. Top bench runs are named ``top:NAME`` and partition bench runs
+``partition:NAME``.
 
 Ordinary operation
 ------------------
@@ -451,3 +452,50 @@ the recirculation side asking, a count of three or more meets a level of exactly
      - low
      - The row now says that the read is issued when the other queue does not win the port.
      - ``top:onegroup``, ``partition:workload`` (R8)
+
+Recirculation places
+--------------------
+
+The recirculation buffer's five places (commit 3870800, with the specification's section Buffers and throughput and
+the interface document's section Partition pipeline) were reviewed apart from their writing. The credit loop was
+traced through ``ntr_deparser_merge``, ``ntr_admission`` and ``ntr_issue_grant``: a done read at edge ``t`` loads the
+done buffer at ``t+1``, the deparser grant is registered at ``t+2``, the transfer at ``t+3`` returns the credit, and
+the parser grant registered at ``t+4`` leaves the head in place in the cycle that ends at ``t+5``. Revision B's patch
+masks requests inside the same grant and changes none of these edges. The top bench was run with five places on 3
+passes at 75 and 80 cycles, 2 passes at 60 and 80, and mixes of 2 to 4, 2 to 8, 1 to 2, 1 to 3, 1 to 6 and 2 to 20
+passes at 30 to 82 cycles (100.00% each), revision B on five of these loads (100.00%), and every chain load with the
+scoreboard's done bound turned on (no miss, with five places or three). These runs are not in the repository. The
+argument assumes that a credit is used as soon as it comes back; under revision A's round robin a credit can wait
+while the partition wins, so it is not a proof, and no load was found that breaks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two more places of 577 flops add about 680 um2 placed and 733 um2 after the tree. The partition frozen with the
+       outline routed at 54.0% of its core less macros, so the new one routes near 62%, outside the 54% +- 3 that the
+       floorplan check applies, and the outline is locked. Moving CI's placed target from 47% to 54% would relax the
+       check that catches this.
+     - high
+     - The targets stay. The miss is a pending row (``ntr_partition_utilization``), and the floorplan check reports an
+       item with a pending row as pending and fails a row whose item passes. The partition routed at 63.7% and gives
+       SIGNOFF PASS.
+     - ``make check-floorplan``, CI's placed check, case ``floorplan_stale_pending``
+   * - C2
+     - The change edits revision A's RTL after the freeze, so A's routed partition, its sign-off and the base of
+       revision B's change script no longer stand.
+     - high
+     - The change was asked for with a new layout of both revisions. A's partition was rebuilt and signed off, and B's
+       was built again from it by its change script.
+     - ``signoff`` on both revisions, ``runs/eighteenth_pass.rst``
+   * - C3
+     - The specification's overview still gave every output buffer three packets.
+     - low
+     - It now gives five places on the recirculation side and three on the done side.
+     - none (text)
