@@ -98,3 +98,9 @@ Wire length                        255,454 um                   288,524 um
 The project's own checks on its final database and netlist: the floorplan check passes with the utilisation
 pending (63.7% of the core less macros against 54% +- 3; spares 2.58% in 30 clusters, farthest flop 22.0 um, SLVT
 20.5%), and its four scan chains of 1,857 and 1,858 flops (7,429 in all) shift.
+
+Revision B of the partition, built by ``make revb-partition`` from that partition (its change script found its
+spares again, and the wiring check found every cell and the 39,228 untouched nets as in A, 30 nets touched), gives
+SIGNOFF PASS (``signoff run signoff/ntr_partition_revb.toml -j 4 --record``): setup +5.6 ps at SS, hold +11.3 ps at
+FF, slew 245.5 ps, port registers within 31.5 ps, IR 0.73% and 0.80%, 77.1 mW. ``make check-xor-ntr_partition``:
+XOR CLEAN on all 13 drawn layers below M1.

@@ -14,22 +14,22 @@ ntr_partition,setup_slack_ns,0.008388
 ntr_partition,synth_cells,28664
 ntr_partition,timed_endpoints,33736
 ntr_partition,wire_length_um,288524
-ntr_partition-revb,bench_cycles,43167
+ntr_partition-revb,bench_cycles,43207
 ntr_partition-revb,bench_done_rate_pct,100
 ntr_partition-revb,bench_output_rate_pct,100
 ntr_partition-revb,bench_recirc_latency_edges,5
-ntr_partition-revb,cell_area_um2,4844.07
+ntr_partition-revb,cell_area_um2,5707.62
 ntr_partition-revb,core_area_um2,13047.1
 ntr_partition-revb,die_area_um2,13097
 ntr_partition-revb,excepted_endpoints,0
 ntr_partition-revb,exceptions,4
-ntr_partition-revb,hold_slack_ns,0.008791
+ntr_partition-revb,hold_slack_ns,0.011304
 ntr_partition-revb,period_ns,1.176
-ntr_partition-revb,power_mw,76.0132
-ntr_partition-revb,setup_slack_ns,0.003542
-ntr_partition-revb,synth_cells,24920
-ntr_partition-revb,timed_endpoints,29062
-ntr_partition-revb,wire_length_um,255974
+ntr_partition-revb,power_mw,77.1336
+ntr_partition-revb,setup_slack_ns,0.005552
+ntr_partition-revb,synth_cells,28663
+ntr_partition-revb,timed_endpoints,33738
+ntr_partition-revb,wire_length_um,289108
 ntr_top,bench_chain12_issue_rate_pct,100
 ntr_top,bench_chain16_issue_rate_pct,100
 ntr_top,bench_chain20_issue_rate_pct,100

@@ -26,7 +26,9 @@ cycle at array latencies up to the credit limit in both revisions (specification
 on it and given its post-route ECO routing every net again, the partition gives SIGNOFF PASS, with its figures
 recorded (`runs/eighteenth_pass.rst`). The two places came after the outline was locked, so the partition now routes
 at 63.7% of its core less macros, above the 54% for which the outline was set. That is a listed miss (pending row
-`ntr_partition_utilization`), and the floorplan check reports it as pending against its unchanged targets.
+`ntr_partition_utilization`), and the floorplan check reports it as pending against its unchanged targets. Revision
+B of the partition, built by its change script from it, gives SIGNOFF PASS with its GDS equal to A's on all 13 drawn
+layers below M1 (`make check-xor-ntr_partition`).
 
 The top's RTL changed after the freeze at commit 6aab90e to close setup paths that no ECO could: the one-cycle grant
 loop sits in one region beside the issue buffer, the merge select and the exit broadcast start their long wires at
