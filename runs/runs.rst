@@ -278,6 +278,14 @@ routing repair of it         c9a9db2+   top          incremental route,   --    
                                                      stopped (DRT-1231)
 top ECO round 2, one scan    c9a9db2+   top          route of every net,  +13.8     0          -0.285 (1       --           0      7,420
 flop moved                                           GDS, sign-off                             endpoint)
+partition, five places,      3870800+   partition    clock tree           +5.0      0          +11.9           --           --     --
+trial on 4 threads
+partition, five places       3870800    partition    detailed route, GDS  -0.65     -0.96      +10.2 (global   0            0      --
+                                                                                               route)
+partition ECO, every net     3870800    partition    ECO, route of every  +8.4      0          +11.1           0            0      5,708
+rerouted                                             net, sign-off
+revision B partition         3870800+   partition    change script,       +5.6      0          +11.3           --           0      5,708
+                                                     sign-off
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
