@@ -124,8 +124,8 @@ Debian's `rumur` for the protocol models.
 | `make ci` | The test command, which `.ci/run` calls. Lint and the function checks of both levels (bench, coverage, mutants) run in order beside the partition's flow through placement, and every other check starts as soon as the stage it reads exists, six jobs at a time. These are the SDC checks, the floorplan check, both levels' early sign-off and the failing cases of the project's own checks. The top is synthesized on the floorplanned partition's views, which give the same netlist as the placed ones, and its checks read the placed views. A clean clone of commit f93328b passed in 713 s (11.9 minutes, against 2,007 s in the sixth pass) while the top's detailed route held 10 of the machine's 15 cores. |
 | `make signoff` | Both levels from the sources to GDS, the partition's routed views, the sign-off command on each level in full, the project's own checks below, then revision B of both levels, their sign-off, the XOR of each level against A and the hand-off views. Every step runs even if one before it fails. |
 | `make lint` | Verilator lint of both levels. |
-| `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant, and its LEF and Liberty views from that layout, one corner a session. |
-| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and every net routed again; `TOP_ECO_ROUTE=held` routes the touched nets with every other net held instead, `make top-eco-route`; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). Where the route of every net leaves violations, `make top-eco-drc` (`flow/eco_drc.tcl`) routes the nets at each marker again in a session of its own from the saved database. `make top-eco-round` is a second ECO round on the ECO's own result and sign-off's extraction of it, repairing slew and hold at FF alone and routing every net again (`TOP_ROUND_MOVE` moves named cells first). |
+| `make partition-final`, `make partition-eco`, `make partition-abstract` | The partition to GDS, its post-route ECO (`flow/eco.tcl`) in the `eco` variant (slew and hold unless `PARTITION_ECO_REPAIR` names others), and its LEF and Liberty views from that layout, one corner a session. |
+| `make top-grt`, `make top-final`, `make top-eco` | The top to global routing with its two repair passes (`flow/top_grt_repair.tcl`), to GDS, placed on the placed partition's views and built from the tree on with the routed partition's, and its post-route ECO (`flow/eco.tcl` on sign-off's SS and FF extraction of the routed top: clock leaves split only when `TOP_ECO_CLOCK_SLEW` gives a slew, slew with a buffer on the way to far loads that detour, setup, hold with the delay cells, spares topped up, and every net routed again; `TOP_ECO_ROUTE=held` routes the touched nets with every other net held instead, `make top-eco-route`; after either route the cells named by `TOP_ECO_VT_SWAP` take their SLVT twins, `flow/vt_swap.tcl`). Where the route of every net leaves violations, `make top-eco-drc` (`flow/eco_drc.tcl`) routes the nets at each marker again in a session of its own from the saved database. `make top-eco-round` is a further ECO round on the ECO's own result and sign-off's extraction of it, repairing slew and hold at FF alone and routing every net again: slow nets are split on the extraction before and after the slew repair, with a buffer that would stand over a partition put into the nearest channel or strip, and hold is repaired to `TOP_ROUND_HOLD_MARGIN` (8 ps; `TOP_ROUND_MOVE` moves named cells first). |
 | `make check-reset` | Four-state reset simulation of both levels (Icarus 13 or later). |
 | `make check-scan` | Scan shift simulation through every chain of both final netlists (Verilator). |
 | `make check-flat`, `make check-clocks` | Flat timing across the hierarchy, and insertion delay and skew per level, on sign-off's extracted layouts. |
