@@ -104,3 +104,81 @@ spares again, and the wiring check found every cell and the 39,228 untouched net
 SIGNOFF PASS (``signoff run signoff/ntr_partition_revb.toml -j 4 --record``): setup +5.6 ps at SS, hold +11.3 ps at
 FF, slew 245.5 ps, port registers within 31.5 ps, IR 0.73% and 0.80%, 77.1 mW. ``make check-xor-ntr_partition``:
 XOR CLEAN on all 13 drawn layers below M1.
+
+The top's third ECO round
+-------------------------
+
+The partition's LEF did not change, so the seventeenth pass's top, copied into this pass's build folder, stands on
+the new partition. Its third round, ``make top-eco-round -o top-eco-round-extract
+TOP_ROUND_PARASITICS=.../signoff/ntr_top_base`` (sign-off's FF extraction of that top, on 11 threads for the route),
+read hold at FF as -8.9 ps on the new partition's views.
+
+Started as before, repair_design took the six nets that cross a partition on their short estimates, put five
+buffers at the partitions' edges and left the slew split after it with nothing ("Slew split: 0 nets buffered"), as
+in both earlier rounds. That run was stopped before routing. The worst of those nets (``net38740``, 590.2 ps at
+``wire34533/A``) ran 292 um from the south strip to the north strip, 222 um of it on M2 and M3 through a channel
+(``report_wire_length``), with 8.7 kohm in sign-off's extraction. The split now also runs on the extracted
+parasitics before repair_design, and a buffer whose place falls inside a partition goes to the nearest channel at
+the same height, or to the strip above or below for a net that meets the block from the side
+(``ntr_split_outside_blocks``). Run again:
+
+::
+
+    Slew split: net38740, 1 of its loads on eco_slew_split_0 at (208.0, 82.2) um
+    Slew split: net38738, 1 of its loads on eco_slew_split_1 at (77.0, 82.9) um
+    Slew split: net38735, 1 of its loads on eco_slew_split_2 at (141.5, 139.5) um
+    Slew split: net38739, 1 of its loads on eco_slew_split_3 at (208.0, 82.5) um
+    Slew split: net38736, 1 of its loads on eco_slew_split_4 at (140.8, 27.0) um
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0032] Inserted 39 hold buffers.
+    ECO: 86 cells new, resized or moved; 54348 nets rerouted
+
+Hold was repaired to 8 ps (``TOP_ROUND_HOLD_MARGIN``; 5 ps had left one endpoint at -0.285 ps). The route of every
+net ended clean after nine rounds (34,602, 9,178, 7,372, 458, 53, 31, 23, 23 and 0), and with the final report
+and GDS the round took 88.4 minutes at 35.6 GB peak. The flow's final report reads setup +3.6 ps.
+
+Judged by sign-off in full (``--record``), that database missed only on one slew pin: ``place29594/Y``, a BUFx2 on the
+net across partition 2, at 320.4 ps at SS against 320 in both modes, while every timing item passed and the pending
+row for slack was stale. That run was stopped in its DRC. The buffer took its SLVT twin by ``flow/vt_swap.tcl`` in a
+copy of the variant (``TOP_ECO_VT_SWAP=place29594``, the round's own step, then the final report and GDS), which
+changes no wire, and the rows for slack and slew were removed from the pending list.
+
+``signoff run signoff/ntr_top.toml -D final=.../eco_vt -j 8 --record`` (45 minutes, the swapped copy, which then
+became the ECO variant): SIGNOFF FAIL on routing alone, 28 groups passing.
+
+=================================  ===================================  ===================================
+Figure (sign-off)                  Seventeenth pass (second round)      This pass (third round, SLVT swap)
+=================================  ===================================  ===================================
+Setup at SS, TT, FF                +13.8, +172.7, +250.8 ps             +11.0, +199.1, +305.5 ps
+Hold at SS, TT, FF                 +14.7, +12.0, -0.285 ps              +12.7, +11.2, +6.6 ps
+Slew over 320 ps at SS             6 pins (worst 590.2 ps)              none (worst 319.5 ps)
+Routing                            clean                                1 Corner_Spacing marker on M3
+DRC (judged), LVS, grid            pass                                 pass
+Port registers, clock slew         48.3 ps, 43.9 ps                     36.1 ps at SS (45.2 at FF), 44.2 ps
+IR drop VDD, VSS                   1.15%, 1.71%                         1.15%, 1.72%
+Power on the workload              351.1 mW                             359.9 mW
+Cell area (top)                    7,419.6 um2                          7,428.6 um2
+=================================  ===================================  ===================================
+
+The routing marker lies between ``net34804`` and ``u_parser/buffer_data[147]`` at (44.415, 114.276) um, by the
+parser buffer west of partition 0. The flow's router ended its route of every net with no violation, so neither its
+report nor the routing repair stage, which reads that report, knows of it. Rerouting the two nets in a session of
+their own is the mend. On this top such incremental routes have stopped on DRT-1231 before, and with about an hour
+left of this session it was not tried (pending row ``ntr_top:routing``).
+
+The project's own checks on sign-off's extraction and on the final databases:
+
+- Flat timing fails: setup -128.3 ps at SS on 52 endpoints, all across partitions. The worst runs from ``scan_in[12]``
+  to a scan input of partition 3's done buffer, and the functional ones run from the grant register into partition 3
+  (-18.4 ps). Hold passes at SS (+1.7 ps) and at FF (+2.4 ps). Port budgets fail at both corners, worst
+  ``cfg_rdata`` 851.0 ps against 600, ``scan_in`` 651.6 ps against 400 and ``done_data``'s minimum -36.0 ps at FF.
+  These stay the pending row ``flat_timing``.
+- The clock report passes: core clock insertion 567.7 ps mean at SS and 341.2 ps at FF, skew 83.0 and 79.7 ps, port
+  registers within 58.4 and 69.7 ps. The partition reads 327.0 ps, 92.5 ps and 63.2 ps at SS.
+- The floorplan check passes on the final database: spares 2.91% in 135 clusters, farthest flop 24.2 um, SLVT 27.1%.
+- The scan shift simulation passes on the final netlist: 21 chains, 38,767 flops.
+- ``make handoff-A-ntr_top`` on it: see below.
+
+Not run in this pass: revision B's top. Its grant path still needs the 122.2 ps that A does not leave (pending row
+``revision_b_grant_slack``), so neither its top, nor the XOR of the top against B, nor its hand-off views were built.
+``make signoff`` was not run in one go.

@@ -286,6 +286,14 @@ partition ECO, every net     3870800    partition    ECO, route of every  +8.4  
 rerouted                                             net, sign-off
 revision B partition         3870800+   partition    change script,       +5.6      0          +11.3           --           0      5,708
                                                      sign-off
+top ECO round 3 on the       36665ed    top          ECO repair, stopped  --        --         -8.9 before     --           --     --
+partition of 3870800                                 before routing                            repair
+top ECO round 3, split       36665ed    top          route of every net,  +3.6      0          --              --           0      --
+before slew repair                                   GDS (flow figures)
+the same, sign-off           36665ed    top          sign-off, stopped    met       0          met             --           --     --
+                                                     in DRC
+the same, place29594         36665ed+   top          Vt swap, GDS,        +11.0     0          +6.6            --           1      7,429
+SLVT                                                 sign-off
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
@@ -338,6 +346,9 @@ Records of the runs that decided something:
   new partition.
 - ``seventeenth_pass.rst``: the top's post-route ECO on the partition of commit c9a9db2, the notch's obstructions
   set back from its inner edges, the routing repair stage, and a second ECO round with hold repaired at FF alone.
+- ``eighteenth_pass.rst``: the credit loop behind one port group's lost reads, three attempts and the five
+  recirculation places, both partitions rebuilt and signed off on them, and the top's third ECO round with slow
+  nets split into the channels.
 - ``fifteenth_pass.rst``: the channel mouths kept free of cells at placement, which took the top's global route to
   no overflow and its detailed route to no violation, and the top's post-route ECO without split clock leaves.
 - ``grant_spread.rst``: the grant loop's cells spread evenly by rank over their box, which took its densest window
@@ -358,4 +369,7 @@ any ECO (``pads0`` variant's ``6_final.odb``), and ``top_routed_b5de34a.png`` th
 commit b5de34a before its ECO (the ``base`` variant's ``6_final.odb``, 1,200 pixels, fifteenth pass), and
 ``top_routed_c9a9db2.png`` the same way from the top routed on the partition of commit c9a9db2 before its ECO (the
 ``base`` variant's ``6_final.odb``, 1,200 pixels, sixteenth pass), and ``top_routed_c9a9db2_eco.png`` the same way
-from that top after its second ECO round (the ``eco`` variant's ``6_final.odb``, 1,200 pixels, seventeenth pass).
+from that top after its second ECO round (the ``eco`` variant's ``6_final.odb``, 1,200 pixels, seventeenth pass), and
+``top_routed_3870800_eco.png`` the same way from that top after its third round on the partition with five
+recirculation places (the ``eco`` variant's ``6_final.odb`` before the SLVT swap, which changes no shape drawn,
+1,200 pixels, eighteenth pass).

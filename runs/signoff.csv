@@ -33,10 +33,16 @@ ntr_partition-revb,wire_length_um,289108
 ntr_top,bench_chain12_issue_rate_pct,100
 ntr_top,bench_chain16_issue_rate_pct,100
 ntr_top,bench_chain20_issue_rate_pct,100
+ntr_top,bench_chain2to4_latency50_issue_rate_pct,100
+ntr_top,bench_chain2to4_latency60_issue_rate_pct,100
+ntr_top,bench_chain2to4_latency70_issue_rate_pct,100
 ntr_top,bench_chain3_issue_rate_pct,100
-ntr_top,bench_chain4_issue_rate_pct,99.93
+ntr_top,bench_chain3_latency50_issue_rate_pct,100
+ntr_top,bench_chain3_latency60_issue_rate_pct,100
+ntr_top,bench_chain3_latency70_issue_rate_pct,100
+ntr_top,bench_chain4_issue_rate_pct,100
 ntr_top,bench_chain6_issue_rate_pct,100
-ntr_top,bench_chain_worst_issue_rate_pct,99.93
+ntr_top,bench_chain_worst_issue_rate_pct,100
 ntr_top,bench_core_clear_cycles,130
 ntr_top,bench_cycles,14775
 ntr_top,bench_deparser_rate_pct,100
@@ -50,17 +56,17 @@ ntr_top,bench_samekey_held_windows,4
 ntr_top,bench_samekey_overflow_windows,2
 ntr_top,bench_workload_from_ns,13415
 ntr_top,bench_workload_to_ns,16481
-ntr_top,cell_area_um2,7419.56
+ntr_top,cell_area_um2,7428.55
 ntr_top,core_area_um2,123224
 ntr_top,die_area_um2,123422
 ntr_top,excepted_endpoints,1070
 ntr_top,exceptions,18
-ntr_top,hold_slack_ns,-0.000285
+ntr_top,hold_slack_ns,0.006562
 ntr_top,max_delays_ns,1.176
 ntr_top,multicycles,3
 ntr_top,period_ns,1.176
-ntr_top,power_mw,351.129
-ntr_top,setup_slack_ns,0.013838
+ntr_top,power_mw,359.864
+ntr_top,setup_slack_ns,0.010963
 ntr_top,synth_cells,32667
 ntr_top,timed_endpoints,43232
-ntr_top,wire_length_um,1.47767e+06
+ntr_top,wire_length_um,1.47752e+06

@@ -41,40 +41,40 @@ partitions is kept free of cells through placement (`runs/fifteenth_pass.rst`), 
 in two passes that each route every net again (`make top-grt`, `runs/ninth_pass.rst`), and its post-route ECO routes
 every net again (`runs/sixteenth_pass.rst`).
 
-The top is rebuilt on the partition of commit c9a9db2 and has had two post-route ECO rounds, each routing every net
-again (`runs/seventeenth_pass.rst`). The second round repairs slew and hold with the fast corner alone (`make
-top-eco-round`), since with both corners loaded an input's budget at FF counts from its reference register's SS
-arrival and hold repair read the parser's input paths as met. Its route ended with no violation once one scan flop
-beside a VSS stripe was moved by four sites, and the notch's routing obstructions now stand back from its inner
-edges by each layer's wide spacing, which ended the marker at a parser pin on the notch's edge.
+The top is the seventeenth pass's top (the partition of commit c9a9db2 and two post-route ECO rounds, each routing
+every net again) given a third round on the partition with five recirculation places (`runs/eighteenth_pass.rst`).
+The partition's LEF did not change, so the top's layout stands, and the round (`make top-eco-round`) repaired slew and
+hold at FF on the new partition's views and routed every net again. Its slew split now runs on the extracted
+parasitics before the slew repair as well as after it, and a buffer whose place would fall over a partition goes into
+the nearest channel or strip: the five nets that crossed partition 0 each got one there, where their routes run. Its
+route ended clean in 88 minutes at 35.6 GB. One buffer on the net across partition 2 (`place29594`) then read 320.4
+ps at SS against 320 and took its SLVT twin, which changes no wire (the round's `TOP_ECO_VT_SWAP` step).
 
-Judged by the sign-off command in full and recorded, that top gives SIGNOFF FAIL. 25 groups pass. Routing (no router
-violation), DRC (no judged marker on 261 sampled windows) and the record failed only because their pending rows
-no longer failed, and those rows are removed. What remains open:
+Judged by the sign-off command in full and recorded, that top gives SIGNOFF FAIL on routing alone, with the other 28 groups passing. Setup +11.0 ps at SS, hold +12.7 ps
+at SS, +11.2 at TT and +6.6 at FF, no pin over slew (worst 319.5 ps at SS against 320), LVS, the grid, every clock
+item, IR drop and power pass, and the pending rows for slack and slew are removed. What remains open:
 
-- hold: -0.285 ps at FF on one endpoint (`u_issue/u_buffer/out_data[405]`); setup +13.8 ps at SS, hold +14.7 ps at
-  SS and +12.0 ps at TT;
-- slew: 6 pins over the limit at SS (worst 590.2 ps against 320), each on a net of 209 to 292 um that crosses a
-  partition (five partition 0, one partition 2), where no buffer can stand: parser data pins on the notch to the
-  parser buffer, scan ports to and from the partitions, a sequencer address bit, and one buffered net across
-  partition 2 (325.1 ps). These nets need a route through the channels or on the upper layers, which is the next
-  step (pending rows `ntr_top:slack`, `ntr_top:electrical`);
-- flat timing across the hierarchy (`make check-flat`): setup fails by 74.9 ps at SS on 93 paths across partitions
-  and hold by 6.5 ps at FF, and the partition's port budgets are not met on this top (`make check-budgets`); both
-  are pending rows.
+- routing: one corner-spacing marker on M3 between `net34804` and `u_parser/buffer_data[147]` at (44.415, 114.276)
+  um, which the flow's router did not report (pending row `ntr_top:routing`);
+- flat timing across the hierarchy (`make check-flat`): setup fails by 128.3 ps at SS on 52 paths across partitions,
+  the worst from `scan_in[12]` to a scan input of partition 3 and the functional ones from the grant register into
+  partition 3 (-18.4 ps), while hold passes at both corners; the partition's port budgets are not met on this top
+  (`make check-budgets`). Both are the pending row `flat_timing`. One such path was read in views and flat timing,
+  and the partition's slow view gives 60.6 ps less setup time at `recirc_ready` than the flat path needs.
 
-LVS, the grid, every clock item, IR drop (1.71%) and power (351.1 mW) pass. The floorplan check passes on it (spares
-2.92% in 135 clusters, farthest flop 24.2 um, SLVT 27.2%), and every one of its 21 scan chains shifts. Its layout
-picture is `runs/top_routed_c9a9db2_eco.png`. On its global route revision B's change costs 122.2 ps on the grant's
-endpoints (A -0.5 ps, B -122.7 ps at SS, placement estimates).
+The floorplan check passes on it (spares 2.91% in 135 clusters, farthest flop 24.2 um, SLVT 27.1%), and every one of
+its 21 scan chains (38,767 flops) shifts. Its layout picture is `runs/top_routed_3870800_eco.png`. On its global route
+revision B's change costs 122.2 ps on the grant's endpoints (A -0.5 ps, B -122.7 ps at SS, placement estimates,
+sixteenth pass).
 
 Revision B of the top was last built by `make revb-top` on A's top of commit d8a69d5, with its GDS equal to A's on all
 13 drawn layers below M1, and failed setup by 217.1 ps on the grant path into the admission's credits. Timed on A's
 global route of commit b5de34a, B's change costs 109.4 ps there, which A does not leave (pending row
-`revision_b_grant_slack`). The top's hand-off views are built on the seventeenth pass's top after its second ECO round (`make
-handoff-A-ntr_top`, HANDOFF PASS, with the L-shaped footprint clear of the notch), on the partition's views rebuilt
-from the partition of commit c9a9db2 in the same run (HANDOFF PASS). Release 1.0 is not built, and `make signoff` has not run from a clean
-checkout to the end in one go. The layout pictures of earlier routed tops are beside it in `runs/`.
+`revision_b_grant_slack`), so B's top was not built again on this top. The top's hand-off views are built on this
+top after its third round (`make handoff-A-ntr_top`, HANDOFF PASS, with the L-shaped footprint clear of the notch), on
+the partition's views rebuilt in the same pass from the partition with five places, and B's partition has its own
+(HANDOFF PASS). Release 1.0 is not built, and `make signoff` has not run from a clean checkout to the end in one go.
+The layout pictures of earlier routed tops are beside it in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,10 +87,10 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 | Partition power, IR drop | IR <= 1% (the partition's share of 3%) | 0.73% on VDD, 0.80% on VSS; 77.5 mW on the workload | same run |
 | Partition utilisation, spares included | 54% +- 3 routed | **missed**: 63.7% (5,708 um2 of cells) at 123.0 x 106.48 um, with the five recirculation places added after the outline was locked; placed 53.6% against CI's 47% +- 3 (pending row `ntr_partition_utilization`) | floorplan check on the partition's final and placed databases of that build |
 | Spares and SLVT share (partition, routed) | 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 2.58% in 30 clusters, farthest flop 22.0 um; SLVT 20.5% | same check |
-| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +13.8 ps at SS, +172.7 at TT, +250.8 at FF; flat across the hierarchy -74.9 ps at SS on 93 endpoints across partitions (`make check-flat` on the same extraction, pending row `flat_timing`) | `signoff run --record` on the top on the partition of commit c9a9db2 after its second ECO round, `runs/seventeenth_pass.rst` |
-| Top hold, both modes | >= 0 | +14.7 ps at SS, +12.0 at TT, -0.285 ps at FF on one endpoint (`u_issue/u_buffer/out_data[405]`); shift setup +277.0 ps at SS | same run |
-| Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | 6 pins over at SS, 5 at TT and FF (worst `wire34533/A` 590.2 ps), each on a net that crosses a partition; none over capacitance | same run |
-| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | every clock item passes: port registers within 48.3 ps of their mean, clock slew 43.9 ps; core clock's mean arrival 525.8 ps at SS and 318.1 at FF, skew 89.1 ps | same run |
+| Core clock at SS (top) | 1.176 ns, WNS >= 0 | +11.0 ps at SS, +199.1 at TT, +305.5 at FF; flat across the hierarchy -128.3 ps at SS on 52 endpoints across partitions (`make check-flat` on the same extraction, pending row `flat_timing`) | `signoff run --record` on the seventeenth pass's top after its third ECO round, on the partition with five recirculation places, with `place29594` in SLVT, `runs/eighteenth_pass.rst` |
+| Top hold, both modes | >= 0 | +12.7 ps at SS, +11.2 at TT, +6.6 at FF; shift setup +273.6 ps at SS | same run |
+| Top slew and capacitance | Liberty's, with its 320 ps maximum transition (the top's SDC sets no limit of its own) | no pin over (worst `place30188/Y` 319.5 ps at SS), none over capacitance | same run |
+| Top clock tree | port registers within 58.8 ps of their mean; clock slew <= 60 ps | every clock item passes: port registers within 36.1 ps of their mean at SS (45.2 at FF), clock slew 44.2 ps; core clock's mean arrival 524.9 ps at SS and 317.2 at FF, skew 83.8 ps | same run |
 | Top after the ECO with port-skew leaf moves (tried, not kept) | as above | setup -231.9 ps at SS; hold -110.5 ps; port registers 169.5 ps at SS | `signoff run` on that ECO's result, commit 30a74bc |
 | Top rebuilt on the grant-region RTL and its own tree (flow figures, not sign-off) | as above | after the tree: setup -29.0 ps, hold +6.8 ps, registers 695 to 720 ps by branch at SS; at global routing: setup -196.4 ps, -74.8 ps with the spine moved and clock nets on M4 to M7 (its grant region held no cell), hold -164.5 ps | flow runs of commits 9ddc9ae and fb3e211, `runs/fourth_pass.rst` |
 | Top with the grant region drawn in after global placement (flow figures, not sign-off) | as above | after the tree: setup -366.4 ps, hold +0.4 ps with 4,021 hold buffers; at global routing: setup -60.4 ps, hold -106.3 ps, 1,017 wires of overflow | flow run of commit 5a63863, `runs/fifth_pass.rst` |
@@ -99,14 +99,14 @@ checkout to the end in one go. The layout pictures of earlier routed tops are be
 | Top of commit bfce99f routed, before its ECO (sign-off groups, not recorded) | as above | setup -49.5 ps at SS (7 endpoints); hold -67.9 ps at SS, -62.2 at TT, -69.8 at FF (1,528 endpoints); 216 pins over slew at SS, 4 over capacitance; every clock item passes (port registers within 54.8 ps of their 577.5 ps mean at SS, clock slew 49.8 ps at TT); 447 router violations in the grant region fail routing | `signoff run signoff/ntr_top.toml -D final=.../pads0 --only lock,placement,routing,corners,parasitics,slack,clocks,electrical`, `runs/seventh_pass.rst` |
 | Top of commit b5de34a routed, before its ECO (sign-off, not recorded) | as above | setup -7.7 ps at SS (5 endpoints); hold -29.9 ps at SS, -19.2 at TT, -26.4 at FF (255 endpoints); 22 pins over slew at SS, 7 at TT, 21 at FF (worst 457.7 ps); flat across the hierarchy setup -33.0 ps at SS (66 endpoints across partitions), hold -39.1 ps at SS and -34.0 at FF | `signoff run signoff/ntr_top.toml -D final=.../base`, `make check-flat` on its extraction, `runs/fifteenth_pass.rst` |
 | Top on the partition of commit c9a9db2 routed, before its ECO (sign-off groups, not recorded) | as above | setup -0.006 ps at SS (1 endpoint); hold +6.6 ps at SS, -17.9 at TT, -32.7 at FF (94 endpoints, partition 2's `done_data` into the deparser buffer); 14 pins over slew at SS, 4 at TT and FF (worst 437.0 ps); 4 router markers; LVS, grid, every clock item, IR (1.15%, 1.72%) and power (351.1 mW) pass | `signoff run signoff/ntr_top.toml -D final=.../base --only layout,timing,lvs`, `runs/sixteenth_pass.rst` |
-| Top routing, LVS, grid | clean | clean: 0 router violations, LVS and grid pass | the recorded run above |
-| Top DRC | no class beyond a stock block's | no judged marker on 261 of the die's 1,302 windows (263,741 markers in the 16 rules that stock blocks break too) | same run |
-| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.71%; 351.1 mW on the workload | same run |
-| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,419.6 um2 of cells; spares 2.92% in 135 clusters, farthest flop 24.2 um; SLVT 27.2% | the project's floorplan check on that top's final database |
+| Top routing, LVS, grid | clean | **routing fails**: one Corner_Spacing marker on M3 (`net34804`, `u_parser/buffer_data[147]`) that the flow's router did not report (pending row `ntr_top:routing`); LVS and grid pass | same run |
+| Top DRC | no class beyond a stock block's | no judged marker on the sampled windows (265,477 markers in the rules that stock blocks break too) | same run |
+| Top IR drop, power | IR <= 2% (the top's share of 3%) | 1.15% on VDD, 1.72% on VSS; 359.9 mW on the workload | same run |
+| Top utilisation, spares, SLVT | spares 2.5% of cell area, every flop within 25 um; SLVT <= 35% | 7,428.6 um2 of cells; spares 2.91% in 135 clusters, farthest flop 24.2 um; SLVT 27.1% | the project's floorplan check on that top's final database |
 | Issue rate, sustained workload | >= 99.5% | 100% | top bench `workload`, `signoff run` on the top after its ECO, commit d8a69d5 (100% also at d2ad2ec) |
 | Issue rate, one port group taking a new packet every cycle (chain loads) | >= 99.5% | array at 12 cycles, chains of 3, 4, 6, 12, 16 and 20 passes: revision A 100.00% at every length, revision B 100.00% at every length (B drops the 20-pass packets after 16); array at 50, 60 and 70 cycles, 3 passes and a 2 to 4 pass mix: A and B 100.00% on all six; the slowest group each | top bench `onegroup` (its chain loads): `make signoff-function` (A) and `make revb-bench-top` (B) with five recirculation places (commit 3870800). With three (commit c9a9db2) A gave 99.47, 99.43 and 99.40% on 3 passes and 99.53, 99.47 and 99.48% on the mix at 50, 60 and 70 cycles, and 99.93% on 4 passes at 12 (`runs/eighteenth_pass.rst`) |
 | Recirculation latency, uncontended | <= 10 cycles | 9 | top bench `latency`, same run |
-| Scan chains | every chain shifts | partition: 4 chains of 1,561 to 1,562 flops, 6,247 flops; top: 21 chains of 195 to 2,214 flops, 34,039 flops | `make check-scan` on the final netlists of the partition of commit c9a9db2 and of the top after its second ECO round (`runs/seventeenth_pass.rst`) |
+| Scan chains | every chain shifts | partition: 4 chains of 1,857 to 1,858 flops, 7,429 flops; top: 21 chains of 195 to 2,214 flops, 38,767 flops | `make check-scan` on the final netlists of the partition with five recirculation places and of the top after its third ECO round (`runs/eighteenth_pass.rst`) |
 | Reset | no control output unknown after reset | passes at both levels | `scripts/reset_sim.py` on the grant-region RTL (commit d4a151d) |
 | Partition cells (first synthesis) | about 24,000 | 24,954 at SLOTS = 96 | `runs/slots_trial.rst` |
 | Top cells (first synthesis) | about 16,000 | about 30,900 | `runs/top_first_placement.rst` |
