@@ -177,7 +177,8 @@ The project's own checks on sign-off's extraction and on the final databases:
   registers within 58.4 and 69.7 ps. The partition reads 327.0 ps, 92.5 ps and 63.2 ps at SS.
 - The floorplan check passes on the final database: spares 2.91% in 135 clusters, farthest flop 24.2 um, SLVT 27.1%.
 - The scan shift simulation passes on the final netlist: 21 chains, 38,767 flops.
-- ``make handoff-A-ntr_top`` on it: see below.
+- ``make handoff-A-ntr_top`` on it: HANDOFF PASS, with the L-shaped footprint and outline clear of the notch, on the
+  partition's views of this pass (``make handoff-A-ntr_partition`` and ``handoff-B-ntr_partition``: HANDOFF PASS).
 
 Not run in this pass: revision B's top. Its grant path still needs the 122.2 ps that A does not leave (pending row
 ``revision_b_grant_slack``), so neither its top, nor the XOR of the top against B, nor its hand-off views were built.

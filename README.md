@@ -48,11 +48,13 @@ hold at FF on the new partition's views and routed every net again. Its slew spl
 parasitics before the slew repair as well as after it, and a buffer whose place would fall over a partition goes into
 the nearest channel or strip: the five nets that crossed partition 0 each got one there, where their routes run. Its
 route ended clean in 88 minutes at 35.6 GB. One buffer on the net across partition 2 (`place29594`) then read 320.4
-ps at SS against 320 and took its SLVT twin, which changes no wire (the round's `TOP_ECO_VT_SWAP` step).
+ps at SS against 320 and took its SLVT twin, which changes no wire (the round's own `TOP_ECO_VT_SWAP` step, run on
+its result).
 
-Judged by the sign-off command in full and recorded, that top gives SIGNOFF FAIL on routing alone, with the other 28 groups passing. Setup +11.0 ps at SS, hold +12.7 ps
-at SS, +11.2 at TT and +6.6 at FF, no pin over slew (worst 319.5 ps at SS against 320), LVS, the grid, every clock
-item, IR drop and power pass, and the pending rows for slack and slew are removed. What remains open:
+Judged by the sign-off command in full and recorded, that top gives SIGNOFF FAIL on routing alone, with the other 28
+groups passing. Setup +11.0 ps at SS, hold +12.7 ps at SS, +11.2 at TT and +6.6 at FF, no pin over slew (worst 319.5
+ps at SS against 320), DRC, LVS, the grid, every clock item, IR drop and power pass, and the pending rows for slack
+and slew are removed. What remains open:
 
 - routing: one corner-spacing marker on M3 between `net34804` and `u_parser/buffer_data[147]` at (44.415, 114.276)
   um, which the flow's router did not report (pending row `ntr_top:routing`);
