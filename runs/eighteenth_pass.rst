@@ -163,8 +163,11 @@ Cell area (top)                    7,419.6 um2                          7,428.6 
 The routing marker lies between ``net34804`` and ``u_parser/buffer_data[147]`` at (44.415, 114.276) um, by the
 parser buffer west of partition 0. The flow's router ended its route of every net with no violation, so neither its
 report nor the routing repair stage, which reads that report, knows of it. Rerouting the two nets in a session of
-their own is the mend. On this top such incremental routes have stopped on DRT-1231 before, and with about an hour
-left of this session it was not tried (pending row ``ntr_top:routing``).
+their own is the mend. Late in the pass the routing repair stage was started on a copy of the final database
+(``make top-eco-drc ECO_VARIANT=eco_fix``, with the marker written into that variant's router report in the router's
+format, the database's escaped net name and all): it rerouted 18 nets (the two named and those of 28 cells within 1
+um), and its first round ended with 581 violations. It had not finished when the pass stopped, so the marker stays
+open (pending row ``ntr_top:routing``).
 
 The project's own checks on sign-off's extraction and on the final databases:
 
