@@ -278,10 +278,14 @@ routing repair of it         c9a9db2+   top          incremental route,   --    
                                                      stopped (DRT-1231)
 top ECO round 2, one scan    c9a9db2+   top          route of every net,  +13.8     0          -0.285 (1       --           0      7,420
 flop moved                                           GDS, sign-off                             endpoint)
-partition, five places,      3870800+   partition    clock tree           +5.0      0          +11.9           --           --     --
+partition, four places,      7fb6a27+   partition    detailed placement   +51.0     --         --              --           --     4,558
+trial on 4 threads
+partition, five places,      7fb6a27+   partition    clock tree           +5.0      0          +11.9           --           --     --
 trial on 4 threads
 partition, five places       3870800    partition    detailed route, GDS  -0.65     -0.96      +10.2 (global   0            0      --
                                                                                                route)
+partition ECO with setup     3870800+   partition    ECO, stopped in its  --        --         --              --           --     --
+repair to 5 ps (eco2)                                route
 partition ECO, every net     3870800    partition    ECO, route of every  +8.4      0          +11.1           0            0      5,708
 rerouted                                             net, sign-off
 revision B partition         3870800+   partition    change script,       +5.6      0          +11.3           --           0      5,708
@@ -294,6 +298,9 @@ the same, sign-off           36665ed    top          sign-off, stopped    met   
                                                      in DRC
 the same, place29594         36665ed+   top          Vt swap, GDS,        +11.0     0          +6.6            --           1      7,429
 SLVT                                                 sign-off
+routing repair of its        dc72dc8    top          incremental route,   --        --         --              --           533    --
+marker, on a copy                                    unfinished at the
+                                                     stop
 ===========================  =========  ===========  ===================  ========  =========  ==============  ===========  =====  ==========
 
 Records of the runs that decided something:
